@@ -1,0 +1,373 @@
+prach_fde interface
+===================
+
+``prach_fde`` takes one carrier's antenna streams on a 32-bit sample stream,
+mixes, decimates, captures and transforms each stream's long-format PRACH
+sequence, and sends 839 frequency bins per stream on a 64-bit stream. This note
+gives what is seen at the ports and registers. The arithmetic that decides the
+bin values is in the specification (plan), section Arithmetic.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``s_axis_smp_tdata[31:0]``
+     - in
+     - clk
+     - Sample, I in [15:0], Q in [31:16], two's complement
+   * - ``s_axis_smp_tvalid``
+     - in
+     - clk
+     - Beat valid. There is no TREADY: every beat is taken or dropped
+   * - ``s_axis_smp_tuser[2:0]``
+     - in
+     - clk
+     - Stream ID
+   * - ``occ_strobe``
+     - in
+     - clk
+     - Occasion strobe, one cycle high
+   * - ``m_axis_bin_tdata[63:0]``
+     - out
+     - clk
+     - Bin k in [31:0], bin k+1 in [63:32], each {Q, I}
+   * - ``m_axis_bin_tkeep[7:0]``
+     - out
+     - clk
+     - 8'hFF, or 8'h0F on a stream's last beat
+   * - ``m_axis_bin_tuser[7:0]``
+     - out
+     - clk
+     - {exponent[4:0], stream[2:0]}
+   * - ``m_axis_bin_tlast``
+     - out
+     - clk
+     - Last beat of a stream
+   * - ``m_axis_bin_tvalid``
+     - out
+     - clk
+     - Beat valid
+   * - ``m_axis_bin_tready``
+     - in
+     - clk
+     - Beat accepted when high with TVALID
+   * - ``txp_in_data[255:0]``, ``txp_in_valid``
+     - in
+     - clk
+     - Transit bus in (north edge)
+   * - ``txp_out_data[255:0]``, ``txp_out_valid``
+     - out
+     - clk
+     - Transit bus out (south edge), exactly two cycles after input
+   * - ``pclk``
+     - in
+     - 
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_addr[11:0]``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata[31:0]``
+     - in
+     - pclk
+     - APB3 request
+   * - ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
+     - out
+     - pclk
+     - APB3 response
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 
+     - Scan shift enable and test mode, both 0 in functional use
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 
+     - Scan chains. ``scan_out`` is low in the RTL and joined to the chains in the layout
+
+Sample stream
+-------------
+
+Rate mode 0 carries eight streams (IDs 0 to 7) at 30.72 Msps each, and rate
+mode 1 four streams (IDs 0 to 3) at 61.44 Msps each. Both give 245.76 Msps,
+one beat per 4.07 ``clk`` cycles on average. The source sends one beat per
+stream and sample instant, stream 0 first. The block does not check this order,
+but the occasion start below assumes it.
+
+A beat is dropped, and the event ``ID_ERR`` is set, when its ID is 4 or more in
+rate mode 1. Beats are dropped without an event while the filters are disabled
+or clearing, and while the core is in reset.
+
+The filters accept bursts of back-to-back beats. Their input queue holds 16
+samples. A beat that finds it full is dropped and sets ``FILT_OVF``. At the
+stated average rate and bursts of up to 16 beats this does not happen.
+
+Occasions
+---------
+
+A strobe is accepted when the core is idle (``BUSY`` = 0), the filters run
+(``FILT_RUN`` = 1) and the core holds a valid copy of the configuration (it has
+none between the end of either reset and the first copy after it). Any other
+strobe is ignored, changes nothing, and sets ``STROBE_IGN``.
+
+An accepted strobe takes a snapshot of ``FORMAT``, ``CAP_OFFSET``,
+``START_BIN`` and ``NCO_FREQ0`` to ``NCO_FREQ7`` into the working set, and arms
+the occasion. The occasion starts at the first stream-0 beat in a cycle after
+the strobe's cycle (a beat in the strobe's own cycle belongs to the time before).
+For every stream, sample 0 of the occasion is its first beat at or after that
+stream-0 beat. From sample 0 on, each stream's NCO phase starts at 0 and every
+filter stage restarts its decimation phase, so that all streams and all stages
+start on one common sample instant. Filter histories are kept.
+
+Decimated sample 0 of a stream is the first output of its last filter stage that
+depends on sample 0 (see the plan, Decimation). Capture takes decimated samples
+``CAP_OFFSET`` to ``CAP_OFFSET + 1536 R - 1``, where R is 1, 2 or 4 for format 0,
+1 or 2. After the last stream's capture the transform engine works through the
+streams in order, and the output unit sends each stream as soon as its
+transform is done and the stream before it has been sent. The engine starts a
+stream only when the output unit has sent the whole stream two places before
+it, so a long TREADY stall holds the engine and no data are lost. The core is
+idle again when the last beat of the last stream has been accepted.
+
+Bin stream
+----------
+
+Each stream gives 420 beats. Beat j carries output bins 2j and 2j + 1, and bin
+i is DFT index k = (``START_BIN`` + i) mod 1536, for i = 0 to 838. The last beat
+carries bin 838 in [31:0], zero in [63:32], TKEEP = 8'h0F and TLAST = 1. TUSER
+carries the stream's block exponent E and its ID on every beat. A bin equals
+the stream's 1536-point DFT of the captured decimated sequence divided by 2^E,
+to the rounding given in the plan. Streams leave in ID order.
+
+TVALID stays high once a beat is offered until it is accepted, and TDATA,
+TKEEP, TUSER and TLAST do not change meanwhile. TREADY may stay low for any
+time. TVALID is low during and after a core reset until the next occasion's
+first beat.
+
+Transit bus
+-----------
+
+``txp_out_valid`` and ``txp_out_data`` equal ``txp_in_valid`` and
+``txp_in_data`` of two ``clk`` cycles earlier, in every cycle, whatever either
+reset does. The data registers load only when their valid bit is set, so data
+seen with valid low are stale.
+
+APB registers
+-------------
+
+APB3 with wait states. All registers are 32 bits wide and word aligned.
+``apb_addr[1:0]`` are ignored. An access to an address not listed, a write to a
+read-only register, or a write of an illegal value ends with PSLVERR and
+changes nothing. Register accesses take no wait state; memory accesses through
+``MEM_CMD`` do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50524631
+     - Block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``FILT_EN``, [1] ``MODE`` (0: 8 x 30.72 Msps, 1: 4 x 61.44 Msps), [3:2] ``FORMAT`` (0, 1, 2; 3 is illegal)
+   * - 0x008
+     - ``CAP_OFFSET``
+     - RW
+     - 0
+     - [15:0] first captured decimated sample
+   * - 0x00C
+     - ``START_BIN``
+     - RW
+     - 0
+     - [10:0] DFT index of output bin 0; 1536 and above are illegal
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``BUSY``, [1] ``CORE_RST``, [2] ``CFG_PENDING``, [3] ``FILT_RUN``, [4] ``CFG_VALID``
+   * - 0x014
+     - ``EVENTS``
+     - RW1C
+     - 0
+     - [0] ``STROBE_IGN``, [1] ``ID_ERR``, [2] ``FILT_OVF``
+   * - 0x020 + 4s
+     - ``NCO_FREQ``\ s
+     - RW
+     - 0
+     - [31:0] frequency word of stream s, s = 0 to 7
+   * - 0x040
+     - ``MEM_ADDR``
+     - RW
+     - 0
+     - [7:0] row, [11:8] macro (0 to 11: bank g, b as 4g + b; 12: ``hist0``; 13: ``hist1``; 14: ``twiddle``)
+   * - 0x044
+     - ``MEM_CMD``
+     - WO
+     - 
+     - 1: read the word into ``MEM_DATA``, 2: write ``MEM_DATA`` to the word; other values are illegal
+   * - 0x050 + 4i
+     - ``MEM_DATA``\ i
+     - RW
+     - 0
+     - Word bits [32i + 31 : 32i], i = 0 to 3
+
+``STATUS`` bits come from the core through two-stage synchronizers and lag it by
+up to three ``pclk`` cycles. ``CORE_RST`` is the core reset as seen in the
+``pclk`` domain. ``CFG_PENDING`` is high from a configuration write until the
+core holds the copy. ``CFG_VALID`` is the core's copy-valid flag.
+
+``EVENTS`` are sticky flags kept in the core. Writing 1 to a bit asks the core
+to clear it through the next configuration copy, so the bit reads 0 once
+``CFG_PENDING`` has fallen. A core reset clears them.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+A write to ``CTRL``, ``CAP_OFFSET``, ``START_BIN``, ``EVENTS`` or an
+``NCO_FREQ`` register, and the end of either reset, start a copy of all
+configuration registers into the core's shadow. The ``pclk`` side holds the
+values stable from the request until the core's acknowledge, and a write during
+a copy starts another one after it. ``FILT_EN`` and ``MODE`` act from the
+shadow. The other fields act only through the snapshot that an accepted strobe
+takes, so a write at any time around a strobe gives the occasion either all the
+old or all the new values of each register, never a mix of bits.
+
+``MODE`` is taken when the filters are enabled. A change of ``MODE`` while
+``FILT_EN`` is 1 acts at the next enable.
+
+When ``FILT_EN`` rises in the shadow, the filters clear both history memories
+(256 cycles) and then run, and ``FILT_RUN`` rises. When it falls, the filters
+stop at once and beats are dropped.
+
+Memory access
+~~~~~~~~~~~~~
+
+``MEM_CMD`` reaches every word of the 15 macros. Rows of ``twiddle`` are 0 to
+127. The 128-bit banks use ``MEM_DATA0`` to ``MEM_DATA3``, the 64-bit macros
+``MEM_DATA0`` and ``MEM_DATA1``, and the other data registers read back 0 after
+such a read. A write to ``MEM_CMD`` holds PREADY low until the core has done the
+access. The request waits for a pending configuration copy to finish first, so
+a write to ``CTRL`` followed by a memory access is seen by the core in that
+order.
+
+The access ends with PSLVERR and changes no memory when:
+
+- the macro is a bank or ``twiddle`` and the core is not idle (an occasion is
+  armed, capturing, transforming or sending);
+- the macro is ``hist0`` or ``hist1`` and the filters are enabled or clearing;
+- the macro number is 15, or the row is above 127 for ``twiddle``;
+- the core is in reset when the access starts (it then ends in the next cycle);
+- the core reset asserts while the access is pending (it then ends with PSLVERR
+  no later than four ``pclk`` cycles after the reset reaches the pin).
+
+A read that the core has completed returns the data read even if a core reset
+follows, because the core's read data register has no reset and keeps its value
+until the next access.
+
+Twiddles
+~~~~~~~~
+
+Software must load the 128 twiddle words before the first occasion after power
+up. Word m holds W512^(2m) in [31:0] and W512^(2m+1) in [63:32]. Each half is
+{sin, cos} with cos in the low 16 bits: for exponent e,
+cos = round(32767 cos(2 pi e / 512)) and sin = round(32767 sin(2 pi e / 512)),
+and the engine multiplies by cos - j sin. The engine uses whatever was loaded.
+The memories keep their contents through both resets.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each is synchronized into
+its own clock domain (two stages, assertion immediate, release on the second
+edge), and the registers behind it use a synchronous reset. ``rst_n`` is also
+synchronized into ``pclk`` and ``presetn`` into ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``rst_n`` alone
+     - 40 ns (four ``pclk`` cycles)
+     - Clears the core: occasion state, filter state, capture, engine, output
+       unit, events, and the shadow's valid flag. The bin stream drops TVALID and
+       the current packet is lost. Sample beats are dropped. Memory contents and
+       the core's memory read data are kept. A pending memory access ends with
+       PSLVERR. The APB registers keep their values, and a configuration copy
+       starts when the reset ends. No strobe is accepted until that copy is in
+       the core. ``FILT_EN`` = 1 in the copy then clears the histories again
+   * - ``presetn`` alone
+     - 40 ns (four ``pclk`` cycles)
+     - Clears the APB registers to their reset values and abandons any
+       transfer. The core goes on with the occasion in progress, its filters stop
+       if ``FILT_EN`` was 1 (the reset value is 0), and its shadow is marked
+       invalid. A configuration copy of the reset values starts when the reset
+       ends, so the core and the registers agree again
+   * - both
+     - 40 ns
+     - Both of the above
+   * - neither affects
+     - 
+     - The transit bus, and the contents of the 15 memories
+
+The minimum length lets the ``pclk`` domain see a core reset and lets both
+handshakes return to idle. During ``presetn`` the APB outputs are PREADY = 1,
+PSLVERR = 0 and PRDATA = 0. During ``rst_n`` the bin stream outputs are low.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Strobe while busy, while the filters are disabled or clearing, or before
+       the first copy after a reset
+     - Ignored, sets ``STROBE_IGN``
+   * - Strobe and a stream-0 beat in one cycle
+     - The beat is before the occasion start
+   * - Stream ID 4 to 7 in rate mode 1
+     - Beat dropped, sets ``ID_ERR``
+   * - Filter input queue full
+     - Beat dropped, sets ``FILT_OVF``
+   * - Bank or twiddle access while the core is busy (twiddle load during a
+       transform included)
+     - PSLVERR, nothing changes
+   * - History access while the filters are enabled or clearing
+     - PSLVERR, nothing changes, filter output undisturbed
+   * - Memory access during or into a core reset
+     - PSLVERR
+   * - TREADY held low
+     - The beat is held, the engine stops after its current stream until the
+       output unit is two streams behind it at most, and capture of the next
+       occasion waits for the idle state
+   * - Configuration written around a strobe
+     - Each register is taken whole, old or new; the order is free
+   * - Configuration write and memory access in quick succession
+     - The core sees them in APB order
+   * - Two memory accesses
+     - The second waits for the first; APB allows only one at a time

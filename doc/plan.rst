@@ -1,0 +1,270 @@
+prach_fde specification
+=======================
+
+``prach_fde`` is the long-format PRACH frequency-domain extractor of an 8T8R
+radio unit. It turns one carrier's eight antenna streams into 839-bin spectra
+for the fronthaul framer, and the chip holds two of them, one per carrier. It is
+one flat level on ASAP7, clocked at 1.0 GHz. Ports, registers and what they do
+are given in the interface note; this note gives the structure, the arithmetic,
+the schedules and the budgets.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``smp_in``
+     - Registers the sample stream, checks the stream ID, finds the occasion
+       start and marks each stream's sample 0
+   * - ``nco_mixer``
+     - Per-stream 32-bit phase accumulator, one pipelined CORDIC sine and cosine
+       generator and one complex multiplier, shared by all streams
+   * - ``decim_engine``
+     - Two filter engines, each owning one history macro, shared by all streams
+       and stages
+   * - ``capture``
+     - Read-modify-write of one lane per decimated sample into the banks in
+       Good-Thomas order, repetition sums, scaling class of the stored data
+   * - ``bank_array``
+     - The 12 capture banks with their address, enable and write registers, and
+       the engine and output read paths of each tower
+   * - ``xform_engine``
+     - 3-point pass and nine radix-2 DIF stages in place, block floating point
+   * - ``bin_out``
+     - Reads the bins in frequency order and packs two a beat
+   * - ``occ_ctrl``
+     - Occasion sequencer and bank ownership
+   * - ``apb_regs``, ``cfg_cdc``
+     - APB registers, configuration copy and memory access handshakes
+   * - ``txp_pipe``
+     - Transit bus, two register stages without reset
+
+Arithmetic
+----------
+
+Every step below is exact integer arithmetic. ``round_sh(v, n)`` is
+``(v + 2^(n-1)) >> n`` with an arithmetic shift (round half up), and
+``round_sh(v, 0)`` is v. ``sat16`` clips to [-32768, 32767]. The reference model
+(model/) implements exactly these steps, and the bench compares bins bit for
+bit.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+Sample n of stream s (counted from the occasion's sample 0) uses phase
+``theta = (n * NCO_FREQ[s]) mod 2^32``. Before the first occasion after a reset
+the phase starts at 0 with the working set's word, which resets to 0.
+
+The sine and cosine come from a 16-iteration CORDIC in rotation mode:
+
+- quadrant ``q = theta[31:30]``, angle ``z0 = theta[29:12]`` (18 bits, a full
+  circle is 2^20);
+- ``x0 = 19898``, ``y0 = 0``; for i = 0 to 15 with ``d = +1`` if ``z >= 0`` else
+  -1: ``x' = x - d (y >>> i)``, ``y' = y + d (x >>> i)``,
+  ``z' = z - d ATAN[i]``, where ``ATAN[i] = round(atan(2^-i) 2^20 / (2 pi))``;
+- x and y are clipped to [-32767, 32767] after the last iteration;
+- q = 0: (c, s) = (x, y); q = 1: (-y, x); q = 2: (-x, -y); q = 3: (y, -x).
+
+The mixer multiplies by cos - j sin, which moves a tone at
+``NCO_FREQ * Fs / 2^32`` to 0 Hz:
+
+- ``I' = sat16(round_sh(I c + Q s, 15))``
+- ``Q' = sat16(round_sh(Q c - I s, 15))``
+
+Decimation
+~~~~~~~~~~
+
+Rate mode 0 runs stages HB_A, HB_A, HB_B, CF (decimation 16), and rate mode 1
+runs HB_A, HB_A, HB_A, HB_B, CF (decimation 32). Every stage decimates by 2 and
+has unity gain at 0 Hz. The coefficients are Q15 and symmetric:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filter
+     - Taps
+     - Coefficients c[0] onwards, to the centre
+   * - HB_A
+     - 7
+     - -1024, 0, 9216, 16384
+   * - HB_B
+     - 11
+     - 192, 0, -1600, 0, 9600, 16384
+   * - CF
+     - 32
+     - -1, 6, 12, -30, -63, 72, 213, -101, -542, 25, 1162, 367, -2312, -1717,
+       5553, 13740 (then the same in reverse)
+
+A stage takes its input samples in pairs. The history H of a stage and stream is
+the sequence of samples of every completed pair, in order, and is zero after the
+filters are enabled. When the second sample of a pair arrives at index l of H,
+the stage gives ``y = sat16(round_sh(sum_t c[t] H[l - t], 15))`` for I and Q
+separately, t = 0 to taps - 1. A sample marked as sample 0 always starts a new
+pair: a first sample still waiting for its partner is then dropped and never
+enters H. The output made from a marked pair is marked in turn, so the last
+stage's marked output is decimated sample 0. Decimated sample d therefore
+completes with input sample ``D d + D - 1`` of the occasion (D = 16 or 32).
+
+Capture
+~~~~~~~
+
+Decimated sample d of stream s with ``u = d - CAP_OFFSET`` in [0, 1536 R) has
+repetition ``r = u div 1536`` and index ``n = u mod 1536``. Its Good-Thomas
+coordinates are ``n1 = (2 n) mod 3`` and ``n2 = (171 n) mod 512``, so that
+``n = (512 n1 + 3 n2) mod 1536``. With ``sh = log2 R``, the stored lane is
+``x >>> sh`` for r = 0 and ``lane + (x >>> sh)`` after that (I and Q apart),
+which cannot overflow.
+
+The scaling class of a 16-bit value v is 0 for v in [-8192, 8191], 1 for v in
+[-16384, 16383] outside that, and 2 otherwise. Capture keeps, per stream, the
+largest class of the values it writes in the last repetition.
+
+Bank mapping
+~~~~~~~~~~~~
+
+A point with coordinates (n1, n2) of stream s is in group ``g = n1`` (tower
+g), bank ``b = s mod 4``, row ``{s[2], n2[8:2]}`` and lane ``n2[1:0]``. Lane l is
+bits [32 l + 31 : 32 l] of the word, I in the low half. Banks are named
+``bank_g<g>_b<b>``.
+
+Transform
+~~~~~~~~~
+
+The transform of a stream is ten passes over its 1536 points. Each pass p has a
+shift ``sh_p``: ``sh_0`` is the capture's class, and ``sh_(p+1)`` is the largest
+class of the values that pass p wrote, over all three groups. The block exponent
+is ``E = sh_0 + ... + sh_9``. The rule makes overflow impossible (the 3-point
+pass grows a component by at most 3.73, a radix-2 butterfly by at most 2.83).
+
+Pass 0 is the 3-point DFT of every (row, lane) across the three groups, written
+back in place, so that group g then holds sub-sequence k1 = g. With
+``s = x1 + x2``, ``t = x1 - x2`` and ``K = 28378`` (``round(2^15 sqrt(3) / 2)``):
+
+- ``X0 = round_sh((x0 + s) 2^15, 15 + sh)``
+- ``X1.re = round_sh(x0.re 2^15 - s.re 2^14 + K t.im, 15 + sh)``,
+  ``X1.im = round_sh(x0.im 2^15 - s.im 2^14 - K t.re, 15 + sh)``
+- ``X2.re = round_sh(x0.re 2^15 - s.re 2^14 - K t.im, 15 + sh)``,
+  ``X2.im = round_sh(x0.im 2^15 - s.im 2^14 + K t.re, 15 + sh)``
+
+each followed by sat16.
+
+Passes 1 to 9 are the radix-2 DIF stages of each group's 512 points P[i]
+(i = n2). Pass p has span ``d = 2^(9 - p)``. For every i with
+``i mod 2d < d``, with ``a = P[i]``, ``b = P[i + d]``,
+``e = (i mod d) (256 / d)`` and the twiddle (c, s) of exponent e:
+
+- ``P[i] = sat16(round_sh((a + b) 2^15, 15 + sh))``
+- with ``t = a - b``: ``P[i + d].re = sat16(round_sh(t.re c + t.im s, 15 + sh))``,
+  ``P[i + d].im = sat16(round_sh(t.im c - t.re s, 15 + sh))``
+
+The twiddle always comes from the memory, also for e = 0. After pass 9,
+``P[bitrev9(k2)]`` of group k1 is bin X[k] for ``k1 = k mod 3`` and
+``k2 = k mod 512``.
+
+Output
+~~~~~~
+
+Output bin i of a stream is ``k = (START_BIN + i) mod 1536``, read from group
+``k mod 3``, bank ``s mod 4``, row ``{s[2], p[8:2]}``, lane ``p[1:0]`` with
+``p = bitrev9(k mod 512)``.
+
+Decimation engine
+-----------------
+
+Each of the two filter engines owns one history macro and one pair of
+complex-by-real multipliers, and works through a queue of pair jobs. A pairing
+stage in front of each queue holds the first sample of every (stream, stage) in
+a register, so only complete pairs enter the queue. Engine 0 runs stages 0, 2
+and 4, and engine 1 stages 1 and 3. Engine 0 serves its later-stage queue
+before its input queue. Outputs of engine 0 go to engine 1's queue; outputs of
+engine 1 go to engine 0's later-stage queue or to capture.
+
+A pair job reads the older history words of its stage, one word (two samples)
+a cycle, and writes the new pair over the oldest, so a job of a W-word filter
+takes W cycles: 4 for HB_A, 6 for HB_B and 16 for CF.
+
+History layout (word address ``32 s + base + (pointer mod size)``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Memory
+     - Stage: base, size
+   * - 0
+     - ``hist0``
+     - 0 (HB_A): 0, 4; 2 (HB_B): 8, 8
+   * - 0
+     - ``hist1``
+     - 1 (HB_A): 0, 4; 3 (CF): 16, 16
+   * - 1
+     - ``hist0``
+     - 0 (HB_A): 0, 4; 2 (HB_A): 4, 4; 4 (CF): 16, 16
+   * - 1
+     - ``hist1``
+     - 1 (HB_A): 0, 4; 3 (HB_B): 8, 8
+
+A history word holds the pair's first sample in [31:0] and its second in
+[63:32], each {Q, I}.
+
+Occupancy, in cycles per input sample against 4.07 available:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Engine 0
+     - Engine 1
+   * - 0
+     - 4/2 + 6/8 = 2.75 (68%)
+     - 4/4 + 16/16 = 2.00 (49%)
+   * - 1
+     - 4/2 + 4/8 + 16/32 = 3.00 (74%)
+     - 4/4 + 6/16 = 1.38 (34%)
+
+Transform engine schedule
+-------------------------
+
+``NUM_BFLY`` is 1, 2 or 3 radix-2 butterflies. One butterfly handles one word
+(four points) every two cycles. A pass is a list of word visits. For the
+3-point pass and for spans of 2 and 1 it is, for each row a = 0 to 127 of the
+stream's half, the words (g0, a), (g1, a), (g2, a). For spans d of 4 and more,
+with row distance ``w = d / 4``, it is, for each row a with ``a mod 2w < w``,
+the words (g0, a), (g1, a), (g2, a), (g0, a + w), (g1, a + w), (g2, a + w).
+
+- ``NUM_BFLY`` = 2: visit v is read in cycle v and written in cycle v + L, with
+  L fixed and not a multiple of 3. Each cycle reads group v mod 3 and writes
+  another group. 384 cycles a pass.
+- ``NUM_BFLY`` = 1: visit v is read in cycle 2v and written in an odd cycle.
+  768 cycles a pass.
+- ``NUM_BFLY`` = 3: one butterfly per group, each working through its own
+  visits in the same order; every active bank reads on even cycles and writes on
+  odd ones. 256 cycles a pass.
+
+Read data reach the engine's input register in the cycle after the read, through
+the bank's 2:1 column selection, the tower's 4:1 selection and the lane
+selection. Each pass waits for its last write and for the class of its outputs
+before the next pass starts.
+
+Cycle budget per stream: ten passes and a drain each, about 3,950 cycles for
+``NUM_BFLY`` = 2 (bench limit 4,600), 7,800 for 1 and 2,700 for 3.
+
+Bank ownership
+--------------
+
+Capture and APB use the banks only while the core is idle or capturing (APB only
+when idle). The engine transforming stream s uses bank ``s mod 4`` of each
+tower, and the output unit, sending stream s - 1, bank ``(s - 1) mod 4``. Every
+bank has its own address, enable and write registers, so engine and output
+never share a bank, and each tower has a 128-bit engine read path and a 32-bit
+output lane path. The RTL asserts that no macro gets two requests in one cycle.
+
+Drain budget
+------------
+
+From the occasion's last input sample to the last beat, with ``NUM_BFLY`` = 2:
+filter processing latency (under 1 us), eight transforms of at most 4,600
+cycles, and the last stream's 420 beats: under 38 us against the 100 us limit.
