@@ -112,8 +112,8 @@ rate mode 1. Beats are dropped without an event while the filters are disabled
 or clearing, and while the core is in reset.
 
 The filters accept bursts of back-to-back beats. Their input queue holds 16
-samples. A beat that finds it full is dropped and sets ``FILT_OVF``. At the
-stated average rate and bursts of up to 16 beats this does not happen.
+pairs of samples. A beat that finds it full is dropped and sets ``FILT_OVF``. At
+the stated average rate and bursts of up to 16 beats this does not happen.
 
 Occasions
 ---------
@@ -141,6 +141,10 @@ transform is done and the stream before it has been sent. The engine starts a
 stream only when the output unit has sent the whole stream two places before
 it, so a long TREADY stall holds the engine and no data are lost. The core is
 idle again when the last beat of the last stream has been accepted.
+
+If the filters stop (``FILT_EN`` cleared) while an occasion is armed or
+capturing, the occasion is abandoned: the core returns to idle and sends no bins
+for it.
 
 Bin stream
 ----------

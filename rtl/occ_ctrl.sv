@@ -78,6 +78,8 @@ module occ_ctrl (
   end
 
   // OCCASION STATE
+  // Stopping the filters abandons an occasion that is still armed or
+  // capturing, because no more decimated samples would arrive.
   assign stream_total = four_streams ? 4'd4 : 4'd8;
   assign last_out = out_count == stream_total - 4'd1;
 
@@ -87,8 +89,10 @@ module occ_ctrl (
     end else begin
       case (state)
         IDLE:    if (occ_arm) state <= ARMED;
-        ARMED:   if (occ_start) state <= CAPTURE;
-        CAPTURE: if (cap_done) state <= DRAIN;
+        ARMED:   if (!filt_run) state <= IDLE;
+                 else if (occ_start) state <= CAPTURE;
+        CAPTURE: if (!filt_run) state <= IDLE;
+                 else if (cap_done) state <= DRAIN;
         default: if (out_done && last_out) state <= IDLE;
       endcase
     end
