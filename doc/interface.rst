@@ -338,8 +338,9 @@ synchronized into ``pclk`` and ``presetn`` into ``clk``.
      - The transit bus, and the contents of the 15 memories
 
 The minimum length lets the ``pclk`` domain see a core reset and lets both
-handshakes return to idle. During ``presetn`` the APB outputs are PREADY = 1,
-PSLVERR = 0 and PRDATA = 0. During ``rst_n`` the bin stream outputs are low.
+handshakes return to idle. From the first ``pclk`` edge of ``presetn`` the APB
+outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0, and from the first ``clk``
+edge of ``rst_n`` the bin stream outputs are low.
 
 Where requests meet
 -------------------

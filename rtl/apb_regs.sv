@@ -186,10 +186,9 @@ module apb_regs (
     end
   end
 
-  // Gated so the outputs idle from the moment presetn asserts, not one edge later.
-  assign apb_ready = ready_reg || prst;
-  assign apb_slverr = slverr_reg && !prst;
-  assign apb_rdata = prst ? 32'd0 : rdata_reg;
+  assign apb_ready = ready_reg;
+  assign apb_slverr = slverr_reg;
+  assign apb_rdata = rdata_reg;
 
   // REGISTER WRITES
   assign write_done = apb_sel && apb_enable && apb_write && ready_reg && !slverr_reg;

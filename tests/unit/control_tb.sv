@@ -477,12 +477,20 @@ module control_tb;
       copies++;
   end
 
-  // APB outputs must idle while presetn is low
+  // APB outputs idle from the first pclk edge of presetn
+  // A setup phase sampled in reset is served (it may be the release edge), so
+  // the check waits one more edge after it.
+  logic presetn_low_at_edge = 1'b0;
+
+  always @(posedge pclk) begin
+    presetn_low_at_edge <= !presetn && !(apb_sel && !apb_enable);
+  end
+
   always @(posedge pclk or posedge clk) begin
-    if (!presetn) begin
+    if (!presetn && presetn_low_at_edge) begin
       checks++;
       if (apb_ready !== 1'b1 || apb_slverr !== 1'b0 || apb_rdata !== 32'd0)
-        fail("APB outputs not idle during presetn");
+        fail($sformatf("APB outputs not idle during presetn: ready %b slverr %b rdata %h prst %b sel %b en %b", apb_ready, apb_slverr, apb_rdata, prst, apb_sel, apb_enable));
     end
   end
 

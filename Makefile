@@ -1,0 +1,112 @@
+include tools/tools.mk
+
+TOP := prach_fde
+NUM_BFLY ?= 2
+THREADS ?= 8
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/$(TOP).toml
+TEST_CHECKS ?= lock,design,bench,mutants
+
+RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv)))
+
+BUILD := $(CURDIR)/build/$(TOP)
+
+.DELETE_ON_ERROR:
+.PHONY: synth sweep vt-share floorplan place placed cts route final signoff early equiv equiv-placed check-floorplan test clean
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(NUM_BFLY))
+	$(PYTHON) scripts/cell_count.py $(NETLIST) | tee $(SYNTH_DIR)/cell_count.txt
+	$(PYTHON) tools/synth_paths.py $(SYNTH_DIR)/endpoints.txt | tee $(SYNTH_DIR)/unit_paths.txt
+
+# Cell counts for each number of butterflies.
+sweep:
+	for count in 1 2 3; do \
+		mkdir -p build/synth/bfly$$count && \
+		$(call synthesize,build/synth/bfly$$count,$$count) && \
+		$(PYTHON) scripts/cell_count.py build/synth/bfly$$count/$(TOP).v > build/synth/bfly$$count/cell_count.txt || exit 1; \
+	done
+	grep -H "^total" build/synth/bfly*/cell_count.txt
+
+vt-share: $(NETLIST)
+	$(PYTHON) scripts/vt_share.py $(NETLIST)
+
+# LAYOUT
+FLOW_RESULTS := $(BUILD)/results/asap7/$(TOP)/base
+FLOW_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+FLOW_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(NETLIST) \
+	-o $(FLOW_NETLIST) -o $(FLOW_SDC)
+
+# The flow takes the netlist as it is. A new one makes every later stage stale.
+$(FLOW_NETLIST): $(NETLIST) constraints/func.sdc constraints/common.sdc
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp $(NETLIST) $(FLOW_NETLIST)
+	cp constraints/func.sdc $(FLOW_SDC)
+
+floorplan: $(FLOW_NETLIST)
+	$(FLOW) floorplan
+
+place: $(FLOW_NETLIST)
+	$(FLOW) place
+
+cts: $(FLOW_NETLIST)
+	$(FLOW) cts
+
+route: $(FLOW_NETLIST)
+	$(FLOW) route
+
+final: $(FLOW_NETLIST)
+	$(FLOW) finish
+	mkdir -p $(BUILD)/final
+	$(call export_layout,$(FLOW_RESULTS)/6_final.odb,$(BUILD)/final/$(TOP).def,$(BUILD)/final/$(TOP).v)
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final/$(TOP).gds
+
+# PLACED LAYOUT
+PLACED_DIR := $(BUILD)/placed
+FLOORPLAN_DEF := $(PLACED_DIR)/floorplan.def
+PLACED_DEF := $(PLACED_DIR)/$(TOP).def
+PLACED_NETLIST := $(PLACED_DIR)/$(TOP).v
+
+placed: place
+	mkdir -p $(PLACED_DIR)
+	$(call export_layout,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOORPLAN_DEF))
+	$(call export_layout,$(FLOW_RESULTS)/3_place.odb,$(PLACED_DEF),$(PLACED_NETLIST))
+
+check-floorplan: placed
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+
+# EQUIVALENCE
+equiv: $(NETLIST)
+	$(call prove,$(NETLIST),$(SYNTH_DIR)/hints,$(BUILD)/equiv/synth)
+
+equiv-placed: placed
+	$(call prove,$(PLACED_NETLIST),$(SYNTH_DIR)/hints,$(BUILD)/equiv/placed)
+
+# SIGN-OFF
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+early: placed
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+
+test:
+	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS)
+	$(MAKE) placed
+	$(MAKE) vt-share
+	$(MAKE) equiv-placed
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD) build/synth
