@@ -216,6 +216,11 @@ changes nothing. Register accesses take no wait state; memory accesses through
      - RW1C
      - 0
      - [0] ``STROBE_IGN``, [1] ``ID_ERR``, [2] ``FILT_OVF``
+   * - 0x018
+     - ``CAPS``
+     - RO
+     - 
+     - [1:0] number of radix-2 butterflies in the transform engine (1, 2 or 3)
    * - 0x020 + 4s
      - ``NCO_FREQ``\ s
      - RW

@@ -1,5 +1,7 @@
 // APB3 register file and the pclk side of the configuration and memory handshakes.
-module apb_regs (
+module apb_regs #(
+  parameter int NUM_BFLY = 2
+) (
   input  logic             pclk,
   input  logic             prst,
   input  logic             core_rst,          // rst_n synchronized into pclk
@@ -50,6 +52,7 @@ module apb_regs (
   localparam logic [9:0] WORD_START_BIN  = 10'h003;
   localparam logic [9:0] WORD_STATUS     = 10'h004;
   localparam logic [9:0] WORD_EVENTS     = 10'h005;
+  localparam logic [9:0] WORD_CAPS       = 10'h006;
   localparam logic [9:0] WORD_MEM_ADDR   = 10'h010;
   localparam logic [9:0] WORD_MEM_CMD    = 10'h011;
 
@@ -140,6 +143,10 @@ module apb_regs (
       end
       WORD_EVENTS: begin
         read_value = {29'd0, events_sync};
+      end
+      WORD_CAPS: begin
+        read_only = 1'b1;
+        read_value = {30'd0, 2'(NUM_BFLY)};
       end
       10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h00F: begin
         read_value = nco_freq[word[2:0]];

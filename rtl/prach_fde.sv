@@ -376,7 +376,9 @@ module prach_fde #(
   );
 
   // REGISTERS AND CROSSING
-  apb_regs u_apb_regs (
+  apb_regs #(
+    .NUM_BFLY (NUM_BFLY)
+  ) u_apb_regs (
     .pclk            (pclk),
     .prst            (prst),
     .core_rst        (core_rst_pclk),

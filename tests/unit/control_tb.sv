@@ -538,9 +538,10 @@ module control_tb;
   task automatic test_registers();
     logic [31:0] rdata;
     logic [31:0] value;
-    logic [11:0] unlisted [7] = '{12'h018, 12'h01C, 12'h048, 12'h04C, 12'h060, 12'h100, 12'hFFC};
+    logic [11:0] unlisted [7] = '{12'h070, 12'h01C, 12'h048, 12'h04C, 12'h060, 12'h100, 12'hFFC};
 
     apb_expect(ADDR_ID, 32'h5052_4631);
+    apb_expect(12'h018, 32'd2);
     apb_expect(ADDR_CTRL, 32'd0);
     apb_expect(ADDR_CAP_OFFSET, 32'd0);
     apb_expect(ADDR_START_BIN, 32'd0);
