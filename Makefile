@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: synth sweep vt-share floorplan place placed cts route final signoff early equiv equiv-placed check-floorplan test clean
+.PHONY: synth sweep vt-share floorplan place placed cts route final signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -86,6 +86,10 @@ placed: place
 check-floorplan: placed
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
 
+# The check must fail on a floorplan that breaks every target.
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py tests/cases/bad_floorplan.def --floorplan tests/cases/bad_floorplan.def
+
 # EQUIVALENCE
 equiv: $(NETLIST)
 	$(call prove,$(NETLIST),$(SYNTH_DIR)/hints,$(BUILD)/equiv/synth)
@@ -107,6 +111,7 @@ test:
 	$(MAKE) equiv-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD) build/synth

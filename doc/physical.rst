@@ -1,0 +1,302 @@
+prach_fde floorplan, clocking and power
+=======================================
+
+The block is one flat ASAP7 level with fifteen memories. The twelve capture
+banks stand in three towers across the middle of the core, the filter and
+control logic fills the west region, and the output unit sits in the east
+region beside the bin pins. The floorplan is generated from the synthesized
+netlist on every run, so the outline follows the design as it grows.
+
+Outline
+-------
+
+We size the core from the synthesized netlist:
+
+- standard cells, with every flop that will become a scan flop counted at the
+  scan flop's area;
+- tap and end cells, estimated from the rows that the towers cut;
+- the fifteen memories.
+
+The sum is divided by 0.52, and the core gets a width to height ratio of
+1.6:1, with the height a multiple of two rows. A margin of 2.16 um (eight
+rows) lies between core and die on every side. The towers set a floor of
+168 um on the core height.
+
+.. list-table:: Outline of the first full netlist (63,451 cells)
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells
+     - 10,368.0
+   * - Scan flops over plain flops (17,553 flops)
+     - 1,279.6
+   * - Taps and end cells (estimate)
+     - 504.8
+   * - Memories (12 banks, 2 history, 1 twiddle)
+     - 18,619.4
+   * - Core at 52%
+     - 59,182 (307.854 x 192.240 um)
+
+The tap estimate is generous (the run placed 8,785 cells, 256 um2), so the
+floorplan measures 51.6%.
+
+Towers and regions
+------------------
+
+A tower holds the four banks of one group g (g = 0, 1, 2 from west to east) in
+two columns of two. The pin edges of both columns face the tower's vertical
+channel, and every ``rd_out`` pin lies near the tower's mid-height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Column
+     - Level
+     - Orientation
+   * - ``bank_g<g>_b0``
+     - west
+     - lower
+     - R180
+   * - ``bank_g<g>_b1``
+     - west
+     - upper
+     - MY
+   * - ``bank_g<g>_b2``
+     - east
+     - lower
+     - MX
+   * - ``bank_g<g>_b3``
+     - east
+     - upper
+     - R0
+
+The lower banks are flush with the south core edge and the upper banks with
+the north edge. The channels of towers 0 and 2 are 15 um wide and hold the
+bank registers and read selections. Tower 1's channel is 35 um wide, because
+it also holds the transform engine. A tower is therefore 48.44 um or 68.44 um
+wide, and the three add up to 165.32 um.
+
+The towers abut each other. A gap narrower than 14 um would hold rows that
+get no tap cell. The width left beside the towers is shared 65:40 between
+the west and east regions, which gives 88.18 um and 54.35 um on the present
+outline. The 24.24 um between the upper and lower banks is open to cells.
+
+``hist0``, ``hist1`` and ``twiddle`` stand in one column against tower 0's
+west column, 1.08 um apart and centred on the core's mid-height, in R0 so
+that their pins face the filter logic to the west.
+
+Every memory gets a keep-out of 1.08 um (four rows), both as a placement halo
+and as the gap left by the rows. Memories are found by master and instance
+name (``bank_g<g>_b<b>``, ``hist0``, ``hist1``, ``twiddle``), never by a fixed
+list.
+
+Transit bus
+-----------
+
+The transit bus enters on the north edge and leaves on the south edge above
+and below the east region, which has the least logic. Its first stage is fenced
+into an 18 um band along the north core edge and its second stage into the
+same band along the south edge, both as wide as the pin row plus 4 um each
+side. The flops are found from the ports through at most one buffer or
+inverter (257 in each stage).
+
+Pins
+----
+
+Pins sit on every second M4 track of the west and east edges and every second
+M5 track of the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Pins, in order
+   * - West
+     - upper third
+     - ``pclk``, ``presetn``, ``apb_addr``, ``apb_sel``, ``apb_enable``,
+       ``apb_write``, ``apb_wdata``, ``apb_rdata``, ``apb_ready``,
+       ``apb_slverr`` (north to south, buses MSB first)
+   * - West
+     - middle third
+     - ``rst_n``, ``occ_strobe``, ``s_axis_smp_tvalid``,
+       ``s_axis_smp_tuser``, ``s_axis_smp_tdata``
+   * - West
+     - lower third
+     - ``scan_en``, ``scan_mode``, then ``scan_in[i]`` and ``scan_out[i]``
+       in pairs from i = 15 down to 0
+   * - East
+     - middle half
+     - ``m_axis_bin_tdata``, ``m_axis_bin_tkeep``, ``m_axis_bin_tuser``,
+       ``m_axis_bin_tlast``, ``m_axis_bin_tvalid``, ``m_axis_bin_tready``
+   * - North
+     - above the east region
+     - ``txp_in_data[255:0]``, ``txp_in_valid`` (west to east)
+   * - South
+     - below the east region
+     - ``txp_out_data[255:0]``, ``txp_out_valid`` (west to east)
+   * - South
+     - midpoint of the die
+     - ``clk``
+
+The ``clk`` pin falls at the foot of tower 1's channel, where the clock trunk
+starts.
+
+Yield rules
+-----------
+
+The fab's rules hold from the first floorplan:
+
+- Every cell with five or more signal pins, scan flops and full adders
+  included, keeps one empty site on each side. The padding is set before
+  every placement step, and only filler may use the gap.
+- One track in four on M6 and M7 is a routing blockage across the whole die.
+  No wire of any kind is drawn there, power included.
+- Clock nets above the leaf drivers run on M5 and M6 only.
+
+The padded masters and the reserved tracks are read from the installed
+platform, so a new kit release gives a new list.
+
+Routing layers
+--------------
+
+Signals use M2 to M7. M8 and M9 carry power only. With one M6 and M7 track in
+four reserved, signals keep 75% of both layers, less the power landings below.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, VDD and VSS 0.192 apart
+     - 0.12
+     - 5.376
+   * - M6, M7
+     - single-cut landings of the M5 to M8 stacks only
+     - 0.032 to 0.054
+     - 
+   * - M8
+     - horizontal straps, VDD and VSS 5.12 apart
+     - 1.6
+     - 10.24
+   * - M9
+     - vertical straps, supply pins
+     - 1.6
+     - 10.24
+
+The two strap pitches are whole multiples of four tracks on the layer above:
+5.376 um is 84 M7 tracks and 10.24 um is 160 M6 tracks. The stacks land two
+tracks after a reserved one, and the second net of each pair three M7 tracks
+(0.192 um) or eighty M6 tracks (5.12 um) further on, so no landing touches a
+reserved track. The memories' M4 supply pins are joined through the M5
+straps that cross them. Vias between M8 and M9 use a cut pitch of 0.114 um.
+The platform gives M8 and M9 no resistance, so the final report sets 8.4e-3
+and 8.9e-3 for them.
+
+Power takes two M6 tracks in 160 and two M7 tracks in 84, and on those only a
+0.054 um landing every 5.376 um (M6) or 10.24 um (M7), about 1% of their
+length.
+
+IR drop
+-------
+
+The limit is 2% of 0.7 V, 14 mV on each rail. We budget 120 mW, of which
+42 mW are the memories (3 mW a bank, 2 mW each for the history and twiddle
+memories), which is 171 mA a rail. The platform gives 11.8 ohm for a V5 cut
+and 8.2 ohm for V6 and V7 cuts, so one M5 to M8 stack is 28.2 ohm.
+
+- Stacks: 57 M5 columns by 18 M8 rows give 1,026 stacks a rail, 27.5 mOhm in
+  parallel, so 4.7 mV with the current spread evenly.
+- M5 straps: 3.9 ohm/um at 0.12 um. A strap segment of 10.24 um between two
+  stacks feeds 55 um2 of logic (157 uA), which drops I R / 8 = 0.8 mV.
+- Rails and the M2 to M5 stacks: 4 uA per rail segment, under 0.2 mV.
+- Memories: a bank draws 4.3 mA through about 24 stacks of its own (3 M5
+  columns by 8 M8 rows over 16.72 x 84 um), 5.0 mV above the grid's mean.
+
+This adds up to about 6 mV (0.85%) in the logic and 10 mV (1.4%) over a bank,
+with the M9 straps as the feed points. The drop rises with the real power,
+which the final report will give.
+
+Clocking
+--------
+
+``clk`` enters at the south midpoint, at the foot of tower 1's channel. Clock
+nets whose every load is a tree buffer are held to M5 and M6 before global
+routing, and the leaf nets take the ordinary layers. The tree is estimated on
+M5 (19 ohm/um) rather than the platform's 51 ohm/um. We budget 300 ps of
+insertion delay and 30 ps of skew at the flops.
+
+Read path
+---------
+
+A bank read leaves the macro 240 ps after the clock (typical view, 10%
+derate). The worst such path at global placement, from ``bank_g0_b3`` into the
+output unit's data register, arrives at 746 ps against 946 ps required, with
+200 ps to spare for the tree's skew and for routing.
+
+Scan
+----
+
+After the floorplan every plain flop becomes its scan twin (``DFFHQNx<n>`` to
+``SDFHx<n>``). The scan flops have only QN, so the chains invert. The reset
+synchronizers (asynchronous flops) and the flops of every ``sync_cell``
+instance stay plain. Every clock gate's SE goes to ``scan_en``, which the
+resizer then buffers.
+
+After a first global placement the flops are stitched by location into 16
+chains. The ``pclk`` flops form chain 0. The ``clk`` flops are cut into 15
+slabs of equal count from west to east, and each slab runs from south to
+north. A flop that samples another clock's flop never ends a chain.
+
+.. list-table:: Scan on the first full netlist
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Scan flops
+     - 17,553
+   * - Plain synchronizer flops
+     - 20
+   * - Clock gates tied to ``scan_en``
+     - 1,143
+   * - Chain 0 (``pclk``)
+     - 760 flops
+   * - Chains 1 to 15 (``clk``)
+     - 1,119 or 1,120 flops
+
+Results at placement
+--------------------
+
+First full netlist, slow corner with the constraints' derates, ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst functional setup slack, ``clk``
+     - +6.5 ps (``u_decim_engine.u_engine0.first_i_low[22]``)
+   * - Worst bank read path
+     - +199.7 ps
+   * - Worst ``pclk`` setup slack
+     - +4,959 ps
+   * - Global route, edges over the derated capacity
+     - 271 (272 tracks), all within the layers' real capacity
+
+Two path sets still fail in the functional constraints, both through scan
+ports: ``scan_out[13]`` misses its 400 ps output budget by 5 ps, and paths
+between ``scan_in``/``scan_out`` and the chains' ``clk`` flops fall under the
+1 ns limit between ``pclk`` and ``clk`` (-3,358 ps), because the scan ports
+are timed against ``pclk``. Both belong to the shift mode.
