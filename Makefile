@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 TOP := prach_fde
-NUM_BFLY ?= 2
+NUM_BFLY ?= 1
 THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff

@@ -1,6 +1,6 @@
 // Long-format PRACH frequency-domain extractor for one carrier.
 module prach_fde #(
-  parameter int NUM_BFLY = 2
+  parameter int NUM_BFLY = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
