@@ -64,8 +64,14 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=back2back +phase=36",
+      "+test=tready",
+      "+test=errors",
+      "+test=memory",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -250,7 +250,9 @@ selection. Each pass waits for its last write and for the class of its outputs
 before the next pass starts.
 
 Cycle budget per stream: ten passes and a drain each, about 3,950 cycles for
-``NUM_BFLY`` = 2 (bench limit 4,600), 7,800 for 1 and 2,700 for 3.
+``NUM_BFLY`` = 2, 7,800 for 1 and 2,700 for 3. The bench holds two
+butterflies to 4,600 cycles a stream, the requirement's figure, and one
+butterfly to twice that, which keeps eight streams within the drain limit.
 
 Bank ownership
 --------------

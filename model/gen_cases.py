@@ -31,6 +31,10 @@ STANDARD = {
                   "--occasion +16000:0:5:839:%s") % (
         nco_words(MODE0_RATE, [-2.0, -1.5, -1.0, -0.5, 0.5, 1.0, 1.5, 2.0]),
         nco_words(MODE0_RATE, [11.0, -3.3, 8.8, -14.4, 0.2, 5.5, -9.9, 1.1])),
+    "back2back_old": ("--mode 0 --seed 0x4c957f2d --amp-shift 0 --occasion 1600:0:20:0:%s "
+                      "--occasion +16000:0:5:839:%s") % (
+        nco_words(MODE0_RATE, [-2.0, -1.5, -1.0, -0.5, 0.5, 1.0, 1.5, 2.0]),
+        nco_words(MODE0_RATE, [-2.0, -1.5, -1.0, -0.5, 0.5, 1.0, 1.5, 2.0])),
     "config_old": "--mode 0 --seed 0x3a8f05c5 --amp-shift 1 --occasion 96:0:2:100:%s" % nco_words(
         MODE0_RATE, [1.0, -2.0, 3.0, -4.0, 5.0, -6.0, 7.0, -8.0]),
     "config_new": "--mode 0 --seed 0x3a8f05c5 --amp-shift 1 --occasion 96:0:2:100:%s" % nco_words(
