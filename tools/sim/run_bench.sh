@@ -1,9 +1,8 @@
 #!/bin/bash
-# Runs the top bench: Poppy by default, --verilator for the sign-off simulator,
-# --long adds the configuration sweep, --random adds random-start reset runs.
 set -u
 cd "$(dirname "$0")/../.."
 
+usage="usage: tools/sim/run_bench.sh [--verilator] [--long] [--random] [TEST...]"
 simulator=poppy
 long=0
 random=0
@@ -13,7 +12,8 @@ for argument in "$@"; do
     --verilator) simulator=verilator ;;
     --long) long=1 ;;
     --random) random=1 ;;
-    -h|--help) sed -n 2,3p "$0"; exit 0 ;;
+    -h|--help) echo "$usage"; exit 0 ;;
+    -*) echo "$usage"; exit 2 ;;
     *) selected+=("$argument") ;;
   esac
 done
@@ -23,27 +23,29 @@ mkdir -p "$build/logs"
 
 # FILES
 files="$build/files.f"
+list=$(mktemp)
 if [ -f design.json ]; then
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"]))' > "$files"
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$list"
 else
-  ls rtl/*.sv > "$files"
+  ls rtl/*.sv > "$list"
 fi
-ls tb/models/*.sv >> "$files"
-cat tools/sim/bench.f >> "$files"
+ls tb/models/*.sv >> "$list"
+cat tools/sim/bench.f >> "$list"
+awk '!seen[$0]++' "$list" > "$files"
+rm -f "$list"
 
 # RUNS
+# The first six are the sign-off runs; --long adds the slow ones.
 runs=(
   "+test=workload"
-  "+test=format2"
-  "+test=back2back"
+  "+test=back2back +phase=36"
   "+test=tready"
   "+test=errors"
   "+test=memory"
   "+test=resets"
-  "+test=config +phase=4"
 )
 if [ "$long" = 1 ]; then
-  runs+=("+test=config_sweep")
+  runs+=("+test=format2" "+test=config +phase=37" "+test=config_sweep")
 fi
 if [ "${#selected[@]}" -gt 0 ]; then
   runs=()
@@ -53,14 +55,14 @@ if [ "${#selected[@]}" -gt 0 ]; then
 fi
 
 # BUILD
+verilator_options=(--binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module prach_fde_tb)
 if [ "$simulator" = verilator ]; then
-  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module prach_fde_tb \
-    -Mdir "$build/verilator" -f "$files" > "$build/logs/verilator_build.log" 2>&1 \
+  verilator "${verilator_options[@]}" -Mdir "$build/verilator" -f "$files" \
+    > "$build/logs/verilator_build.log" 2>&1 \
     || { echo "verilator build failed, see $build/logs/verilator_build.log"; exit 1; }
   if [ "$random" = 1 ]; then
-    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module prach_fde_tb \
-      --x-initial unique --x-assign unique -Mdir "$build/verilator_random" -f "$files" \
-      > "$build/logs/verilator_random_build.log" 2>&1 \
+    verilator "${verilator_options[@]}" --x-initial unique --x-assign unique \
+      -Mdir "$build/verilator_random" -f "$files" > "$build/logs/verilator_random_build.log" 2>&1 \
       || { echo "verilator random-start build failed"; exit 1; }
   fi
 fi
@@ -72,20 +74,22 @@ run_one() {
   local label="$1"
   shift
   local log="$build/logs/$label.log"
-  local started=$SECONDS
+  local started
+  local seconds
   local status
   local last
+  started=$(date +%s.%N)
   "$@" > "$log" 2>&1
   status=$?
-  last=$(grep -v '^\s*$' "$log" | tail -n 1)
+  seconds=$(echo "$(date +%s.%N) - $started" | bc)
+  last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -n 1)
   if [ "$status" = 0 ] && [ "$last" = "BENCH PASS" ] \
-     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'ERROR' -e 'Assertion failed' "$log"; then
     passed=$((passed + 1))
-    printf '%-28s pass  %4d s  %s\n' "$label" $((SECONDS - started)) \
-      "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    printf '%-32s pass %7.2f s  %s\n' "$label" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
   else
     failed=$((failed + 1))
-    printf '%-28s FAIL  %4d s  %s\n' "$label" $((SECONDS - started)) "$last"
+    printf '%-32s FAIL %7.2f s  %s\n' "$label" "$seconds" "$last"
   fi
 }
 
@@ -101,8 +105,8 @@ for plusargs in "${runs[@]}"; do
   seed=$((seed + 1))
 done
 
-# Reset runs from a random start state.
-if [ "$random" = 1 ] || [ "$simulator" = poppy ] && [ "${#selected[@]}" = 0 ]; then
+# Reset runs from a random start state of the design.
+if [ "${#selected[@]}" = 0 ] && { [ "$simulator" = poppy ] || [ "$random" = 1 ]; }; then
   for start in 11 12; do
     if [ "$simulator" = verilator ]; then
       run_one "verilator_resets_random_$start" "$build/verilator_random/Vprach_fde_tb" \
