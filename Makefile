@@ -84,7 +84,7 @@ placed: place
 	$(call export_layout,$(FLOW_RESULTS)/3_place.odb,$(PLACED_DEF),$(PLACED_NETLIST))
 
 check-floorplan: placed
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 # The check must fail on a floorplan that breaks every target.
 check-floorplan-bad:
