@@ -81,7 +81,7 @@ module decim_engine (
   // HISTORY ACCESS WHILE IDLE
   logic       debug;
   logic [1:0] debug_read;
-  logic [1:0] debug_select;
+  logic       debug_select;
   logic [1:0] debug_done;
   logic       clear;
   logic [1:0] side_valid;
@@ -111,14 +111,16 @@ module decim_engine (
     end
   end
 
+  // The select is a held field of the APB side, so it is taken only with the request.
   always_ff @(posedge clk) begin
-    debug_select <= {debug_select[0], dbg_sel};
+    if (dbg_req)
+      debug_select <= dbg_sel;
   end
 
   // The read data register has no reset and keeps the last word read.
   always_ff @(posedge clk) begin
     if (debug_read[1])
-      dbg_rdata <= debug_select[1] ? hist1_rdata : hist0_rdata;
+      dbg_rdata <= debug_select ? hist1_rdata : hist0_rdata;
   end
 
   assert property (@(posedge clk) disable iff (rst) dbg_req |-> filt_idle)

@@ -2,9 +2,12 @@ include = "signoff/prach_fde.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/prach_fde/final/prach_fde.def"
+
 [files]
 synth = "build/prach_fde/synth/prach_fde.v"
-def = "build/prach_fde/final/prach_fde.def"
+def = "$layout"
 gds = "build/prach_fde/final/prach_fde.gds"
 
 # MODES
@@ -53,3 +56,42 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word aligned, so the two byte-address bits are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_req", "u_apb_regs.mem_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.cfg_valid", "u_cfg_cdc.core_busy", "u_cfg_cdc.core_events", "u_cfg_cdc.core_filt_run", "u_cfg_cdc.mem_ack"]
+reason = "request and acknowledge levels of the two handshakes, and status levels, each held for several cycles of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset pin, asserted at once and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_*"]
+reason = "configuration copy held stable from the request until the acknowledge; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.mem_data", "u_apb_regs.mem_row", "u_apb_regs.mem_macro", "u_apb_regs.mem_write"]
+reason = "memory request fields held stable until the acknowledge; the core uses them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.mem_err", "u_cfg_cdc.mem_rdata"]
+reason = "read data and status loaded before the acknowledge rises and held until the next request; the APB side takes them on the synchronized acknowledge"
