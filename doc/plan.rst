@@ -6,7 +6,9 @@ radio unit. It turns one carrier's eight antenna streams into 839-bin spectra
 for the fronthaul framer, and the chip holds two of them, one per carrier. It is
 one flat level on ASAP7, clocked at 1.0 GHz. Ports, registers and what they do
 are given in the interface note; this note gives the structure, the arithmetic,
-the schedules and the budgets.
+the schedules and the budgets. The floorplan, clock tree and power grid are
+specified in the note on floorplan, clocking and power, and what the chip
+provides and receives in the integration notes.
 
 Data flow
 ---------
