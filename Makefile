@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: synth sweep vt-share floorplan place placed cts route final signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -66,11 +66,49 @@ cts: $(FLOW_NETLIST)
 route: $(FLOW_NETLIST)
 	$(FLOW) route
 
-final: $(FLOW_NETLIST)
+# The ECO's database stands in for the routed one, so the finishing stage takes it.
+eco: route
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+
+final: eco
 	$(FLOW) finish
 	mkdir -p $(BUILD)/final
 	$(call export_layout,$(FLOW_RESULTS)/6_final.odb,$(BUILD)/final/$(TOP).def,$(BUILD)/final/$(TOP).v)
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final/$(TOP).gds
+
+# LAYOUT REPORTS
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+
+yield-report:
+	$(PYTHON) scripts/yield_report.py $(FINAL_DEF)
+
+clock-report:
+	$(PYTHON) scripts/clock_report.py $(FINAL_ODB)
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF)
+
+# Both reports must fail on a layout that breaks every rule.
+yield-report-bad:
+	! $(PYTHON) scripts/yield_report.py tests/cases/bad_yield.def
+
+clock-report-bad:
+	! $(PYTHON) scripts/clock_report.py tests/cases/bad_clock.def --parasitics placement --sdc tests/cases/bad_clock.sdc --modes func
+
+# HAND-OFF VIEWS
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc \
+		$(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp constraints/shift.sdc $(HANDOFF_DIR)/prach_fde_shift.sdc
+	cp $(BUILD)/final/$(TOP).gds $(HANDOFF_DIR)/$(TOP).gds
 
 # PLACED LAYOUT
 PLACED_DIR := $(BUILD)/placed

@@ -92,6 +92,12 @@ and as the gap left by the rows. Memories are found by master and instance
 name (``bank_g<g>_b<b>``, ``hist0``, ``hist1``, ``twiddle``), never by a fixed
 list.
 
+The memories' M4 pins are 0.288 um apart and must sit on the M4 tracks
+(0.012 + 0.048 k um), or the router finds no access point. After placement
+each memory moves by less than one track pitch towards the core until its
+pins are on tracks: the lower banks by +0.024 um, the upper banks by
+-0.036 um and the west memories by +0.006 um.
+
 Transit bus
 -----------
 
@@ -226,17 +232,119 @@ and 8.2 ohm for V6 and V7 cuts, so one M5 to M8 stack is 28.2 ohm.
   columns by 8 M8 rows over 16.72 x 84 um), 5.0 mV above the grid's mean.
 
 This adds up to about 6 mV (0.85%) in the logic and 10 mV (1.4%) over a bank,
-with the M9 straps as the feed points. The drop rises with the real power,
-which the final report will give.
+with the M9 straps as the feed points.
+
+The first routed layout does not meet this. At the typical corner with the
+flow's default activity it draws 136 mW, and the static drop is well over
+the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed points
+     - VDD worst
+     - VDD mean
+     - VSS worst
+   * - Every M9 strap
+     - 29.9 mV (4.3%)
+     - 5.6 mV
+     - 31.1 mV (4.4%)
+   * - One point a rail every 50 um (``scripts/power_sources.py``)
+     - 37.7 mV (5.4%)
+     - 11.3 mV
+     - 38.7 mV (5.5%)
+
+The worst pins lie in tower 2's channel between the upper banks, around
+(226, 118) to (233, 127) um, and a quarter of all supply pins see more than
+14 mV. The feed points alone do not explain it, since the grid fed over
+every strap still drops 30 mV there, so the single-cut M5 to M8 stacks and
+the channel's share of the straps come first in the next pass.
+
+The feed points are listed by ``scripts/power_sources.py`` from the routed
+DEF: one point every 50 um along each rail's M9 straps, on the strap nearest
+to each 50 um column, with the VSS columns 25 um to the east of the VDD
+columns.
 
 Clocking
 --------
 
-``clk`` enters at the south midpoint, at the foot of tower 1's channel. Clock
-nets whose every load is a tree buffer are held to M5 and M6 before global
-routing, and the leaf nets take the ordinary layers. The tree is estimated on
-M5 (19 ohm/um) rather than the platform's 51 ohm/um. We budget 300 ps of
-insertion delay and 30 ps of skew at the flops.
+``clk`` enters at the south midpoint, at the foot of tower 1's channel. A
+BUFx12 at the pin drives a trunk straight up tower 1's channel on M5 to a
+second BUFx12 at the core centre, and the tree builder grows the tree from
+there, with a skew aim of 40 ps. Both trunk buffers are legalized, fixed and
+kept from the builder, which otherwise moves them. The tree is built from
+SLVT buffers (BUFx4 to BUFx12, BUFx12 at the upper levels) and estimated on
+M5 (19 ohm/um) rather than the platform's 51 ohm/um. The one level of gating
+is the inferred clock gates. ``pclk`` gets a small tree of its own.
+
+The memories are taken off the clock before the tree is built, so that the
+builder does not give them a macro tree of their own. Afterwards each memory
+gets a copy of the nearest ungated leaf buffer, driven from that buffer's
+input, so its clock pin shares the registers' latency without loading their
+leaf net. Timing is then repaired with the constraints read again against the
+built tree, because the port budgets count from the registers' mean clock
+arrival.
+
+A leaf net is one whose loads are all register or memory clock pins. Every
+other net of the clock network, walked from the clock ports through the tree
+buffers and the clock gates, is held to M5 and M6 before global routing. The
+router still needs via stacks and short landing wires down to the cells' M1
+clock pins.
+
+.. list-table:: Clock tree of the routed layout, extracted wires, 5% derate
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Skew
+     - Limit
+   * - Slow
+     - 300.7 ps
+     - 46.6 ps
+     - 350 ps, 80 ps
+   * - Fast
+     - 201.3 ps
+     - 37.9 ps
+     - 350 ps, 80 ps
+
+Insertion delay is the latest late arrival at a register or memory clock
+pin, and skew is the spread of the late arrivals. Both modes give the same
+figures, because in shift mode the clock gates' enable is freed for the
+measurement (the timer passes no edge through a gate held open by case
+analysis).
+
+Routing and ECO
+---------------
+
+Global routing takes signals on M2 to M7 around the reserved M6 and M7
+tracks. It ends with about 265 gcell edges one to three tracks over, 0.2% of
+the die, at the mouths of the tower channels between the banks. Detailed
+routing clears them and ends with no violations.
+
+A scripted ECO (``flow/eco.tcl``, ``make eco``) follows on the routed
+database. It extracts the wires, removes the fillers, repairs the last setup
+and hold misses with incremental routing in functional mode and then in
+shift mode, and puts the fillers back. Shift mode needs its own pass because
+the reset synchronizers are bypassed there, which turns the reset tree into
+a path from ``rst_n`` to every register under the 1 ns bound. The ECO's
+database replaces the routed one ahead of the finishing stage.
+
+Only the plain fillers (``FILLERxp5`` and ``FILLER``, LVT and SLVT) fill the
+rows, because a padding gap may hold nothing else.
+
+Layout checks
+-------------
+
+``scripts/yield_report.py`` reads the routed DEF and fails on any breach of
+the three yield rules: a wire below M5 on a clock net above the leaves (via
+stacks and landing wires under 0.5 um at a pin are counted apart), a cell
+other than a filler within one site of a padded cell, and any shape, supply
+included, on a reserved M6 or M7 track. ``scripts/clock_report.py`` measures
+insertion delay and skew of ``clk`` at both corners and in both modes, one
+fresh timing session each, and fails over 350 ps or 80 ps.
+``tests/cases/bad_yield.def`` and ``tests/cases/bad_clock.def`` break every
+rule of the two reports (``make yield-report-bad``, ``make
+clock-report-bad``).
 
 Read path
 ---------
@@ -300,3 +408,34 @@ ports: ``scan_out[13]`` misses its 400 ps output budget by 5 ps, and paths
 between ``scan_in``/``scan_out`` and the chains' ``clk`` flops fall under the
 1 ns limit between ``pclk`` and ``clk`` (-3,358 ps), because the scan ports
 are timed against ``pclk``. Both belong to the shift mode.
+
+Results after routing
+---------------------
+
+Committed netlist with one butterfly, after the ECO, flow figures at both
+corners unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack, func
+     - +33.3 ps
+   * - Worst setup slack, shift, slow corner
+     - +11.5 ps
+   * - Worst hold slack
+     - +9.8 ps
+   * - Global route, edges over capacity
+     - 265 (0.2% of the die), cleared by detailed routing
+   * - Detailed route violations
+     - 0
+   * - Cells without fillers
+     - 93,019 (8,690 taps)
+   * - SLVT share
+     - 6.4%
+   * - Clock insertion delay and skew, slow corner
+     - 300.7 ps, 46.6 ps
+   * - Static IR drop, 50 um feed points, typical corner
+     - 37.7 mV VDD, 38.7 mV VSS (limit 14 mV)
+

@@ -53,6 +53,12 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CTS_MAX_SKEW ?= 40
+export CTS_TREE_BUFFER ?= BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN ?= 10
 
 # ROUTING
@@ -61,6 +67,14 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/padding.tcl
+
+# ECO
+export ECO_HOLD_MARGIN ?= 5
+export ECO_MODES ?= func shift
+
+# FILL
+# Only plain fillers, because the padding gaps may hold nothing else
+override export FILL_CELLS = $(foreach flavor,L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -8,6 +8,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A mirrored memory's M4 pins fall between the M4 tracks, which leaves the
+# router no access point. Each memory moves by less than a track pitch,
+# towards the core, until its pins sit on tracks.
+proc track_shift {block inst} {
+  set layer [[[ord::get_db] getTech] findLayer M4]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  set centre ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry pin_layer box
+      if {[$pin_layer getName] eq "M4"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+      }
+    }
+    if {$centre ne ""} {
+      break
+    }
+  }
+  if {$centre eq ""} {
+    return 0
+  }
+  set up [expr {($origin - $centre) % $pitch}]
+  if {$up == 0} {
+    return 0
+  }
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  if {[$box yMax] + $up <= [$core yMax]} {
+    return $up
+  }
+  return [expr {$up - $pitch}]
+}
+
 # MACROS
 foreach entry $fp_macros {
   lassign $entry master pattern x y orient
@@ -22,6 +60,12 @@ foreach entry $fp_macros {
   }
   set inst [lindex $found 0]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set shift [track_shift $block $inst]
+  if {$shift != 0} {
+    lassign [$inst getLocation] left bottom
+    $inst setPlacementStatus PLACED
+    $inst setLocation $left [expr {$bottom + $shift}]
+  }
   $inst setPlacementStatus FIRM
 }
 
@@ -132,3 +176,4 @@ foreach fence $fp_fences {
   }
   utl::info FLW 906 "Fence $name: [llength $flops] flops in {$left $bottom $right $top}."
 }
+

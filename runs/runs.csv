@@ -3,3 +3,12 @@ synthesis_nb2,NUM_BFLY 2,synthesis,,,,,,,61854
 placement_nb2,NUM_BFLY 2,global placement,6.5,0,,0,,59182,63451
 synthesis_nb1,NUM_BFLY 1,synthesis,,,,,,,57919
 placement_nb1,NUM_BFLY 1,detailed placement,20.4,0,-14.8,0,,57440,
+cts_stock,stock tree from the pin,clock tree,34.0,0,13.7,,,57440,
+cts_taps,six pre-placed taps with a tree each,clock tree,,,,,,57440,
+grt_trunk,trunk to the centre with memories off the M4 tracks,global route (DRT-0073),,,,,,57440,
+r1,trunk and LVT tree with memories on the M4 tracks,eco,24.7,0,6.9,413,0,57440,93449
+r2,r1 with thinned rows along the memory pin edges,detailed placement (DPL-0033),,,,,,57440,
+r3,r1 with an SLVT tree,eco,28.3,0,8.1,454,0,57440,93150
+r4,r3 with a leaf buffer copy for each memory,eco,29.4,0,10.2,361,0,57440,94259
+final_func,r4 with plain fillers on the committed netlist,gds,33.0,0,9.8,265,0,57460,92712
+final,final_func with the ECO in shift mode too,gds,33.3,0,9.8,265,0,57460,93019

@@ -95,3 +95,9 @@ reason = "memory request fields held stable until the acknowledge; the core uses
 scheme = "qualified"
 from = ["u_cfg_cdc.mem_err", "u_cfg_cdc.mem_rdata"]
 reason = "read data and status loaded before the acknowledge rises and held until the next request; the APB side takes them on the synchronized acknowledge"
+
+# POWER
+# Feed points 50 um apart on each rail's M9 straps, written by scripts/power_sources.py (make power-sources)
+[power]
+sources.VDD = [["M9", 29.760, 27.151], ["M9", 29.760, 77.151], ["M9", 29.760, 127.151], ["M9", 29.760, 177.151], ["M9", 80.960, 27.151], ["M9", 80.960, 77.151], ["M9", 80.960, 127.151], ["M9", 80.960, 177.151], ["M9", 132.160, 27.151], ["M9", 132.160, 77.151], ["M9", 132.160, 127.151], ["M9", 132.160, 177.151], ["M9", 183.360, 27.151], ["M9", 183.360, 77.151], ["M9", 183.360, 127.151], ["M9", 183.360, 177.151], ["M9", 234.560, 27.151], ["M9", 234.560, 77.151], ["M9", 234.560, 127.151], ["M9", 234.560, 177.151], ["M9", 285.760, 27.151], ["M9", 285.760, 77.151], ["M9", 285.760, 127.151], ["M9", 285.760, 177.151]]
+sources.VSS = [["M9", 55.360, 27.151], ["M9", 55.360, 77.151], ["M9", 55.360, 127.151], ["M9", 55.360, 177.151], ["M9", 106.560, 27.151], ["M9", 106.560, 77.151], ["M9", 106.560, 127.151], ["M9", 106.560, 177.151], ["M9", 157.760, 27.151], ["M9", 157.760, 77.151], ["M9", 157.760, 127.151], ["M9", 157.760, 177.151], ["M9", 208.960, 27.151], ["M9", 208.960, 77.151], ["M9", 208.960, 127.151], ["M9", 208.960, 177.151], ["M9", 260.160, 27.151], ["M9", 260.160, 77.151], ["M9", 260.160, 127.151], ["M9", 260.160, 177.151], ["M9", 301.120, 27.151], ["M9", 301.120, 77.151], ["M9", 301.120, 127.151], ["M9", 301.120, 177.151]]

@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import Design, read_yield_rules, supply_shapes, via_definitions  # noqa: E402
+from floorplan import parse_lef_sizes  # noqa: E402
+
+TRUNK_LAYERS = ("M5", "M6")
+PIN_ACCESS = 0.5                    # um of wire below M5 allowed between a via stack and an M1 pin
+SITE_WIDTH = 0.054
+FILLERS = ("FILLER",)
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+EXAMPLES = 3
+
+
+def layer_widths(lef_paths):
+    widths = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^LAYER (M\d)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
+            match = re.search(r"^\s*WIDTH\s+([\d.]+)", body, re.M)
+            if match:
+                widths[name] = float(match.group(1))
+    return widths
+
+
+def net_routes(def_text):
+    # {net: routing text} for every net with wires
+    section = Design.section(def_text, "NETS")
+    routes = {}
+    for body in re.findall(r"^\s*- (.*?);\s*$", section, re.M | re.S):
+        name = body.split()[0].replace("\\", "")
+        start = re.search(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)", body)
+        if start:
+            routes[name] = body[start.start():]
+    return routes
+
+
+def shapes(route, dbu, widths, vias):
+    # (layer, x1, y1, x2, y2, kind) in um, kind is wire, patch or via
+    found = []
+    for part in re.split(r"\b(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\b", route)[1:]:
+        tokens = re.findall(r"\(\s*[^)]*\)|[A-Za-z_][\w\[\]]*|-?\d+", part)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        width = widths.get(layer, 0.0)
+        index = 1
+        if index < len(tokens) and re.fullmatch(r"-?\d+", tokens[index]):
+            width = int(tokens[index]) / dbu
+            index += 1
+        points = []
+        last = None
+        while index < len(tokens):
+            token = tokens[index]
+            index += 1
+            if token.startswith("("):
+                values = token.strip("() ").split()
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                last = (x, y)
+                points.append(last)
+            elif token == "RECT" and index < len(tokens):
+                values = [int(value) for value in tokens[index].strip("() ").split()]
+                index += 1
+                x, y = last
+                found.append((layer, (x + values[0]) / dbu, (y + values[1]) / dbu,
+                              (x + values[2]) / dbu, (y + values[3]) / dbu, "patch"))
+            elif token in vias and last is not None:
+                for via_layer, box in vias[token]:
+                    found.append((via_layer, (last[0] + box[0]) / dbu, (last[1] + box[1]) / dbu,
+                                  (last[0] + box[2]) / dbu, (last[1] + box[3]) / dbu, "via"))
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            half = width / 2
+            found.append((layer, min(x1, x2) / dbu - half, min(y1, y2) / dbu - half,
+                          max(x1, x2) / dbu + half, max(y1, y2) / dbu + half, "wire"))
+    return found
+
+
+def clock_network(design):
+    # {net: leaf} for every net reached from the clock ports through buffers,
+    # inverters and clock gates
+    loads = defaultdict(list)
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst != "PIN" and pin not in OUTPUT_PINS and not pin.startswith("rd_out"):
+                loads[net].append((inst, pin))
+    network = {}
+    pending = [design.pins[port]["net"] for port in ("clk", "pclk") if port in design.pins]
+    while pending:
+        net = pending.pop()
+        if net is None or net in network:
+            continue
+        leaf = True
+        for inst, pin in loads[net]:
+            master = design.components.get(inst, ("",))[0]
+            if master.startswith("ICG") and pin == "CLK":
+                leaf = False
+                pending.append(design.pin_nets.get((inst, "GCLK")))
+            elif re.match(r"(BUF|INV|CKINV|HB)", master) and pin == "A":
+                leaf = False
+                pending.append(design.pin_nets.get((inst, "Y")))
+            elif not (pin == "CLK" or (master.startswith("fakeram") and pin == "clk")):
+                leaf = False
+        network[net] = leaf
+    return network
+
+
+def check_clock_layers(design, routes, dbu, widths, vias):
+    network = clock_network(design)
+    upper = [net for net, leaf in network.items() if not leaf]
+    faults = []
+    access = 0
+    for net in upper:
+        for layer, x1, y1, x2, y2, kind in shapes(routes.get(net, ""), dbu, widths, vias):
+            if kind == "via" or not re.fullmatch(r"M[1-4]", layer):
+                continue
+            if max(x2 - x1, y2 - y1) < PIN_ACCESS:
+                access += 1
+            else:
+                faults.append(f"{net} {kind} on {layer} from ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f})")
+    unrouted = [net for net in upper if net not in routes]
+    return len(network), len(upper), access, faults, unrouted
+
+
+def check_padding(design, sizes, padded):
+    rows = defaultdict(list)
+    for name, (master, status, location, orient) in design.components.items():
+        if location is None or master not in sizes or master.startswith("fakeram"):
+            continue
+        rows[round(location[1], 3)].append((location[0], location[0] + sizes[master][0], name, master))
+    count = 0
+    faults = []
+    for cells in rows.values():
+        cells.sort()
+        for index, (left, right, name, master) in enumerate(cells):
+            if master not in padded:
+                continue
+            count += 1
+            neighbours = []
+            if index > 0:
+                neighbours.append((left - cells[index - 1][1], cells[index - 1]))
+            if index + 1 < len(cells):
+                neighbours.append((cells[index + 1][0] - right, cells[index + 1]))
+            for gap, neighbour in neighbours:
+                if gap < SITE_WIDTH - 1e-3 and not neighbour[3].startswith(FILLERS):
+                    faults.append(f"{name} ({master}) beside {neighbour[2]} ({neighbour[3]}), gap {gap:.3f} um")
+    return count, faults
+
+
+def reserved_hits(all_shapes, tracks):
+    faults = []
+    for layer, direction, offset, pitch, width, period in tracks:
+        offset, pitch, width, period = float(offset), float(pitch), float(width), int(period)
+        step = pitch * period
+        horizontal = direction == "horizontal"
+        for owner, (shape_layer, x1, y1, x2, y2, kind) in all_shapes:
+            if shape_layer != layer:
+                continue
+            low, high = (y1, y2) if horizontal else (x1, x2)
+            first = int((low - offset + width / 2) // step)
+            centre = offset + first * step
+            while centre - width / 2 < high:
+                if low < centre + width / 2 - 1e-4 and high > centre - width / 2 + 1e-4:
+                    faults.append(f"{owner} {kind} on {layer} track at {centre:.3f}")
+                    break
+                centre += step
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    root = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+    parser.add_argument("routed", help="DEF of the routed design")
+    parser.add_argument("--yield-rules", default=os.path.join(root, "flow", "generated", "yield_rules.tcl"))
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    args = parser.parse_args()
+
+    lef_dir = os.path.join(args.platform, "lef")
+    lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
+            if name.startswith(("asap7sc7p5t_28_", "fakeram", "asap7_tech"))]
+    sizes = parse_lef_sizes(lefs)
+    widths = layer_widths([path for path in lefs if "tech" in path])
+    padded, tracks = read_yield_rules(args.yield_rules)
+
+    text = open(args.routed).read()
+    design = Design(args.routed)
+    dbu = design.dbu
+    vias = via_definitions(text, dbu, lefs)
+    design.via_definitions = vias
+    routes = net_routes(text)
+    failures = 0
+
+    # CLOCK LAYERS
+    nets, upper, access, faults, unrouted = check_clock_layers(design, routes, dbu, widths, vias)
+    passed = not faults and not unrouted and upper > 0
+    failures += not passed
+    print(f"{'PASS' if passed else 'FAIL'}  clock layers: {nets} clock nets, {upper} above the leaves, "
+          f"{len(faults)} wires or patches below M5, {access} pin access stubs under {PIN_ACCESS} um, "
+          f"{len(unrouted)} unrouted")
+    for fault in faults[:EXAMPLES]:
+        print(f"      {fault}")
+
+    # PADDING
+    count, faults = check_padding(design, sizes, padded)
+    passed = count > 0 and not faults
+    failures += not passed
+    print(f"{'PASS' if passed else 'FAIL'}  padding: {count} padded cells, {len(faults)} with a cell other than "
+          f"filler in the gap")
+    for fault in faults[:EXAMPLES]:
+        print(f"      {fault}")
+
+    # RESERVED TRACKS
+    all_shapes = []
+    for net, route in routes.items():
+        all_shapes.extend((net, shape) for shape in shapes(route, dbu, widths, vias))
+    all_shapes.extend(("supply", (*shape, "special")) for shape in supply_shapes(design))
+    faults = reserved_hits(all_shapes, tracks)
+    layers = {entry[0] for entry in tracks}
+    counted = sum(1 for _, shape in all_shapes if shape[0] in layers)
+    passed = bool(tracks) and counted > 0 and not faults
+    failures += not passed
+    print(f"{'PASS' if passed else 'FAIL'}  reserved tracks: {counted} shapes on {' '.join(sorted(layers))}, "
+          f"{len(faults)} on a reserved track")
+    for fault in faults[:EXAMPLES]:
+        print(f"      {fault}")
+
+    print(f"{failures} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
