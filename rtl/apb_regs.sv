@@ -313,7 +313,9 @@ module apb_regs #(
   // A command may leave idle on the release edge like any setup, and prst
   // returns every other state to idle.
   always_ff @(posedge pclk) begin
-    case (mem_state)
+    if (prst && !(setup && mem_command && !access_error))
+      mem_state <= MEM_IDLE;
+    else case (mem_state)
       MEM_IDLE: begin
         if (setup && mem_command && !access_error)
           mem_state <= MEM_WAIT;

@@ -254,8 +254,10 @@ module capture (
       write_stream <= stage3.stream;
       write_row <= stage3.point[8:2];
       write_class <= class_lane;
-      cap_wdata <= word;
-      cap_wdata[32 * stage3.point[1:0] +: 32] <= new_lane;
+      // Lane by lane with fixed selects: a variable part-select written over
+      // the whole word was lost in one simulator's reading of the netlist.
+      for (int lane = 0; lane < 4; lane++)
+        cap_wdata[32 * lane +: 32] <= stage3.point[1:0] == 2'(lane) ? new_lane : word[32 * lane +: 32];
     end
   end
 
