@@ -61,7 +61,7 @@ foreach name $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clk_memory_$index]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$index]
   set net [odb::dbNet_create $block clk_memory_$index]
   $net setSigType CLOCK
   $buffer setLocation {*}[$best getLocation]
@@ -69,7 +69,7 @@ foreach name $::sram_clock_pins {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  utl::info FLW 913 "Memory $name clocked by clk_memory_$index, a copy of [$best getName] [format %.1f [expr {$best_distance / double($dbu)}]] um away."
+  utl::info FLW 913 "Memory $name clocked by clkbuf_memory_$index on net clk_memory_$index, a copy of [$best getName] [format %.1f [expr {$best_distance / double($dbu)}]] um away."
   incr index
 }
 detailed_placement
