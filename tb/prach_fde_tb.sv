@@ -555,6 +555,8 @@ module prach_fde_tb;
   bit          extra_strobe = 1'b0;
   longint      lone_strobe_cycle = -1;
   bit          reset_beats = 1'b0;
+  bit          pause_after_strobe = 1'b0;
+  bit          source_paused = 1'b0;
 
   function automatic logic [31:0] next_sample();
     logic [31:0] state;
@@ -607,6 +609,8 @@ module prach_fde_tb;
     strobe_sent[occasion] = 1'b1;
     strobe_cycle[occasion] = cycle;
     arm_occasion(occasion);
+    if (occasion == strobe_hold_occasion && pause_after_strobe)
+      source_paused = 1'b1;
     return 1'b1;
   endfunction
 
@@ -616,6 +620,8 @@ module prach_fde_tb;
     stream = '0;
     data = '0;
     with_beat = 1'b0;
+    if (source_paused)
+      return 1'b0;
     for (int k = 0; k < 2; k++) begin
       if (!strobe_sent[k] && source_next == strobe_beat[k]) begin
         if (!strobe_step(k))
@@ -1031,6 +1037,13 @@ module prach_fde_tb;
     expect_register(REG_STATUS, 32'h1 << STATUS_BUSY, 32'h1 << STATUS_BUSY, "after the strobe");
   endtask
 
+  // The butterfly count is checked only where the run names it (+caps).
+  function automatic void check_caps(input logic [31:0] value);
+    int expected;
+    if ($value$plusargs("caps=%d", expected) && value !== 32'(expected))
+      fail($sformatf("CAPS reads %08h, expected %0d butterflies", value, expected));
+  endfunction
+
   task automatic set_watchdog();
     watchdog_cycles = cycle + longint'(case_words[4]) * 6 + 400000;
   endtask
@@ -1061,6 +1074,7 @@ module prach_fde_tb;
     $display("FIGURE xform_cycles %0d", largest);
     if (caps[1:0] == 2'd0)
       fail("CAPS reads no butterfly count");
+    check_caps(caps);
     if (largest > limit)
       fail($sformatf("transform spacing %0d cycles exceeds %0d with %0d butterflies", largest, limit, caps[1:0]));
   endtask
@@ -1075,6 +1089,7 @@ module prach_fde_tb;
     ready_percent = 90;
     strobe_position = 3;
     strobe_hold_occasion = 1;
+    pause_after_strobe = 1'b1;
     play_case(1'b1);
 
     wait_cycles(20000);
@@ -1082,6 +1097,16 @@ module prach_fde_tb;
     wait_copied();
     expect_occasion_config(1, "second configuration");
     write_nco_around_strobe(1);
+
+    // The occasion waits for its first beat while FORMAT, CAP_OFFSET and
+    // START_BIN change, and must keep the values of its strobe.
+    while (!source_paused)
+      #(POLL_NS);
+    apb_write_check(REG_CTRL, ctrl_value ^ 32'h4);
+    apb_write_check(REG_CAP_OFFSET, occasion_word(1, 2) ^ 32'h3);
+    apb_write_check(REG_START_BIN, occasion_word(1, 3) + 32'd100);
+    wait_copied();
+    source_paused = 1'b0;
     finish_case();
     if (occasions_done != 2)
       fail($sformatf("%0d occasions completed, expected 2", occasions_done));
@@ -1196,6 +1221,7 @@ module prach_fde_tb;
     int           rows [0:2];
     logic [31:0]  value;
     logic [11:0]  unlisted [0:6];
+    logic         error;
     unlisted = '{12'h01C, 12'h064, 12'h048, 12'h04C, 12'h060, 12'h100, 12'hFFC};
 
     // REGISTERS
@@ -1226,6 +1252,7 @@ module prach_fde_tb;
     apb_read_check(REG_CAPS, value);
     if (value[31:2] !== 30'd0 || value[1:0] === 2'd0 || $isunknown(value))
       fail($sformatf("CAPS reads %08h, not a butterfly count of 1 to 3", value));
+    check_caps(value);
     apb_write_check(REG_MEM_CMD, 32'd0, 1'b1);
     apb_write_check(REG_MEM_CMD, 32'd3, 1'b1);
     apb_write_check(REG_MEM_CMD, 32'h8000_0001, 1'b1);
@@ -1263,16 +1290,40 @@ module prach_fde_tb;
       for (int r = 0; r < 3; r++)
         memory_read_expect(bank, rows[r], pattern[bank][r], "bank");
 
+    // ENABLE CUT SHORT
+    // The disable lands while the histories are still being cleared, and the
+    // history read written straight after it must find the filters stopped.
+    apb_write_check(REG_MEM_ADDR, {20'd0, 4'(MACRO_HIST1), 8'd255});
+    apb_write_check(REG_CTRL, 32'h1);
+    apb_access(1'b1, REG_CTRL, 32'h0, value, error, 1'b1);
+    if (error !== 1'b0)
+      fail("disable written straight after the enable ended with PSLVERR");
+    apb_access(1'b1, REG_MEM_CMD, 32'd1, value, error, 1'b1);
+    if (error !== 1'b0)
+      fail("history read after an enable cut short ended with PSLVERR");
+    wait_cycles(400);
+    expect_register(REG_STATUS, 32'h1 << STATUS_FILT_RUN, 32'h0, "after an enable cut short");
+
     // HISTORIES
     for (int h = 0; h < 2; h++)
       for (int r = 0; r < 3; r++)
         memory_write_ok(MACRO_HIST0 + h, rows[r], {64'd0, $urandom, $urandom});
+    apb_write_check(REG_MEM_ADDR, {20'd0, 4'(MACRO_HIST0), rows[2][7:0]});
     ctrl_value = 32'h1;
     apb_write_check(REG_CTRL, ctrl_value);
+    apb_access(1'b1, REG_MEM_CMD, 32'd1, value, error, 1'b1);
+    if (error !== 1'b1)
+      fail("history read straight after the enable write ended without PSLVERR");
     memory_expect_error(1'b0, MACRO_HIST1, rows[2], "history read right after enable");
     wait_ready_to_strobe();
+
+    // An occasion armed with no samples is abandoned by the disable.
+    strobe_after(3);
+    wait_cycles(100);
+    expect_register(REG_STATUS, 32'h1 << STATUS_BUSY, 32'h1 << STATUS_BUSY, "armed with no samples");
     ctrl_value = 32'h0;
     apb_write_check(REG_CTRL, ctrl_value);
+    wait_status(32'h1 << STATUS_BUSY, 32'h0, "the armed occasion abandoned");
     memory_read_expect(MACRO_HIST0, rows[0], '0, "history cleared by the enable");
     memory_read_expect(MACRO_HIST1, rows[1], '0, "history cleared by the enable");
     memory_read_expect(MACRO_HIST0, 200, '0, "history cleared by the enable");
@@ -1327,6 +1378,24 @@ module prach_fde_tb;
     watchdog_cycles += longint'(case_words[4]) * 6;
     source_burst_max = 8;
     strobe_position = 2;
+
+    // STROBE DURING PRESETN
+    // The core drops its copy at once, so the strobe is ignored even though
+    // the filters were running.
+    write_occasion_config(0);
+    wait_ready_to_strobe();
+    fork
+      reset_pulse(1'b0, 1'b1, 40.3);
+      begin
+        wait_cycles(20);
+        strobe_after(1);
+      end
+    join
+    first_cycle_id_read("after presetn with a strobe");
+    wait_status((32'h1 << STATUS_CFG_PENDING) | (32'h1 << STATUS_CFG_VALID) | (32'h1 << STATUS_BUSY),
+                32'h1 << STATUS_CFG_VALID, "the copy after presetn");
+    check_events(3'b001, "strobe during presetn");
+    clear_events(3'b001);
 
     // BOTH RESETS DURING CAPTURE
     play_case(1'b1);
