@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -135,9 +135,38 @@ equiv: $(NETLIST)
 equiv-placed: placed
 	$(call prove,$(PLACED_NETLIST),$(SYNTH_DIR)/hints,$(BUILD)/equiv/placed)
 
+# OWN CHECKS
+# The targets that the sign-off command does not measure, each with a bad input
+# on which it must fail.
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+FAULT_DIR := $(BUILD)/faults
+
+scan-shift:
+	bash tools/sim/scan_shift.sh $(FINAL_NETLIST)
+
+scan-shift-bad: placed
+	mkdir -p $(FAULT_DIR)
+	$(PYTHON) tools/sim/netlist_fault.py --swap 0 5 $(PLACED_NETLIST) $(FAULT_DIR)/scan_swap.v
+	! bash tools/sim/scan_shift.sh $(FAULT_DIR)/scan_swap.v
+
+xcheck: $(NETLIST)
+	bash tools/sim/xcheck.sh --rtl --netlist $(NETLIST)
+
+xcheck-bad: $(NETLIST)
+	mkdir -p $(FAULT_DIR)
+	$(PYTHON) tools/sim/netlist_fault.py --hold m_axis_bin_tvalid $(NETLIST) $(FAULT_DIR)/tvalid_hold.v
+	! bash tools/sim/xcheck.sh --netlist $(FAULT_DIR)/tvalid_hold.v
+
+vt-share-final:
+	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
+
+own-checks: vt-share-final clock-report yield-report scan-shift xcheck check-floorplan
+
 # SIGN-OFF
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# From a clean checkout: every stage to GDS, the hand-off views, the sign-off
+# command and the own checks.
+signoff: handoff
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 early: placed
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
@@ -150,6 +179,8 @@ test:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) yield-report-bad
+	$(MAKE) clock-report-bad
 
 clean:
 	rm -rf $(BUILD) build/synth

@@ -3,12 +3,13 @@ design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/prach_fde/final/prach_fde.def"
+build = "build/prach_fde"
+layout = "$build/final/prach_fde.def"
 
 [files]
-synth = "build/prach_fde/synth/prach_fde.v"
+synth = "$build/synth/prach_fde.v"
 def = "$layout"
-gds = "build/prach_fde/final/prach_fde.gds"
+gds = "$build/final/prach_fde.gds"
 
 # MODES
 [[mode]]
@@ -62,6 +63,17 @@ load_ff = 10
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "registers are word aligned, so the two byte-address bits are ignored"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "apb_regs"
+text = ["default: begin"]
+reason = "the memory handshake state has three codes, and no input leads to the fourth"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst = scan_mode"]
+reason = "scan_mode is 0 in functional use and in every bench run; the scan bench covers the bypass"
 
 # CROSSINGS
 [[crossing]]
