@@ -13,6 +13,8 @@ UTILIZATION_TOLERANCE = 0.015
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
 MACRO_HALO = 1.08
+# Banks may sit up to one M4 pitch off the core edge, where their pins are moved onto the tracks
+FLUSH_TOLERANCE = 0.05
 SCAN_CHAINS = 16
 CHAIN_BALANCE = 0.05
 TRANSIT_REACH = 20.0
@@ -223,7 +225,7 @@ def check_macros(report, design, sizes):
         if bank:
             column, level, expected = BANK_SLOTS[int(bank.group(2))]
             box = boxes[name]
-            flush = abs(box[1] - core[1]) < 1e-3 if level == "lower" else abs(box[3] - core[3]) < 1e-3
+            flush = abs(box[1] - core[1]) < FLUSH_TOLERANCE if level == "lower" else abs(box[3] - core[3]) < FLUSH_TOLERANCE
             if orient != expected or not flush:
                 wrong.append(f"{name} {orient}{'' if flush else ' not flush'}")
         elif memory:
@@ -291,7 +293,7 @@ def check_transit(report, design, sizes):
                     f"{len(far)} beyond {TRANSIT_REACH} um of the {edge} edge or in a tower")
 
 
-BUFFER = re.compile(r"(BUF|INV|HB)")
+BUFFER = re.compile(r"(CK)?(BUF|INV)|HB")
 
 
 def driver(design, net):
