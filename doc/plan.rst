@@ -272,3 +272,28 @@ Drain budget
 From the occasion's last input sample to the last beat, with ``NUM_BFLY`` = 2:
 filter processing latency (under 1 us), eight transforms of at most 4,600
 cycles, and the last stream's 420 beats: under 38 us against the 100 us limit.
+
+Outline at RTL freeze
+---------------------
+
+The outline follows from the frozen netlist by the 52% rule at 1.6:1 (the
+floorplan generator, synthesis of the frozen RTL with one butterfly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, synthesized
+     - 9,571.2 um2
+   * - Scan flops over plain flops (16,810 flops)
+     - 1,225.4 um2
+   * - Taps and end cells (estimate)
+     - 494.1 um2
+   * - Memories (12 banks, 2 history, 1 twiddle)
+     - 18,619.4 um2
+   * - Core at 52%
+     - 303.480 x 189.540 um, 57,522 um2 (1.601:1)
+   * - Die (2.16 um margin)
+     - 307.800 x 193.860 um, 59,670 um2
+
