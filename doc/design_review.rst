@@ -56,8 +56,8 @@ open, the case is listed in the pending files.
        edge, so a stale bin beat leaves after reset.
      - high
      - One gating level, every gate enable forced on during its domain's reset.
-     - ``resets`` from a random start state; four-state check that no control
-       output is unknown after reset
+     - ``resets`` from a random start state; four-state check on the RTL and
+       the synthesized netlist that no control output is unknown after reset
    * - R6
      - ``rst_n`` clears the transit valid stages, so transmit beats are lost and
        the latency is not exactly two cycles.
@@ -78,22 +78,24 @@ open, the case is listed in the pending files.
      - medium
      - One gating level, taps in channels, SLVT allowed in the tree, stage
        budget in the specification.
-     - own clock script on the routed layout (not yet run: the first routed
-       layout is still to come)
+     - own clock script on the routed layout, every corner and mode: 303.0 ps
+       insertion and 51.0 ps skew at SS
    * - R9
      - Between reserved tracks the kit's rules allow only 0.032 um wires on M6
        and M7, so the planned straps there cannot be built.
      - medium
      - Only minimum-width on-track power on M6 and M7; via stacks and strap
        pitches derived in the specification.
-     - sign-off ``ir`` at 2% with sources 50 um apart; yield-rule report (both
-       need the routed layout, not yet run)
+     - yield-rule report on the routed layout (no wire on a reserved track,
+       pass); sign-off ``ir`` at 2% with sources 50 um apart fails at 4.99%
+       and stays open
    * - R10
      - The read path from an outer tower crosses two bank columns, about 95 um
        of wire.
      - low
      - Budget corrected; 2:1 selection at each bank column.
-     - placed timing at SS, worst bank-read path in the run record
+     - placed timing at SS, worst bank-read path +199.7 ps in the placement
+       record; the routed sign-off's worst setup path is in the butterfly
    * - S1
      - A core reset alone returns the shadow to reset values while the APB
        registers keep theirs, and no copy follows, so the next occasion runs

@@ -12,3 +12,4 @@ r3,r1 with an SLVT tree,eco,28.3,0,8.1,454,0,57440,93150
 r4,r3 with a leaf buffer copy for each memory,eco,29.4,0,10.2,361,0,57440,94259
 final_func,r4 with plain fillers on the committed netlist,gds,33.0,0,9.8,265,0,57460,92712
 final,final_func with the ECO in shift mode too,gds,33.3,0,9.8,265,0,57460,93019
+frozen,frozen RTL (ec2e462) through the same flow,gds,26.1,0,7.2,345,0,57522,92877

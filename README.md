@@ -10,28 +10,40 @@ floating point) and sends 839 bins per stream, with a block exponent, on a
 macros. The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`.
 
-![Placed layout](runs/placed_nb1.png)
+![Routed layout](runs/prach_fde_routed.png)
 
-**Status: not signed off.** The design is placed at full size; the clock tree,
-routing, GDS and the whole sign-off run are the next step. Open items stand in
-`signoff/pending` and in the table below.
+**Status: not signed off.** The RTL is frozen at commit `ec2e462` (the last
+change to `rtl/`). The whole sign-off run on the routed layout of that RTL
+passes 26 checks and fails three: static IR drop, the slew of one
+scan-enable leaf net, and the run record, which that run had not yet written.
+The misses stand in `signoff/pending` with their figures and causes.
 
 ## Targets and results
 
+Figures come from the whole sign-off run on the layout of the frozen RTL
+(`runs/full_pass.rst`) unless the run column names another.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | +20.4 ps worst setup after detailed placement, ideal clocks | `runs/placement_nb1.rst` |
-| APB clock | 100 MHz, asynchronous | +5.1 ns after detailed placement | `runs/placement_nb1.rst` |
-| Drain of eight streams | 100 us (100,000 cycles) | 64,087 cycles | bench `workload`, sign-off bench check |
-| Transform per stream | 4,600 cycles with two butterflies | 7,933 with one (limit 9,200), 4,003 with two | bench `workload` |
-| Standard cells | about 50,000 | 57,919 after synthesis (one butterfly) | `runs/synthesis.rst` |
-| SLVT share | at most 25% | 5.0% after synthesis | `runs/synthesis.rst` |
-| Outline | rectangle 1.6:1, 52% start | 303.1 x 189.5 um core, 1.599:1, 51.6% | `runs/placement_nb1.rst` |
-| Scan | 16 chains, shift at 100 MHz | 16 chains stitched, shift mode constrained | `runs/placement_nb1.rst` |
-| Clock skew, insertion | 80 ps, 350 ps | not yet measured (no clock tree) | |
-| Static IR drop | 2% per rail | not yet measured | |
-| Yield rules | M5/M6 clock trunks, padding, reserved tracks | in force from the floorplan; report from the routed database not yet run | |
-| Signal layers | M1 to M7, M8/M9 power | set in the flow | |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +34.1 ps at SS, hold +7.2 ps at FF, every mode and corner | sign-off `slack` |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded at 1.0 ns | sign-off `slack`, `crossings` |
+| Uncertainty | setup 30 ps, hold 8 ps | in the SDC of both modes | sign-off `sdc` |
+| Port budgets | 450/400/550/500 ps, APB 4 ns | met; port registers within 19 ps of the mean arrival | sign-off `slack`, `clocks` |
+| Clock skew | 80 ps | 51.0 ps at SS, 36.6 ps at FF (own script); 40 ps (sign-off) | `make clock-report` |
+| Insertion delay | 350 ps | 303.0 ps at SS, 199.3 ps at FF | `make clock-report` |
+| Modes and scan | func and shift, 16 chains, clock gating | both modes timed; 16 chains (pclk 760, clk 15 x 1,070) shift correctly; 1,150 clock gates | `make scan-shift`, sign-off `slack` |
+| SLVT share | at most 25% | 6.7% of 84,172 cells | `make vt-share-final` |
+| Outline | 1.6:1, 52% start | 303.48 x 189.54 um core, 1.601:1, 51.6% at the floorplan | `make check-floorplan` |
+| Edges | as specified | every pin on its edge; transit stages within 20 um of their edges | `make check-floorplan` |
+| Signal layers | M1 to M7, M8/M9 power | no signal above M7 | sign-off `routing` |
+| Static IR drop | 2% per rail | **4.99% VDD, 4.92% VSS** (107 mW) | sign-off `ir` (pending) |
+| Yield rules | clock trunks M5/M6, padding, reserved tracks | all three hold in the routed database | `make yield-report` |
+| Slew, capacitance | Liberty's limits | **15 SE pins at 0.361 ns against 0.32 ns** | sign-off `electrical` (pending) |
+| Drain of eight streams | 100 us | 64,087 cycles (64.1 us) with one butterfly | bench `workload` |
+| Transform per stream | 4,600 cycles with two butterflies | 7,933 with one (limit 9,200), 4,003 with two | bench `workload`, `tools/sim/run_bfly.sh` |
+| Cells | about 50,000 | 58,712 after synthesis, 84,172 placed with buffers and scan | sign-off `size`, `placement` |
+| DRC, LVS | no class beyond a stock block's | 0 violations in the 124 of 620 windows that the deck ran on (63,937 markers in 15 rules that stock blocks break too); metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
+| Verification | bench, coverage, mutants | 6 runs pass on RTL and netlists; 100% lines and branches; 29 of 30 and 18 of 20 mutants | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 
 ## Building and testing
 
@@ -46,11 +58,15 @@ The test command is:
     make test
 
 It runs the sign-off command's lock, design, bench and mutant checks, the flow
-through global placement, the SLVT share, the equivalence proof of the placed
-netlist against the RTL, the early sign-off of the placed layout, and the
-floorplan check (which must also fail on a bad floorplan). `make signoff`
-runs the whole sign-off; `make synth`, `place`, `cts`, `route` and `final` run
-the flow by stage into `build/`.
+through placement, the SLVT share, the equivalence proof of the placed netlist
+against the RTL, the early sign-off of the placed layout, and the floorplan
+check; the floorplan, yield-rule and clock checks must also fail on their bad
+inputs. It takes about 20 minutes. `make signoff` builds every stage to GDS
+and the hand-off views from a clean checkout, runs the whole sign-off and then
+the project's own checks (SLVT share, clock skew and insertion, yield rules,
+scan shift through every chain, four-state check, floorplan). `make synth`,
+`place`, `cts`, `route`, `eco`, `final` and `handoff` run the flow by stage
+into `build/`.
 
 | Folder | Contents |
 |---|---|
