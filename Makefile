@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -160,6 +160,9 @@ xcheck-bad: $(NETLIST)
 vt-share-final:
 	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
 
+vt-share-bad:
+	! $(PYTHON) scripts/vt_share.py tests/cases/bad_vt.v
+
 own-checks: vt-share-final clock-report yield-report scan-shift xcheck check-floorplan
 
 # SIGN-OFF
@@ -181,6 +184,7 @@ test:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) yield-report-bad
 	$(MAKE) clock-report-bad
+	$(MAKE) vt-share-bad
 
 clean:
 	rm -rf $(BUILD) build/synth
