@@ -109,6 +109,8 @@ handoff: final
 	done
 	cp constraints/shift.sdc $(HANDOFF_DIR)/prach_fde_shift.sdc
 	cp $(BUILD)/final/$(TOP).gds $(HANDOFF_DIR)/$(TOP).gds
+	cp scripts/yield_rules.py flow/generated/yield_rules.tcl $(HANDOFF_DIR)/
+	$(PYTHON) scripts/yield_report.py $(FINAL_DEF) > $(HANDOFF_DIR)/$(TOP)_yield.txt
 
 # PLACED LAYOUT
 PLACED_DIR := $(BUILD)/placed

@@ -32,8 +32,12 @@ Hand-off views
      - ``prach_fde_func.sdc``, ``prach_fde_shift.sdc``
    * - Pin order
      - ``prach_fde.pins`` (edge, order and position of every pin)
+   * - Yield rules
+     - ``yield_rules.py``, the script that generates the rules from the
+       installed kit, with its output ``yield_rules.tcl``
    * - Yield-rule report
-     - ``prach_fde_yield.txt``, with the script ``scripts/yield_report.py``
+     - ``prach_fde_yield.txt``, from ``scripts/yield_report.py`` on the
+       routed database
 
 The timing models are written from the constraints without the ports' driving
 cells, in a session per corner, so that the fast view carries fast
