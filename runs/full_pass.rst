@@ -101,4 +101,6 @@ Own checks on the same layout
      - pass
 
 The run record (``runs/signoff.csv``) comes from a second whole run of the
-same layout with ``--record``.
+same layout with ``--record``. The picture ``frozen_routed.png`` is the routed
+DEF of this layout drawn by OpenROAD's ``save_image`` at 1,400 pixels and
+scaled to 900.

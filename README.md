@@ -10,7 +10,7 @@ floating point) and sends 839 bins per stream, with a block exponent, on a
 macros. The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`.
 
-![Routed layout](runs/prach_fde_routed.png)
+![Routed layout of the frozen RTL](runs/frozen_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit `ec2e462` (the last
 change to `rtl/`). The whole sign-off run on the routed layout of that RTL
