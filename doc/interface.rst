@@ -287,9 +287,12 @@ The access ends with PSLVERR and changes no memory when:
   armed, capturing, transforming or sending);
 - the macro is ``hist0`` or ``hist1`` and the filters are enabled or clearing;
 - the macro number is 15, or the row is above 127 for ``twiddle``;
-- the core is in reset when the access starts (it then ends in the next cycle);
-- the core reset asserts while the access is pending (it then ends with PSLVERR
-  no later than four ``pclk`` cycles after the reset reaches the pin).
+- the core is in reset when the access starts.
+
+The last two cases end without a wait state, the first two once the core has
+answered. When the core reset asserts while an access is pending, the access
+ends with PSLVERR no later than four ``pclk`` cycles after the reset reaches
+the pin. A write cut off this way may or may not have reached the memory.
 
 A read that the core has completed returns the data read even if a core reset
 follows, because the core's read data register has no reset and keeps its value
