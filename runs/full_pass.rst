@@ -100,7 +100,10 @@ Own checks on the same layout
    * - Floorplan check
      - pass
 
-The run record (``runs/signoff.csv``) comes from a second whole run of the
-same layout with ``--record``. The picture ``frozen_routed.png`` is the routed
+A second whole run of the same layout with ``--record`` (``-j 12``,
+53 minutes) gave the same verdicts and wrote ``runs/signoff.csv``. With the two
+misses in ``signoff/pending`` it ends::
+
+   SIGNOFF OPEN prach_fde (not signed off): 26 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record The picture ``frozen_routed.png`` is the routed
 DEF of this layout drawn by OpenROAD's ``save_image`` at 1,400 pixels and
 scaled to 900.

@@ -14,9 +14,9 @@ macros. The specification is in `doc/plan.rst`, the ports and registers in
 
 **Status: not signed off.** The RTL is frozen at commit `ec2e462` (the last
 change to `rtl/`). The whole sign-off run on the routed layout of that RTL
-passes 26 checks and fails three: static IR drop, the slew of one
-scan-enable leaf net, and the run record, which that run had not yet written.
-The misses stand in `signoff/pending` with their figures and causes.
+ends `SIGNOFF OPEN`: 26 checks pass, and two stay open in `signoff/pending`
+with their figures and causes, static IR drop and the slew of one scan-enable
+leaf net. Its figures are recorded in `runs/signoff.csv`.
 
 ## Targets and results
 
