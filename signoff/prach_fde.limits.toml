@@ -11,6 +11,8 @@ top_layer = "M7"                    # signals on M1 to M7
 top_supply_layer = "M9"             # M8 and M9 carry power only
 
 [power]
+# Added to each memory's own Liberty power, clock-pin energy included, so the
+# drop is judged at no less than the specification's 3 mW and 2 mW a memory.
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_128x64 = 2.0
@@ -107,3 +109,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_drain_cycles"
 max = 100000
+
+# Outline fixed at RTL freeze: core 303.480 x 189.540 um at 52% utilization
+# and 1.6:1, die 307.800 x 193.860 um
+[[goal]]
+figure = "die_area_um2"
+min = 59670.0
+max = 59670.2
