@@ -187,7 +187,7 @@ from -10 MHz to +10 MHz). ``config_old`` and ``config_new`` differ only in their
 NCO words, and every output beat of every stream differs between them, so the
 bench can tell for each stream which word an occasion took. The ``back2back`` gap of 16,000 beats leaves the core
 time to finish the first occasion, which takes about 9,800 beat times. The
-cases with ``amp_shift`` 0 drive the mixer into saturation (17,581 to 48,339
+cases with ``amp_shift`` 0 drive the mixer into saturation (17,578 to 48,346
 saturated values a case). At the start of every first occasion some stage
 drops a waiting first sample (stage 3 in ``workload``, stages 0, 2 and 3 in
 ``format1`` and ``format2``). No bench case reaches a shift of 2
@@ -242,16 +242,16 @@ Other figures:
    * - Quantity
      - Result
    * - Worst NCO spur, 20 words with exact-period sweeps
-     - -95.4 dBFS
-   * - Worst CORDIC error against the exact sine and cosine
-     - 10.9 LSB (2.15 LSB rms)
+     - -104.5 dBFS
+   * - Worst CORDIC error against the exact sine and cosine, all 2^20 angles
+     - 1.90 LSB (0.53 LSB rms)
    * - Transform against a double-precision DFT of the captured data,
        random input (``workload``)
-     - 65.5 dB SNR
+     - 65.4 dB SNR
    * - The same, tone at -6 dBFS between bins
-     - 57.9 dB SNR
+     - 57.8 dB SNR
    * - Whole chain against a double-precision chain, random input
-     - 64.8 dB SNR
+     - 64.7 dB SNR
    * - The same, tone
      - 57.8 dB SNR
 
@@ -372,15 +372,18 @@ of passes and failures.
 - The sample-by-sample and whole-stream decimators agree, marks included, and
   decimated sample d completes with input sample ``D d + D - 1``.
 - The scalar and vector CORDIC and mixer agree.
+- The CORDIC's x and y fit in the 21 bits of the RTL after every iteration,
+  for every angle.
 - The twiddle words, the generator's first word, the beat packing and the
   repetition sums of capture are as specified.
-- The CORDIC is within 2 LSB of the exact sine and cosine.
+- The CORDIC is within 2 LSB of the exact sine and cosine over all 2^20
+  angles, and no result exceeds 32767 in size.
 
-The last test fails. The CORDIC of the specification has no guard bits, and
-the truncation of ``x >>> i`` and ``y >>> i`` leaves errors up to 10.9 LSB
-(2.15 LSB rms, mostly phase). With 4 guard bits the worst error would be
-2.1 LSB. The spur level above shows that the error does not matter for the
-bins, but the bound in the test is not met by the specified arithmetic.
+``python3 tests/cases/bad_cordic.py`` runs the two CORDIC checks on bad
+constants and exits with 0 only when both fail: the accuracy check on the
+CORDIC without guard bits (10.87 LSB) and on a doubled start value, and the
+range check on the doubled start value, whose x leaves 21 bits at the first
+iteration.
 
 Interpretation
 --------------
@@ -388,7 +391,7 @@ Interpretation
 The specification leaves a few points open. The model takes them as follows.
 
 - Before the first occasion the phase and step are 0, so the mixer multiplies
-  by the CORDIC's result for angle 0, (32767, -1), and not by exactly 1.
+  by the CORDIC's result for angle 0, (32767, 0), and not by exactly 1.
 - The scaling class of a capture covers the summed lane values written in the
   last repetition, I and Q together.
 - The twiddle values are rounded half away from zero. No value of the table

@@ -60,15 +60,22 @@ Sample n of stream s (counted from the occasion's sample 0) uses phase
 ``theta = (n * NCO_FREQ[s]) mod 2^32``. Before the first occasion after a reset
 the phase starts at 0 with the working set's word, which resets to 0.
 
-The sine and cosine come from a 16-iteration CORDIC in rotation mode:
+The sine and cosine come from a 16-iteration CORDIC in rotation mode, in which
+x and y carry 5 guard bits below the output LSB:
 
 - quadrant ``q = theta[31:30]``, angle ``z0 = theta[29:12]`` (18 bits, a full
   circle is 2^20);
-- ``x0 = 19898``, ``y0 = 0``; for i = 0 to 15 with ``d = +1`` if ``z >= 0`` else
-  -1: ``x' = x - d (y >>> i)``, ``y' = y + d (x >>> i)``,
+- ``x0 = 636731``, ``y0 = 0``; for i = 0 to 15 with ``d = +1`` if ``z >= 0``
+  else -1: ``x' = x - d (y >>> i)``, ``y' = y + d (x >>> i)``,
   ``z' = z - d ATAN[i]``, where ``ATAN[i] = round(atan(2^-i) 2^20 / (2 pi))``;
-- x and y are clipped to [-32767, 32767] after the last iteration;
+- x and y are rounded with ``round_sh(v, 5)`` after the last iteration;
 - q = 0: (c, s) = (x, y); q = 1: (-y, x); q = 2: (-x, -y); q = 3: (y, -x).
+
+The start value is ``round(32767 2^5 / K)``, K = 1.646760 being the gain of
+16 iterations. The guard bits keep the truncation in ``x >>> i`` and
+``y >>> i`` from building up over the iterations. For every angle x and y fit
+in 21 bits and the rounded values lie in [0, 32767], so nothing is clipped.
+The model's self-checks confirm both over all 2^20 angles.
 
 The mixer multiplies by cos - j sin, which moves a tone at
 ``NCO_FREQ * Fs / 2^32`` to 0 Hz:

@@ -59,6 +59,13 @@ def filter_report():
 
 def nco_report(words_count):
     print("NCO")
+    theta = np.arange(0, 1 << 32, 1 << 12, dtype=np.int64)
+    cosine, sine = model.cordic_sincos_array(theta)
+    angle = (theta >> 12) * 2 * np.pi / 2 ** 20
+    error = np.concatenate([cosine - 32767 * np.cos(angle), sine - 32767 * np.sin(angle)])
+    print("  CORDIC against 32767 cos and sin, all 2^20 angles: worst %.2f LSB, rms %.2f LSB" % (
+        np.max(np.abs(error)), np.sqrt(np.mean(error ** 2))))
+
     rng = np.random.default_rng(4)
     worst = (-999.0, 0, 0)
     sweeps = [(12, words_count), (10, max(1, words_count // 4))]

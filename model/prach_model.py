@@ -38,8 +38,9 @@ REPEATS = {0: 1, 1: 2, 2: 4}
 
 # CORDIC
 
-CORDIC_X0 = 19898
 CORDIC_STEPS = 16
+CORDIC_GUARD = 5
+CORDIC_X0 = 636731  # round(32767 2^5 / K), K the gain of 16 iterations
 ATAN = [round(math.atan(2.0 ** -i) * 2 ** 20 / (2 * math.pi)) for i in range(CORDIC_STEPS)]
 
 # FIXED-POINT ARITHMETIC
@@ -113,8 +114,8 @@ def cordic_sincos(theta):
             x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
         else:
             x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
-    x = max(-32767, min(32767, x))
-    y = max(-32767, min(32767, y))
+    x = round_sh(x, CORDIC_GUARD)
+    y = round_sh(y, CORDIC_GUARD)
     if quadrant == 0:
         return x, y
     if quadrant == 1:
@@ -134,8 +135,8 @@ def cordic_sincos_array(theta):
         direction = np.where(z >= 0, 1, -1)
         x, y = x - direction * (y >> i), y + direction * (x >> i)
         z = z - direction * ATAN[i]
-    x = np.clip(x, -32767, 32767)
-    y = np.clip(y, -32767, 32767)
+    x = _round_sh_array(x, CORDIC_GUARD)
+    y = _round_sh_array(y, CORDIC_GUARD)
     cosine = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [x, -y, -x], y)
     sine = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [y, x, -y], -x)
     return cosine, sine

@@ -166,6 +166,21 @@ def test_cordic_accuracy():
     angle = (theta >> 12) * 2 * np.pi / 2 ** 20
     worst = max(np.max(np.abs(cosine - 32767 * np.cos(angle))), np.max(np.abs(sine - 32767 * np.sin(angle))))
     assert worst <= CORDIC_LIMIT, "worst error %.2f LSB" % worst
+    assert max(np.max(np.abs(cosine)), np.max(np.abs(sine))) <= 32767
+
+
+def test_cordic_register_range():
+    # The RTL holds x and y in 21 bits and does not clip them.
+    z = np.arange(1 << 18, dtype=np.int64)
+    x = np.full(z.shape, model.CORDIC_X0, dtype=np.int64)
+    y = np.zeros(z.shape, dtype=np.int64)
+    for i in range(model.CORDIC_STEPS):
+        direction = np.where(z >= 0, 1, -1)
+        x, y = x - direction * (y >> i), y + direction * (x >> i)
+        z = z - direction * model.ATAN[i]
+        low = min(x.min(), y.min())
+        high = max(x.max(), y.max())
+        assert -(1 << 20) <= low and high < 1 << 20, "iteration %d: x and y in [%d, %d]" % (i, low, high)
 
 
 def test_cordic_scalar_matches_array():

@@ -19,8 +19,9 @@ module nco_cordic #(
     652, 326, 163, 81, 41, 20, 10, 5
   };
 
-  // x and y stay within [-1553, 32770]. The angle left after iteration k is
-  // below ATAN[k] in size, so it needs only 19 - k bits.
+  // x and y carry 5 guard bits and stay within [-49743, 1048543], which 21
+  // bits hold. The angle left after iteration k is below ATAN[k] in size, so
+  // it needs only 19 - k bits.
   for (genvar k = 1; k <= LAST; k++) begin : stage
     localparam int IN_WIDTH = (k == 2) ? 18 : 20 - k;
 
@@ -30,7 +31,7 @@ module nco_cordic #(
 
     if (k == 1) begin : first
       // ITERATIONS 0 AND 1
-      // Iteration 0 always turns forward from (19898, 0), so this stage only
+      // Iteration 0 always turns forward from (636731, 0), so this stage only
       // keeps the direction of iteration 1 and the angle after it.
       logic               turn;
       logic signed [17:0] z;
@@ -58,18 +59,23 @@ module nco_cordic #(
       end
     end else begin : rotate
       // ITERATIONS 2 TO 15
-      logic signed [16:0]         x_in;
-      logic signed [16:0]         y_in;
+      // The last stage keeps only the bits that the rounding reads.
+      localparam int LOW = (k == LAST) ? 4 : 0;
+
+      logic signed [20:0]         x_in;
+      logic signed [20:0]         y_in;
       logic signed [IN_WIDTH-1:0] z_in;
-      logic signed [16:0]         x;
-      logic signed [16:0]         y;
       logic                       forward;
-      logic signed [16:0]         x_shift;
-      logic signed [16:0]         y_shift;
+      logic signed [20:0]         x_shift;
+      logic signed [20:0]         y_shift;
+      logic signed [20:LOW]       x_next;
+      logic signed [20:LOW]       y_next;
+      logic signed [20:LOW]       x;
+      logic signed [20:LOW]       y;
 
       if (k == 2) begin : from_first
-        assign x_in = stage[1].first.turn ? 17'sd9949 : 17'sd29847;
-        assign y_in = stage[1].first.turn ? 17'sd29847 : 17'sd9949;
+        assign x_in = stage[1].first.turn ? 21'sd318366 : 21'sd955096;
+        assign y_in = stage[1].first.turn ? 21'sd955096 : 21'sd318366;
         assign z_in = stage[1].first.z;
       end else begin : from_rotate
         assign x_in = stage[k-1].rotate.x;
@@ -80,6 +86,8 @@ module nco_cordic #(
       assign forward = !z_in[IN_WIDTH-1];
       assign x_shift = x_in >>> k;
       assign y_shift = y_in >>> k;
+      assign x_next = (21 - LOW)'((forward ? x_in - y_shift : x_in + y_shift) >>> LOW);
+      assign y_next = (21 - LOW)'((forward ? y_in + x_shift : y_in - x_shift) >>> LOW);
 
       always_ff @(posedge clk) begin
         if (rst)
@@ -92,13 +100,8 @@ module nco_cordic #(
         if (stage[k-1].valid) begin
           quadrant <= stage[k-1].quadrant;
           tag <= stage[k-1].tag;
-          if (forward) begin
-            x <= x_in - y_shift;
-            y <= y_in + x_shift;
-          end else begin
-            x <= x_in + y_shift;
-            y <= y_in - x_shift;
-          end
+          x <= x_next;
+          y <= y_next;
         end
       end
 
@@ -120,21 +123,14 @@ module nco_cordic #(
     end
   end
 
-  // CLIP AND QUADRANT
-  logic signed [15:0] x_clip;
-  logic signed [15:0] y_clip;
+  // ROUNDING AND QUADRANT
+  // Bit 4 rounds half up. The results lie in [0, 32767] for every angle, so
+  // they need no clip.
+  logic signed [15:0] x_round;
+  logic signed [15:0] y_round;
 
-  function automatic logic signed [15:0] clip(input logic signed [16:0] value);
-    if (value > 17'sd32767)
-      return 16'sd32767;
-    else if (value < -17'sd32767)
-      return -16'sd32767;
-    else
-      return value[15:0];
-  endfunction
-
-  assign x_clip = clip(stage[LAST].rotate.x);
-  assign y_clip = clip(stage[LAST].rotate.y);
+  assign x_round = stage[LAST].rotate.x[20:5] + 16'(stage[LAST].rotate.x[4]);
+  assign y_round = stage[LAST].rotate.y[20:5] + 16'(stage[LAST].rotate.y[4]);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -148,20 +144,20 @@ module nco_cordic #(
       out_tag <= stage[LAST].tag;
       case (stage[LAST].quadrant)
         2'd0: begin
-          out_cos <= x_clip;
-          out_sin <= y_clip;
+          out_cos <= x_round;
+          out_sin <= y_round;
         end
         2'd1: begin
-          out_cos <= -y_clip;
-          out_sin <= x_clip;
+          out_cos <= -y_round;
+          out_sin <= x_round;
         end
         2'd2: begin
-          out_cos <= -x_clip;
-          out_sin <= -y_clip;
+          out_cos <= -x_round;
+          out_sin <= -y_round;
         end
         default: begin
-          out_cos <= y_clip;
-          out_sin <= -x_clip;
+          out_cos <= y_round;
+          out_sin <= -x_round;
         end
       endcase
     end
