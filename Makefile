@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -85,15 +85,25 @@ FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 yield-report:
 	$(PYTHON) scripts/yield_report.py $(FINAL_DEF)
 
+buffer-count:
+	$(PYTHON) scripts/buffer_count.py $(FINAL_DEF)
+
 clock-report:
 	$(PYTHON) scripts/clock_report.py $(FINAL_ODB)
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF)
 
-# Both reports must fail on a layout that breaks every rule.
+# Both reports must fail on a layout that breaks every rule. A crash exits
+# non-zero as well, so the yield report's lines on the M3 trunk wire and the
+# shorter M3 landing are checked too.
 yield-report-bad:
-	! $(PYTHON) scripts/yield_report.py tests/cases/bad_yield.def
+	mkdir -p $(FAULT_DIR)
+	! $(PYTHON) scripts/yield_report.py tests/cases/bad_yield.def > $(FAULT_DIR)/bad_yield.txt
+	cat $(FAULT_DIR)/bad_yield.txt
+	grep -q '^3 failed$$' $(FAULT_DIR)/bad_yield.txt
+	grep -q 'clk_trunk wire on M3, 0.618 um' $(FAULT_DIR)/bad_yield.txt
+	grep -q 'longest landing: 0.468 um wire on M3, net clk_trunk' $(FAULT_DIR)/bad_yield.txt
 
 clock-report-bad:
 	! $(PYTHON) scripts/clock_report.py tests/cases/bad_clock.def --parasitics placement --sdc tests/cases/bad_clock.sdc --modes func

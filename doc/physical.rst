@@ -336,15 +336,23 @@ Layout checks
 -------------
 
 ``scripts/yield_report.py`` reads the routed DEF and fails on any breach of
-the three yield rules: a wire below M5 on a clock net above the leaves (via
-stacks and landing wires under 0.5 um at a pin are counted apart), a cell
-other than a filler within one site of a padded cell, and any shape, supply
-included, on a reserved M6 or M7 track. ``scripts/clock_report.py`` measures
-insertion delay and skew of ``clk`` at both corners and in both modes, one
-fresh timing session each, and fails over 350 ps or 80 ps.
-``tests/cases/bad_yield.def`` and ``tests/cases/bad_clock.def`` break every
-rule of the two reports (``make yield-report-bad``, ``make
-clock-report-bad``).
+the three yield rules: a trunk wire below M5 on a clock net above the leaves,
+a cell other than a filler within one site of a padded cell, and any shape,
+supply included, on a reserved M6 or M7 track. On a clock net above the
+leaves, a wire or patch on M1 to M4 whose drawn extent is under 0.5 um is a
+landing, the stub between a via stack and a clock pin, and a longer one fails
+as a trunk wire. The check measures the extent only and does not look for the
+pin. The report gives the longest landing, the total landing length against
+the length of the same nets on M5 and M6, and the nets above the leaves that
+have no M5 or M6 wire at all. Such a net joins two abutting pins with
+landings alone, which the rule as written lets pass.
+``scripts/clock_report.py`` measures insertion delay and skew of ``clk`` at
+both corners and in both modes, one fresh timing session each, and fails over
+350 ps or 80 ps. ``tests/cases/bad_yield.def`` and
+``tests/cases/bad_clock.def`` break every rule of the two reports (``make
+yield-report-bad``, ``make clock-report-bad``). The bad yield layout also
+holds a 0.618 um M3 wire on a trunk net, which must fail, beside a 0.468 um
+M3 landing, which must not.
 
 Read path
 ---------

@@ -110,21 +110,45 @@ def clock_network(design):
     return network
 
 
+def shape_length(x1, y1, x2, y2, kind):
+    # A Manhattan wire is one width across, so its centre line is the long side less the short one
+    long_side, short_side = max(x2 - x1, y2 - y1), min(x2 - x1, y2 - y1)
+    return long_side - short_side if kind == "wire" else long_side
+
+
 def check_clock_layers(design, routes, dbu, widths, vias):
     network = clock_network(design)
     upper = [net for net, leaf in network.items() if not leaf]
     faults = []
-    access = 0
+    landings = defaultdict(lambda: [0, 0.0])
+    longest = None
+    trunk_length = 0.0
+    low_only = []
     for net in upper:
+        net_trunk = net_low = 0.0
         for layer, x1, y1, x2, y2, kind in shapes(routes.get(net, ""), dbu, widths, vias):
-            if kind == "via" or not re.fullmatch(r"M[1-4]", layer):
+            if kind == "via":
                 continue
-            if max(x2 - x1, y2 - y1) < PIN_ACCESS:
-                access += 1
+            if layer in TRUNK_LAYERS:
+                net_trunk += shape_length(x1, y1, x2, y2, kind)
+                continue
+            if not re.fullmatch(r"M[1-4]", layer):
+                continue
+            extent = max(x2 - x1, y2 - y1)
+            if extent < PIN_ACCESS:
+                landings[layer][0] += 1
+                landings[layer][1] += shape_length(x1, y1, x2, y2, kind)
+                net_low += shape_length(x1, y1, x2, y2, kind)
+                if longest is None or extent > longest[0]:
+                    longest = (extent, layer, net, kind, x1, y1, x2, y2)
             else:
-                faults.append(f"{net} {kind} on {layer} from ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f})")
+                faults.append(f"{net} {kind} on {layer}, {extent:.3f} um, from ({x1:.3f}, {y1:.3f}) "
+                              f"to ({x2:.3f}, {y2:.3f})")
+        trunk_length += net_trunk
+        if net in routes and net_trunk == 0:
+            low_only.append((net_low, net))
     unrouted = [net for net in upper if net not in routes]
-    return len(network), len(upper), access, faults, unrouted
+    return network, upper, landings, longest, trunk_length, sorted(low_only), faults, unrouted
 
 
 def check_padding(design, sizes, padded):
@@ -197,12 +221,32 @@ def main():
     failures = 0
 
     # CLOCK LAYERS
-    nets, upper, access, faults, unrouted = check_clock_layers(design, routes, dbu, widths, vias)
-    passed = not faults and not unrouted and upper > 0
+    network, upper, landings, longest, trunk_length, low_only, faults, unrouted = check_clock_layers(
+        design, routes, dbu, widths, vias)
+    passed = not faults and not unrouted and bool(upper) and trunk_length > 0
     failures += not passed
-    print(f"{'PASS' if passed else 'FAIL'}  clock layers: {nets} clock nets, {upper} above the leaves, "
-          f"{len(faults)} wires or patches below M5, {access} pin access stubs under {PIN_ACCESS} um, "
-          f"{len(unrouted)} unrouted")
+    landing_count = sum(count for count, _ in landings.values())
+    landing_length = sum(length for _, length in landings.values())
+    print(f"{'PASS' if passed else 'FAIL'}  clock layers: {len(network)} clock nets, {len(upper)} above the leaves, "
+          f"{len(faults)} trunk wires or patches below M5, {landing_count} landings, {len(unrouted)} unrouted")
+    print(f"      rule: on a net above the leaves, a wire or patch on M1 to M4 is a landing if its drawn extent "
+          f"is under {PIN_ACCESS} um, and a trunk wire below M5 otherwise")
+    if longest:
+        extent, layer, net, kind, x1, y1, x2, y2 = longest
+        print(f"      longest landing: {extent:.3f} um {kind} on {layer}, net {net}, "
+              f"from ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f})")
+    else:
+        print("      longest landing: none")
+    by_layer = ", ".join(f"{layer} {length:.3f}" for layer, (_, length) in sorted(landings.items()))
+    share = f"{100 * landing_length / trunk_length:.2f}%" if trunk_length else "no trunk wire to compare"
+    print(f"      landing length: {landing_length:.3f} um below M5 ({by_layer or 'none'}) against "
+          f"{trunk_length:.1f} um on {' and '.join(TRUNK_LAYERS)} on the same nets, {share} "
+          f"(wires by centre line, patches by long side)")
+    # Landings alone can join two abutting pins, so such nets never reach the trunk layers
+    if low_only:
+        length, net = low_only[-1]
+        print(f"      no wire on {' or '.join(TRUNK_LAYERS)}: {len(low_only)} of the nets above the leaves, "
+              f"with at most {length:.3f} um of landings each ({net})")
     for fault in faults[:EXAMPLES]:
         print(f"      {fault}")
 

@@ -5,8 +5,9 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 from floorplan import parse_lef_sizes  # noqa: E402
 
-# A clock net above the leaves with an M2 wire, a padded cell with a neighbour
-# in its gap, and a signal wire on a reserved M6 track.
+# A clock net above the leaves with an M2 wire, a trunk net with a 0.618 um M3
+# wire beside a 0.468 um M3 landing, a padded cell with a neighbour in its gap,
+# and a signal wire on a reserved M6 track.
 lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef",
                    "asap7sc7p5t_28_L_1x_220121a.lef")
 sizes = parse_lef_sizes([lef])
@@ -24,8 +25,9 @@ LINES = [
 for row in range(10):
     LINES.append(f"ROW ROW_{row} asap7sc7p5t 2160 {2160 + row * 270} {'N' if row % 2 == 0 else 'FS'} DO 847 BY 1 STEP 54 0 ;")
 LINES += [
-    "COMPONENTS 5 ;",
+    "COMPONENTS 6 ;",
     "    - clk_root BUFx12_ASAP7_75t_L + PLACED ( 10044 2160 ) N ;",
+    "    - clk_centre BUFx12_ASAP7_75t_L + PLACED ( 15012 2430 ) FS ;",
     "    - u_capture.count_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 20034 2160 ) N ;",
     "    - u_bin_out.select AO332x1_ASAP7_75t_L + PLACED ( 30024 2430 ) FS ;",
     f"    - u_bin_out.invert INVx2_ASAP7_75t_L + PLACED ( {30024 - inverter} 2430 ) FS ;",
@@ -35,10 +37,14 @@ LINES += [
     "    - clk + NET clk + DIRECTION INPUT + USE CLOCK",
     "      + PORT + LAYER M5 ( -12 0 ) ( 12 192 ) + FIXED ( 10080 0 ) N ;",
     "END PINS",
-    "NETS 3 ;",
+    "NETS 4 ;",
     "    - clk ( PIN clk ) ( clk_root A ) + USE CLOCK",
     "      + ROUTED M2 ( 5000 2400 ) ( 10100 2400 ) ;",
-    "    - clk_leaf ( clk_root Y ) ( u_capture.count_reg CLK ) + USE CLOCK",
+    "    - clk_trunk ( clk_root Y ) ( clk_centre A ) + USE CLOCK",
+    "      + ROUTED M5 ( 10300 2700 ) ( 10300 12700 )",
+    "      NEW M3 ( 12000 3000 ) ( 12000 3600 )",
+    "      NEW M3 ( 14000 3000 ) ( 14000 3450 ) ;",
+    "    - clk_leaf ( clk_centre Y ) ( u_capture.count_reg CLK ) + USE CLOCK",
     "      + ROUTED M3 ( 10300 2300 ) ( 10300 2600 ) ;",
     "    - select ( u_bin_out.invert Y ) ( u_bin_out.select A1 )",
     "      + ROUTED M6 ( 10000 25616 ) ( 20000 25616 ) ;",
