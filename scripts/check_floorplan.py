@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from floorplan import BANK_SLOTS, parse_lef_sizes  # noqa: E402
+from floorplan import BANK_SLOTS, CORE_HEIGHT, CORE_MARGIN, CORE_WIDTH, parse_lef_sizes  # noqa: E402
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.015
@@ -20,6 +20,9 @@ CHAIN_BALANCE = 0.05
 TRANSIT_REACH = 20.0
 TRANSIT_BITS = 257
 TOP_SIGNAL_LAYER = 7
+# Supply shapes on M6 and M7 are stack landings within an M8 strap's width
+STACK_LENGTH = 1.6
+STACK_REACH = 0.3
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 MEMORY_ORIENT = {"hist0": "R0", "hist1": "R0", "twiddle": "R0"}
@@ -154,7 +157,16 @@ def check_outline(report, design, sizes):
     report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                 f"{utilization * 100:.1f}% of a {width:.2f} x {height:.2f} um core (target {UTILIZATION * 100:.0f}%)")
     aspect = width / height
-    report.item("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"width:height {aspect:.3f} (target {ASPECT})")
+    report.item("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"width:height {aspect:.3f} (target {ASPECT})")
+    die_width = design.die[2] - design.die[0]
+    die_height = design.die[3] - design.die[1]
+    frozen = (abs(width - CORE_WIDTH) < 0.001 and abs(height - CORE_HEIGHT) < 0.001
+              and abs(die_width - (CORE_WIDTH + 2 * CORE_MARGIN)) < 0.001
+              and abs(die_height - (CORE_HEIGHT + 2 * CORE_MARGIN)) < 0.001)
+    report.item("outline", frozen,
+                f"core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um "
+                f"(frozen: core {CORE_WIDTH:.3f} x {CORE_HEIGHT:.3f} um, die {CORE_WIDTH + 2 * CORE_MARGIN:.3f} x "
+                f"{CORE_HEIGHT + 2 * CORE_MARGIN:.3f} um)")
 
 
 def macro_box(design, sizes, name):
@@ -503,9 +515,11 @@ def check_yield(report, design, settings, sizes, masters, tracks, site_width):
                 continue
             across = (y2 - y1) if horizontal else (x2 - x1)
             along = (x2 - x1) if horizontal else (y2 - y1)
-            if along > 1.0 and across > width + 1e-3:
+            if across > width + 1e-3:
                 wide += 1
-            if along <= 1.0 and not any(strap[1] <= (x1 + x2) / 2 <= strap[3] for strap in straps):
+            # A landing belongs to a stack, so it reaches an M5 strap or stands beside one
+            reach = 0.0 if horizontal else STACK_REACH
+            if along > STACK_LENGTH or not any(x1 <= strap[3] + reach and x2 >= strap[1] - reach for strap in straps):
                 loose += 1
             start, stop = (y1, y2) if horizontal else (x1, x2)
             first = int((start - offset) // (pitch * period))
@@ -517,7 +531,7 @@ def check_yield(report, design, settings, sizes, masters, tracks, site_width):
         count = sum(1 for shape in supply if shape[0] == layer)
         report.item(f"{layer} supply metal", count > 0 and hits == 0 and wide == 0 and loose == 0,
                     f"{count} shapes, {hits} on reserved tracks, {wide} wires wider than {width} um, "
-                    f"{loose} landings off the M5 straps")
+                    f"{loose} landings away from an M5 strap or longer than {STACK_LENGTH} um")
 
 
 def supply_shapes(design):

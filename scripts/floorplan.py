@@ -5,12 +5,14 @@ import os
 import re
 import sys
 
-UTILIZATION = 0.52
-ASPECT = 1.6
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 CORE_MARGIN = 2.16
 TAP_DISTANCE = 25.0
+
+# Outline fixed at RTL freeze
+CORE_WIDTH = 303.480
+CORE_HEIGHT = 189.540
 TAP_AREA = 0.108 * 0.27
 
 BANK_WIDTH = 16.72
@@ -152,15 +154,10 @@ def main():
         sys.exit("floorplan: no LEF size for " + " ".join(sorted(unknown)))
 
     # OUTLINE
+    # The core no longer follows the netlist, so the utilization is what the frozen outline gives
     segments = 6
-    core_area = (cell_area + scan_area + macro_area) / UTILIZATION
-    for _ in range(20):
-        width = math.sqrt(core_area * ASPECT)
-        height = width / ASPECT
-        taps = tap_area(width, height, segments)
-        core_area = (cell_area + scan_area + taps + macro_area) / UTILIZATION
-    core_height = snap(math.sqrt(core_area / ASPECT), 2 * ROW_HEIGHT)
-    core_width = snap(core_area / core_height, SITE_WIDTH)
+    core_width = CORE_WIDTH
+    core_height = CORE_HEIGHT
     taps = tap_area(core_width, core_height, segments)
     minimum_height = 2 * BANK_HEIGHT
     if core_height < minimum_height:
@@ -257,8 +254,8 @@ def main():
     lines.append(f"set fp_macro_area {macro_area:.1f}")
     lines.append(f"set fp_scan_flops {flops}")
     lines.append(f"set fp_plain_flops {kept_plain}")
-    lines.append(f"set fp_utilization {UTILIZATION}")
-    lines.append(f"set fp_aspect {ASPECT}")
+    lines.append(f"set fp_utilization {(cell_area + scan_area + taps + macro_area) / (core_width * core_height):.4f}")
+    lines.append(f"set fp_aspect {core_width / core_height:.4f}")
     lines.append(f"set ::env(DIE_AREA) {{0 0 {die_width:.3f} {die_height:.3f}}}")
     lines.append(f"set ::env(CORE_AREA) {{{x0:.3f} {y0:.3f} {x0 + core_width:.3f} {y0 + core_height:.3f}}}")
     lines.append(f"set fp_macro_halo {MACRO_HALO}")
