@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/generated/yield_rules.tcl
+source $::env(FLOW_DIR)/power_stacks.tcl
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -33,5 +34,30 @@ foreach entry $yield_reserved_tracks {
   }
   utl::info FLW 907 "Reserved $count tracks on $layer_name."
 }
+
+# GAPS BETWEEN THE BANKS
+# The gap between the lower and upper bank of a column carries the towers'
+# east-west buses at mid-height, so the placer keeps cells out of it. The
+# blockage is soft, because the gap's taps and row ends stay.
+set gaps 0
+foreach lower [$block getInsts] {
+  if {![string match fakeram_256x128 [[$lower getMaster] getName]]} {
+    continue
+  }
+  set low_box [$lower getBBox]
+  foreach upper [$block getInsts] {
+    if {![string match fakeram_256x128 [[$upper getMaster] getName]]} {
+      continue
+    }
+    set high_box [$upper getBBox]
+    if {[$high_box xMin] != [$low_box xMin] || [$high_box yMin] <= [$low_box yMax]} {
+      continue
+    }
+    set gap [odb::dbBlockage_create $block [$low_box xMin] [$low_box yMax] [$low_box xMax] [$high_box yMin]]
+    $gap setSoft
+    incr gaps
+  }
+}
+utl::info FLW 911 "Placement blocked in $gaps gaps between banks."
 
 write_def $::env(RESULTS_DIR)/2_floorplan.def

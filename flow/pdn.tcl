@@ -42,7 +42,6 @@ add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing [expr {$row_pitch /
 
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
-add_pdn_connect -grid {top} -layers {M5 M8} -max_rows 1 -max_columns 1 -ongrid {M6 M7} -min_width_layers {M6 M7}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
 
 # MEMORIES
