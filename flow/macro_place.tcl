@@ -177,3 +177,117 @@ foreach fence $fp_fences {
   utl::info FLW 906 "Fence $name: [llength $flops] flops in {$left $bottom $right $top}."
 }
 
+
+# BANK INPUT REGISTERS
+# Each outer tower's bank registers (address, enable, write data) and the
+# gates that feed only them are fenced in a strip down the middle of the
+# tower's channel. Left free, the placer moves them next to the transform
+# engine in tower 1's channel, and every bank's own copy of the write bus then
+# crosses the towers on M6 in place of the one shared bus. The channel's edges
+# stay free for the hold buffers at the memory pins and the read selection.
+proc pin_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc only_feeds {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]]} {
+      return 0
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set strip_margin [expr {round(3.0 * $dbu)}]
+set cone_depth 4
+foreach tower {0 2} {
+  set members [dict create]
+  set low ""
+  set high ""
+  foreach inst $macros {
+    if {![string match "*bank_g${tower}_b*" [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+        continue
+      }
+      set driver [pin_driver $iterm]
+      if {$driver eq ""} {
+        continue
+      }
+      dict set members [$driver getName] $driver
+      if {![[$driver getMaster] isSequential]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            set source [pin_driver $input]
+            if {$source ne "" && [[$source getMaster] isSequential]} {
+              dict set members [$source getName] $source
+            }
+          }
+        }
+      }
+    }
+  }
+  # Gates whose outputs reach only fenced cells, a few levels back from the registers
+  set frontier [dict values $members]
+  for {set level 0} {$level < $cone_depth} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set source [pin_driver $iterm]
+        if {$source eq "" || [dict exists $members [$source getName]] || [[$source getMaster] isSequential]} {
+          continue
+        }
+        if {[[$source getMaster] isBlock] || [only_feeds $source $members] == 0} {
+          continue
+        }
+        dict set members [$source getName] $source
+        lappend next $source
+      }
+    }
+    set frontier $next
+  }
+  # The channel lies between the tower's two bank columns
+  set columns {}
+  foreach inst $macros {
+    if {[string match "*bank_g${tower}_b*" [$inst getName]]} {
+      lappend columns [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  set columns [lsort -integer -unique $columns]
+  set channel_left [lindex $columns 1]
+  set channel_right [lindex $columns 2]
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block bank_registers$tower]
+  odb::dbBox_create $region [expr {$channel_left + $strip_margin}] [$core yMin] \
+    [expr {$channel_right - $strip_margin}] [$core yMax]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region bank_registers$tower]
+  foreach inst [dict values $members] {
+    $group addInst $inst
+  }
+  utl::info FLW 912 "Tower $tower: [dict size $members] bank register cells fenced in x \
+    [expr {($channel_left + $strip_margin) / double($dbu)}] to [expr {($channel_right - $strip_margin) / double($dbu)}] um."
+}

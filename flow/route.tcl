@@ -1,6 +1,12 @@
 source $::env(FLOW_DIR)/padding.tcl
 source $::env(PROJECT_DIR)/tools/layout.tcl
 
+# LAYER ADJUSTMENT
+# M6 and M7 carry no cell pins, and their reserved quarter is already taken
+# out by the obstructions, so they keep 10% back for via access in place of the
+# stock 25%.
+set_global_routing_layer_adjustment M6-M7 0.10
+
 # CLOCK NETS ABOVE THE LEAVES
 # The clock network is walked from the clock ports through the tree's
 # buffers and inverters and through the clock gates. A leaf net feeds only
