@@ -6,14 +6,14 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/$(TOP).toml
-TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
 RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv)))
 
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -43,7 +43,8 @@ vt-share: $(NETLIST)
 FLOW_RESULTS := $(BUILD)/results/asap7/$(TOP)/base
 FLOW_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 FLOW_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
-FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+# A stage whose scripts changed is redone from its start, since the flow itself only reads dates
+FLOW := $(PYTHON) scripts/flow_stages.py $(FLOW_RESULTS) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(NETLIST) \
 	-o $(FLOW_NETLIST) -o $(FLOW_SDC)
 
@@ -175,7 +176,15 @@ vt-share-final:
 vt-share-bad:
 	! $(PYTHON) scripts/vt_share.py tests/cases/bad_vt.v
 
-own-checks: vt-share-final clock-report yield-report scan-shift xcheck check-floorplan
+own-checks: model-test vt-share-final clock-report yield-report scan-shift xcheck check-floorplan
+
+# REFERENCE MODEL
+model-test:
+	$(PYTHON) model/test_model.py
+
+# The CORDIC checks must fail on a CORDIC without guard bits or with a doubled start value.
+model-bad:
+	$(PYTHON) tests/cases/bad_cordic.py
 
 # SIGN-OFF
 # From a clean checkout: every stage to GDS, the hand-off views, the sign-off
@@ -187,6 +196,8 @@ early: placed
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
 test:
+	$(MAKE) model-test
+	$(MAKE) model-bad
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS)
 	$(MAKE) placed
 	$(MAKE) vt-share
