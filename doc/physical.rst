@@ -4,42 +4,53 @@ prach_fde floorplan, clocking and power
 The block is one flat ASAP7 level with fifteen memories. The twelve capture
 banks stand in three towers across the middle of the core, the filter and
 control logic fills the west region, and the output unit sits in the east
-region beside the bin pins. The floorplan is generated from the synthesized
-netlist on every run, so the outline follows the design as it grows.
+region beside the bin pins. The outline was fixed at RTL freeze, and the
+floorplan generator places towers, regions, fences and pins inside it.
 
 Outline
 -------
 
-We size the core from the synthesized netlist:
+The outline was sized once, from the netlist of the frozen RTL, and is now a
+fixed input of the floorplan generator (``scripts/floorplan.py``). The
+floorplan check fails on any other core or die.
 
 - standard cells, with every flop that will become a scan flop counted at the
   scan flop's area;
 - tap and end cells, estimated from the rows that the towers cut;
 - the fifteen memories.
 
-The sum is divided by 0.52, and the core gets a width to height ratio of
+The sum was divided by 0.52, and the core got a width to height ratio of
 1.6:1, with the height a multiple of two rows. A margin of 2.16 um (eight
 rows) lies between core and die on every side. The towers set a floor of
 168 um on the core height.
 
-.. list-table:: Outline of the first full netlist (63,451 cells)
+.. list-table:: Outline
    :header-rows: 1
 
    * - Item
-     - Area (um2)
+     - At RTL freeze (um2)
+     - Present netlist (um2)
    * - Standard cells
-     - 10,368.0
-   * - Scan flops over plain flops (17,553 flops)
-     - 1,279.6
+     - 9,571.2
+     - 9,655.2
+   * - Scan flops over plain flops
+     - 1,225.4
+     - 1,233.0
    * - Taps and end cells (estimate)
-     - 504.8
+     - 494.1
+     - 494.1
    * - Memories (12 banks, 2 history, 1 twiddle)
      - 18,619.4
-   * - Core at 52%
-     - 59,182 (307.854 x 192.240 um)
+     - 18,619.4
+   * - Utilization of the 57,522 um2 core
+     - 52.0%
+     - 52.2%
 
-The tap estimate is generous (the run placed 8,785 cells, 256 um2), so the
-floorplan measures 51.6%.
+The core is 303.480 x 189.540 um (57,522 um2, 1.601:1) and the die 307.800 x
+193.860 um (59,670 um2). The present netlist is the CORDIC with guard bits
+(the only RTL change since freeze at the time of this table). The floorplan
+check measures 51.7% on the placed cells of that run, since the tap estimate
+is generous.
 
 Towers and regions
 ------------------
@@ -189,10 +200,14 @@ Power grid
      - vertical straps, VDD and VSS 0.192 apart
      - 0.12
      - 5.376
-   * - M6, M7
-     - single-cut landings of the M5 to M8 stacks only
-     - 0.032 to 0.054
-     - 
+   * - M6
+     - stack landings, six tracks across each M8 strap
+     - 0.032
+     -
+   * - M7
+     - stack landings, one track at each M5 strap's centre
+     - 0.032
+     -
    * - M8
      - horizontal straps, VDD and VSS 5.12 apart
      - 1.6
@@ -203,67 +218,80 @@ Power grid
      - 10.24
 
 The two strap pitches are whole multiples of four tracks on the layer above:
-5.376 um is 84 M7 tracks and 10.24 um is 160 M6 tracks. The stacks land two
-tracks after a reserved one, and the second net of each pair three M7 tracks
-(0.192 um) or eighty M6 tracks (5.12 um) further on, so no landing touches a
-reserved track. The memories' M4 supply pins are joined through the M5
+5.376 um is 84 M7 tracks and 10.24 um is 160 M6 tracks. Each M5 strap's
+centre lies on a free M7 track, two tracks after a reserved one for VDD and
+one after for VSS. The memories' M4 supply pins are joined through the M5
 straps that cross them. Vias between M8 and M9 use a cut pitch of 0.114 um.
 The platform gives M8 and M9 no resistance, so the final report sets 8.4e-3
 and 8.9e-3 for them.
 
-Power takes two M6 tracks in 160 and two M7 tracks in 84, and on those only a
-0.054 um landing every 5.376 um (M6) or 10.24 um (M7), about 1% of their
-length.
+Every crossing of an M5 strap and an M8 strap of the same net gets a stack
+(``flow/power_stacks.tcl``, after the grid is built). Across the M8 strap's
+1.6 um, six M6 tracks carry a short landing, each on the first or third
+track after a reserved one, so that cuts stand 0.096 um apart. V5, V6 and V7
+are stacked on each landing, and one M7 wire on the strap's centre track
+joins the six. A V5 cut is 11.8 ohm and a V6 or V7 cut 8.2 ohm, so a stack of
+six cuts on each layer is 4.7 ohm, against 28.2 ohm for the single cut that
+the grid generator gives.
 
-IR drop
--------
+The landings cost routing. An M6 track with a landing every 2.7 um is of no
+use to a long wire, so six of the 25 M6 tracks under each M8 strap are lost,
+12 in 160 over the block, on top of the reserved quarter. On M7, one track in
+84 carries a 1.6 um landing wire at each M8 strap. We chose six cuts because
+twelve took twice the M6 tracks and left 630 gcell edges over capacity in
+global routing (``runs/ir_grid.rst``).
 
-The limit is 2% of 0.7 V, 14 mV on each rail. We budget 120 mW, of which
-42 mW are the memories (3 mW a bank, 2 mW each for the history and twiddle
-memories), which is 171 mA a rail. The platform gives 11.8 ohm for a V5 cut
-and 8.2 ohm for V6 and V7 cuts, so one M5 to M8 stack is 28.2 ohm.
+Static IR drop
+--------------
 
-- Stacks: 57 M5 columns by 18 M8 rows give 1,026 stacks a rail, 27.5 mOhm in
-  parallel, so 4.7 mV with the current spread evenly.
-- M5 straps: 3.9 ohm/um at 0.12 um. A strap segment of 10.24 um between two
-  stacks feeds 55 um2 of logic (157 uA), which drops I R / 8 = 0.8 mV.
-- Rails and the M2 to M5 stacks: 4 uA per rail segment, under 0.2 mV.
-- Memories: a bank draws 4.3 mA through about 24 stacks of its own (3 M5
-  columns by 8 M8 rows over 16.72 x 84 um), 5.0 mV above the grid's mean.
+The limit is 2% of 0.7 V, 14 mV on each rail. The sign-off's power adds 3 mW
+for each bank and 2 mW for each smaller memory to the memories' own Liberty
+power, clock-pin energy included. On the workload this gave 107 mW on the
+routed layout of the frozen RTL, 84 mW of it in the memories.
 
-This adds up to about 6 mV (0.85%) in the logic and 10 mV (1.4%) over a bank,
-with the M9 straps as the feed points.
+The block is fed from pads above it. We assume a 16 um square pad of each
+rail every 50 um in both directions, with the VSS pads 25 um east of the VDD
+pads, and feed the M9 straps that lie wholly under each pad
+(``scripts/power_sources.py``, a point every 1.6 um along each such strap).
+Any 16 um pad covers at least one M9 strap of its rail, since they repeat
+every 10.24 um. The integration notes state this as a requirement on the
+chip.
 
-The first routed layout does not meet this. At the typical corner with the
-flow's default activity it draws 136 mW, and the static drop is well over
-the estimate:
+We split the drop by making one part of the grid after another ideal in our
+own solver runs (``scripts/ir_split.tcl``), from the feed down to the rails.
+On the frozen layout, with one feed point a rail every 50 um, the M5 to M8
+stacks took 18.6 mV of the 35.0 mV at the twiddle memory and the feed and M9
+another 11.2 mV:
 
-.. list-table::
+.. list-table:: Drop at the twiddle memory's supply pins, VDD, in mV
    :header-rows: 1
 
-   * - Feed points
-     - VDD worst
-     - VDD mean
-     - VSS worst
-   * - Every M9 strap
-     - 29.9 mV (4.3%)
-     - 5.6 mV
-     - 31.1 mV (4.4%)
-   * - One point a rail every 50 um (``scripts/power_sources.py``)
-     - 37.7 mV (5.4%)
-     - 11.3 mV
-     - 38.7 mV (5.5%)
+   * - Part
+     - Frozen layout, one point a rail every 50 um
+     - Six-cut stacks, pads
+   * - Feed and M9
+     - 11.2
+     - 2.8
+   * - V8 and M8
+     - 0.9
+     - 0.6
+   * - M8 to M5 stacks
+     - 18.6
+     - 4.2
+   * - M5
+     - 2.6
+     - 2.1
+   * - M5 down to the rails and the memory pins
+     - 1.7
+     - 1.7
+   * - Total
+     - 35.0
+     - 11.3
 
-The worst pins lie in tower 2's channel between the upper banks, around
-(226, 118) to (233, 127) um, and a quarter of all supply pins see more than
-14 mV. The feed points alone do not explain it, since the grid fed over
-every strap still drops 30 mV there, so the single-cut M5 to M8 stacks and
-the channel's share of the straps come first in the next pass.
-
-The feed points are listed by ``scripts/power_sources.py`` from the routed
-DEF: one point every 50 um along each rail's M9 straps, on the strap nearest
-to each 50 um column, with the VSS columns 25 um to the east of the VDD
-columns.
+The budget follows from the right column: about 3 mV for the feed and M9,
+4 mV for the stacks, 2 mV for M5 and 2 mV below it, 11 mV (1.6%) at the worst
+memory, and 7 to 8 mV in the logic and at the banks. ``runs/ir_grid.rst`` has
+the runs, the other points and the sign-off figures.
 
 Clocking
 --------
