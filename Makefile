@@ -111,17 +111,112 @@ clock-report-bad:
 
 # HAND-OFF VIEWS
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+STA ?= sta
 
+.PHONY: handoff-check handoff-check-bad handoff-check-lef handoff-check-lef-bad handoff-check-route \
+	handoff-check-route-bad handoff-check-pins handoff-check-pins-bad handoff-check-sdc handoff-check-sdc-bad \
+	handoff-check-model handoff-check-model-bad
+
+# One session per mode and corner. The func sessions write the parasitics that
+# the shift sessions read, so func comes first.
 handoff: final
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc \
-		$(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || exit 1; \
-	done
-	cp constraints/shift.sdc $(HANDOFF_DIR)/prach_fde_shift.sdc
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+		HANDOFF_ODB=$(FINAL_ODB) $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/handoff.tcl \
+		> $(HANDOFF_WORK)/$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/abstract_tracks.py $(HANDOFF_WORK)/$(TOP)_abstract.lef --metal $(HANDOFF_WORK)/$(TOP)_metal.lef \
+		--out $(HANDOFF_DIR)/$(TOP).lef
 	cp $(BUILD)/final/$(TOP).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp scripts/yield_rules.py flow/generated/yield_rules.tcl $(HANDOFF_DIR)/
 	$(PYTHON) scripts/yield_report.py $(FINAL_DEF) > $(HANDOFF_DIR)/$(TOP)_yield.txt
+	$(MAKE) handoff-check
+
+# HAND-OFF CHECKS
+# Each reads the written views only, and each must fail on its bad input.
+handoff-check: handoff-check-lef handoff-check-route handoff-check-pins handoff-check-sdc handoff-check-model
+
+handoff-check-bad: handoff-check-lef-bad handoff-check-route-bad handoff-check-pins-bad handoff-check-sdc-bad \
+	handoff-check-model-bad
+
+handoff-check-lef:
+	$(PYTHON) scripts/check_lef_tracks.py $(HANDOFF_DIR)/$(TOP).lef --def $(FINAL_DEF)
+
+# Each bad case must fail on the faults that it holds, not on a crash.
+handoff-check-lef-bad:
+	out=$$($(PYTHON) scripts/check_lef_tracks.py tests/cases/bad_abstract.lef --def tests/cases/bad_abstract.def); \
+		status=$$?; echo "$$out"; [ $$status -eq 1 ] && echo "$$out" | grep -q "^FAIL  reserved tracks M6" \
+		&& echo "$$out" | grep -q "^FAIL  pins"
+
+# A copy of the abstract in a test die, with nets across it on every reserved
+# track, half of them in each run.
+handoff-check-route:
+	mkdir -p $(HANDOFF_WORK)
+	for parity in 0 1; do \
+		ROUTE_PARITY=$$parity ROUTE_LEF=$(HANDOFF_DIR)/$(TOP).lef ROUTE_WORK=$(HANDOFF_WORK)/route_$$parity \
+		ROUTE_RULES=flow/generated/yield_rules.tcl $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/route_over.tcl \
+		> $(HANDOFF_WORK)/route_$$parity.log 2>&1; status=$$?; \
+		grep "^PASS\|^FAIL" $(HANDOFF_WORK)/route_$$parity.log | head -10; \
+		[ $$status -eq 0 ] || { tail -5 $(HANDOFF_WORK)/route_$$parity.log; exit 1; }; \
+	done
+
+handoff-check-route-bad:
+	out=$$(ROUTE_PARITY=0 ROUTE_LEF=tests/cases/bad_abstract.lef ROUTE_WORK=$(HANDOFF_WORK)/route_bad \
+		ROUTE_RULES=flow/generated/yield_rules.tcl $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/route_over.tcl 2>&1); \
+		status=$$?; echo "$$out" | grep "^PASS\|^FAIL"; [ $$status -eq 1 ] && echo "$$out" | grep -q "^FAIL  M6_10:"
+
+handoff-check-pins:
+	$(PYTHON) scripts/check_pin_order.py $(HANDOFF_DIR)/$(TOP).pins --def $(FINAL_DEF)
+
+handoff-check-pins-bad:
+	out=$$($(PYTHON) scripts/check_pin_order.py tests/cases/bad_order.pins --def tests/cases/bad_abstract.def); \
+		status=$$?; echo "$$out"; [ $$status -eq 1 ] && echo "$$out" | grep -q "^FAIL  order" \
+		&& echo "$$out" | grep -q "^FAIL  DEF"
+
+handoff-check-sdc:
+	mkdir -p $(HANDOFF_WORK)
+	for mode in $(HANDOFF_MODES); do \
+		CHECK_SDC=$(HANDOFF_DIR)/$(TOP)_$$mode.sdc CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+		$(STA) -no_init -exit -no_splash scripts/check_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1; status=$$?; \
+		grep -A10 "^PASS\|^FAIL" $(HANDOFF_WORK)/sdc_$$mode.log || tail -5 $(HANDOFF_WORK)/sdc_$$mode.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+handoff-check-sdc-bad:
+	out=$$(CHECK_SDC=tests/cases/bad_handoff.sdc CHECK_NETLIST=tests/cases/bad_handoff.v \
+		$(STA) -no_init -exit -no_splash scripts/check_sdc.tcl 2>&1); \
+		status=$$?; echo "$$out" | grep -A10 "^FAIL"; [ $$status -eq 1 ] && echo "$$out" | grep -q "sources a file" \
+		&& echo "$$out" | grep -q "not found"
+
+# Flat timing of the routed block and the model in the same constraints, one
+# corner loaded in each session.
+handoff-check-model:
+	mkdir -p $(HANDOFF_WORK)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		SLACK_SIDE=flat SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_ODB=$(FINAL_ODB) \
+		SLACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef SLACK_OUT=$(HANDOFF_WORK)/flat_$${mode}_$$corner.txt \
+		$(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/port_slacks.tcl \
+		> $(HANDOFF_WORK)/flat_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/flat_$${mode}_$$corner.log; exit 1; }; \
+		SLACK_SIDE=model SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_LIB=$(HANDOFF_DIR)/$(TOP)_$${mode}_$$corner.lib \
+		SLACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v SLACK_OUT=$(HANDOFF_WORK)/model_$${mode}_$$corner.txt \
+		$(STA) -no_init -exit -no_splash flow/port_slacks.tcl \
+		> $(HANDOFF_WORK)/model_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		$(PYTHON) scripts/compare_model.py $(HANDOFF_WORK)/flat_$${mode}_$$corner.txt \
+		$(HANDOFF_WORK)/model_$${mode}_$$corner.txt --label "$$mode $$corner" || status=1; \
+	done; done; exit $$status
+
+handoff-check-model-bad:
+	out=$$($(PYTHON) scripts/compare_model.py tests/cases/bad_model_flat.txt tests/cases/bad_model.txt --label bad); \
+		status=$$?; echo "$$out"; [ $$status -eq 1 ] && echo "$$out" | grep -q "^FAIL  bad ports" \
+		&& echo "$$out" | grep -q "^FAIL  bad clock to output, late" \
+		&& echo "$$out" | grep -q "^FAIL  bad clock to output, early"
 
 # PLACED LAYOUT
 PLACED_DIR := $(BUILD)/placed

@@ -2,16 +2,39 @@ prach_fde integration notes
 ===========================
 
 The chip holds two copies of ``prach_fde``, one per carrier. Each is a hard
-block with its own clock pin, its own APB slave and its own power pins on M9.
-These notes give what the chip must provide and what it receives. Ports and
-registers are in the interface note, the floorplan and pin order in the note on
-floorplan, clocking and power.
+block of 307.8 x 193.86 um with its own clock pins, its own APB slave and its
+own power pins on M9. Ports and registers are given in the interface note, the
+floorplan and pin order in the note on floorplan, clocking and power.
+
+Figures here come from the routed layout of the frozen RTL (commit
+``ec2e462``, run ``frozen`` in the run table) unless a row names another run.
+Those marked *hand-off* come from ``make handoff`` on that layout, recorded in
+the run record *Hand-off views of the frozen layout*.
+
+Placement of the copies
+-----------------------
+
+Both copies are placed in orientation N (R0), each with its origin on a
+multiple of 0.192 um in x and y. The chip's M4 and M5 tracks then meet the
+pins, which sit on every second track of 0.048 um, and its M6 and M7 tracks
+meet the block's reserved tracks, one in four of 0.064 um. The outline is no
+multiple of these pitches, so a mirrored or turned copy puts either the pins
+or the reserved tracks off the chip's grid.
+
+- No chip cell and no chip wire may lie inside the outline, except wires on the
+  reserved M6 and M7 tracks (below).
+- Every edge carries pins, so the copies never abut. Two copies, or a copy and
+  another macro, stand at least 14 um apart, because the flow's tap insertion
+  leaves narrower rows between them without a tap cell.
+- The transit pins lie on the north and south edges between x = 267.036 and
+  291.612 um, so the chip's transit wires reach a copy from above and below
+  its east region.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into
-``build/prach_fde/handoff/``:
+``build/prach_fde/handoff/`` and then runs ``make handoff-check``.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +44,19 @@ Hand-off views
    * - Layout
      - ``prach_fde.gds``
    * - Abstract
-     - ``prach_fde.lef`` (reserved M6 and M7 tracks left open)
+     - ``prach_fde.lef``, with the reserved M6 and M7 tracks left open
    * - Timing models
-     - ``prach_fde_slow.lib``, ``prach_fde_fast.lib``, one corner each
+     - ``prach_fde_func_slow.lib``, ``prach_fde_func_fast.lib``,
+       ``prach_fde_shift_slow.lib``, ``prach_fde_shift_fast.lib``, one mode and
+       one corner each
    * - Netlist
-     - ``prach_fde.v``
+     - ``prach_fde.v``, with the fill and tap cells
    * - Parasitics
      - ``prach_fde_slow.spef``, ``prach_fde_fast.spef``
    * - Constraints
-     - ``prach_fde_func.sdc``, ``prach_fde_shift.sdc``
+     - ``prach_fde_func.sdc``, ``prach_fde_shift.sdc``, each standing alone
    * - Pin order
-     - ``prach_fde.pins`` (edge, order and position of every pin)
+     - ``prach_fde.pins``: edge, order along the edge, pin, layer and position
    * - Yield rules
      - ``yield_rules.py``, the script that generates the rules from the
        installed kit, with its output ``yield_rules.tcl``
@@ -39,34 +64,102 @@ Hand-off views
      - ``prach_fde_yield.txt``, from ``scripts/yield_report.py`` on the
        routed database
 
-The timing models are written from the constraints without the ports' driving
-cells, in a session per corner, so that the fast view carries fast
-clock-to-output delays.
+All views come from the one routed database that gives the GDS. The kit's
+extraction rules hold one corner, so both SPEF files carry the same RC.
 
-Clocks and resets
------------------
+.. list-table:: Checks of the views (``make handoff-check``)
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``handoff-check-lef``
+     - No obstruction within a reserved track's clearance, everything else on
+       M6 and M7 obstructed, every pin's name, layer and shape as in the DEF
+   * - ``handoff-check-route``
+     - A copy of the abstract in a test die, with a net on every reserved
+       track, each of which must route straight across
+   * - ``handoff-check-pins``
+     - The pin list has all six columns, is sorted by edge and order, and
+       matches the DEF
+   * - ``handoff-check-sdc``
+     - Each SDC read alone with the netlist in a fresh session, without a
+       ``source`` line and without any message
+   * - ``handoff-check-model``
+     - Every port's slack from each model against flat timing of the routed
+       database at the same corner and mode
+
+``make handoff-check-bad`` shows each check failing on its bad input in
+``tests/cases/``.
+
+What the chip provides
+----------------------
+
+- ``clk`` at 1.0 GHz and ``pclk`` at up to 100 MHz, each balanced against the
+  block's clock arrival (Clocks).
+- Both resets, asynchronous, for at least 40 ns (Resets).
+- Supply on the M9 straps of both rails (Power).
+- Bump pitch and pad size: see Power.
+- ``scan_en`` and ``scan_mode`` low in functional use, and the scan hookup
+  (Scan).
+- Drivers and loads on every port within the budgets (Port budgets).
+
+Clocks
+------
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip balances its registers on the sample, bin and transit ports
+against that mean.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Requirement
-   * - ``clk``
-     - 1.0 GHz, south edge at the die midpoint. The block's tree has an
-       insertion delay of at most 350 ps at SS, which the chip balances
-       against its own registers on the sample, bin and transit ports
-   * - ``pclk``
-     - up to 100 MHz, any phase and frequency relation to ``clk``
-   * - ``rst_n``, ``presetn``
-     - asynchronous, active low, at least 40 ns long. ``clk`` and ``pclk`` must
-       run during the reset
-   * - ``scan_en``, ``scan_mode``
-     - tied low in functional use
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``clk`` mean arrival at the registers, from the pin
+     - 248.8 ps
+     - 164.4 ps
+     - hand-off
+   * - ``clk`` latest arrival (insertion), with the BUFx4 driver
+     - 303.0 ps
+     - 199.3 ps
+     - ``make clock-report``
+   * - ``clk`` earliest arrival, with the BUFx4 driver
+     - 217.2 ps
+     - 141.5 ps
+     - ``make clock-report``
+   * - ``clk`` skew
+     - 51.0 ps
+     - 36.6 ps
+     - ``make clock-report``
+   * - ``pclk`` mean arrival at the registers, from the pin
+     - 143.4 ps
+     - 98.2 ps
+     - hand-off
+
+The insertion, earliest arrival and skew are those of every register and
+memory clock pin, with extracted wires and the 5% derate, and are the same in
+both modes. The latest pin is a memory's (``bank_g2_b2``). ``clk`` and
+``pclk`` have no phase or frequency relation, and the block bounds every
+crossing inside.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each must stay low
+for at least 40 ns (four ``pclk`` cycles), and ``clk`` and ``pclk`` must run
+during the reset. Either can be given alone, or both together, and the effect
+of each is given in the interface note, section Resets. After power up both
+are released, and software waits for ``STATUS.CFG_VALID``.
+
+Inside the block each reset reaches every register within 1 ns of the pin.
+The models carry setup and hold arcs on both pins against both clocks, which
+count the clock latency and do not stand for that bound. The chip treats both
+pins as asynchronous inputs.
 
 Port budgets
 ------------
-
-The port budgets count from the mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -93,37 +186,133 @@ The port budgets count from the mean clock arrival at the block's registers.
      - ``pclk`` for chain 0, ``clk`` for chains 1 to 15
      - 4 ns in and out at 100 MHz
 
-All inputs are taken as driven by a BUFx4 cell and all outputs as loaded with
-10 fF.
+The block's own sign-off takes every input as driven by a BUFx4 cell and every
+output as loaded with 10 fF. The hand-off models and SDCs leave the driving
+cell out, so the chip's own drivers count once.
+
+Timing models
+-------------
+
+Each model is one Liberty cell for one mode and one corner, written from the
+routed database with the extracted wires and propagated clocks. Its setup and
+hold arcs include the block's derates. Its clock-to-output arcs do not, so the
+chip applies the block's cell derate to the model cell, 0.95 early and 1.05
+late. Without it clock-to-output is up to 30.6 ps optimistic at SS.
+
+With that derate the worst difference between a model and flat timing of the
+routed block, at any port, is below 1 ps:
+
+.. list-table:: Model slack less flat slack, worst and least, ps (hand-off)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup at inputs
+     - Hold at inputs
+     - Clock to output, late
+     - Clock to output, early
+   * - func, SS
+     - +0.01, -0.01
+     - +0.01, 0.00
+     - +0.20, -0.56
+     - -0.02, -0.48
+   * - func, FF
+     - +0.01, -0.02
+     - 0.00, 0.00
+     - +0.17, -0.36
+     - +0.01, -0.28
+   * - shift, SS
+     - +0.01, -0.01
+     - 0.00, 0.00
+     - +0.20, -0.56
+     - -0.02, -0.48
+   * - shift, FF
+     - +0.01, -0.02
+     - 0.00, 0.00
+     - +0.17, -0.36
+     - +0.01, -0.28
+
+The memories (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``)
+have one timing view, typical at 0.7 V and 25 C, which the block reads at SS
+and at FF alike. No port path passes a memory (checked in func mode at SS), so
+the model arcs do not rest on that view. The following are estimates because of it:
+
+- The block's own setup and hold on paths that start or end at a memory, the
+  bank read path among them.
+- The latest clock arrival above, which is at a memory's clock pin.
+- The memories' power, and with it the static drop.
 
 Transit bus
 -----------
 
-The transmit path's 257-bit bus crosses the block from the north edge to the
-south edge with exactly two register stages and no reset. The first stage
-lies within 20 um of the north edge and the second within 20 um of the south
-edge, and the wires between them run over the towers. Neither reset of the
-block touches the bus. The data registers load only with valid set.
+The transit bus (``txp_in_data[255:0]``, ``txp_in_valid``) crosses the block
+from the north edge to the south edge with exactly two register stages, so
+``txp_out_*`` equals ``txp_in_*`` of two ``clk`` cycles earlier, in every
+cycle. The stages have no reset, and neither reset of the block touches the
+bus. The data registers load only with valid set, so data seen with valid low
+are stale. The first stage lies within 20 um of the north edge and the second
+within 20 um of the south edge, which leaves the budgets above for the chip's
+wires.
+
+Reserved tracks
+---------------
+
+One M6 and M7 track in four is free of block metal of any kind over the whole
+block, for the chip's wires across it. In block coordinates the reserved M6
+tracks run horizontally at y = 0.016 + 0.256 k um (k = 0 to 757), and the
+reserved M7 tracks vertically at x = 0.016 + 0.256 k um (k = 0 to 1202).
+
+The abstract leaves 0.096 um open along each of them, the track's wire and
+the minimum spacing on both sides, and obstructs the rest of M6 and M7, 62.5%
+of each layer. A chip wire there must be of minimum width (0.032 um) and run
+straight along its track. Over the block the abstract leaves no room for a via
+down to M5 or up to M8.
+
+In the route check every reserved track took a straight net across a copy
+with no violation, in two runs of every second track (hand-off). In a trial
+with a net on every M6 track at once, the global router counted less room than
+the tracks give and sent most nets round the copy. The chip should not plan on
+every reserved track over a copy unless its own route shows it.
 
 Power
 -----
 
-VDD and VSS pins are the M9 straps of the block's mesh. The chip must feed
-every rail at points no more than 50 um apart along its M9 straps. The block's
-own static drop stays within 2% of the supply with feeds at that pitch, and
-the chip's own drop comes on top. M8 and M9 carry power only. One M6 and M7
-track in four is free of block metal of any kind, for chip wires over the
-block.
+The VDD and VSS pins are the block's M9 straps, 1.6 um wide and running north
+to south from y = 2.151 to 191.709 um. Each rail has a strap every 10.24 um:
+30 VSS straps from x = 3.36 um and 29 VDD straps from x = 8.48 um, 5.12 um
+apart. M8 and M9 carry power only.
 
 Scan
 ----
 
-Sixteen chains shift at 100 MHz with ``scan_en`` and ``scan_mode`` high. Chain
-0 holds the ``pclk`` registers and chains 1 to 15 the ``clk`` registers,
-balanced within 5%. The scan flops invert, so a chain's output is its input
-inverted once per flop. Reset synchronizer and signal synchronizer flops are
-not on any chain. In scan mode the reset synchronizers pass the pins straight
-through.
+Sixteen chains shift at 100 MHz with ``scan_en`` and ``scan_mode`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``pclk``
+     - 760
+   * - 1 to 15
+     - ``clk``
+     - 1,070 each
+
+The scan flops invert, and every chain holds an even number of them, so each
+chain's output is its input 760 or 1,070 cycles earlier, not inverted (``make
+scan-shift``). The reset and signal synchronizer flops are on no chain. In
+scan mode the reset synchronizers pass the pins straight through.
+``scan_in[i]`` and ``scan_out[i]`` sit in pairs in the lower third of the west
+edge, from i = 15 down to 0, below ``scan_en`` and ``scan_mode``.
+
+The chip times scan shift with the shift models and ``prach_fde_shift.sdc``.
+The shift models hold the scan enable at the scan flops and leave it free at
+the clock gates, because the timer passes no edge through a gate whose test
+enable is held high. A flat analysis of shift mode with ``scan_en`` held at
+the pin leaves the registers behind the 1,150 clock gates untimed. One leaf
+net of the block's own scan-enable tree is still over the slew limit (15 SE
+pins at 0.361 ns against 0.32 ns at SS), an open item of the sign-off.
 
 Software sequence
 -----------------
