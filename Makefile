@@ -303,6 +303,7 @@ test:
 	$(MAKE) yield-report-bad
 	$(MAKE) clock-report-bad
 	$(MAKE) vt-share-bad
+	$(MAKE) handoff-check-bad
 
 clean:
 	rm -rf $(BUILD) build/synth
