@@ -98,7 +98,7 @@ What the chip provides
   block's clock arrival (Clocks).
 - Both resets, asynchronous, for at least 40 ns (Resets).
 - Supply on the M9 straps of both rails (Power).
-- Bump pitch and pad size: see Power.
+- Power pads of the size and pitch given under Power.
 - ``scan_en`` and ``scan_mode`` low in functional use, and the scan hookup
   (Scan).
 - Drivers and loads on every port within the budgets (Port budgets).
@@ -280,6 +280,33 @@ The VDD and VSS pins are the block's M9 straps, 1.6 um wide and running north
 to south from y = 2.151 to 191.709 um. Each rail has a strap every 10.24 um:
 30 VSS straps from x = 3.36 um and 29 VDD straps from x = 8.48 um, 5.12 um
 apart. M8 and M9 carry power only.
+
+The block's static drop assumes that the chip feeds it from pads directly
+above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement on the chip
+   * - Pad size
+     - 16 um square, at least
+   * - Pitch
+     - one pad of each rail every 50 um in x and in y
+   * - Arrangement
+     - VDD pads at (25 + 50 i, 25 + 50 j) um from the block's origin, VSS
+       pads 25 um east of them (24 pads a rail)
+   * - Joint
+     - every M9 strap of the pad's rail that lies wholly under the pad is
+       joined to it over the pad's height
+
+Any 16 um pad covers at least one M9 strap of its own rail, since each rail
+has a strap every 10.24 um. The block's own drop from the pads to its cells
+was 1.62% on VDD and 1.88% on VSS with this feed (``runs/ir_grid.rst``), of
+the 2% that the specification allows a rail, so the chip's grid and bumps
+above the pads may take 0.1% at most. The figures rest on the memories'
+Liberty power, which has a typical view only, and the specification's added
+3 mW and 2 mW a memory, so they are estimates.
 
 Scan
 ----
