@@ -5,9 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case, and the
 plan was fixed before the RTL was written. A second set of cases (S1 to S5) was
 worked through the plan later and settled in the specification and the model.
-The last column names the bench run (``+test=NAME`` of the top bench), own
-script or flow run that covers the case. Where the column says what is still
-open, the case is listed in the pending files.
+The last column names what covers the case: a run of the top bench
+(``+test=NAME``), a unit bench, a model test, an own script or a sign-off
+check. Where the column says what is still open, the case is listed in the
+pending files.
 
 .. list-table::
    :header-rows: 1
@@ -25,22 +26,30 @@ open, the case is listed in the pending files.
      - high
      - Each bank has its own address, enable and write registers, owned by
        stream, and each tower has separate engine and output read paths.
-     - ``workload`` (output overlaps the transform, bins checked bit for bit);
-       bank and tower assertions in the RTL; schedule replay in the model
+     - ``workload`` (the output unit sends each stream while the engine
+       transforms the next, bins checked bit for bit); the ``bank_array``
+       assertions (one requester a bank, one bank a tower read path), active in
+       every bench run; unit bench ``bank_tb`` (request owners and read paths);
+       ``model/schedule.py`` (bank accesses of the transform and output
+       replayed at one to three butterflies, no macro collision)
    * - R2
      - The kit's fakeram models OR a write into the old word, so the second
        occasion and every in-place FFT stage are wrong in simulation.
      - medium
      - Own models of all three macro types, named for sign-off.
-     - ``back2back``; model test of each SRAM model (write, overwrite, read,
-       cycle without enable)
+     - ``back2back`` (the second occasion writes over the first one's words)
+       and every other occasion run (in-place passes), all on the own models;
+       unit bench ``sram_models_tb`` (write, overwrite, read, cycle without
+       enable, for each of the three models)
    * - R3
      - Software reads a history memory while the filters run, and the filter
        engine and the APB request meet on the single-port macro.
      - medium
      - History access only while the filters are disabled, else PSLVERR.
-     - ``errors`` (access with filters on, output undisturbed) and ``memory``
-       (read-back with filters off)
+     - ``errors`` (history reads and writes with the filters running, before
+       the strobe and during capture and transform, end with PSLVERR and the
+       bins stay exact); ``memory`` (read-back with the filters off, history
+       access straight after ``FILT_EN`` is written)
    * - R4
      - An NCO word changed just before the strobe is sampled as a mix of old and
        new bits, and an ignored strobe changed the running occasion.
@@ -48,54 +57,69 @@ open, the case is listed in the pending files.
      - ``clk``-side shadow loaded by a handshake, and only an accepted strobe
        copies it into the working set.
      - ``back2back`` (NCO words written just before and after the second
-       strobe, each stream old or new whole); the long run ``config_sweep``
-       moves the strobe over 80 cycles around the writes; crossing check lists
-       the shadow as a qualified crossing
+       strobe, each stream old or new whole); ``errors`` (a strobe during
+       capture and one during output are ignored and the bins stay exact);
+       the long-regression run ``config_sweep`` moves the strobe over 80
+       cycles around the writes; sign-off ``crossings`` (the shadow as a
+       qualified crossing)
    * - R5
      - A unit clock gate closed when ``rst_n`` asserts gives its registers no
        edge, so a stale bin beat leaves after reset.
      - high
      - One gating level, every gate enable forced on during its domain's reset.
-     - ``resets`` from a random start state; four-state check on the RTL and
-       the synthesized netlist that no control output is unknown after reset
+     - sign-off ``gatesim``, which runs every bench run on the synthesized
+       and routed netlists with their inferred clock gates, from random and
+       all-ones starts. Every run checks the bin outputs low from the first
+       ``clk`` edge of a core reset, and ``tready`` cuts the output with
+       ``rst_n`` and checks that TVALID stays low. The four-state check
+       (``tools/sim/xcheck.sh``) on the synthesized netlist checks that no
+       control output is unknown after reset
    * - R6
      - ``rst_n`` clears the transit valid stages, so transmit beats are lost and
        the latency is not exactly two cycles.
      - high
      - The transit stages have no reset.
-     - transit checker, active in every run and across each reset
+     - ``transit_checker`` in every bench run, with the transit input
+       changing in every cycle and across the resets of ``tready``,
+       ``memory`` and ``resets``
    * - R7
      - The APB side requests a bank read while the core is in reset and waits
        for an acknowledge that never comes, or ends OKAY with cleared data.
      - medium
      - Core reset synchronized into ``pclk``; access during core reset ends with
        PSLVERR; a pending access is abandoned with PSLVERR.
-     - ``resets`` (core reset in each cycle of a memory handshake, access in the
-       first cycle after each reset)
+     - ``resets`` (core reset in each ``clk`` cycle of a bank read and of a
+       bank write handshake: the access must end within 50 ns of the reset,
+       and a read that ends OKAY must return the word; an access in the first
+       ``pclk`` cycle after each reset)
    * - R8
      - The stage delays of the planned clock tree sum to 394 ps with derate
        against the 350 ps insertion limit.
      - medium
      - One gating level, taps in channels, SLVT allowed in the tree, stage
        budget in the specification.
-     - own clock script on the routed layout, every corner and mode: 303.0 ps
-       insertion and 51.0 ps skew at SS
+     - ``make clock-report`` on the routed layout, both corners and both
+       modes: 303.0 ps insertion and 51.0 ps skew at SS (run record "First
+       whole sign-off run", section Own checks on the same layout)
    * - R9
      - Between reserved tracks the kit's rules allow only 0.032 um wires on M6
        and M7, so the planned straps there cannot be built.
      - medium
      - Only minimum-width on-track power on M6 and M7; via stacks and strap
        pitches derived in the specification.
-     - yield-rule report on the routed layout (no wire on a reserved track,
-       pass); sign-off ``ir`` at 2% with sources 50 um apart fails at 4.99%
-       and stays open
+     - ``make yield-report`` on the routed layout (no shape on a reserved
+       track, pass) and sign-off ``drc`` (pass), both in the run record
+       "First whole sign-off run"; sign-off ``ir`` at 2% with sources 50 um
+       apart fails at 4.99% and stays open
    * - R10
      - The read path from an outer tower crosses two bank columns, about 95 um
        of wire.
      - low
      - Budget corrected; 2:1 selection at each bank column.
-     - placed timing at SS, worst bank-read path +199.7 ps in the placement
-       record; the routed sign-off's worst setup path is in the butterfly
+     - placed timing at SS, worst bank-read path +199.7 ps with two
+       butterflies (run record "Placement with one butterfly"); sign-off
+       ``slack`` on the routed layout passes, with its worst setup path in
+       the butterfly (run record "First whole sign-off run")
    * - S1
      - A core reset alone returns the shadow to reset values while the APB
        registers keep theirs, and no copy follows, so the next occasion runs
@@ -104,8 +128,12 @@ open, the case is listed in the pending files.
      - high
      - A copy starts after either reset ends, the shadow is marked invalid
        during either reset, and no strobe is accepted until the copy is in.
-     - ``resets`` (an occasion after the resets without rewriting the
-       configuration, checked bit for bit)
+     - ``resets``: after ``rst_n`` alone, with no register written since,
+       an occasion runs on the copy and is checked bit for bit. A strobe
+       during ``presetn`` alone is ignored, and after ``presetn`` alone in an
+       output ``CFG_VALID`` returns with the filters stopped, as the copy of
+       the reset values demands. ``tready`` and ``memory`` also see ``CFG_VALID`` return after
+       ``rst_n`` alone with no write
    * - S2
      - A strobe between stream 3 and stream 4 of one sample instant starts the
        two halves of the array one sample apart, a false phase step between
@@ -113,26 +141,35 @@ open, the case is listed in the pending files.
      - high
      - The occasion starts at the first stream-0 beat after the strobe, and
        every stream's sample 0 is its first beat from there.
-     - every occasion run (the model aligns all streams to the stream-0 start
-       beat; the bench strobes at varying positions within a round)
+     - every occasion run, checked against the model, which starts every
+       stream at the stream-0 start beat. The strobe falls inside a sample
+       instant in ``back2back`` (after stream 2), ``tready`` (after stream 4)
+       and ``resets`` (after stream 1 of four), in the idle cycle before the
+       start beat in ``workload``, and with the stream-0 beat of the instant
+       before in ``errors``
    * - S3
      - Nothing holds the transform engine while TREADY is low, so after a long
        stall the output unit owns the banks of the wrong stream.
      - high
      - The engine starts stream s + 1 only after stream s - 1 has been sent.
-     - ``tready`` (a stall of 9,000 cycles, longer than one transform)
+     - ``tready`` (a stall of 9,000 cycles in the second stream, longer than
+       one transform, with bins checked bit for bit)
    * - S4
      - The strobe does not restart the decimation phase, so the captured window
        depends on when the filters were started.
      - high
      - Sample 0 restarts the pair phase of every stage and stream, and its mark
        travels down the stages to define decimated sample 0.
-     - every occasion run, with occasions starting at different beat indices
-       (``back2back``)
+     - every occasion run, because no case starts on the decimation grid
+       counted from the filter start. The start instant is 8 modulo 16 in
+       ``workload`` and ``back2back``, 13 modulo 16 in ``tready`` and 5
+       modulo 32 in ``errors`` and ``resets``
    * - S5
      - A core reset just after a memory read is acknowledged clears the read
        data, and the access ends OKAY with zeros.
      - medium
      - The core's memory read data register has no reset and keeps its value
        until the next access.
-     - ``resets`` (core reset in each cycle of a memory read handshake)
+     - ``resets`` (core reset in each ``clk`` cycle of a bank read handshake,
+       the acknowledge included; a read that ends OKAY must return the
+       word)

@@ -114,8 +114,12 @@ and run in the long regression.
        (refused after an enable, served after a disable that cuts the clear
        short). An occasion armed with no samples, abandoned by the disable.
        ``CORE_RST`` during a long core reset, then contents kept through each
-       reset at 40 ns with an access in the first ``pclk`` cycle after it
-     - R3, memory access
+       reset at 40 ns with an access in the first ``pclk`` cycle after it.
+       Last, three occasions in rate modes 0, 1 and 0 in which every stream
+       gets the same samples and NCO word, abandoned by the disable after 84,
+       180 and 52 sample instants. Each stream's history words must then
+       equal those of stream 0 at the plan's addresses
+     - R3, memory access, history layout
    * - ``resets``
      - mode1
      - Core reset in each ``clk`` cycle of a memory read and of a memory write
@@ -123,8 +127,9 @@ and run in the long regression.
        strobe during ``presetn`` while the filters run must be ignored. During
        capture, each for 40 ns: both resets, ``presetn`` alone (occasion
        abandoned) and ``rst_n`` alone with a configuration write in the first
-       ``pclk`` cycle after it. Then an occasion without rewriting the
-       configuration, with ``presetn`` alone during the second stream's output,
+       ``pclk`` cycle after it. Then ``rst_n`` alone once more, with no
+       register written after it, and an occasion on the copy that its end
+       starts, with ``presetn`` alone during the second stream's output,
        which must end exact
      - R5, R6, R7, S1, S5
    * - ``format2``
@@ -213,8 +218,11 @@ register, so the shift cannot see it.
 Results
 -------
 
-All runs pass on the RTL as it stands, at one butterfly. Run times of the
-sign-off set, with the cycles each run simulates:
+All runs pass on the RTL as it stands, at one butterfly. The Verilator times
+below are those of the sign-off's bench check (``signoff run
+signoff/prach_fde.toml --only bench,mutants,coverage``) on a shared machine,
+and the four-state times are those of the four-state simulator on the
+bench's file list, one run after the other:
 
 .. list-table::
    :header-rows: 1
@@ -225,32 +233,32 @@ sign-off set, with the cycles each run simulates:
      - Four-state (s)
    * - ``workload``
      - 892,089
-     - 3.4
-     - 1.7
+     - 3.3
+     - 1.5
    * - ``back2back``
      - 1,775,027
-     - 6.3
-     - 2.3
+     - 7.6
+     - 1.9
    * - ``tready``
      - 1,693,978
      - 6.7
-     - 1.7
+     - 2.0
    * - ``errors``
      - 868,592
-     - 3.7
-     - 1.3
+     - 4.1
+     - 1.2
    * - ``memory``
-     - 78,782
-     - 0.4
+     - 240,632
+     - 1.2
      - 0.7
    * - ``resets``
-     - 972,600
-     - 4.2
-     - 1.7
+     - 972,970
+     - 5.0
+     - 1.4
    * - total
-     - 6,281,068
-     - 24.7
-     - 9.4
+     - 6,443,288
+     - 28.0
+     - 8.6
 
 A format 0 occasion takes about 0.85 million cycles, or 3.5 to 4 s in
 Verilator, and the set amounts to about seven of them. The workload gives
@@ -295,9 +303,9 @@ The sign-off set passes at every count. The ``workload`` figures:
 Coverage and mutants
 --------------------
 
-The six sign-off runs reach 99.8% of the RTL's lines (1,214 of 1,216) and
-99.7% of its branches (612 of 614). Two points are left, and we propose to
-exclude both:
+The six sign-off runs reach 100% of the RTL's lines (1,213 of 1,213) and of
+its branches (614 of 614) in the sign-off's coverage check, with two places
+excluded in the sign-off configuration:
 
 .. list-table::
    :header-rows: 1
@@ -309,16 +317,33 @@ exclude both:
    * - ``reset_sync``, the ``scan_mode`` arm
      - ``scan_mode`` is 0 in functional use and in every bench run
 
-Mutants are drawn from the RTL as synthesis reads it, and the runs must pass
-on that reading first. They do not at present. The lane merge of the capture
-write word (``cap_wdata[32 * stage3.point[1:0] +: 32]`` after the whole word)
-is written out as a shifted 32-bit mask in a 128-bit expression, which
-Verilator evaluates with lanes 1 to 3 lost, while the four-state simulator
-gets it right. Every occasion run then fails. A loop over the four lanes
-with constant part-selects gives the same RTL behaviour and passes. With that
-change in a copy of the project, 29 of 30 mutants are caught overall and 18 of
-20 in control logic (one more proved equivalent and one set aside). The
-survivors:
+Mutants are drawn from the RTL as synthesis reads it. In the same sign-off
+run, 30 of 30 are caught overall and 18 of 20 in control logic (one more was
+proved equivalent and one set aside). The first whole sign-off run, before
+the twin-stream histories were added to ``memory``, caught 29 of 30 and 18
+of 20 (run record "First whole sign-off run").
+
+The mutant that the twin-stream histories catch moves the clear of one
+history pointer of the forward pairing (context 15, stream 7 into stage 3)
+onto another context, so that pointer keeps its count through every reset
+and disable. The bins cannot show this. Every clear of the pointers comes
+with a clear of the histories, and a ring of zeros gives the same filter
+output from any start. The ring's place in ``hist1`` is given by the plan,
+though, and is read over APB once the filters stop. Stream 7's words then
+stand rotated against stream 0's, by the start value in the first mode 0
+occasion and by that plus five pairs in the second, so one of the two fails
+whatever the start value.
+
+Earlier survivors fail other runs. The ``back2back`` pause after the strobe
+catches a working set that loads ``CAP_OFFSET`` outside the strobe (it then
+waits for a sample that never comes). The strobe during ``presetn`` catches a
+lost ``presetn`` reset in the ``clk`` domain. The history reads straight
+after ``CTRL`` writes catch a memory access that overtakes a pending copy, an
+enable that is not cut short, and an armed occasion that the disable does not
+abandon.
+
+Two survivors remain. The first changes no output under any input, and the
+second changes only what the interface leaves open:
 
 .. list-table::
    :header-rows: 1
@@ -327,34 +352,35 @@ survivors:
      - Why no run sees it
    * - ``capture``: ``stage1_word == head_word`` stuck at 0 in the read
        conflict
-     - Samples n and n + 3 of a stream share a word, but they arrive some
-       hundreds of cycles apart at every rate of the block, so the read never
-       meets its own write in the pipeline
+     - The comparison is never true while the queue holds an entry, under any
+       input. The entry in stage 1 is the one pushed just before the queue
+       head. Two entries pushed in a row are either of different streams, so
+       of different words, or consecutive samples of one stream, which lie in
+       different groups because n1 steps through 0, 2 and 1. An entry of an
+       earlier occasion has left the pipeline long before the next occasion's
+       first push, which needs the histories cleared again (256 cycles) or a
+       finished transform, and a core reset clears the stage valid bits. Only
+       the comparison with stage 3 (samples n and n + 3 pushed in a row) can
+       ever hold, and the block's rates keep those apart too
    * - ``bank_array``: reset of ``bank_ce`` lost
-     - Without it, a request in the reset's first cycle still reaches the
-       macro one cycle later. Only a memory write cut by a core reset shows
-       this, and the interface leaves open whether such a write lands
-   * - ``decim_pairing`` (forward): one context's pointer written to another
-     - Not analysed yet
-
-Three earlier survivors now fail a run. The ``back2back`` pause after the
-strobe catches a working set that loads ``CAP_OFFSET`` outside the strobe
-(it then waits for a sample that never comes). The strobe during ``presetn``
-catches a lost ``presetn`` reset in the ``clk`` domain. The history reads
-straight after ``CTRL`` writes catch a memory access that overtakes a pending
-copy, an enable that is not cut short, and an armed occasion that the disable
-does not abandon.
+     - A request made in the ``clk`` cycle in which the core reset asserts
+       still reaches the macro one cycle later. Every requester is held in
+       reset from the next edge, so nothing else changes. A capture or
+       transform write cut this way changes a bank word that the interface
+       does not define after a cut occasion. A memory access over APB cut
+       this way is the other case. A cut read leaves the read data register
+       alone, and a cut write may or may not land (interface note, section
+       Memory access). No status bit or later read can tell the two apart,
+       so the bench accepts the old or the new word after such a write
 
 Open failures
 -------------
 
-- The four-state check fails on the synthesized netlist. The memory handshake
-  state of ``apb_regs`` has no reset and leaves idle only by its own logic, so
-  in the netlist it stays unknown through ``presetn``. PREADY and PSLVERR turn
-  unknown at the first access after the reset (238 ns). The RTL passes,
-  because there an unknown state falls to the ``default`` arm. A reset of
-  that state, with a setup still winning over ``presetn``, would mend it.
-- The mutant check fails on the project as it stands (see above).
+None in the checks above. The four-state check, which failed on the
+synthesized netlist while the memory handshake state of ``apb_regs`` had no
+reset, passes on the RTL and on the synthesized netlist since that state is
+reset (run record "First whole sign-off run", section Own checks on the same
+layout).
 
 Not covered
 -----------
@@ -364,6 +390,8 @@ Not covered
   ``resets`` occasions only.
 - A memory write cut by a core reset that ends with PSLVERR may still have
   reached the macro, so the bench accepts the old or the new word there.
+- The twin-stream histories compare the streams with each other and not with
+  the model, so a fault that moves every stream's ring alike is not seen.
 - An APB access in the first ``pclk`` cycle after ``presetn`` can meet the
   reset still in the synchronizer, so only its end and a known response of
   the ID value or zero are checked.

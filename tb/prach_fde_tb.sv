@@ -558,6 +558,14 @@ module prach_fde_tb;
   bit          pause_after_strobe = 1'b0;
   bit          source_paused = 1'b0;
 
+  // TWIN SOURCE
+  // Every stream of a sample instant carries the same sample.
+  int          twin_left = 0;
+  int          twin_streams = 8;
+  int          twin_index = 0;
+  logic [31:0] twin_sample = '0;
+  logic [31:0] twin_state = 32'h2545_F491;
+
   function automatic logic [31:0] next_sample();
     logic [31:0] state;
     logic [15:0] in_phase;
@@ -687,6 +695,18 @@ module prach_fde_tb;
         source_go = 1'b0;
       else
         valid = source_step(stream, data, strobe);
+    end else if (twin_left > 0 && cycle % 5 == 0) begin
+      if (twin_index == 0) begin
+        twin_state ^= twin_state << 13;
+        twin_state ^= twin_state >> 17;
+        twin_state ^= twin_state << 5;
+        twin_sample = twin_state;
+      end
+      valid = 1'b1;
+      stream = 3'(twin_index);
+      data = twin_sample;
+      twin_index = (twin_index + 1) % twin_streams;
+      twin_left--;
     end
     s_axis_smp_tvalid <= valid;
     s_axis_smp_tuser <= stream;
@@ -1215,6 +1235,80 @@ module prach_fde_tb;
     check_events(3'b000, "after clearing all events");
   endtask
 
+  // HISTORIES OF TWIN STREAMS
+  // Every stream gets the same samples and NCO word from one occasion start,
+  // so at the plan's history addresses (32 s + base + pointer mod size) each
+  // stream's words must equal those of stream 0. The occasion is abandoned
+  // once the filters have finished every pair.
+  task automatic history_twins(input int mode, input int instants);
+    int           streams;
+    int           stages;
+    int           stage_macro [0:4];
+    int           stage_base [0:4];
+    int           stage_size [0:4];
+    logic [127:0] reference [0:15];
+    logic [127:0] data;
+    logic         error;
+    bit           written;
+    int           mismatches;
+    string        what;
+    what = $sformatf("twin streams in mode %0d", mode);
+    streams = (mode == 1) ? 4 : 8;
+    if (mode == 1) begin
+      stages = 5;
+      stage_macro = '{MACRO_HIST0, MACRO_HIST1, MACRO_HIST0, MACRO_HIST1, MACRO_HIST0};
+      stage_base = '{0, 0, 4, 8, 16};
+      stage_size = '{4, 4, 4, 8, 16};
+    end else begin
+      stages = 4;
+      stage_macro = '{MACRO_HIST0, MACRO_HIST1, MACRO_HIST0, MACRO_HIST1, 0};
+      stage_base = '{0, 0, 8, 16, 0};
+      stage_size = '{4, 4, 8, 16, 0};
+    end
+
+    for (int s = 0; s < 8; s++)
+      apb_write_check(REG_NCO_FREQ + 12'(4 * s), 32'h0C49_BA5E);
+    ctrl_value = {30'd0, 1'(mode), 1'b1};
+    apb_write_check(REG_CTRL, ctrl_value);
+    wait_ready_to_strobe();
+    strobe_after(3);
+    wait_cycles(100);
+    expect_register(REG_STATUS, 32'h1 << STATUS_BUSY, 32'h1 << STATUS_BUSY, what);
+    twin_streams = streams;
+    twin_index = 0;
+    twin_left = instants * streams;
+    while (twin_left > 0)
+      #(POLL_NS);
+    wait_cycles(2000);
+    ctrl_value = 32'h0;
+    apb_write_check(REG_CTRL, ctrl_value);
+    wait_status((32'h1 << STATUS_BUSY) | (32'h1 << STATUS_FILT_RUN), 32'h0,
+                "the twin occasion abandoned");
+    check_events(3'b000, what);
+
+    mismatches = 0;
+    for (int stage = 0; stage < stages; stage++) begin
+      written = 1'b0;
+      for (int s = 0; s < streams; s++)
+        for (int w = 0; w < stage_size[stage]; w++) begin
+          memory_read(stage_macro[stage], 32 * s + stage_base[stage] + w, data, error);
+          if (error !== 1'b0) begin
+            fail($sformatf("%s: history read ended with PSLVERR", what));
+          end else if (s == 0) begin
+            reference[w] = data;
+            written |= data != '0;
+          end else if (data !== reference[w]) begin
+            mismatches++;
+            if (mismatches <= 10)
+              fail($sformatf("%s: stage %0d word %0d of stream %0d reads %016h, stream 0 %016h",
+                             what, stage, w, s, data[63:0], reference[w][63:0]));
+          end
+        end
+      if (!written)
+        fail($sformatf("%s: stage %0d of stream 0 left no history", what, stage));
+    end
+  endtask
+
   task automatic test_memory();
     logic [127:0] pattern [0:11][0:2];
     logic [63:0]  history [0:1][0:2];
@@ -1364,6 +1458,13 @@ module prach_fde_tb;
                          what);
       memory_read_expect(MACRO_TWIDDLE, 5 + 40 * kind, {64'd0, twiddle_word(5 + 40 * kind)}, what);
     end
+
+    // HISTORIES OF TWIN STREAMS
+    // No pair count below is a multiple of its ring size, so a pointer that
+    // keeps its count through a disable shifts its ring in a later occasion.
+    history_twins(0, 84);
+    history_twins(1, 180);
+    history_twins(0, 52);
   endtask
 
   task automatic test_resets();
@@ -1428,6 +1529,11 @@ module prach_fde_tb;
     check_events(3'b001, "strobe before the copy");
     clear_events(3'b001);
     check_events(3'b000, "after clearing");
+
+    // CORE RESET WITH NO WRITE AFTER IT
+    // The next occasion runs on the copy that the end of the reset starts.
+    reset_pulse(1'b1, 1'b0, 40.3);
+    wait_ready_to_strobe();
 
     // APB RESET DURING OUTPUT
     play_case(1'b0);
