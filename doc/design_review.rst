@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below came with a failing case, and the
-plan was fixed before the RTL was written. A second set of cases (S1 to S5) was
+The plan was reviewed before design work, from the requirements and the plan
+alone. Each finding below came with a failing case, and the plan was fixed
+before the RTL was written. A second set of cases (S1 to S5) was
 worked through the plan later and settled in the specification and the model.
 The last column names what covers the case: a run of the top bench
 (``+test=NAME``), a unit bench, a model test, an own script or a sign-off
