@@ -284,8 +284,11 @@ model-bad:
 # SIGN-OFF
 # From a clean checkout: every stage to GDS, the hand-off views, the sign-off
 # command and the own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars.
+SIGNOFF_ARGS ?=
+
 signoff: handoff
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 early: placed
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
