@@ -13,3 +13,8 @@ r4,r3 with a leaf buffer copy for each memory,eco,29.4,0,10.2,361,0,57440,94259
 final_func,r4 with plain fillers on the committed netlist,gds,33.0,0,9.8,265,0,57460,92712
 final,final_func with the ECO in shift mode too,gds,33.3,0,9.8,265,0,57460,93019
 frozen,frozen RTL (ec2e462) through the same flow,gds,26.1,0,7.2,345,0,57522,92877
+stacks12,twelve-cut M5 to M8 stacks on the frozen RTL,global route,,,,630,,57522,
+gaps,stacks12 with the CORDIC guard bits and soft blockages in the bank gaps,global route,,,,632,,57522,
+stacks6,gaps with six-cut stacks,global route,,,,330,,57522,
+fences,stacks6 with the outer towers' bank registers fenced,global route,,,,164,,57522,
+grid,fences with M6 and M7 derated 10% (sign-off slack and ir),gds,32.6,0,1.4,6,0,57522,90892
