@@ -32,10 +32,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 # Hold between the unrelated clocks means nothing, because the capturing edge can fall anywhere.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# ASYNCHRONOUS RESETS
-# Both resets are asynchronous at the pins. The bound runs through each synchronizer's clear to every register it resets.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-
-# The synchronizers take the release on their own clock, so the pins have no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_n presetn}]

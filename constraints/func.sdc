@@ -7,6 +7,13 @@ source constraints/common.sdc
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# ASYNCHRONOUS RESETS
+# Both resets are asynchronous at the pins. The bound runs through each synchronizer's clear to every register it resets.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
+# The synchronizers take the release on their own clock, so the pins have no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
 # SAMPLE AND BIN STREAMS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -7,6 +7,11 @@ source constraints/common.sdc
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# RESETS
+# The tester holds both resets inactive for the whole shift, as the scan procedure says.
+# While scan_en is high every scan flop takes SI, and the resets reach the registers only through their D logic, so no reset path is left to time here.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # CORE PORTS
 # The tester drives and strobes every pin at the same point of its cycle.
 source /opt/signoff/sdc.tcl

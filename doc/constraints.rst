@@ -13,13 +13,14 @@ for the scan chains.
    * - File
      - Contents
    * - ``constraints/common.sdc``
-     - Clocks, uncertainty, derates, port drive and load, crossings and
-       asynchronous resets, for both modes
+     - Clocks, uncertainty, derates, port drive and load and crossings, for
+       both modes
    * - ``constraints/func.sdc``
-     - Functional mode: ``scan_en`` = 0, ``scan_mode`` = 0 and the port budgets
+     - Functional mode: ``scan_en`` = 0, ``scan_mode`` = 0, the bounds on the
+       asynchronous resets and the port budgets
    * - ``constraints/shift.sdc``
-     - Shift mode: ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns and
-       the tester's port budgets
+     - Shift mode: ``scan_en`` = 1, ``scan_mode`` = 1, ``rst_n`` = 1,
+       ``presetn`` = 1, both clocks at 10 ns and the tester's port budgets
 
 Each mode file sets the two periods and then reads ``common.sdc``. Port delays
 follow, because they count from the mean clock arrival at the registers, which
@@ -134,6 +135,27 @@ the budgets of the functional ports beside them.
 In shift mode the tester drives and strobes every pin 4000 ps into its 10 ns
 cycle, so every input and output has 4000 ps on its own clock.
 
+Resets in shift mode
+--------------------
+
+The tester holds ``rst_n`` and ``presetn`` high for the whole shift, as the
+scan procedure gives it (*prach_fde floorplan, clocking and power*, Scan), so
+shift mode sets both to 1 by case analysis and times no path from them. We
+chose this over timing them as tester inputs at the shift budget because:
+
+- While ``scan_en`` is high every scan flop loads SI. The resets reach the
+  registers only through their synchronous reset logic on the D side, so
+  nothing a reset does during shift can change a shifted bit.
+- In scan mode the reset synchronizers pass the pins straight through, so a
+  reset timed in shift mode would be a path from the pin to the D logic of
+  nearly every register, which the repairs would buffer for no gain.
+- The reset synchronizers' own flops are not on any chain, and their outputs
+  are not used in scan mode.
+
+A reset between shifts belongs to capture, which no mode of these
+constraints covers. Functional mode keeps both resets free, with the
+1000 ps bound and the hold exception below.
+
 Bank read budget
 ----------------
 
@@ -205,14 +227,18 @@ Each exception below stands in the constraint files with its reason above it.
      - both
      - The capturing edge of an unrelated clock can fall anywhere, so hold
        between them has no meaning
+   * - ``set_case_analysis 1`` on ``rst_n`` and ``presetn``
+     - shift
+     - The tester holds both resets inactive while the chains shift, and no
+       shifted bit depends on them
    * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and
        ``presetn``
-     - both
+     - func
      - Both resets are asynchronous at the pins. The bound covers the path
        through the reset synchronizer's clear to every register, so a reset
        reaches the whole core within 1 ns of the pin
    * - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
-     - both
+     - func
      - The synchronizers release the reset on their own clock, so the pins have
        no hold relation to either clock
    * - ``set_false_path`` from ``presetn`` to ``apb_rdata``, ``apb_ready`` and

@@ -360,6 +360,32 @@ database replaces the routed one ahead of the finishing stage.
 Only the plain fillers (``FILLERxp5`` and ``FILLER``, LVT and SLVT) fill the
 rows, because a padding gap may hold nothing else.
 
+Fill and decap
+--------------
+
+The ECO lays decap cells (``DECAPx10`` down to ``DECAPx1``, LVT) into the
+free rows before the fillers. Each gap between two cells loses one site at
+each end that meets a padded cell, and the widest decaps that fit are laid
+from its left end. The plain fillers then take what is left, the padding
+sites included, so a padding gap still holds nothing but filler.
+
+.. list-table:: Decaps of the routed layout (run record *Decap cells*)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Decap cells
+     - 88,116
+   * - Row length
+     - 79,476.6 um
+   * - Area
+     - 21,458.7 um2, 37.3% of the core
+   * - Fillers after them
+     - 93,830
+
+The decaps have no Liberty view, so neither timing nor power counts them, and
+their leakage is not estimated.
+
 Layout checks
 -------------
 
@@ -396,8 +422,7 @@ Scan
 After the floorplan every plain flop becomes its scan twin (``DFFHQNx<n>`` to
 ``SDFHx<n>``). The scan flops have only QN, so the chains invert. The reset
 synchronizers (asynchronous flops) and the flops of every ``sync_cell``
-instance stay plain. Every clock gate's SE goes to ``scan_en``, which the
-resizer then buffers.
+instance stay plain. Every clock gate's SE goes to ``scan_en``.
 
 After a first global placement the flops are stitched by location into 16
 chains. The ``pclk`` flops form chain 0. The ``clk`` flops are cut into 15
@@ -419,6 +444,54 @@ north. A flop that samples another clock's flop never ends a chain.
      - 760 flops
    * - Chains 1 to 15 (``clk``)
      - 1,119 or 1,120 flops
+
+During shift the tester holds ``scan_en`` and ``scan_mode`` high and both
+resets high (inactive), and drives and strobes every scan pin 4 ns into its
+10 ns cycle. In scan mode the reset synchronizers pass the pins straight
+through, so a reset reaches the registers only through their D logic, which
+SE deselects while the chains shift. Shift mode's constraints therefore hold
+``rst_n`` and ``presetn`` at 1.
+
+Scan-enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` drives the SE pin of every scan flop and clock gate, 17,962 pins
+on the committed netlist, and is held constant in both modes. The repairs
+then see no slew on it and buffer it for fanout alone, which left leaf nets
+over the 320 ps limit at SS. Its tree is built just before global routing,
+from the final placement:
+
+- The SE pins are cut by location into leaves of at most 48 pins whose
+  bounding box has a half perimeter of 50 um or less. Each leaf is driven by
+  a ``BUFx6f`` (LVT) at the centre of its pins.
+- ``BUFx12f`` branches take up to 12 children each. A group wider than
+  120 um (half perimeter) is first cut in two across its longer side, so
+  that no branch net runs far.
+- A chain of ``BUFx12f`` repeaters, at most 80 um apart, runs from the pin to
+  the top of the tree.
+- A leaf whose pins all lie in one fence (the transit stages) puts its buffer
+  in that fence.
+
+The flow's fanout buffers on ``scan_en`` are removed first. The new buffers
+go into free sites with every other cell held in place, so the clock tree
+and the repaired paths do not move, and the tree is dont_touch from then on.
+It is built that late because the main placement starts again from the core
+centre: a tree built at scan stitching spread out there, to leaf nets of up
+to 146 um. The ECO sizes up any driver whose loads still see more than
+250 ps at SS (``ECO_SCAN_ENABLE_SLEW``). The tree nets are plain signal
+nets, so neither the clock tree builder nor the clock layer rules touch them.
+
+.. list-table:: Scan-enable tree of the routed layout (run record *Scan-enable tree and resets in shift mode*)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Buffers
+     - 564 (440 ``BUFx6f``, 124 ``BUFx12f``)
+   * - Worst SE slew, SS, extracted
+     - 143.6 ps (limit 320 ps)
+   * - Drivers sized up by the ECO
+     - 0
 
 Results at placement
 --------------------

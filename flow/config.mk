@@ -71,9 +71,11 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/padding.tcl
 # ECO
 export ECO_HOLD_MARGIN ?= 5
 export ECO_MODES ?= func shift
+export ECO_SCAN_ENABLE_SLEW ?= 250
 
 # FILL
-# Only plain fillers, because the padding gaps may hold nothing else
+# Only plain fillers, because the padding gaps may hold nothing else. The ECO
+# puts decaps into the other gaps first (flow/decap.tcl).
 override export FILL_CELLS = $(foreach flavor,L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
 
 # FINISHING

@@ -7,6 +7,188 @@ source $::env(PROJECT_DIR)/tools/layout.tcl
 # stock 25%.
 set_global_routing_layer_adjustment M6-M7 0.10
 
+# SCAN ENABLE TREE
+# scan_en is held constant in both modes, so the repairs see no slew on it
+# and buffer it for fanout alone. Its tree is built here instead, from the
+# final placement, for the slow corner's slew limit. A tree built at scan
+# stitching falls apart in the main placement, which starts again from the
+# core centre. The tree is dont_touch from here on.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::scan_enable_tree [dict create \
+  leaf [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] \
+  branch [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+  leaf_fanout 48 leaf_span [expr {50 * $dbu}] \
+  branch_fanout 12 branch_span [expr {120 * $dbu}]]
+set repeater_distance [expr {80 * $dbu}]
+
+proc span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc centre {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 0]
+    incr y [lindex $sink 1]
+  }
+  set count [llength $sinks]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Parts of near equal count, each cut across the longer side
+proc split_sinks {sinks parts} {
+  if {$parts < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {round([llength $sinks] * double($low_parts) / $parts)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+    [split_sinks [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+# A buffer at (x, y) that drives the loads, returned as a sink of the level above
+proc scan_enable_buffer {master x y loads} {
+  set block [ord::get_db_block]
+  set index [llength $::scan_enable_buffers]
+  set inst [odb::dbInst_create $block $master scan_enable_buffer_$index]
+  set net [odb::dbNet_create $block scan_enable_$index]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm Y] connect $net
+  set groups {}
+  foreach load $loads {
+    [lindex $load 2] connect $net
+    lappend groups [[[lindex $load 2] getInst] getGroup]
+  }
+
+  # A buffer whose loads all lie in one fence joins it
+  set groups [lsort -unique $groups]
+  if {[llength $groups] == 1 && $groups != "NULL"} {
+    $groups addInst $inst
+  }
+  lappend ::scan_enable_buffers $inst
+  return [list $x $y [$inst findITerm A]]
+}
+
+proc scan_enable_subtree {sinks} {
+  dict with ::scan_enable_tree {}
+  set count [llength $sinks]
+  set extent [span $sinks]
+  if {$count <= $leaf_fanout && $extent <= $leaf_span} {
+    return [scan_enable_buffer $leaf {*}[centre $sinks] $sinks]
+  }
+
+  # Wide groups are halved, and the others cut into whole subtrees
+  if {$extent > $branch_span} {
+    set parts 2
+  } else {
+    set leaves [expr {($count + $leaf_fanout - 1) / $leaf_fanout}]
+    set subtree 1
+    while {$subtree * $branch_fanout < $leaves} {
+      set subtree [expr {$subtree * $branch_fanout}]
+    }
+    set parts [expr {max(2, ($leaves + $subtree - 1) / $subtree)}]
+  }
+  set children [lmap part [split_sinks $sinks $parts] {scan_enable_subtree $part}]
+  return [scan_enable_buffer $branch {*}[centre $children] $children]
+}
+
+# The repairs' fanout buffers go, and their loads are hung on the new tree
+set scan_enable [[$block findBTerm scan_en] getNet]
+set old_buffers {}
+set sinks {}
+set pending [list $scan_enable]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list [expr {round($x)}] [expr {round($y)}] $iterm]
+    }
+  }
+}
+foreach sink $sinks {
+  [lindex $sink 2] disconnect
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+set ::scan_enable_buffers {}
+set top [scan_enable_subtree $sinks]
+
+# Repeaters from the port to the top of the tree
+set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+lassign $top top_x top_y
+set distance [expr {abs($top_x - $port_x) + abs($top_y - $port_y)}]
+set repeaters [expr {max(1, int(ceil(double($distance) / $repeater_distance)))}]
+for {set step [expr {$repeaters - 1}]} {$step >= 0} {incr step -1} {
+  set x [expr {$port_x + ($top_x - $port_x) * $step / $repeaters}]
+  set y [expr {$port_y + ($top_y - $port_y) * $step / $repeaters}]
+  set top [scan_enable_buffer [dict get $::scan_enable_tree branch] $x $y [list $top]]
+}
+[lindex $top 2] connect $scan_enable
+
+# The new buffers take free sites, and every placed cell stays where it is
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+foreach inst $::scan_enable_buffers {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $::scan_enable_buffers {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+$scan_enable setDoNotTouch 1
+
+# Worst pin of the tree. The estimate leaves out nets held by case analysis.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set worst 0
+set worst_pin ""
+foreach net [concat scan_en [lmap inst $::scan_enable_buffers {[[$inst findITerm Y] getNet] getName}]] {
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+utl::info FLW 916 "Scan enable tree: [llength $old_buffers] fanout buffers replaced by [llength $::scan_enable_buffers] for [llength $sinks] pins, worst slew [format %.1f $worst] ps at $worst_pin (slow corner, placement estimate)."
+
 # CLOCK NETS ABOVE THE LEAVES
 # The clock network is walked from the clock ports through the tree's
 # buffers and inverters and through the clock gates. A leaf net feeds only
@@ -32,7 +214,6 @@ proc clock_load_kind {iterm} {
   return "other"
 }
 
-set block [ord::get_db_block]
 set pending {}
 foreach port {clk pclk} {
   lappend pending [[$block findBTerm $port] getNet]
