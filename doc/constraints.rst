@@ -241,13 +241,6 @@ Each exception below stands in the constraint files with its reason above it.
      - func
      - The synchronizers release the reset on their own clock, so the pins have
        no hold relation to either clock
-   * - ``set_false_path`` from ``presetn`` to ``apb_rdata``, ``apb_ready`` and
-       ``apb_slverr``
-     - both
-     - The APB outputs take their idle values as soon as ``presetn`` asserts,
-       while the bus master is held in the same reset. That path has no timing
-       relation to ``pclk``, and the 4000 ps output budget would make any bound
-       under 1 ns impossible
 
 There is no clock group and no false path between the clocks for setup, so a
 crossing without a synchronizer shows up as a path over 1 ns.

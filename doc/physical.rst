@@ -91,8 +91,19 @@ wide, and the three add up to 165.32 um.
 
 The towers abut each other. A gap narrower than 14 um would hold rows that
 get no tap cell. The width left beside the towers is shared 65:40 between
-the west and east regions, which gives 88.18 um and 54.35 um on the present
-outline. The 24.24 um between the upper and lower banks is open to cells.
+the west and east regions, which gives 85.48 um and 52.68 um on the frozen
+outline.
+
+The 21.48 um between the upper and lower banks of a column carries the
+towers' east-west buses at mid-height. A soft placement blockage keeps cells
+out of each of these six gaps and leaves their taps in place. The outer
+towers' bank registers (address, enable, write data, with the gates that
+feed only them) are fenced in a 9 um strip down the middle of their tower's
+channel. Left free, the placer moved them next to the transform engine in
+tower 1's channel, and every bank's own 138-wire copy of its inputs then
+crossed the towers on M6 in place of the one shared write bus. The strip
+leaves 3 um on each side of the channel for the hold buffers at the memory
+pins and for the read selection.
 
 ``hist0``, ``hist1`` and ``twiddle`` stand in one column against tower 0's
 west column, 1.08 um apart and centred on the core's mid-height, in R0 so
@@ -345,20 +356,19 @@ Routing and ECO
 ---------------
 
 Global routing takes signals on M2 to M7 around the reserved M6 and M7
-tracks. It ends with about 265 gcell edges one to three tracks over, 0.2% of
-the die, at the mouths of the tower channels between the banks. Detailed
-routing clears them and ends with no violations.
+tracks, with M6 and M7 derated by 10% and the lower layers by the stock 25%.
+The soft blockages in the gaps between the banks and the fences of the outer
+towers' bank registers (Towers and regions) took its overflow from 345 to a
+few single tracks at the lower mouth of tower 0's channel
+(``runs/routing.rst``). Detailed routing clears them and ends with no
+violations.
 
 A scripted ECO (``flow/eco.tcl``, ``make eco``) follows on the routed
 database. It extracts the wires, removes the fillers, repairs the last setup
 and hold misses with incremental routing in functional mode and then in
-shift mode, and puts the fillers back. Shift mode needs its own pass because
-the reset synchronizers are bypassed there, which turns the reset tree into
-a path from ``rst_n`` to every register under the 1 ns bound. The ECO's
-database replaces the routed one ahead of the finishing stage.
-
-Only the plain fillers (``FILLERxp5`` and ``FILLER``, LVT and SLVT) fill the
-rows, because a padding gap may hold nothing else.
+shift mode, and puts the fill back. Shift mode gets its own pass for its own
+clocks and the tester's port budgets. The ECO's database replaces the routed
+one ahead of the finishing stage.
 
 Fill and decap
 --------------
