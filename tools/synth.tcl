@@ -20,7 +20,9 @@ read_liberty $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib $lib_dir/f
 
 # The platform's own list, and the x4 flip-flops, which have no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-unset_dont_use ICGx1_ASAP7_75t_L
+# The two clock gates in use. The memory wrappers instantiate the larger one for
+# their 25 fF clock pins.
+unset_dont_use {ICGx1_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL}
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 set_port_buffer BUFx2_ASAP7_75t_L

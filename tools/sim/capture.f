@@ -1,5 +1,7 @@
 rtl/capture.sv
 rtl/bank_array.sv
+rtl/memory_clock_gate.sv
 rtl/sram_256x128.sv
+tb/models/ICGx8DC_ASAP7_75t_SL.sv
 tb/models/fakeram_256x128.sv
 tests/unit/capture_tb.sv

@@ -1,6 +1,7 @@
 rtl/sync_cell.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
+rtl/memory_clock_gate.sv
 rtl/sram_256x128.sv
 rtl/sram_256x64.sv
 rtl/sram_128x64.sv
@@ -24,6 +25,7 @@ rtl/cfg_cdc.sv
 rtl/txp_pipe.sv
 rtl/prach_fde.sv
 tb/models/ICGx1_ASAP7_75t_L.sv
+tb/models/ICGx8DC_ASAP7_75t_SL.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeram7_128x64.sv

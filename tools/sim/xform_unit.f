@@ -1,5 +1,7 @@
+tb/models/ICGx8DC_ASAP7_75t_SL.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram7_128x64.sv
+rtl/memory_clock_gate.sv
 rtl/sram_256x128.sv
 rtl/sram_128x64.sv
 rtl/bank_array.sv
