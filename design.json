@@ -4,6 +4,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/memory_clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",

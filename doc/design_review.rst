@@ -9,6 +9,8 @@ The last column names what covers the case: a run of the top bench
 (``+test=NAME``), a unit bench, a model test, an own script or a sign-off
 check. Where the column says what is still open, the case is listed in the
 pending files.
+The memory clock gates (M1 to M8), an RTL change after the freeze, had the
+same review before their RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +175,74 @@ pending files.
      - ``resets`` (core reset in each ``clk`` cycle of a bank read handshake,
        the acknowledge included; a read that ends OKAY must return the
        word)
+   * - M1
+     - An ``ICGx1_ASAP7_75t_L`` between the memory's leaf buffer and its
+       25 fF clock pin takes 151 ps at the slow corner. The macro clock comes
+       122 ps later, and the read from ``bank_g0_b0`` into the output data
+       register fails setup by 7.5 ps.
+     - high
+     - A gate sized for the pin takes the place of a leaf buffer, on that
+       buffer's input net, so the macro clock keeps the registers' latency.
+       In a layout run an ``ICGx3_ASAP7_75t_SL`` still left the macros 20 to
+       50 ps behind the registers' mean (346.9 ps insertion at the slow
+       corner), so the wrappers use ``ICGx8DC_ASAP7_75t_SL``.
+     - sign-off ``slack`` on the routed layout, worst setup +21.6 ps (shift)
+       and +40.0 ps (func) at the slow corner; bank read +123.3 ps there in a
+       timing session on the sign-off parasitics
+   * - M2
+     - With the macro clock that much later, hold fails at the macro inputs
+       at every corner (-46.7 ps at the fast corner, 1,873 of 1,877 pins).
+     - high
+     - As M1.
+     - sign-off ``slack``, worst hold +8.4 ps at the fast corner; macro
+       inputs +15.0 ps there, none negative at any corner
+   * - M3
+     - The own clock report counts the memory clock pins, and gives 421 ps
+       insertion and 170 ps skew at the slow corner.
+     - high
+     - As M1.
+     - ``make clock-report`` on the routed layout: 325.3 ps insertion and
+       58.4 ps skew at the slow corner, the latest pin a register
+   * - M4
+     - The x1 gate gives 149 ps of slew at the macro pin at the typical
+       corner. ``ICG*`` is barred in the flow, so nothing upsizes it.
+     - medium
+     - The gate cell is fixed in ``memory_clock_gate`` and freed for
+       synthesis.
+     - sign-off ``electrical`` (only the listed scan-enable slew open); macro
+       clock-pin slew at most 54.1 ps slow and 45.3 ps typical in a timing
+       session on the sign-off parasitics
+   * - M5
+     - The flow stops at the tree step, which wants every memory clock pin on
+       the ``clk`` port net (FLW 915), and the buffer copies would be hung on
+       the wrong pins.
+     - medium
+     - The tree step takes each memory gate's clock pin off the clock. After
+       the tree each gate is hung on the input net of the nearest leaf buffer
+       and placed there.
+     - ``make final``: 15 gates taken off and hung (FLW 911, FLW 913)
+   * - M6
+     - The gates alone cannot bring the static drop under 2%. The fixed
+       3 mW and 2 mW a memory that sign-off adds leave at least 2.21% on VDD
+       even with no clock-pin current at all.
+     - medium
+     - None in this change. The gates save power, and the grid work goes on.
+     - sign-off ``power`` and ``ir``: @POWER@; the ``ir`` rows stay pending
+   * - M7
+     - Forcing the memory gates open during reset, as R5 does for the unit
+       gates, lets the asynchronous reset change the enable inside the gate's
+       setup window while a write is in flight.
+     - low
+     - The memory gates are an exception to R5 and take the plain access
+       enable, which the reset clears. The plan gives the reason.
+     - ``resets`` and ``memory`` (contents kept through each reset, resets in
+       every cycle of a memory handshake)
+   * - M8
+     - The gated macro holds its word on a cycle without an edge, so the
+       model's unknown read data are no longer seen, and a read pipeline that
+       captures a cycle late passes the bench.
+     - low
+     - RTL assertions that each memory's read data are taken only in the
+       cycle after an access edge.
+     - all six sign-off runs; four bad RTL copies from
+       ``tests/cases/bad_read_select.py``, each stopped by its assertion

@@ -314,43 +314,61 @@ there, with a skew aim of 40 ps. Both trunk buffers are legalized, fixed and
 kept from the builder, which otherwise moves them. The tree is built from
 SLVT buffers (BUFx4 to BUFx12, BUFx12 at the upper levels) and estimated on
 M5 (19 ohm/um) rather than the platform's 51 ohm/um. The one level of gating
-is the inferred clock gates. ``pclk`` gets a small tree of its own.
+is the inferred clock gates and the memories' own gates. ``pclk`` gets a small
+tree of its own.
 
-The memories are taken off the clock before the tree is built, so that the
-builder does not give them a macro tree of their own. Afterwards each memory
-gets a copy of the nearest ungated leaf buffer, driven from that buffer's
-input, so its clock pin shares the registers' latency without loading their
-leaf net. Timing is then repaired with the constraints read again against the
-built tree, because the port budgets count from the registers' mean clock
-arrival.
+Each memory is clocked through a gate of its own, an ``ICGx8DC_ASAP7_75t_SL``
+in its wrapper. The gates are taken off the clock before the tree is built, so
+that the builder does not give the memories a macro tree of their own.
+Afterwards each gate is connected to the input net of the nearest ungated leaf
+buffer and placed on that buffer's site. The memory clock pin then sees the
+same number of stages as the registers, and the registers' leaf net carries no
+extra load. The gate is sized for the 25 fF macro pin, so that it takes about
+as long as a leaf buffer of the tree. The smallest gate, which synthesis uses
+for the registers, would delay the memory clock enough to break the bank read
+and the macro input hold budgets. The flow stops if a memory's clock pin is
+not driven by a gate of its own on ``clk``. Timing is then repaired with the
+constraints read again against the built tree, because the port budgets count
+from the registers' mean clock arrival. Ahead of that repair the buffers and
+inverters on signal port nets are held, and a port left without a buffer gets
+one at its pin, because the repair once took the port buffer of
+``m_axis_bin_tready`` away.
 
-A leaf net is one whose loads are all register or memory clock pins. Every
-other net of the clock network, walked from the clock ports through the tree
-buffers and the clock gates, is held to M5 and M6 before global routing. The
-router still needs via stacks and short landing wires down to the cells' M1
-clock pins.
+A leaf net is one whose loads are all register or memory clock pins, so the
+net from a memory's gate to its macro is a leaf. Every other net of the clock
+network, walked from the clock ports through the tree buffers and the clock
+gates, is held to M5 and M6 before global routing. The net that feeds a memory
+gate is one of these, because it also feeds a leaf buffer. The router still
+needs via stacks and short landing wires down to the cells' M1 clock pins.
 
-.. list-table:: Clock tree of the routed layout, extracted wires, 5% derate
+.. list-table:: Clock tree of the routed layout with the memory gates, ``make clock-report``
    :header-rows: 1
 
    * - Corner
      - Insertion delay
      - Skew
+     - Memory clock pins
      - Limit
    * - Slow
-     - 300.7 ps
-     - 46.6 ps
+     - 325.3 ps
+     - 58.4 ps
+     - 277.8 to 323.1 ps, slew at most 52.1 ps
      - 350 ps, 80 ps
    * - Fast
-     - 201.3 ps
-     - 37.9 ps
+     - 226.3 ps
+     - 52.9 ps
+     -
      - 350 ps, 80 ps
 
 Insertion delay is the latest late arrival at a register or memory clock
-pin, and skew is the spread of the late arrivals. Both modes give the same
-figures, because in shift mode the clock gates' enable is freed for the
-measurement (the timer passes no edge through a gate held open by case
-analysis).
+pin, and skew is the spread of the late arrivals. The registers' mean late
+arrival at the slow corner is 285.2 ps, and the latest pin is a register, so
+the memories sit inside the registers' spread (memory figures from a timing
+session on the same layout). The layout before the memory gates gave 300.7 ps
+and 46.6 ps at the slow corner and 201.3 ps and 37.9 ps at the fast one. Both
+modes give the same figures, because in shift mode the clock gates' enable is
+freed for the measurement (the timer passes no edge through a gate held open
+by case analysis).
 
 Routing and ECO
 ---------------

@@ -273,6 +273,60 @@ bank has its own address, enable and write registers, so engine and output
 never share a bank, and each tower has a 128-bit engine read path and a 32-bit
 output lane path. The RTL asserts that no macro gets two requests in one cycle.
 
+Clock gating
+------------
+
+There is one level of clock gating, and no gate stands behind another.
+Synthesis turns the enable of every group of four to ten register bits into a
+clock gate. Where those registers have a reset, the gate's enable includes it,
+so every such gate is open during its unit's reset (R5).
+
+Each of the 15 memories has a gate of its own in its wrapper
+(``memory_clock_gate``, an ``ICGx8DC_ASAP7_75t_SL`` sized for the macro's
+clock pin), with ``scan_en`` as its test enable. Its enable is the memory's
+registered access enable, the register that also drives the macro's
+``ce_in``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Enable
+     - Unit
+   * - ``bank_g<g>_b<b>``
+     - ``bank_ce[g][b]``
+     - ``bank_array``
+   * - ``hist0``, ``hist1``
+     - ``mem_ce`` of filter engine 0 and 1
+     - ``decim_fir``
+   * - ``twiddle``
+     - ``twiddle_ce``
+     - ``xform_engine``
+
+The macros' Liberty charges 1.345 pJ of clock-pin energy on every edge of
+``clk``, rising and falling, whether the memory is accessed or not. That is
+2.7 mW a memory at 1 GHz and 40 mW for all fifteen. With the gates a memory
+is clocked only in the cycles in which it is accessed.
+
+The memory gates are the one exception to R5, and their enable is not forced
+on during reset:
+
+- The macros have no reset state, and a closed gate keeps their contents
+  through both resets, as the interface requires.
+- The core reset asserts asynchronously. An enable of ``ce | rst`` could then
+  change inside the gate's enable setup window while a write is in flight,
+  and cut that macro's clock pulse short.
+- The reset clears every access enable at its first edge, so no memory is
+  clocked during the rest of a reset.
+
+A gated macro holds its read data through the cycles in which it has no
+edge. Every unit takes read data exactly one cycle after the access edge,
+under a select or enable registered with the request, and the RTL asserts
+this for each memory. In shift mode ``scan_en`` opens every memory gate, so
+the macros are clocked with random inputs as the chains shift. Their contents
+are not part of the chains, and the twiddle table must be loaded again after
+test.
+
 Drain budget
 ------------
 

@@ -55,6 +55,11 @@ Checks in every run
   a watchdog ends every run.
 - ``CAPS`` must read a butterfly count of 1 to 3, and exactly N where the run
   is given ``+caps=N``.
+- Assertions in the RTL hold every memory's read data to the cycle after an
+  access edge. A gated macro keeps its last word on a cycle without an
+  edge, where the model of an ungated one gave unknown data, so a read
+  taken a cycle late is caught by these assertions and not by an unknown
+  value.
 
 Runs
 ----
@@ -194,8 +199,9 @@ sent, inverted where the chain inverts, for at least 96 more edges.
 Faults
 ------
 
-Each check has been seen to fail on a bad input, written by
-``tools/sim/netlist_fault.py`` into the build folder:
+Each check has been seen to fail on a bad input, written into the build
+folder by ``tools/sim/netlist_fault.py`` or, for the RTL assertions, by
+``tests/cases/bad_read_select.py``:
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +217,13 @@ Each check has been seen to fail on a bad input, written by
      - Synthesized netlist with the TVALID flop fed from its own output
        (``--hold m_axis_bin_tvalid``)
      - TVALID and TKEEP unknown from 2.5 ns, both seeds fail
+   * - Memory read timing
+     - Four RTL copies written by ``tests/cases/bad_read_select.py``: the
+       banks' wide read select one cycle late, twiddle fetches without the
+       enable, filter job reads without the enable, and history debug data
+       taken a cycle early
+     - Each stops on its own assertion, ahead of the bench's first data
+       mismatch (``memory``, ``workload``, ``workload`` and ``memory`` runs)
 
 A swap of two flops within one clock domain keeps every chain a working shift
 register, so the shift cannot see it.

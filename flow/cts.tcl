@@ -8,24 +8,32 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM CLOCK PINS
+# MEMORY CLOCK GATES
 # The tree builder would put the memories on a macro tree of their own, clocked
-# well ahead of the registers. They leave the clock here and are hung on the
-# register tree once it stands.
-set ::sram_clock_pins {}
+# well ahead of the registers. Each memory's own clock gate leaves the clock
+# here and is hung on the register tree once it stands.
+set ::memory_clock_gates {}
 set port_net [[$block findBTerm clk] getNet]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  if {[$pin getNet] != $port_net} {
-    utl::error FLW 915 "Memory [$inst getName] is not clocked straight from clk."
+  set gate_net [[$inst findITerm clk] getNet]
+  set gate NULL
+  if {$gate_net != "NULL" && [llength [$gate_net getITerms]] == 2} {
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
   }
-  lappend ::sram_clock_pins [$inst getName]
-  $pin disconnect
+  if {$gate == "NULL" || [[$gate findITerm CLK] getNet] != $port_net} {
+    utl::error FLW 915 "Memory [$inst getName] is not clocked by a clock gate of its own on clk."
+  }
+  lappend ::memory_clock_gates [$gate getName]
+  [$gate findITerm CLK] disconnect
 }
-utl::info FLW 911 "[llength $::sram_clock_pins] memory clock pins taken off the clock for the tree."
+utl::info FLW 911 "[llength $::memory_clock_gates] memory clock gates taken off the clock for the tree."
 
 # TRUNK
 # clk enters at the south edge midpoint, in tower 1's channel, and runs

@@ -3,10 +3,10 @@ source $::env(FLOW_DIR)/padding.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM CLOCK PINS
-# Each memory gets a copy of the nearest leaf buffer of the register tree,
-# driven from that buffer's own input, so it shares the registers' latency
-# without loading their leaf net.
+# MEMORY CLOCK GATES
+# Each memory's clock gate takes the input net of the nearest leaf buffer of
+# the register tree and that buffer's place, so the memory shares the
+# registers' latency without loading their leaf net.
 proc ungated_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -47,10 +47,16 @@ foreach net [ungated_leaves [[$block findBTerm clk] getNet]] {
     lappend leaves [list $driver {*}[$driver getLocation]]
   }
 }
-set index 0
-foreach name $::sram_clock_pins {
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found x y
+foreach name $::memory_clock_gates {
+  set gate [$block findInst $name]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set memory [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+    }
+  }
   set best NULL
   set best_distance 1e12
   foreach leaf $leaves {
@@ -61,18 +67,67 @@ foreach name $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$index]
-  set net [odb::dbNet_create $block clk_memory_$index]
-  $net setSigType CLOCK
-  $buffer setLocation {*}[$best getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  utl::info FLW 913 "Memory $name clocked by clkbuf_memory_$index on net clk_memory_$index, a copy of [$best getName] [format %.1f [expr {$best_distance / double($dbu)}]] um away."
-  incr index
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  $gate setLocation {*}[$best getLocation]
+  $gate setPlacementStatus PLACED
+  utl::info FLW 913 "Memory [$memory getName] clocked by $name on the input net of [$best getName] [format %.1f [expr {$best_distance / double($dbu)}]] um away."
 }
 detailed_placement
+
+# PORT BUFFERS
+# The repair can rebuffer a port net down to a bare wire (seen on
+# m_axis_bin_tready), and every switching port must keep a buffer. The buffers
+# and inverters on signal port nets are held from here on, and a port left
+# without a buffer gets one at its pin.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set added 0
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set repeaters {}
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend repeaters [$iterm getInst]
+    }
+    if {[regexp {^BUF} $master]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    foreach inst $repeaters {
+      $inst setDoNotTouch 1
+    }
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$added]
+  set inner [odb::dbNet_create $block port_net_$added]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  foreach inst [list $buffer {*}$repeaters] {
+    $inst setDoNotTouch 1
+  }
+  utl::info FLW 914 "Port [$bterm getName] given buffer port_buffer_$added."
+  incr added
+}
 
 # TIMING REPAIR AGAINST THE BUILT TREE
 # The port budgets count from the registers' mean clock arrival, which the

@@ -2,6 +2,7 @@
 module bank_array (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic [2:0]        eng_ce,
   input  logic [2:0]        eng_we,
@@ -136,111 +137,123 @@ module bank_array (
 
   // MACROS
   sram_256x128 bank_g0_b0 (
-    .clk   (clk),
-    .ce    (bank_ce[0][0]),
-    .we    (bank_we[0][0]),
-    .addr  (bank_addr[0][0]),
-    .wdata (bank_wdata[0][0]),
-    .rdata (bank_rdata[0][0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0][0]),
+    .we      (bank_we[0][0]),
+    .addr    (bank_addr[0][0]),
+    .wdata   (bank_wdata[0][0]),
+    .rdata   (bank_rdata[0][0])
   );
 
   sram_256x128 bank_g0_b1 (
-    .clk   (clk),
-    .ce    (bank_ce[0][1]),
-    .we    (bank_we[0][1]),
-    .addr  (bank_addr[0][1]),
-    .wdata (bank_wdata[0][1]),
-    .rdata (bank_rdata[0][1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0][1]),
+    .we      (bank_we[0][1]),
+    .addr    (bank_addr[0][1]),
+    .wdata   (bank_wdata[0][1]),
+    .rdata   (bank_rdata[0][1])
   );
 
   sram_256x128 bank_g0_b2 (
-    .clk   (clk),
-    .ce    (bank_ce[0][2]),
-    .we    (bank_we[0][2]),
-    .addr  (bank_addr[0][2]),
-    .wdata (bank_wdata[0][2]),
-    .rdata (bank_rdata[0][2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0][2]),
+    .we      (bank_we[0][2]),
+    .addr    (bank_addr[0][2]),
+    .wdata   (bank_wdata[0][2]),
+    .rdata   (bank_rdata[0][2])
   );
 
   sram_256x128 bank_g0_b3 (
-    .clk   (clk),
-    .ce    (bank_ce[0][3]),
-    .we    (bank_we[0][3]),
-    .addr  (bank_addr[0][3]),
-    .wdata (bank_wdata[0][3]),
-    .rdata (bank_rdata[0][3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0][3]),
+    .we      (bank_we[0][3]),
+    .addr    (bank_addr[0][3]),
+    .wdata   (bank_wdata[0][3]),
+    .rdata   (bank_rdata[0][3])
   );
 
   sram_256x128 bank_g1_b0 (
-    .clk   (clk),
-    .ce    (bank_ce[1][0]),
-    .we    (bank_we[1][0]),
-    .addr  (bank_addr[1][0]),
-    .wdata (bank_wdata[1][0]),
-    .rdata (bank_rdata[1][0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1][0]),
+    .we      (bank_we[1][0]),
+    .addr    (bank_addr[1][0]),
+    .wdata   (bank_wdata[1][0]),
+    .rdata   (bank_rdata[1][0])
   );
 
   sram_256x128 bank_g1_b1 (
-    .clk   (clk),
-    .ce    (bank_ce[1][1]),
-    .we    (bank_we[1][1]),
-    .addr  (bank_addr[1][1]),
-    .wdata (bank_wdata[1][1]),
-    .rdata (bank_rdata[1][1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1][1]),
+    .we      (bank_we[1][1]),
+    .addr    (bank_addr[1][1]),
+    .wdata   (bank_wdata[1][1]),
+    .rdata   (bank_rdata[1][1])
   );
 
   sram_256x128 bank_g1_b2 (
-    .clk   (clk),
-    .ce    (bank_ce[1][2]),
-    .we    (bank_we[1][2]),
-    .addr  (bank_addr[1][2]),
-    .wdata (bank_wdata[1][2]),
-    .rdata (bank_rdata[1][2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1][2]),
+    .we      (bank_we[1][2]),
+    .addr    (bank_addr[1][2]),
+    .wdata   (bank_wdata[1][2]),
+    .rdata   (bank_rdata[1][2])
   );
 
   sram_256x128 bank_g1_b3 (
-    .clk   (clk),
-    .ce    (bank_ce[1][3]),
-    .we    (bank_we[1][3]),
-    .addr  (bank_addr[1][3]),
-    .wdata (bank_wdata[1][3]),
-    .rdata (bank_rdata[1][3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1][3]),
+    .we      (bank_we[1][3]),
+    .addr    (bank_addr[1][3]),
+    .wdata   (bank_wdata[1][3]),
+    .rdata   (bank_rdata[1][3])
   );
 
   sram_256x128 bank_g2_b0 (
-    .clk   (clk),
-    .ce    (bank_ce[2][0]),
-    .we    (bank_we[2][0]),
-    .addr  (bank_addr[2][0]),
-    .wdata (bank_wdata[2][0]),
-    .rdata (bank_rdata[2][0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2][0]),
+    .we      (bank_we[2][0]),
+    .addr    (bank_addr[2][0]),
+    .wdata   (bank_wdata[2][0]),
+    .rdata   (bank_rdata[2][0])
   );
 
   sram_256x128 bank_g2_b1 (
-    .clk   (clk),
-    .ce    (bank_ce[2][1]),
-    .we    (bank_we[2][1]),
-    .addr  (bank_addr[2][1]),
-    .wdata (bank_wdata[2][1]),
-    .rdata (bank_rdata[2][1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2][1]),
+    .we      (bank_we[2][1]),
+    .addr    (bank_addr[2][1]),
+    .wdata   (bank_wdata[2][1]),
+    .rdata   (bank_rdata[2][1])
   );
 
   sram_256x128 bank_g2_b2 (
-    .clk   (clk),
-    .ce    (bank_ce[2][2]),
-    .we    (bank_we[2][2]),
-    .addr  (bank_addr[2][2]),
-    .wdata (bank_wdata[2][2]),
-    .rdata (bank_rdata[2][2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2][2]),
+    .we      (bank_we[2][2]),
+    .addr    (bank_addr[2][2]),
+    .wdata   (bank_wdata[2][2]),
+    .rdata   (bank_rdata[2][2])
   );
 
   sram_256x128 bank_g2_b3 (
-    .clk   (clk),
-    .ce    (bank_ce[2][3]),
-    .we    (bank_we[2][3]),
-    .addr  (bank_addr[2][3]),
-    .wdata (bank_wdata[2][3]),
-    .rdata (bank_rdata[2][3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2][3]),
+    .we      (bank_we[2][3]),
+    .addr    (bank_addr[2][3]),
+    .wdata   (bank_wdata[2][3]),
+    .rdata   (bank_rdata[2][3])
   );
 
   // SELECTS FOR THE READ DATA
@@ -318,6 +331,16 @@ module bank_array (
       end
       assert (!(dbg_req && dbg_sel > 4'd11))
       else $error("debug access to bank %0d", dbg_sel);
+    end
+  end
+
+  // A gated macro keeps its last word on a cycle without an edge, where the
+  // model of an ungated one would give X. The selects are checked instead.
+  for (genvar g = 0; g < 3; g++) begin : g_tower_checks
+    for (genvar b = 0; b < 4; b++) begin : g_bank_checks
+      assert property (@(posedge clk) disable iff (rst)
+        (word_select_data[g][b] || lane_select_data[g][b]) |-> $past(bank_ce[g][b]))
+      else $error("bank_g%0d_b%0d read data selected without an access", g, b);
     end
   end
 

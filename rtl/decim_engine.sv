@@ -2,6 +2,7 @@
 module decim_engine (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        filt_en,
   input  logic        mode_cfg,
   input  logic        mix_valid,
@@ -252,12 +253,13 @@ module decim_engine (
   );
 
   sram_256x64 hist0 (
-    .clk   (clk),
-    .ce    (mem0_ce),
-    .we    (mem0_we),
-    .addr  (mem0_addr),
-    .wdata (mem0_wdata),
-    .rdata (hist0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem0_ce),
+    .we      (mem0_we),
+    .addr    (mem0_addr),
+    .wdata   (mem0_wdata),
+    .rdata   (hist0_rdata)
   );
 
   // FORWARD PAIRING AND QUEUE
@@ -349,13 +351,17 @@ module decim_engine (
   );
 
   sram_256x64 hist1 (
-    .clk   (clk),
-    .ce    (mem1_ce),
-    .we    (mem1_we),
-    .addr  (mem1_addr),
-    .wdata (mem1_wdata),
-    .rdata (hist1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem1_ce),
+    .we      (mem1_we),
+    .addr    (mem1_addr),
+    .wdata   (mem1_wdata),
+    .rdata   (hist1_rdata)
   );
+
+  assert property (@(posedge clk) disable iff (rst) debug_read[1] |-> $past(debug_select ? mem1_ce : mem0_ce))
+    else $error("decim_engine: history read data taken without an access");
 
   // RETURN PAIRING AND QUEUE
   // Engine 1's stage 1 results, and its stage 3 results in mode 1, go back

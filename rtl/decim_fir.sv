@@ -264,6 +264,9 @@ module decim_fir #(
     end
   end
 
+  assert property (@(posedge clk) disable iff (rst) (fetch_valid && fetch_count != 4'd0) |-> $past(mem_ce))
+    else $error("decim_fir: history read data taken without an access");
+
   // PARTIAL PRODUCTS
   // Each product is split on the tap's bytes: signed high, unsigned low.
   logic signed [15:0] second_i;

@@ -219,6 +219,7 @@ module prach_fde #(
   decim_engine u_decim_engine (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .filt_en    (filt_en),
     .mode_cfg   (mode_cfg),
     .mix_valid  (mix_valid),
@@ -268,6 +269,7 @@ module prach_fde #(
   bank_array u_bank_array (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .eng_ce    (eng_ce),
     .eng_we    (eng_we),
     .eng_row   (eng_row),
@@ -300,6 +302,7 @@ module prach_fde #(
   ) u_xform_engine (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .start     (eng_start),
     .stream    (eng_stream),
     .sh0       (eng_sh0),

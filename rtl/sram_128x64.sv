@@ -1,6 +1,7 @@
-// Wrapper of one fakeram7_128x64 macro with registered read data.
+// Wrapper of one fakeram7_128x64 macro behind its own clock gate.
 module sram_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -8,8 +9,19 @@ module sram_128x64 (
   output logic [63:0] rdata
 );
 
-  fakeram7_128x64 u_ram (
+  logic gated_clk;
+
+  memory_clock_gate u_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (gated_clk)
+  );
+
+  // The macro keeps its own enable, because scan_en opens the gate while the
+  // chains shift.
+  fakeram7_128x64 u_ram (
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -4,6 +4,7 @@ module xform_engine #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              start,
   input  logic [2:0]        stream,
@@ -311,12 +312,13 @@ module xform_engine #(
   end
 
   sram_128x64 twiddle (
-    .clk   (clk),
-    .ce    (twiddle_ce),
-    .we    (twiddle_we),
-    .addr  (twiddle_addr),
-    .wdata (twiddle_wdata),
-    .rdata (twiddle_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (twiddle_ce),
+    .we      (twiddle_we),
+    .addr    (twiddle_addr),
+    .wdata   (twiddle_wdata),
+    .rdata   (twiddle_rdata)
   );
 
   always_ff @(posedge clk) begin
@@ -475,5 +477,9 @@ module xform_engine #(
       else $error("read and write of one tower in one cycle");
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst)
+    (fetch_pending[1] || (debug_pending[1] && debug_reading[1])) |-> $past(twiddle_ce))
+  else $error("twiddle read data taken without an access");
 
 endmodule

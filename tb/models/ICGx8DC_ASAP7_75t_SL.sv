@@ -1,0 +1,18 @@
+// Behavioural model of the kit's ICGx8DC integrated clock-gating cell in SLVT.
+module ICGx8DC_ASAP7_75t_SL (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
