@@ -87,6 +87,10 @@ foreach bterm [$block getBTerms] {
   if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
     continue
   }
+  # The scan enable's tree is built anew before global routing
+  if {[$bterm getName] eq "scan_en"} {
+    continue
+  }
   set repeaters {}
   set buffered 0
   foreach iterm [$net getITerms] {
