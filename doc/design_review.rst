@@ -227,7 +227,10 @@ same review before their RTL was written.
        even with no clock-pin current at all.
      - medium
      - None in this change. The gates save power, and the grid work goes on.
-     - sign-off ``power`` and ``ir``: @POWER@; the ``ir`` rows stay pending
+     - sign-off ``power`` and ``ir`` on the routed layout: 71.2 mW (memories
+       47.2 mW) against 107.1 mW in the sign-off record, drop 1.685% on VDD
+       and 2.018% on VSS. The layout also has the newer stacks and feed
+       points, so the gates' share of the lower drop is not known
    * - M7
      - Forcing the memory gates open during reset, as R5 does for the unit
        gates, lets the asynchronous reset change the enable inside the gate's

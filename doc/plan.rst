@@ -306,7 +306,10 @@ registered access enable, the register that also drives the macro's
 The macros' Liberty charges 1.345 pJ of clock-pin energy on every edge of
 ``clk``, rising and falling, whether the memory is accessed or not. That is
 2.7 mW a memory at 1 GHz and 40 mW for all fifteen. With the gates a memory
-is clocked only in the cycles in which it is accessed.
+is clocked only in the cycles in which it is accessed. Sign-off power on the
+``workload`` run then gives 71.2 mW for the block and 47.2 mW for the
+memories, against 107.1 mW and 84.4 mW in the last full sign-off before the
+gates.
 
 The memory gates are the one exception to R5, and their enable is not forced
 on during reset:
