@@ -3,6 +3,7 @@ module bank_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic scan_en = 1'b0;
 
   always #1 clk = !clk;
 

@@ -82,6 +82,7 @@ module capture_tb;
   bank_array u_banks (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (1'b0),
     .eng_ce    ('0),
     .eng_we    ('0),
     .eng_row   ('0),

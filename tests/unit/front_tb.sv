@@ -79,6 +79,7 @@ module front_tb;
   decim_engine u_decim (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .filt_en    (filt_en),
     .mode_cfg   (mode_cfg),
     .mix_valid  (mix_valid),

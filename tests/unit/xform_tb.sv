@@ -55,6 +55,7 @@ module xform_tb;
   ) dut (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (1'b0),
     .start     (start),
     .stream    (stream),
     .sh0       (sh0),
@@ -78,6 +79,7 @@ module xform_tb;
   bank_array banks (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (1'b0),
     .eng_ce    (eng_ce),
     .eng_we    (eng_we),
     .eng_row   (eng_row),
