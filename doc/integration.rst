@@ -6,10 +6,12 @@ block of 307.8 x 193.86 um with its own clock pins, its own APB slave and its
 own power pins on M9. Ports and registers are given in the interface note, the
 floorplan and pin order in the note on floorplan, clocking and power.
 
-Figures here come from the routed layout of the frozen RTL (commit
-``ec2e462``, run ``frozen`` in the run table) unless a row names another run.
-Those marked *hand-off* come from ``make handoff`` on that layout, recorded in
-the run record *Hand-off views of the frozen layout*.
+Figures here come from release 1.0 (one ``make signoff`` from a clean
+checkout of commit ``5f315a8``, run record *Release 1.0*) unless a row names
+another run. Those marked *hand-off* come from ``make handoff`` on the routed
+layout of the frozen RTL (commit ``ec2e462``), recorded in the run record
+*Hand-off views of the frozen layout*, and are to be read again from the
+release's own views.
 
 Placement of the copies
 -----------------------
@@ -122,16 +124,16 @@ against that mean.
      - 164.4 ps
      - hand-off
    * - ``clk`` latest arrival (insertion), with the BUFx4 driver
-     - 303.0 ps
-     - 199.3 ps
+     - 321.0 ps
+     - 222.2 ps
      - ``make clock-report``
    * - ``clk`` earliest arrival, with the BUFx4 driver
-     - 217.2 ps
-     - 141.5 ps
+     - 226.9 ps
+     - 149.6 ps
      - ``make clock-report``
    * - ``clk`` skew
-     - 51.0 ps
-     - 36.6 ps
+     - 55.3 ps
+     - 49.2 ps
      - ``make clock-report``
    * - ``pclk`` mean arrival at the registers, from the pin
      - 143.4 ps
@@ -140,7 +142,8 @@ against that mean.
 
 The insertion, earliest arrival and skew are those of every register and
 memory clock pin, with extracted wires and the 5% derate, and are the same in
-both modes. The latest pin is a memory's (``bank_g2_b2``). ``clk`` and
+both modes. Each memory is clocked through its own gate, which stands in the
+place of a leaf buffer. ``clk`` and
 ``pclk`` have no phase or frequency relation, and the block bounds every
 crossing inside.
 
@@ -302,9 +305,9 @@ above it:
 
 Any 16 um pad covers at least one M9 strap of its own rail, since each rail
 has a strap every 10.24 um. The block's own drop from the pads to its cells
-was 1.62% on VDD and 1.88% on VSS with this feed (``runs/ir_grid.rst``), of
-the 2% that the specification allows a rail, so the chip's grid and bumps
-above the pads may take 0.1% at most. The figures rest on the memories'
+was 0.79% on VDD and 1.16% on VSS with this feed at 71.1 mW (release 1.0),
+of the 2% that the specification allows a rail, so the chip's grid and bumps
+above the pads may take 0.8% at most. The figures rest on the memories'
 Liberty power, which has a typical view only, and the specification's added
 3 mW and 2 mW a memory, so they are estimates.
 
@@ -322,13 +325,16 @@ Sixteen chains shift at 100 MHz with ``scan_en`` and ``scan_mode`` high.
    * - 0
      - ``pclk``
      - 760
-   * - 1 to 15
+   * - 1
      - ``clk``
-     - 1,070 each
+     - 1,076
+   * - 2 to 15
+     - ``clk``
+     - 1,077 each
 
-The scan flops invert, and every chain holds an even number of them, so each
-chain's output is its input 760 or 1,070 cycles earlier, not inverted (``make
-scan-shift``). The reset and signal synchronizer flops are on no chain. In
+The scan flops invert, so a chain with an even number of them (0 and 1)
+gives its input back unchanged, and chains 2 to 15 give it back inverted, 760,
+1,076 or 1,077 cycles later (``make scan-shift``). The reset and signal synchronizer flops are on no chain. In
 scan mode the reset synchronizers pass the pins straight through.
 ``scan_in[i]`` and ``scan_out[i]`` sit in pairs in the lower third of the west
 edge, from i = 15 down to 0, below ``scan_en`` and ``scan_mode``.
@@ -337,9 +343,9 @@ The chip times scan shift with the shift models and ``prach_fde_shift.sdc``.
 The shift models hold the scan enable at the scan flops and leave it free at
 the clock gates, because the timer passes no edge through a gate whose test
 enable is held high. A flat analysis of shift mode with ``scan_en`` held at
-the pin leaves the registers behind the 1,150 clock gates untimed. One leaf
-net of the block's own scan-enable tree is still over the slew limit (15 SE
-pins at 0.361 ns against 0.32 ns at SS), an open item of the sign-off.
+the pin leaves the registers behind the clock gates untimed. The block's
+scan-enable tree is built for the slow corner's slew limit, and no SE pin is
+over it in release 1.0.
 
 Software sequence
 -----------------

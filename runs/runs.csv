@@ -18,3 +18,4 @@ gaps,stacks12 with the CORDIC guard bits and soft blockages in the bank gaps,glo
 stacks6,gaps with six-cut stacks,global route,,,,330,,57522,
 fences,stacks6 with the outer towers' bank registers fenced,global route,,,,164,,57522,
 grid,fences with M6 and M7 derated 10% (sign-off slack and ir),gds,32.6,0,1.4,6,0,57522,90892
+release_1_0,make signoff of 5f315a8 from a clean checkout (SIGNOFF PASS),gds,46.1,0,7.1,136,0,57522,88375

@@ -6,7 +6,7 @@ foreach library {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc
 read_def $::env(DEF_FILE)
 
 set options {}
-foreach {control value} {"Nets/*" false "Nets/Power" false "Nets/Ground" false "Misc/Regions" true "Instances/*" true "Blockages/*" false} {
+foreach {control value} {"Nets/*" false "Nets/Power" false "Nets/Ground" false "Misc/Regions" true "Instances/*" true "Blockages/*" false "Instances/Physical/*" false} {
   lappend options [list $control $value]
 }
 set image_args {}

@@ -8,75 +8,99 @@ transforms it in place (3-point pass and radix-2 512-point FFT with block
 floating point) and sends 839 bins per stream, with a block exponent, on a
 64-bit stream. The block is one flat level on ASAP7 at 1.0 GHz with 15 SRAM
 macros. The specification is in `doc/plan.rst`, the ports and registers in
-`doc/interface.rst`.
+`doc/interface.rst`, and what the chip must provide in `doc/integration.rst`.
 
-![Routed layout of the frozen RTL](runs/frozen_routed.png)
+![Routed layout of release 1.0](runs/release_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit `ec2e462` (the last
-change to `rtl/`). The whole sign-off run on the routed layout of that RTL
-ends `SIGNOFF OPEN`: 26 checks pass, and two stay open in `signoff/pending`
-with their figures and causes, static IR drop and the slew of one scan-enable
-leaf net. Its figures are recorded in `runs/signoff.csv`.
+**Status: signed off.** One `make signoff` from a clean checkout of commit `5f315a8`
+ended `SIGNOFF PASS` with every own check passing and `signoff/pending` empty
+(release 1.0, `runs/release_1_0.rst`). Two points are
+still short of that: global routing ends with 136 gcell edges one track over
+before detailed routing, and `signoff run --release` was not run. The RTL
+changed after the freeze at `ec2e462` for two reasons given in the records:
+the CORDIC's guard bits (the model test's accuracy bound) and a clock gate in
+front of every memory (the static drop).
 
 ## Targets and results
 
-Figures come from the whole sign-off run on the layout of the frozen RTL
-(`runs/full_pass.rst`) unless the run column names another.
+Figures come from the release run, one `make signoff` from a clean checkout
+of commit `5f315a8` (`runs/release_1_0.rst`), unless the run column names
+another. Figures that involve the memories rest on their typical-only timing
+and power views and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +34.1 ps at SS, hold +7.2 ps at FF, every mode and corner | sign-off `slack` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +46.1 ps at SS (shift +134.6 ps), hold +7.1 ps at FF, every mode and corner | sign-off `slack` |
 | APB clock | 100 MHz, asynchronous | met, crossings bounded at 1.0 ns | sign-off `slack`, `crossings` |
 | Uncertainty | setup 30 ps, hold 8 ps | in the SDC of both modes | sign-off `sdc` |
-| Port budgets | 450/400/550/500 ps, APB 4 ns | met; port registers within 19 ps of the mean arrival | sign-off `slack`, `clocks` |
-| Clock skew | 80 ps | 51.0 ps at SS, 36.6 ps at FF (own script); 40 ps (sign-off) | `make clock-report` |
-| Insertion delay | 350 ps | 303.0 ps at SS, 199.3 ps at FF | `make clock-report` |
-| Modes and scan | func and shift, 16 chains, clock gating | both modes timed; 16 chains (pclk 760, clk 15 x 1,070) shift correctly; 1,150 clock gates | `make scan-shift`, sign-off `slack` |
-| SLVT share | at most 25% | 6.7% of 84,172 cells | `make vt-share-final` |
-| Outline | 1.6:1, 52% start | 303.48 x 189.54 um core, 1.601:1, 51.6% at the floorplan | `make check-floorplan` |
+| Port budgets | 450/400/550/500 ps, APB 4 ns | met; port registers within 27.5 ps of the mean arrival | sign-off `slack`, `clocks` |
+| Clock skew | 80 ps | 55.3 ps at SS, 49.2 ps at FF (own report); 48.4 ps (sign-off) | `make clock-report` |
+| Insertion delay | 350 ps | 321.0 ps at SS, 222.2 ps at FF | `make clock-report` |
+| Modes and scan | func and shift, 16 chains, clock gating | both modes timed; 16 chains (pclk 760, clk 1,076 and 14 x 1,077) shift correctly; a gate on every memory and 1,161 on the registers | `make scan-shift`, sign-off `slack` |
+| SLVT share | at most 25% | 9.5% | `make vt-share-final` |
+| Outline | 1.6:1, 52% start, fixed at RTL freeze | 303.480 x 189.540 um core (1.601:1), die 59,670 um2, 51.7% at the floorplan | `make check-floorplan`, sign-off `goals` |
 | Edges | as specified | every pin on its edge; transit stages within 20 um of their edges | `make check-floorplan` |
 | Signal layers | M1 to M7, M8/M9 power | no signal above M7 | sign-off `routing` |
-| Static IR drop | 2% per rail | **4.99% VDD, 4.92% VSS** (107 mW) | sign-off `ir` (pending) |
+| Static IR drop | 2% per rail, 3 mW a bank, 2 mW a smaller memory | 0.79% VDD, 1.16% VSS (71.1 mW), from 16 um pads every 50 um | sign-off `ir` |
 | Yield rules | clock trunks M5/M6, padding, reserved tracks | all three hold in the routed database | `make yield-report` |
-| Slew, capacitance | Liberty's limits | **15 SE pins at 0.361 ns against 0.32 ns** | sign-off `electrical` (pending) |
+| Slew, capacitance, fanout | Liberty's limits | none over | sign-off `electrical` |
 | Drain of eight streams | 100 us | 64,087 cycles (64.1 us) with one butterfly | bench `workload` |
-| Transform per stream | 4,600 cycles with two butterflies | 7,933 with one (limit 9,200), 4,003 with two | bench `workload`, `tools/sim/run_bfly.sh` |
-| Cells | about 50,000 | 58,712 after synthesis, 84,172 placed with buffers and scan | sign-off `size`, `placement` |
-| DRC, LVS | no class beyond a stock block's | 0 violations in the 124 of 620 windows that the deck ran on (63,937 markers in 15 rules that stock blocks break too); metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
-| Verification | bench, coverage, mutants | 6 runs pass on RTL and netlists; 100% lines and branches; 29 of 30 and 18 of 20 mutants | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Transform per stream | 4,600 cycles with two butterflies | 7,933 with one (limit 9,200) | bench `workload` |
+| Cells | about 50,000 | 59,004 after synthesis, 88,375 placed with buffers and scan | sign-off `size`, `placement` |
+| DRC, LVS | no class beyond a stock block's | 0 violations in the 124 of 620 windows that the deck ran on; metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
+| Verification | bench, coverage, mutants | 6 runs pass on RTL and netlists; 100% lines and branches; 30 of 30 and 18 of 20 mutants | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Global routing | no overflow before detailed routing | **136 gcell edges one track over**; detailed routing ends with 0 violations | flow log, `runs/routing.rst` |
+
+## Open items
+
+- Global routing does not end at zero overflow (136 edges of one track, at
+  mid-height around towers 0 and 1). It came down from 345 to 2 with the bank
+  gap blockages, the bank-register fences and the M6/M7 derating, and rose
+  again with the hold buffers that the memory clock gates brought
+  (`runs/routing.rst`, `runs/release_1_0.rst`).
+- `signoff run --release` has not been run.
+- Mutants 93 and 110 survive; `doc/verification.rst` gives the reason for
+  each.
+- The memories have typical-only timing and power views, so the power, the
+  static drop and every path through a memory are estimates.
 
 ## Building and testing
 
 The project needs the ASAP7 kit and OpenROAD-flow-scripts as installed on the
 build machine, Python 3 with numpy, Verilator, and the sign-off command
-`signoff`. The team's synthesis, place-and-route, simulation and equivalence
-tools, with their versions and the step each one runs, are listed in
-`tools/README.rst`.
+`signoff`, which is the project's sign-off. The team's synthesis,
+place-and-route, simulation and equivalence tools, with their versions and the
+step each one runs, are listed in `tools/README.rst`.
 
 The test command is:
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow
-through placement, the SLVT share, the equivalence proof of the placed netlist
-against the RTL, the early sign-off of the placed layout, and the floorplan
-check; the floorplan, yield-rule and clock checks must also fail on their bad
-inputs. It takes about 20 minutes. `make signoff` builds every stage to GDS
-and the hand-off views from a clean checkout, runs the whole sign-off and then
-the project's own checks (SLVT share, clock skew and insertion, yield rules,
-scan shift through every chain, four-state check, floorplan). `make synth`,
-`place`, `cts`, `route`, `eco`, `final` and `handoff` run the flow by stage
-into `build/`.
+It runs the model tests and their bad input, the sign-off command's lock,
+design, bench, mutant and coverage checks, the flow through placement, the
+SLVT share, the equivalence proof of the placed netlist against the RTL, the
+early sign-off of the placed layout and the floorplan check, and then the
+bad inputs of the floorplan, yield-rule, clock, SLVT and hand-off checks,
+each of which must fail. It takes about 20 minutes.
+
+`make signoff` builds every stage to GDS and the hand-off views from a clean
+checkout, runs the whole sign-off (`SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`) and then the project's own checks: model tests, SLVT
+share, clock skew and insertion, yield rules, scan shift through every chain,
+four-state check, floorplan. `make handoff` writes the views into
+`build/prach_fde/handoff/` and checks them. `make synth`, `place`, `cts`,
+`route`, `eco` and `final` run the flow by stage into `build/`; a stage whose
+scripts changed is redone with every stage after it.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top bench, checkers and the SRAM simulation models |
+| `tb/` | top bench, checkers and the SRAM and clock-gate simulation models |
 | `model/` | bit-exact reference model, case generator, analysis |
-| `tests/` | unit benches and the cases the project generates |
+| `tests/` | unit benches, the cases the project generates and the bad inputs of its checks |
 | `constraints/` | SDC by mode |
-| `flow/`, `scripts/` | flow settings and hooks, floorplan, yield rules, checks |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, review, verification, physical design |
+| `flow/`, `scripts/` | flow settings and hooks, floorplan, power stacks, yield rules, checks |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface, review, verification, physical design, integration |
 | `runs/` | run table and records |
 | `tools/` | everything that names the team's tools |
