@@ -258,7 +258,9 @@ Static IR drop
 The limit is 2% of 0.7 V, 14 mV on each rail. The sign-off's power adds 3 mW
 for each bank and 2 mW for each smaller memory to the memories' own Liberty
 power, clock-pin energy included. On the workload this gave 107 mW on the
-routed layout of the frozen RTL, 84 mW of it in the memories.
+routed layout of the frozen RTL, 84 mW of it in the memories. With a clock
+gate in front of every memory, release 1.0 draws 71.1 mW, 47.2 mW of it in
+the memories, and its drop is 0.79% on VDD and 1.16% on VSS.
 
 The block is fed from pads above it. We assume a 16 um square pad of each
 rail every 50 um in both directions, with the VSS pads 25 um east of the VDD

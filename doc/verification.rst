@@ -334,7 +334,10 @@ Mutants are drawn from the RTL as synthesis reads it. In the same sign-off
 run, 30 of 30 are caught overall and 18 of 20 in control logic (one more was
 proved equivalent and one set aside). The first whole sign-off run, before
 the twin-stream histories were added to ``memory``, caught 29 of 30 and 18
-of 20 (run record "First whole sign-off run").
+of 20 (run record "First whole sign-off run"). Release 1.0, with the memory
+clock gates in the RTL, again reached 100% of lines and branches and caught
+30 of 30 and 18 of 20, with the same two survivors (run record "Release
+1.0").
 
 The mutant that the twin-stream histories catch moves the clear of one
 history pointer of the forward pairing (context 15, stream 7 into stage 3)

@@ -143,5 +143,8 @@ Liberty, which has a typical view only, and on the limits' added power, so
 these figures are estimates. The memories' clock pins still toggle in every
 cycle in this layout, since the memory clock gates were not yet in.
 
+Release 1.0, with the memory clock gates as well (71.1 mW), dropped 0.79% on
+VDD and 1.16% on VSS (``runs/release_1_0.rst``).
+
 Unchecked: current density (the kit gives no limits), and the drop with the
 chip's own grid above the pads.
