@@ -120,9 +120,9 @@ against that mean.
      - FF
      - Run
    * - ``clk`` mean arrival at the registers, from the pin
-     - 248.8 ps
-     - 164.4 ps
-     - hand-off
+     - 263.0 ps
+     - 174.6 ps
+     - sign-off ``clocks``
    * - ``clk`` latest arrival (insertion), with the BUFx4 driver
      - 321.0 ps
      - 222.2 ps
@@ -136,9 +136,9 @@ against that mean.
      - 49.2 ps
      - ``make clock-report``
    * - ``pclk`` mean arrival at the registers, from the pin
-     - 143.4 ps
-     - 98.2 ps
-     - hand-off
+     - 170.5 ps
+     - 115.6 ps
+     - sign-off ``clocks``
 
 The insertion, earliest arrival and skew are those of every register and
 memory clock pin, with extracted wires and the 5% derate, and are the same in
@@ -203,7 +203,9 @@ chip applies the block's cell derate to the model cell, 0.95 early and 1.05
 late. Without it clock-to-output is up to 30.6 ps optimistic at SS.
 
 With that derate the worst difference between a model and flat timing of the
-routed block, at any port, is below 1 ps:
+routed block, at any port, is below 1 ps. The table gives the frozen layout's
+views; the release's own views, checked by ``make handoff`` in the release
+run, stayed within +0.27 and -0.66 ps at SS and +0.13 and -0.22 ps at FF:
 
 .. list-table:: Model slack less flat slack, worst and least, ps (hand-off)
    :header-rows: 1
