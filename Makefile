@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -94,6 +94,11 @@ clock-report:
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF)
+
+# Where the placer put each unit
+UNIT_MAP_ODB ?= $(FLOW_RESULTS)/3_place.odb
+unit-map:
+	UNIT_MAP_ODB=$(UNIT_MAP_ODB) $(OPENROAD_EXE) -exit -no_splash scripts/unit_map.tcl
 
 # Both reports must fail on a layout that breaks every rule. A crash exits
 # non-zero as well, so the yield report's lines on the M3 trunk wire and the

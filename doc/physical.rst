@@ -86,13 +86,23 @@ channel, and every ``rd_out`` pin lies near the tower's mid-height:
 The lower banks are flush with the south core edge and the upper banks with
 the north edge. The channels of towers 0 and 2 are 15 um wide and hold the
 bank registers and read selections. Tower 1's channel is 35 um wide, because
-it also holds the transform engine. A tower is therefore 48.44 um or 68.44 um
+the plan gives it the transform engine as well. A tower is therefore 48.44 um or 68.44 um
 wide, and the three add up to 165.32 um.
 
 The towers abut each other. A gap narrower than 14 um would hold rows that
 get no tap cell. The width left beside the towers is shared 65:40 between
 the west and east regions, which gives 85.48 um and 52.68 um on the frozen
 outline.
+
+The units themselves are not fenced, apart from the bank registers and the
+transit stages below. The front end has about 6,300 um2 of cells, more than
+routes in the west region, and in every layout so far the placer has put the
+capture unit, the APB registers, the configuration copy, the occasion control
+and part of the mixer in tower 1's channel, and most of the transform engine
+in the east region beside the output unit. A run that held the units where
+the plan draws them overflowed global routing by 15,790 tracks
+(``runs/routing_gaps.rst``). The bank read path from tower 0 to the engine is
+therefore longer than the plan's budget assumes, and it is timed as built.
 
 The 21.48 um between the upper and lower banks of a column carries the
 towers' east-west buses at mid-height. A soft placement blockage keeps cells
@@ -105,9 +115,15 @@ crossed the towers on M6 in place of the one shared write bus. The strip
 leaves 3 um on each side of the channel for the hold buffers at the memory
 pins and for the read selection.
 
-``hist0``, ``hist1`` and ``twiddle`` stand in one column against tower 0's
-west column, 1.08 um apart and centred on the core's mid-height, in R0 so
-that their pins face the filter logic to the west.
+``hist0``, ``hist1`` and ``twiddle`` stand against tower 0's west column, in
+R0 so that their pins face the filter logic to the west. They leave the
+height of tower 0's bank gap open: ``hist1`` rests on the gap's upper edge
+(107.71 to 149.71 um), ``hist0`` ends at its lower edge (44.16 to 86.16 um)
+and ``twiddle`` stands below ``hist0`` (20.40 to 42.00 um). The memories block
+M1 to M4, so a wire on those layers between the west region and the towers
+can only pass through that gap. With the three memories in one column centred
+on mid-height, the gap was closed from the west, and those wires crowded
+round the column and over the banks (``runs/routing_gaps.rst``).
 
 Every memory gets a keep-out of 1.08 um (four rows), both as a placement halo
 and as the gap left by the rows. Memories are found by master and instance
@@ -237,7 +253,11 @@ The platform gives M8 and M9 no resistance, so the final report sets 8.4e-3
 and 8.9e-3 for them.
 
 Every crossing of an M5 strap and an M8 strap of the same net gets a stack
-(``flow/power_stacks.tcl``, after the grid is built). Across the M8 strap's
+(``flow/power_stacks.tcl``, after the grid is built), except on the M8 straps
+that cross the height of a bank gap. The gaps carry the towers' east-west
+buses and hold no cell, so their M6 tracks are kept for signals, and the M5
+straps there are fed from the stacks above and below. That leaves 864 stacks
+on VDD and 896 on VSS. Across the M8 strap's
 1.6 um, six M6 tracks carry a short landing, each on the first or third
 track after a reserved one, so that cuts stand 0.096 um apart. V5, V6 and V7
 are stacked on each landing, and one M7 wire on the strap's centre track

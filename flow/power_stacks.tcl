@@ -50,6 +50,36 @@ set m6_reach [expr {round(0.040 * $dbu)}]
 set m7_reach [expr {round(0.027 * $dbu)}]
 set m8_margin [expr {round(0.040 * $dbu)}]
 
+# The gaps between a column's lower and upper bank carry the towers'
+# east-west buses, and no cell stands in them. M8 straps that cross a gap get
+# no stacks, so that its M6 tracks stay free for those buses. The M5 straps
+# there are fed from the stacks above and below the gap.
+set ::bank_gaps {}
+foreach lower [$block getInsts] {
+  if {[[$lower getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  foreach upper [$block getInsts] {
+    if {[[$upper getMaster] getName] ne "fakeram_256x128"} {
+      continue
+    }
+    if {[[$upper getBBox] xMin] == [[$lower getBBox] xMin] && [[$upper getBBox] yMin] > [[$lower getBBox] yMax]} {
+      lappend ::bank_gaps [list [[$lower getBBox] yMax] [[$upper getBBox] yMin]]
+    }
+  }
+}
+set ::bank_gaps [lsort -unique $::bank_gaps]
+
+proc crosses_gap {low high} {
+  foreach gap $::bank_gaps {
+    lassign $gap gap_low gap_high
+    if {$low < $gap_high && $high > $gap_low} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set columns {}
@@ -64,7 +94,7 @@ foreach net_name {VDD VSS} {
       if {[$box getTechLayer] eq $m5 && $height > $width} {
         lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
-      if {[$box getTechLayer] eq $m8 && $width > $height} {
+      if {[$box getTechLayer] eq $m8 && $width > $height && ![crosses_gap [$box yMin] [$box yMax]]} {
         lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }

@@ -190,13 +190,15 @@ def main():
             bottom = lower_y if level == "lower" else upper_y
             macros.append(("fakeram_256x128", rf"bank_g{group}_b{bank}\.u_ram$", left, bottom, orient))
 
-    # Memories of the west region stand against tower 0 with their pins to the west
+    # Memories of the west region stand against tower 0 with their pins to the
+    # west, clear of the height of tower 0's bank gap. Every wire on M2 to M4
+    # between the west region and the towers enters that gap beside them.
     memory_x = tower_x[0] - MACRO_HALO - BANK_WIDTH
-    middle = y0 + core_height / 2
-    macros.append(("fakeram_256x64", r"hist0\.u_ram$", memory_x, middle - 42.0 - MACRO_HALO, "R0"))
-    macros.append(("fakeram_256x64", r"hist1\.u_ram$", memory_x, middle + MACRO_HALO, "R0"))
-    macros.append(("fakeram7_128x64", r"twiddle\.u_ram$", memory_x,
-                   middle + 42.0 + 3 * MACRO_HALO, "R0"))
+    gap_low = lower_y + BANK_HEIGHT
+    gap_high = upper_y
+    macros.append(("fakeram_256x64", r"hist0\.u_ram$", memory_x, gap_low - 42.0, "R0"))
+    macros.append(("fakeram7_128x64", r"twiddle\.u_ram$", memory_x, gap_low - 42.0 - 2 * MACRO_HALO - 21.6, "R0"))
+    macros.append(("fakeram_256x64", r"hist1\.u_ram$", memory_x, gap_high, "R0"))
 
     # PINS
     pins = []
