@@ -113,7 +113,29 @@ Not met or not run
   15,586 hold buffers in place of 12,211, many at the memory inputs near
   mid-height. Detailed routing ended with 0 violations, but the requirement to
   start it with no overflow is not met in this release.
-- ``signoff run --release`` was not run; there was no time left for a second
-  whole run.
+- ``signoff run --release`` ran later, on the same checkout and build (see
+  below).
 - DRC ran on the sign-off's sample of 124 windows, and LVS traces metal to
   pins without device extraction, as the kit allows.
+
+Release bars
+------------
+
+``signoff run signoff/prach_fde.toml -j 8 --release`` ran in the same clone of
+``5f315a8``, on the build of the run above, with the figures that run had
+recorded in ``runs/signoff.csv``. It took 75 minutes (about 500 CPU minutes,
+12.4 GB at most) and exited 0:
+
+::
+
+   PASS  slack        39 of 39 items passed, 717 s
+   PASS  bench        10 of 10 items passed, 2268 s
+   PASS  ir           2 of 2 items passed, 4063 s
+   PASS  drc          3 of 3 items passed, 4348 s
+           note: the deck ran on 124 of the die's 620 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4513 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach_fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars found nothing open. The figures equal those above, and the
+record check held all 18 of them within 2% of the recorded file.
