@@ -20,7 +20,7 @@ fences,stacks6 with the outer towers' bank registers fenced,global route,,,,164,
 grid,fences with M6 and M7 derated 10% (sign-off slack and ir),gds,32.6,0,1.4,6,0,57522,90892
 release_1_0,make signoff of 5f315a8 from a clean checkout (SIGNOFF PASS),gds,46.1,0,7.1,136,0,57522,88375
 release_1_0_bars,signoff run --release on the release 1.0 build (SIGNOFF PASS),gds,46.1,0,7.1,136,0,57522,88375
-plan_regions,release 1.0 netlist with engine in tower 1's channel and front end and output unit in their regions,global route,,,,110283,,57522,
+plan_regions,release 1.0 netlist with engine in tower 1's channel and front end and output unit in their regions (overflow in tracks; edges not reported),global route,,,,110283,,57522,
 plan_guides,plan_regions with the regions taken away after main placement,global route,,,,13328,,57522,
 gap_stacks,release 1.0 netlist with no stacks on M8 straps across a bank gap,gds,36.0,0,6.9,70,0,57522,
 west_memories,release 1.0 netlist with the west memories clear of tower 0's gap,detailed route,,,,19,,57522,
