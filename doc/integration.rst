@@ -6,12 +6,9 @@ block of 307.8 x 193.86 um with its own clock pins, its own APB slave and its
 own power pins on M9. Ports and registers are given in the interface note, the
 floorplan and pin order in the note on floorplan, clocking and power.
 
-Figures here come from release 1.0 (one ``make signoff`` from a clean
-checkout of commit ``5f315a8``, run record *Release 1.0*) unless a row names
-another run. Those marked *hand-off* come from ``make handoff`` on the routed
-layout of the frozen RTL (commit ``ec2e462``), recorded in the run record
-*Hand-off views of the frozen layout*, and are to be read again from the
-release's own views.
+Figures here come from release 1.1 (one ``make signoff`` from a clean
+checkout of commit ``289b41a``, run record *Release 1.1*) unless a row names
+another run. The hand-off views and their checks are those of the same run.
 
 Placement of the copies
 -----------------------
@@ -120,24 +117,24 @@ against that mean.
      - FF
      - Run
    * - ``clk`` mean arrival at the registers, from the pin
-     - 263.0 ps
-     - 174.6 ps
+     - 272.5 ps
+     - 180.7 ps
      - sign-off ``clocks``
    * - ``clk`` latest arrival (insertion), with the BUFx4 driver
-     - 321.0 ps
-     - 222.2 ps
+     - 336.3 ps
+     - 225.2 ps
      - ``make clock-report``
    * - ``clk`` earliest arrival, with the BUFx4 driver
-     - 226.9 ps
-     - 149.6 ps
+     - 231.5 ps
+     - 152.8 ps
      - ``make clock-report``
    * - ``clk`` skew
-     - 55.3 ps
-     - 49.2 ps
+     - 66.2 ps
+     - 48.3 ps
      - ``make clock-report``
    * - ``pclk`` mean arrival at the registers, from the pin
-     - 170.5 ps
-     - 115.6 ps
+     - 145.6 ps
+     - 94.2 ps
      - sign-off ``clocks``
 
 The insertion, earliest arrival and skew are those of every register and
@@ -203,11 +200,10 @@ chip applies the block's cell derate to the model cell, 0.95 early and 1.05
 late. Without it clock-to-output is up to 30.6 ps optimistic at SS.
 
 With that derate the worst difference between a model and flat timing of the
-routed block, at any port, is below 1 ps. The table gives the frozen layout's
-views; the release's own views, checked by ``make handoff`` in the release
-run, stayed within +0.27 and -0.66 ps at SS and +0.13 and -0.22 ps at FF:
+routed block, at any port, is below 1 ps. The table gives the views of
+release 1.1, written and checked by ``make handoff`` in the release run:
 
-.. list-table:: Model slack less flat slack, worst and least, ps (hand-off)
+.. list-table:: Model slack less flat slack, worst and least, ps (release 1.1)
    :header-rows: 1
 
    * - Mode, corner
@@ -216,25 +212,25 @@ run, stayed within +0.27 and -0.66 ps at SS and +0.13 and -0.22 ps at FF:
      - Clock to output, late
      - Clock to output, early
    * - func, SS
-     - +0.01, -0.01
-     - +0.01, 0.00
-     - +0.20, -0.56
-     - -0.02, -0.48
+     - +0.01, -0.03
+     - 0.00, 0.00
+     - +0.43, -0.71
+     - -0.01, -0.50
    * - func, FF
-     - +0.01, -0.02
+     - +0.01, -0.05
      - 0.00, 0.00
-     - +0.17, -0.36
-     - +0.01, -0.28
+     - +0.06, -0.29
+     - 0.00, -0.28
    * - shift, SS
-     - +0.01, -0.01
+     - +0.01, -0.03
      - 0.00, 0.00
-     - +0.20, -0.56
-     - -0.02, -0.48
+     - +0.43, -0.71
+     - -0.01, -0.50
    * - shift, FF
-     - +0.01, -0.02
+     - +0.01, -0.05
      - 0.00, 0.00
-     - +0.17, -0.36
-     - +0.01, -0.28
+     - +0.06, -0.29
+     - 0.00, -0.28
 
 The memories (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``)
 have one timing view, typical at 0.7 V and 25 C, which the block reads at SS
@@ -243,7 +239,6 @@ the model arcs do not rest on that view. The following are estimates because of 
 
 - The block's own setup and hold on paths that start or end at a memory, the
   bank read path among them.
-- The latest clock arrival above, which is at a memory's clock pin.
 - The memories' power, and with it the static drop.
 
 Transit bus
@@ -273,7 +268,7 @@ straight along its track. Over the block the abstract leaves no room for a via
 down to M5 or up to M8.
 
 In the route check every reserved track took a straight net across a copy
-with no violation, in two runs of every second track (hand-off). In a trial
+with no violation, in two runs of every second track. In a trial
 with a net on every M6 track at once, the global router counted less room than
 the tracks give and sent most nets round the copy. The chip should not plan on
 every reserved track over a copy unless its own route shows it.
@@ -307,9 +302,9 @@ above it:
 
 Any 16 um pad covers at least one M9 strap of its own rail, since each rail
 has a strap every 10.24 um. The block's own drop from the pads to its cells
-was 0.79% on VDD and 1.16% on VSS with this feed at 71.1 mW (release 1.0),
-of the 2% that the specification allows a rail, so the chip's grid and bumps
-above the pads may take 0.8% at most. The figures rest on the memories'
+was 0.87% on VDD and 1.44% on VSS with this feed at 69.8 mW, of the 2% that
+the specification allows a rail, so the chip's grid and bumps above the pads
+may take 0.56% at most. The figures rest on the memories'
 Liberty power, which has a typical view only, and the specification's added
 3 mW and 2 mW a memory, so they are estimates.
 
@@ -347,7 +342,7 @@ the clock gates, because the timer passes no edge through a gate whose test
 enable is held high. A flat analysis of shift mode with ``scan_en`` held at
 the pin leaves the registers behind the clock gates untimed. The block's
 scan-enable tree is built for the slow corner's slew limit, and no SE pin is
-over it in release 1.0.
+over it in release 1.1.
 
 Software sequence
 -----------------

@@ -255,9 +255,11 @@ and 8.9e-3 for them.
 Every crossing of an M5 strap and an M8 strap of the same net gets a stack
 (``flow/power_stacks.tcl``, after the grid is built), except on the M8 straps
 that cross the height of a bank gap. The gaps carry the towers' east-west
-buses and hold no cell, so their M6 tracks are kept for signals, and the M5
-straps there are fed from the stacks above and below. That leaves 864 stacks
-on VDD and 896 on VSS. Across the M8 strap's
+buses and hold no cell, so the M6 tracks under those straps are kept for
+signals. The straps get no stack over their whole length, so the cells of the
+regions and channels at that height are fed from the stacks above and below,
+and the worst drop of release 1.1 lies there. That leaves 864 stacks on VDD
+and 896 on VSS. Across the M8 strap's
 1.6 um, six M6 tracks carry a short landing, each on the first or third
 track after a reserved one, so that cuts stand 0.096 um apart. V5, V6 and V7
 are stacked on each landing, and one M7 wire on the strap's centre track
@@ -280,7 +282,9 @@ for each bank and 2 mW for each smaller memory to the memories' own Liberty
 power, clock-pin energy included. On the workload this gave 107 mW on the
 routed layout of the frozen RTL, 84 mW of it in the memories. With a clock
 gate in front of every memory, release 1.0 draws 71.1 mW, 47.2 mW of it in
-the memories, and its drop is 0.79% on VDD and 1.16% on VSS.
+the memories, and its drop is 0.79% on VDD and 1.16% on VSS. Release 1.1,
+without stacks at the height of the bank gaps, draws 69.8 mW and drops 0.87%
+on VDD and 1.44% on VSS, worst at (281.07, 101.79) um in the east region.
 
 The block is fed from pads above it. We assume a 16 um square pad of each
 rail every 50 um in both directions, with the VSS pads 25 um east of the VDD
@@ -400,7 +404,10 @@ tracks, with M6 and M7 derated by 10% and the lower layers by the stock 25%.
 The soft blockages in the gaps between the banks and the fences of the outer
 towers' bank registers (Towers and regions) took its overflow from 345 to a
 few single tracks at the lower mouth of tower 0's channel
-(``runs/routing.rst``). Detailed routing clears them and ends with no
+(``runs/routing.rst``). The memory clock gates raised it to 136 edges, and the
+open gap beside the west memories with the gaps' free M6 tracks brought it
+down to 6 single tracks at the pin edges of the lower banks in release 1.1
+(``runs/routing_gaps.rst``). Detailed routing clears them and ends with no
 violations.
 
 A scripted ECO (``flow/eco.tcl``, ``make eco``) follows on the routed

@@ -145,6 +145,9 @@ cycle in this layout, since the memory clock gates were not yet in.
 
 Release 1.0, with the memory clock gates as well (71.1 mW), dropped 0.79% on
 VDD and 1.16% on VSS (``runs/release_1_0.rst``).
+Release 1.1, which leaves the stacks off the M8 straps at the height of the
+bank gaps, dropped 0.87% on VDD and 1.44% on VSS at 69.8 mW, worst in the east
+region at that height (``runs/release_1_1.rst``).
 
 Unchecked: current density (the kit gives no limits), and the drop with the
 chip's own grid above the pads.

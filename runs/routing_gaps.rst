@@ -115,11 +115,21 @@ wire demand than release 1.0. The front end's 6,300 um2 of cells, packed into
 the 66 um west of the memories, do not route there. We therefore leave the
 units to the placer and keep the plan's tower and channel widths.
 
+Outcome
+-------
+
+Release 1.1 carries both changes (``runs/release_1_1.rst``). Its flow gave the
+same figures as the last run of the table, and the sign-off measured +80.2 ps
+of setup slack, +5.0 ps of hold slack and a drop of 0.87% on VDD and 1.44% on
+VSS, against +46.1 ps, +7.1 ps and 0.79% and 1.16% for release 1.0. The worst
+drop of both rails lies in the east region at the height of the bank gaps,
+(281.07, 101.79) um, because the stacks are left off the whole length of the
+M8 straps at that height and not only over the gaps.
+
 What was not met
 ----------------
 
 Global routing still ends with six edges one track over, so the requirement
 to start detailed routing with no overflow is not met. The hold buffers at
 the memory inputs, which stand where those edges are, are the next thing to
-remove. The stacks left out of the gaps raise the static drop, which the
-release run measures.
+remove. Stacks left off only over the gaps themselves were not tried.

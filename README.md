@@ -10,55 +10,64 @@ floating point) and sends 839 bins per stream, with a block exponent, on a
 macros. The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and what the chip must provide in `doc/integration.rst`.
 
-![Routed layout of release 1.0](runs/release_routed.png)
+![Routed layout of release 1.1](runs/release_1_1_routed.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit `5f315a8`
-ended `SIGNOFF PASS` with every own check passing and `signoff/pending` empty
-(release 1.0, `runs/release_1_0.rst`). Two points are
-still short of that: global routing ends with 136 gcell edges one track over
-before detailed routing, and `signoff run --release` was not run. The RTL
-changed after the freeze at `ec2e462` for two reasons given in the records:
-the CORDIC's guard bits (the model test's accuracy bound) and a clock gate in
-front of every memory (the static drop).
+**Status: signed off.** One `make signoff` from a clean checkout of commit
+`289b41a` ended `SIGNOFF PASS` with every own check passing and
+`signoff/pending` empty (release 1.1, `runs/release_1_1.rst`). Release 1.0
+(`5f315a8`, `runs/release_1_0.rst`) passed it too, and `signoff run
+--release` on its build passed as well. Release 1.1 has the same
+RTL with the west memories moved clear of tower 0's bank gap and no power
+stacks on the M8 straps at the height of the bank gaps
+(`runs/routing_gaps.rst`). One requirement of the flow is still short: global
+routing ends with 6 gcell edges one track over before detailed routing. The
+RTL changed after the freeze at `ec2e462` for two reasons given in the
+records: the CORDIC's guard bits (the model test's accuracy bound) and a
+clock gate in front of every memory (the static drop).
 
 ## Targets and results
 
 Figures come from the release run, one `make signoff` from a clean checkout
-of commit `5f315a8` (`runs/release_1_0.rst`), unless the run column names
-another. Figures that involve the memories rest on their typical-only timing
-and power views and are estimates.
+of commit `289b41a` (`runs/release_1_1.rst`), unless the check column names
+another run. Figures that involve the memories rest on their typical-only
+timing and power views and are estimates.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +46.1 ps at SS (shift +134.6 ps), hold +7.1 ps at FF, every mode and corner | sign-off `slack` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +80.2 ps at SS (shift +228.9 ps), hold +5.0 ps at FF, every mode and corner | sign-off `slack` |
 | APB clock | 100 MHz, asynchronous | met, crossings bounded at 1.0 ns | sign-off `slack`, `crossings` |
 | Uncertainty | setup 30 ps, hold 8 ps | in the SDC of both modes | sign-off `sdc` |
-| Port budgets | 450/400/550/500 ps, APB 4 ns | met; port registers within 27.5 ps of the mean arrival | sign-off `slack`, `clocks` |
-| Clock skew | 80 ps | 55.3 ps at SS, 49.2 ps at FF (own report); 48.4 ps (sign-off) | `make clock-report` |
-| Insertion delay | 350 ps | 321.0 ps at SS, 222.2 ps at FF | `make clock-report` |
+| Port budgets | 450/400/550/500 ps, APB 4 ns | met; port registers within 29.2 ps of the mean arrival | sign-off `slack`, `clocks` |
+| Clock skew | 80 ps | 66.2 ps at SS, 48.3 ps at FF (own report); 58.8 ps (sign-off) | `make clock-report` |
+| Insertion delay | 350 ps | 336.3 ps at SS, 225.2 ps at FF | `make clock-report` |
 | Modes and scan | func and shift, 16 chains, clock gating | both modes timed; 16 chains (pclk 760, clk 1,076 and 14 x 1,077) shift correctly; a gate on every memory and 1,161 on the registers | `make scan-shift`, sign-off `slack` |
-| SLVT share | at most 25% | 9.5% | `make vt-share-final` |
+| SLVT share | at most 25% | 10.7% | `make vt-share-final` |
 | Outline | 1.6:1, 52% start, fixed at RTL freeze | 303.480 x 189.540 um core (1.601:1), die 59,670 um2, 51.7% at the floorplan | `make check-floorplan`, sign-off `goals` |
 | Edges | as specified | every pin on its edge; transit stages within 20 um of their edges | `make check-floorplan` |
 | Signal layers | M1 to M7, M8/M9 power | no signal above M7 | sign-off `routing` |
-| Static IR drop | 2% per rail, 3 mW a bank, 2 mW a smaller memory | 0.79% VDD, 1.16% VSS (71.1 mW), from 16 um pads every 50 um | sign-off `ir` |
+| Static IR drop | 2% per rail, 3 mW a bank, 2 mW a smaller memory | 0.87% VDD, 1.44% VSS (69.8 mW), from 16 um pads every 50 um | sign-off `ir` |
 | Yield rules | clock trunks M5/M6, padding, reserved tracks | all three hold in the routed database | `make yield-report` |
 | Slew, capacitance, fanout | Liberty's limits | none over | sign-off `electrical` |
 | Drain of eight streams | 100 us | 64,087 cycles (64.1 us) with one butterfly | bench `workload` |
 | Transform per stream | 4,600 cycles with two butterflies | 7,933 with one (limit 9,200) | bench `workload` |
-| Cells | about 50,000 | 59,004 after synthesis, 88,375 placed with buffers and scan | sign-off `size`, `placement` |
+| Cells | about 50,000 | 59,004 after synthesis, 84,017 placed with buffers and scan | sign-off `size`, `placement` |
 | DRC, LVS | no class beyond a stock block's | 0 violations in the 124 of 620 windows that the deck ran on; metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
 | Verification | bench, coverage, mutants | 6 runs pass on RTL and netlists; 100% lines and branches; 30 of 30 and 18 of 20 mutants | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Global routing | no overflow before detailed routing | **136 gcell edges one track over**; detailed routing ends with 0 violations | flow log, `runs/routing.rst` |
+| Global routing | no overflow before detailed routing | **6 gcell edges one track over** (136 in release 1.0); detailed routing ends with 0 violations | flow log, `runs/routing_gaps.rst` |
 
 ## Open items
 
-- Global routing does not end at zero overflow (136 edges of one track, at
-  mid-height around towers 0 and 1). It came down from 345 to 2 with the bank
-  gap blockages, the bank-register fences and the M6/M7 derating, and rose
-  again with the hold buffers that the memory clock gates brought
-  (`runs/routing.rst`, `runs/release_1_0.rst`).
-- `signoff run --release` has not been run.
+- Global routing does not end at zero overflow: 6 edges of one track, at
+  the pin edges of the lower banks and in the channels just below the bank
+  gaps, where the hold buffers in front of the memory inputs stand
+  (`runs/routing_gaps.rst`).
+- The units are not placed where the plan draws them. The placer puts most
+  of the transform engine in the east region and part of the front end in
+  tower 1's channel; holding them to the plan overflowed global routing by
+  15,790 tracks. The bank read path is timed as built.
+- The power stacks are left off the whole length of the M8 straps at the
+  height of the bank gaps, which raised the drop from 1.16% to 1.44% on VSS.
+  Leaving them off only over the gaps was not tried.
 - Mutants 93 and 110 survive; `doc/verification.rst` gives the reason for
   each.
 - The memories have typical-only timing and power views, so the power, the
