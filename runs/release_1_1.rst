@@ -124,7 +124,10 @@ Figures
      - 30 of 30 / 18 of 20
 
 The shorter wires gave 34 ps of setup slack and removed about 4,400 cells,
-2,268 of them hold buffers (16,637 in place of 18,905). The drop rose, because the cells at the height of
+2,268 of them hold buffers (16,637 in place of 18,905). In release 1.0 the
+hold repair after the tree stopped at its buffer limit (RSZ-0508, 15,586
+buffers) and left the rest to the repair after global routing; in release 1.1
+it stayed under the limit. The drop rose, because the cells at the height of
 the bank gaps are now fed from stacks above and below them. The clock
 insertion rose by 15 ps to 336.3 ps, 13.7 ps inside the limit.
 
