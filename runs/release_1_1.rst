@@ -143,7 +143,8 @@ Not met or not run
   requirement to start detailed routing with no overflow is not met.
 - The stacks are left off the whole length of each M8 strap at the height of
   a bank gap, over the regions' and channels' cells as well as over the gaps.
-  Leaving them off only over the gaps themselves would free the same tracks
-  in the gaps and keep the drop of release 1.0 elsewhere. That was not tried.
+  A later flow run that left them off only inside the gaps ended global
+  routing at 8 edges and dropped 0.69% and 1.13% (``runs/routing_gaps.rst``);
+  it has not been through a whole sign-off.
 - DRC ran on the sign-off's sample of 124 windows, and LVS traces metal to
   pins without device extraction, as the kit allows.

@@ -126,10 +126,24 @@ drop of both rails lies in the east region at the height of the bank gaps,
 (281.07, 101.79) um, because the stacks are left off the whole length of the
 M8 straps at that height and not only over the gaps.
 
+Stacks left off only over the gaps
+----------------------------------
+
+After the release we ran the flow from commit ``289b41a`` once more, with a
+stack left off only where its M5 strap crosses an M8 strap inside a bank gap
+(the column's width by the gap's height), on 4 threads. That kept 936 stacks
+on VDD and 1,010 on VSS, against 864 and 896 in release 1.1 and 972 and 1,064
+with none left off. Global routing ended with 8 edges one track over (13
+after the first repair), detailed routing with no violations, and the flow's
+ECO report with +33.9 ps of setup and +6.4 ps of hold slack. ``signoff run
+--only ir`` on that layout measured 0.69% on VDD (4.8 mV at ``hist0``) and
+1.13% on VSS (7.9 mV in the east region near the transit stage's south
+fence). The rest of the sign-off was not run on it, and it is not a release.
+
 What was not met
 ----------------
 
-Global routing still ends with six edges one track over, so the requirement
-to start detailed routing with no overflow is not met. The hold buffers at
-the memory inputs, which stand where those edges are, are the next thing to
-remove. Stacks left off only over the gaps themselves were not tried.
+Global routing still ends with six edges one track over in release 1.1 and
+eight in the run above, so the requirement to start detailed routing with no
+overflow is not met. The hold buffers at the memory inputs, which stand where
+those edges are, are the next thing to remove.

@@ -67,7 +67,8 @@ timing and power views and are estimates.
   15,790 tracks. The bank read path is timed as built.
 - The power stacks are left off the whole length of the M8 straps at the
   height of the bank gaps, which raised the drop from 1.16% to 1.44% on VSS.
-  Leaving them off only over the gaps was not tried.
+  A flow run that left them off only inside the gaps gave 8 overflow edges
+  and 1.13% on VSS, but has not been through a whole sign-off.
 - Mutants 93 and 110 survive; `doc/verification.rst` gives the reason for
   each.
 - The memories have typical-only timing and power views, so the power, the
