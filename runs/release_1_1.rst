@@ -148,3 +148,26 @@ Not met or not run
   it has not been through a whole sign-off.
 - DRC ran on the sign-off's sample of 124 windows, and LVS traces metal to
   pins without device extraction, as the kit allows.
+
+Release bars
+------------
+
+``signoff run signoff/prach_fde.toml -j 8 --release`` ran in the same clone of
+``289b41a``, on the build of the run above, with the figures that run had
+recorded in ``runs/signoff.csv``. It took 68 minutes (about 440 CPU minutes,
+9.7 GB at most) and exited 0:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 538 s
+   PASS  bench        10 of 10 items passed, 1273 s
+   PASS  ir           2 of 2 items passed, 3510 s
+   PASS  drc          3 of 3 items passed, 3934 s
+           note: the deck ran on 124 of the die's 620 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4060 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach_fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars found nothing open, and the record check held all 18
+figures within 2% of the recorded file.

@@ -27,4 +27,5 @@ west_memories,release 1.0 netlist with the west memories clear of tower 0's gap,
 gaps_and_memories,gap_stacks and west_memories together (sign-off slack and ir),gds,80.2,0,5.0,6,0,57522,
 memory_gates_parent,gaps_and_memories with each memory gate one tree level higher,detailed route,,,,19,,57522,
 release_1_1,make signoff of 289b41a from a clean checkout (SIGNOFF PASS),gds,80.2,0,5.0,6,0,57522,84017
+release_1_1_bars,signoff run --release on the release 1.1 build (SIGNOFF PASS),gds,80.2,0,5.0,6,0,57522,84017
 gap_box_stacks,289b41a with stacks left off only inside the bank gaps (sign-off ir only),gds,33.9,0,6.4,8,0,57522,

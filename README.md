@@ -14,9 +14,9 @@ macros. The specification is in `doc/plan.rst`, the ports and registers in
 
 **Status: signed off.** One `make signoff` from a clean checkout of commit
 `289b41a` ended `SIGNOFF PASS` with every own check passing and
-`signoff/pending` empty (release 1.1, `runs/release_1_1.rst`). Release 1.0
-(`5f315a8`, `runs/release_1_0.rst`) passed it too, and `signoff run
---release` on its build passed as well. Release 1.1 has the same
+`signoff/pending` empty (release 1.1, `runs/release_1_1.rst`), and
+`signoff run --release` on the same build passed as well. Release 1.0
+(`5f315a8`, `runs/release_1_0.rst`) passed both too. Release 1.1 has the same
 RTL with the west memories moved clear of tower 0's bank gap and no power
 stacks on the M8 straps at the height of the bank gaps
 (`runs/routing_gaps.rst`). One requirement of the flow is still short: global
