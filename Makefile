@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -94,6 +94,14 @@ clock-report:
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF)
+
+# Bank read paths on the sign-off's layout and slow-corner parasitics. The
+# sign-off's database is read by OpenROAD itself.
+OPENROAD ?= openroad
+READ_PATHS_DIR ?= build/signoff/$(TOP)
+read-paths:
+	READ_PATHS_ODB=$(READ_PATHS_DIR)/layout/final.odb READ_PATHS_SPEF=$(READ_PATHS_DIR)/parasitics/SS.spef \
+		$(OPENROAD) -exit -no_splash scripts/read_paths.tcl
 
 # Where the placer put each unit
 UNIT_MAP_ODB ?= $(FLOW_RESULTS)/3_place.odb

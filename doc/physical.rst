@@ -473,6 +473,14 @@ derate). The worst such path at global placement, from ``bank_g0_b3`` into the
 output unit's data register, arrives at 746 ps against 946 ps required, with
 200 ps to spare for the tree's skew and for routing.
 
+On the routed layout of release 1.1, with the engine in the east region,
+``make read-paths`` times each tower's reads on the sign-off's layout and
+slow-corner parasitics. The worst read into the engine starts in tower 0
+(+241.4 ps, ``bank_g0_b3`` into an engine lane register), and the worst read
+of all goes from tower 0 into the output unit's data register (+161.4 ps).
+Towers 1 and 2 have more slack on both paths. These paths rest on the
+memories' typical-only view and are estimates.
+
 Scan
 ----
 
