@@ -100,7 +100,9 @@ share, clock skew and insertion, yield rules, scan shift through every chain,
 four-state check, floorplan. `make handoff` writes the views into
 `build/prach_fde/handoff/` and checks them. `make synth`, `place`, `cts`,
 `route`, `eco` and `final` run the flow by stage into `build/`; a stage whose
-scripts changed is redone with every stage after it.
+scripts changed is redone with every stage after it. `make unit-map` counts
+each unit's cells by 20 um strip of the placement, and `make read-paths` times
+the bank reads on the sign-off's layout.
 
 | Folder | Contents |
 |---|---|
