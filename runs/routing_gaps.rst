@@ -97,7 +97,7 @@ saved about 2,100 hold buffers at the memory inputs, but the overflow did not fa
 so that change was dropped.
 
 The six edges left are single tracks at the pin edges of the lower banks of
-towers 1 and 2 and in the channels just below the gaps, where the hold
+all three towers and in the channels of towers 0 and 1 near the gaps, where the hold
 buffers in front of the memory inputs stand. Detailed routing ended with no
 violations.
 
