@@ -10,11 +10,9 @@ Global routing left 265 gcell edges one to three tracks over capacity, 0.2%
 of the die, around tower 2's channel at the mid-height band. Detailed routing
 cleared them in six passes:
 
-::
-
-   [INFO GRT-9011] Tightest area (225.7, 82.1) (228.0, 84.4) um: 106% of what
-   detailed routing can fill; 0.2% of the die is above 100%.
-   [INFO DRT-0199]   Number of violations = 0.
+The router's tightest area was (225.7, 82.1) to (228.0, 84.4) um at 106% of
+what detailed routing can fill, with 0.2% of the die above 100%, and detailed
+routing ended with 0 violations.
 
 The functional pass of the ECO raised hold to its 5 ps margin and more. A
 sign-off run of the first GDS then found 17 endpoints of shift mode over

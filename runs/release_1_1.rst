@@ -22,15 +22,12 @@ The RTL is that of release 1.0. Two layout changes came in between
 Global routing
 --------------
 
-::
-
-   [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (119.7, 70.7) (122.0, 73.0) um: 114% of what detailed routing can fill; 1.6% of the die is above 100%.
-   [INFO GRT-0018] Total wirelength: 1131873 um
-
-The overflow was 6 edges after the first pass and after each repair that
-followed, against 136 in release 1.0. Detailed routing ended with 0
-violations.
+Global routing left 6 gcell edges one track over the adjusted capacity, each
+with free tracks, after the first pass and after each repair that followed,
+against 136 in release 1.0. Its tightest area, (119.7, 70.7) to (122.0, 73.0)
+um at tower 0's east column, was at 114% of what detailed routing can fill,
+with 1.6% of the die above 100%, and its wire length was 1,131,873 um.
+Detailed routing ended with 0 violations.
 
 Sign-off lines
 --------------
@@ -125,8 +122,7 @@ Figures
 
 The shorter wires gave 34 ps of setup slack and removed about 4,400 cells,
 2,268 of them hold buffers (16,637 in place of 18,905). In release 1.0 the
-hold repair after the tree stopped at its buffer limit (RSZ-0508, 15,586
-buffers) and left the rest to the repair after global routing; in release 1.1
+hold repair after the tree stopped at its buffer limit (15,586 buffers) and left the rest to the repair after global routing; in release 1.1
 it stayed under the limit. The drop rose, because the cells at the height of
 the bank gaps are now fed from stacks above and below them. The clock
 insertion rose by 15 ps to 336.3 ps, 13.7 ps inside the limit.
