@@ -8,7 +8,8 @@ ran the whole sign-off and then the own checks, and exited 0 after 70
 minutes. The sign-off ended ``SIGNOFF PASS``, with ``signoff/pending`` empty.
 Its figures are in ``runs/signoff.csv`` and the picture is
 ``runs/release_1_1_routed.png``. The commits after ``289b41a`` change
-documents and records only.
+documents and records and add the ``make read-paths`` report, none of which
+``make signoff`` reads.
 
 The RTL is that of release 1.0. Two layout changes came in between
 (``runs/routing_gaps.rst``):
