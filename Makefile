@@ -118,6 +118,22 @@ yield-report-bad:
 	grep -q '^3 failed$$' $(FAULT_DIR)/bad_yield.txt
 	grep -q 'clk_trunk wire on M3, 0.618 um' $(FAULT_DIR)/bad_yield.txt
 	grep -q 'longest landing: 0.468 um wire on M3, net clk_trunk' $(FAULT_DIR)/bad_yield.txt
+	grep -q 'no wire on M5 or M6: 1 of the nets above the leaves' $(FAULT_DIR)/bad_yield.txt
+	grep -q 'clk_trunk wire on M3, 0.468 um, .* reaches no pin$$' $(FAULT_DIR)/bad_yield.txt
+	$(PYTHON) scripts/yield_report.py tests/cases/bad_yield_no_trunk.def > $(FAULT_DIR)/bad_yield_no_trunk.txt; test $$? -eq 1
+	cat $(FAULT_DIR)/bad_yield_no_trunk.txt
+	grep -q '^FAIL  clock layers: .* 0 trunk wires or patches below M5, .* 0 unrouted$$' $(FAULT_DIR)/bad_yield_no_trunk.txt
+	grep -q 'no wire on M5 or M6: 1 of the nets above the leaves' $(FAULT_DIR)/bad_yield_no_trunk.txt
+	grep -q 'clk_gated has no trunk, 0.054 um of landings from ICGx1_ASAP7_75t_L GCLK to BUFx12_ASAP7_75t_L A$$' $(FAULT_DIR)/bad_yield_no_trunk.txt
+	grep -q 'landings that reach no pin: 0 of 3$$' $(FAULT_DIR)/bad_yield_no_trunk.txt
+	grep -q '^1 failed$$' $(FAULT_DIR)/bad_yield_no_trunk.txt
+	$(PYTHON) scripts/yield_report.py tests/cases/bad_yield_stub.def > $(FAULT_DIR)/bad_yield_stub.txt; test $$? -eq 1
+	cat $(FAULT_DIR)/bad_yield_stub.txt
+	grep -q '^FAIL  clock layers: .* 0 trunk wires or patches below M5, .* 0 unrouted$$' $(FAULT_DIR)/bad_yield_stub.txt
+	! grep -q 'no wire on M5 or M6' $(FAULT_DIR)/bad_yield_stub.txt
+	grep -q 'landings that reach no pin: 1 of 4$$' $(FAULT_DIR)/bad_yield_stub.txt
+	grep -q 'clk wire on M3, 0.318 um, from (7.991, 0.991) to (8.009, 1.309) reaches no pin$$' $(FAULT_DIR)/bad_yield_stub.txt
+	grep -q '^1 failed$$' $(FAULT_DIR)/bad_yield_stub.txt
 
 clock-report-bad:
 	! $(PYTHON) scripts/clock_report.py tests/cases/bad_clock.def --parasitics placement --sdc tests/cases/bad_clock.sdc --modes func

@@ -26,8 +26,9 @@ first buffer of its tree, which sits next to it. The same holds for all 202
 nets in the last clock line. Each is a clock net above the leaves that never
 reaches M5 or M6, and each passes only because its wires are short. The rule
 as written in prach_fde floorplan, clocking and power (Yield rules) does not
-allow them, so whether such hops are landings needs a decision. The report
-does not yet check that a landing ends at a pin.
+allow them. The report now fails every such net, and also every landing that
+does not reach a pin of its own net through shapes below M5. On the release
+1.1 layout that gives 209 nets with no trunk and no stranded landing.
 
 The bad layout gained a second trunk net, ``clk_trunk``, with a 10 um M5 wire,
 a 0.618 um M3 wire and a 0.468 um M3 landing. ``make yield-report-bad`` checks

@@ -15,6 +15,20 @@ SITE_WIDTH = 0.054
 FILLERS = ("FILLER",)
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 EXAMPLES = 3
+LOW_LAYERS = ("M1", "M2", "M3", "M4", "V1", "V2", "V3", "V4")
+TOUCH = 1e-6
+
+# DEF orientation as a map of a point in the cell's frame, for a cell of width w and height h
+ORIENTATIONS = {
+    "N": lambda x, y, w, h: (x, y),
+    "S": lambda x, y, w, h: (w - x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "W": lambda x, y, w, h: (h - y, x),
+    "E": lambda x, y, w, h: (y, w - x),
+    "FW": lambda x, y, w, h: (y, x),
+    "FE": lambda x, y, w, h: (h - y, w - x),
+}
 
 
 def layer_widths(lef_paths):
@@ -26,6 +40,96 @@ def layer_widths(lef_paths):
             if match:
                 widths[name] = float(match.group(1))
     return widths
+
+
+def lef_pins(lef_paths):
+    # {master: {pin: [(layer, x1, y1, x2, y2)]}} in the cell's own frame
+    macros = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for macro, body in re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
+            pins = macros.setdefault(macro, {})
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                boxes = pins.setdefault(pin, [])
+                layer = None
+                for name, rect in re.findall(r"\bLAYER (\S+)\s*;|\bRECT ([-\d.\s]+?)\s*;", pin_body):
+                    if name:
+                        layer = name
+                    else:
+                        boxes.append((layer, *(float(value) for value in rect.split())))
+    return macros
+
+
+def placed(layer, x1, y1, x2, y2, size, location, orient):
+    if orient not in ORIENTATIONS:
+        raise SystemExit(f"yield_report: orientation {orient} not handled")
+    transform = ORIENTATIONS[orient]
+    ax, ay = transform(x1, y1, *size)
+    bx, by = transform(x2, y2, *size)
+    return (layer, location[0] + min(ax, bx), location[1] + min(ay, by),
+            location[0] + max(ax, bx), location[1] + max(ay, by), "pin")
+
+
+def port_shapes(def_text, dbu):
+    # {net: [shape]} for the block's own pins
+    ports = defaultdict(list)
+    for body in re.findall(r"^\s*- (.*?);", Design.section(def_text, "PINS"), re.M | re.S):
+        net = re.search(r"\+ NET (\S+)", body)
+        if not net:
+            continue
+        for port in re.split(r"\+ PORT\b", body):
+            location = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not location:
+                continue
+            # A port turns about its own origin, so it is placed as a cell of no size
+            origin = (int(location.group(1)) / dbu, int(location.group(2)) / dbu)
+            for layer, *box in re.findall(r"\+ LAYER (\S+)(?: MASK \d+)?(?: SPACING \d+| DESIGNRULEWIDTH \d+)? "
+                                          r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                ports[net.group(1).replace("\\", "")].append(
+                    placed(layer, *(int(value) / dbu for value in box), (0, 0), origin, location.group(3)))
+    return ports
+
+
+def net_pin_shapes(design, pins, sizes, ports, net):
+    found = list(ports.get(net, []))
+    for inst, pin in design.nets.get(net, []):
+        if inst == "PIN":
+            continue
+        master, _, location, orient = design.components[inst]
+        boxes = pins.get(master, {}).get(pin)
+        if not boxes or location is None or master not in sizes:
+            raise SystemExit(f"yield_report: no placed pin shape for {inst} ({master}) {pin} on {net}")
+        found.extend(placed(*box, sizes[master], location, orient) for box in boxes)
+    return [shape for shape in found if shape[0] in LOW_LAYERS]
+
+
+def joins(first, second):
+    if first == second:
+        return True
+    cut, metal = (first, second) if first[0] == "V" else (second, first)
+    return cut[0] == "V" and metal[0] == "M" and int(metal[1:]) - int(cut[1:]) in (0, 1)
+
+
+def groups(boxes):
+    # Union of touching boxes on joined layers, swept along x
+    parent = list(range(len(boxes)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    active = []
+    for index in sorted(range(len(boxes)), key=lambda item: boxes[item][1]):
+        layer, x1, y1, x2, y2 = boxes[index][:5]
+        active = [other for other in active if boxes[other][3] >= x1 - TOUCH]
+        for other in active:
+            box = boxes[other]
+            if box[2] <= y2 + TOUCH and box[4] >= y1 - TOUCH and joins(layer, box[0]):
+                parent[root(index)] = root(other)
+        active.append(index)
+    return [root(index) for index in range(len(boxes))]
 
 
 def net_routes(def_text):
@@ -116,7 +220,7 @@ def shape_length(x1, y1, x2, y2, kind):
     return long_side - short_side if kind == "wire" else long_side
 
 
-def check_clock_layers(design, routes, dbu, widths, vias):
+def check_clock_layers(design, routes, dbu, widths, vias, pins, sizes, ports):
     network = clock_network(design)
     upper = [net for net, leaf in network.items() if not leaf]
     faults = []
@@ -124,9 +228,15 @@ def check_clock_layers(design, routes, dbu, widths, vias):
     longest = None
     trunk_length = 0.0
     low_only = []
+    stranded = []
     for net in upper:
         net_trunk = net_low = 0.0
-        for layer, x1, y1, x2, y2, kind in shapes(routes.get(net, ""), dbu, widths, vias):
+        low = []
+        net_landings = []
+        for shape in shapes(routes.get(net, ""), dbu, widths, vias):
+            layer, x1, y1, x2, y2, kind = shape
+            if layer in LOW_LAYERS:
+                low.append(shape)
             if kind == "via":
                 continue
             if layer in TRUNK_LAYERS:
@@ -139,6 +249,7 @@ def check_clock_layers(design, routes, dbu, widths, vias):
                 landings[layer][0] += 1
                 landings[layer][1] += shape_length(x1, y1, x2, y2, kind)
                 net_low += shape_length(x1, y1, x2, y2, kind)
+                net_landings.append(len(low) - 1)
                 if longest is None or extent > longest[0]:
                     longest = (extent, layer, net, kind, x1, y1, x2, y2)
             else:
@@ -147,8 +258,27 @@ def check_clock_layers(design, routes, dbu, widths, vias):
         trunk_length += net_trunk
         if net in routes and net_trunk == 0:
             low_only.append((net_low, net))
+
+        # Landing to pin
+        if net_landings:
+            boxes = low + net_pin_shapes(design, pins, sizes, ports, net)
+            roots = groups(boxes)
+            reached = set(roots[len(low):])
+            for index in net_landings:
+                if roots[index] not in reached:
+                    layer, x1, y1, x2, y2, kind = low[index]
+                    stranded.append(f"{net} {kind} on {layer}, {max(x2 - x1, y2 - y1):.3f} um, "
+                                    f"from ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f})")
     unrouted = [net for net in upper if net not in routes]
-    return network, upper, landings, longest, trunk_length, sorted(low_only), faults, unrouted
+    return network, upper, landings, longest, trunk_length, sorted(low_only), faults, unrouted, stranded
+
+
+def hop(design, net):
+    # driver first, then loads, by master and pin
+    ends = [f"port {pin}" if inst == "PIN" else f"{design.components[inst][0]} {pin}"
+            for inst, pin in sorted(design.nets.get(net, []),
+                                    key=lambda item: item[0] != "PIN" and item[1] not in OUTPUT_PINS)]
+    return f"{ends[0]} to {', '.join(ends[1:])}"
 
 
 def check_padding(design, sizes, padded):
@@ -218,12 +348,14 @@ def main():
     vias = via_definitions(text, dbu, lefs)
     design.via_definitions = vias
     routes = net_routes(text)
+    pins = lef_pins(lefs)
+    ports = port_shapes(text, dbu)
     failures = 0
 
     # CLOCK LAYERS
-    network, upper, landings, longest, trunk_length, low_only, faults, unrouted = check_clock_layers(
-        design, routes, dbu, widths, vias)
-    passed = not faults and not unrouted and bool(upper) and trunk_length > 0
+    network, upper, landings, longest, trunk_length, low_only, faults, unrouted, stranded = check_clock_layers(
+        design, routes, dbu, widths, vias, pins, sizes, ports)
+    passed = not faults and not unrouted and not low_only and not stranded and bool(upper) and trunk_length > 0
     failures += not passed
     landing_count = sum(count for count, _ in landings.values())
     landing_length = sum(length for _, length in landings.values())
@@ -231,6 +363,8 @@ def main():
           f"{len(faults)} trunk wires or patches below M5, {landing_count} landings, {len(unrouted)} unrouted")
     print(f"      rule: on a net above the leaves, a wire or patch on M1 to M4 is a landing if its drawn extent "
           f"is under {PIN_ACCESS} um, and a trunk wire below M5 otherwise")
+    print(f"      rule: every net above the leaves has a wire on {' or '.join(TRUNK_LAYERS)}, and every landing "
+          f"reaches a pin of its net through shapes below M5")
     if longest:
         extent, layer, net, kind, x1, y1, x2, y2 = longest
         print(f"      longest landing: {extent:.3f} um {kind} on {layer}, net {net}, "
@@ -242,11 +376,15 @@ def main():
     print(f"      landing length: {landing_length:.3f} um below M5 ({by_layer or 'none'}) against "
           f"{trunk_length:.1f} um on {' and '.join(TRUNK_LAYERS)} on the same nets, {share} "
           f"(wires by centre line, patches by long side)")
-    # Landings alone can join two abutting pins, so such nets never reach the trunk layers
     if low_only:
         length, net = low_only[-1]
         print(f"      no wire on {' or '.join(TRUNK_LAYERS)}: {len(low_only)} of the nets above the leaves, "
               f"with at most {length:.3f} um of landings each ({net})")
+        for length, net in low_only[:EXAMPLES]:
+            print(f"      {net} has no trunk, {length:.3f} um of landings from {hop(design, net)}")
+    print(f"      landings that reach no pin: {len(stranded)} of {landing_count}")
+    for fault in stranded[:EXAMPLES]:
+        print(f"      {fault} reaches no pin")
     for fault in faults[:EXAMPLES]:
         print(f"      {fault}")
 
