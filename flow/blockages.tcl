@@ -58,6 +58,6 @@ foreach lower [$block getInsts] {
     incr gaps
   }
 }
-utl::info FLW 911 "Placement blocked in $gaps gaps between banks."
+utl::info FLW 923 "Placement blocked in $gaps gaps between banks."
 
 write_def $::env(RESULTS_DIR)/2_floorplan.def

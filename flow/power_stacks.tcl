@@ -51,9 +51,10 @@ set m7_reach [expr {round(0.027 * $dbu)}]
 set m8_margin [expr {round(0.040 * $dbu)}]
 
 # The gaps between a column's lower and upper bank carry the towers'
-# east-west buses, and no cell stands in them. M8 straps that cross a gap get
-# no stacks, so that its M6 tracks stay free for those buses. The M5 straps
-# there are fed from the stacks above and below the gap.
+# east-west buses, and no cell stands in them. A crossing inside a gap gets no
+# stack, so that the gap's M6 tracks stay free for those buses. The M5 straps
+# there are fed from the stacks above and below the gap, and the M8 strap keeps
+# its stacks outside the bank columns.
 set ::bank_gaps {}
 foreach lower [$block getInsts] {
   if {[[$lower getMaster] getName] ne "fakeram_256x128"} {
@@ -63,17 +64,19 @@ foreach lower [$block getInsts] {
     if {[[$upper getMaster] getName] ne "fakeram_256x128"} {
       continue
     }
-    if {[[$upper getBBox] xMin] == [[$lower getBBox] xMin] && [[$upper getBBox] yMin] > [[$lower getBBox] yMax]} {
-      lappend ::bank_gaps [list [[$lower getBBox] yMax] [[$upper getBBox] yMin]]
+    set lower_box [$lower getBBox]
+    set upper_box [$upper getBBox]
+    if {[$upper_box xMin] == [$lower_box xMin] && [$upper_box yMin] > [$lower_box yMax]} {
+      lappend ::bank_gaps [list [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]]
     }
   }
 }
 set ::bank_gaps [lsort -unique $::bank_gaps]
 
-proc crosses_gap {low high} {
+proc crosses_gap {x low high} {
   foreach gap $::bank_gaps {
-    lassign $gap gap_low gap_high
-    if {$low < $gap_high && $high > $gap_low} {
+    lassign $gap gap_left gap_low gap_right gap_high
+    if {$x >= $gap_left && $x <= $gap_right && $low < $gap_high && $high > $gap_low} {
       return 1
     }
   }
@@ -94,7 +97,7 @@ foreach net_name {VDD VSS} {
       if {[$box getTechLayer] eq $m5 && $height > $width} {
         lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
-      if {[$box getTechLayer] eq $m8 && $width > $height && ![crosses_gap [$box yMin] [$box yMax]]} {
+      if {[$box getTechLayer] eq $m8 && $width > $height} {
         lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -108,11 +111,11 @@ foreach net_name {VDD VSS} {
     # The strap's centre lies on a free M7 track, which carries the stack
     set m7_tracks [landing_tracks M7 [expr {$center - $half_wire}] [expr {$center + $half_wire}] {1 2 3}]
     if {$m7_tracks ne [list $center]} {
-      utl::error FLW 909 "$net_name M5 strap at [expr {$center / double($dbu)}] um is not on a free M7 track."
+      utl::error FLW 922 "$net_name M5 strap at [expr {$center / double($dbu)}] um is not on a free M7 track."
     }
     foreach row $rows {
       lassign $row rx1 ry1 rx2 ry2
-      if {$center < $rx1 || $center > $rx2 || $ry1 < $cy1 || $ry2 > $cy2} {
+      if {$center < $rx1 || $center > $rx2 || $ry1 < $cy1 || $ry2 > $cy2 || [crosses_gap $center $ry1 $ry2]} {
         continue
       }
       set m6_tracks [landing_tracks M6 [expr {$ry1 + $m8_margin}] [expr {$ry2 - $m8_margin}] {1 3}]
@@ -140,5 +143,5 @@ foreach net_name {VDD VSS} {
       incr stacks
     }
   }
-  utl::info FLW 908 "$net_name: $stacks M5 to M8 stacks with $cuts cuts on each via layer."
+  utl::info FLW 921 "$net_name: $stacks M5 to M8 stacks with $cuts cuts on each via layer."
 }
