@@ -15,8 +15,13 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
-# The platform sets this list with "=", and DFFHQx4 and DFFLQx4 have no scan twin
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The platform sets this list with "=", and DFFHQx4 and DFFLQx4 have no scan twin.
+# The weak xp cells stay barred, but for the LVT hold buffers HB2xp67 to
+# HB4xp67, which give hold repair 1.7 to 2.8 times a BUFx2's delay at the
+# fast corner for 1.0 to 1.4 times its area. HB1xp67 gives a BUFx2's delay
+# and, left free, took two thirds of the repair's cells.
+XP_CELLS = $(foreach initial,A HA I M N O X,$(initial)*xp*_ASAP7*) HB*xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) SDF* ICG* DFFHQx4* DFFLQx4*
 
 # LIBRARIES AND CORNERS
 MEMORIES = fakeram_256x128 fakeram_256x64 fakeram7_128x64
@@ -60,6 +65,16 @@ export CTS_MAX_SKEW ?= 40
 export CTS_TREE_BUFFER ?= BUFx12_ASAP7_75t_SL
 export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN ?= 10
+export CLOCK_GATE_LEAF_FANOUT ?= 16
+export MEMORY_CLOCK_LEAD ?= 0
+export MEMORY_CLOCK_REACH ?= 150
+export MEMORY_CLOCK_TRIALS ?= 30
+export MEMORY_CLOCK_TOLERANCE ?= 3
+export MEMORY_CLOCK_PASSES ?= 3
+export MEMORY_CLOCK_STEP ?= 15
+export MEMORY_CLOCK_SPACING ?= 8
+export SCAN_REORDER_SKEW_TOLERANCE ?= 10
+export SCAN_REORDER_SKEW_WEIGHT ?= 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -3,12 +3,124 @@ source $::env(FLOW_DIR)/padding.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# MEMORY CLOCK GATES
-# Each memory's clock gate takes the input net of the nearest leaf buffer of
-# the register tree and that buffer's place, so the memory shares the
-# registers' latency without loading their leaf net.
-proc ungated_leaves {net} {
-  set leaves {}
+# CLOCK GATE GROUPS
+# The tree builder puts one buffer behind every clock gate, even where the
+# gate's registers are a handful next to it. That buffer then abuts the gate,
+# and the net between them has no trunk to route on M5 and M6. Such a gate
+# drives its registers itself, so its output is a leaf net. The gate is then
+# sized so that its registers keep the arrival that the tree builder balanced
+# them to.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_arrival {inst pin} {
+  set name [string map {\[ \\[ \] \\]} "[$inst getName]/$pin"]
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  return [expr {$arrival eq "" ? 1e9 : $arrival}]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set gate_fanout $::env(CLOCK_GATE_LEAF_FANOUT)
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set groups {}
+foreach inst $gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated == "NULL"} {
+    continue
+  }
+  set loads [net_loads $gated]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$buffer findITerm Y] getNet]
+  set sinks [net_loads $leaf]
+  if {[llength $sinks] > $gate_fanout || [llength [$leaf getBTerms]]} {
+    continue
+  }
+  set registers 1
+  foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set registers 0
+    }
+  }
+  if {$registers} {
+    lappend groups [list $inst $buffer $leaf $sinks [mean_arrival $sinks]]
+  }
+}
+foreach group $groups {
+  lassign $group inst buffer leaf sinks
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $leaf
+}
+estimate_parasitics -placement
+
+set gate_sizes {}
+foreach size {1 2 3 4 5} {
+  lappend gate_sizes [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_L]
+}
+set sized [dict create]
+set worst_shift 0.0
+foreach group $groups {
+  lassign $group inst buffer leaf sinks balanced
+  set best [$inst getMaster]
+  set best_error 1e9
+  foreach master $gate_sizes {
+    $inst swapMaster $master
+    set error [expr {abs([mean_arrival $sinks] - $balanced)}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster $best
+  dict incr sized [$best getName]
+  set worst_shift [expr {max($worst_shift, $best_error)}]
+}
+utl::info FLW 924 [format "%d clock gates drive their registers directly, without a buffer of their own; sized %s,\
+ the mean arrival of each group within %.1f ps of the balanced tree's." [llength $groups] $sized $worst_shift]
+
+# MEMORY CLOCKS
+# The memories' inputs have a flat 50 ps hold, so each memory is clocked
+# ahead of the registers that write it: its slow-corner arrival is set to
+# MEMORY_CLOCK_LEAD before the block's earliest register, which is well ahead
+# of the write registers and keeps the skew over all clock pins that of the
+# registers. The gate first takes the input net of the nearest leaf buffer,
+# which gives its own delay, then the tree net that best fits the target, and
+# then delay buffers make up the rest.
+proc tree_nets {net} {
+  set found {}
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -24,11 +136,9 @@ proc ungated_leaves {net} {
         incr registers
       }
     }
-    if {$registers} {
-      lappend leaves $net
-    }
+    lappend found [list $net $registers]
   }
-  return $leaves
+  return $found
 }
 
 proc net_driver {net} {
@@ -40,13 +150,40 @@ proc net_driver {net} {
   return NULL
 }
 
+proc clock_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  return [expr {$arrival eq "" ? 1e9 : $arrival}]
+}
+
+set taps {}
 set leaves {}
-foreach net [ungated_leaves [[$block findBTerm clk] getNet]] {
+foreach entry [tree_nets [[$block findBTerm clk] getNet]] {
+  lassign $entry net registers
   set driver [net_driver $net]
-  if {$driver != "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-    lappend leaves [list $driver {*}[$driver getLocation]]
+  if {$driver == "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] || [$net isDoNotTouch]} {
+    continue
+  }
+  lappend taps [list $net $driver {*}[$driver getLocation]]
+  if {$registers} {
+    lappend leaves [list [[$driver findITerm A] getNet] {*}[$driver getLocation]]
   }
 }
+
+proc nearest {entries x y} {
+  set best NULL
+  set best_distance 1e12
+  foreach entry $entries {
+    lassign $entry net entry_x entry_y
+    set distance [expr {abs($x - $entry_x) + abs($y - $entry_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set memories {}
 foreach name $::memory_clock_gates {
   set gate [$block findInst $name]
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -57,22 +194,143 @@ foreach name $::memory_clock_gates {
       lassign [$iterm getAvgXY] found x y
     }
   }
-  set best NULL
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf driver leaf_x leaf_y
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
-  $gate setLocation {*}[$best getLocation]
+  [$gate findITerm CLK] connect [nearest $leaves $x $y]
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
   $gate setPlacementStatus PLACED
-  utl::info FLW 913 "Memory [$memory getName] clocked by $name on the input net of [$best getName] [format %.1f [expr {$best_distance / double($dbu)}]] um away."
+  lappend memories [list $gate $memory $x $y]
 }
 detailed_placement
+estimate_parasitics -placement
+
+set earliest 1e9
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set earliest [expr {min($earliest, [clock_arrival [get_full_name $pin]])}]
+  }
+}
+set target [expr {$earliest - $::env(MEMORY_CLOCK_LEAD)}]
+set reach [expr {$::env(MEMORY_CLOCK_REACH) * $dbu}]
+
+# A tap's arrival gives the memory's only with the gate's own delay and the
+# wire from the tap to the gate, which the tap's load then also slows. So the
+# taps within reach are ranked by their arrival plus the gate's delay on the
+# nearest leaf. The wire from a tap to the gate can add tens of ps that this
+# leaves out, so the taps are hooked up and timed in that order, at most
+# MEMORY_CLOCK_TRIALS of them and until one comes within
+# MEMORY_CLOCK_TOLERANCE of the target; the memory keeps the nearest. A
+# memory's gate also loads the tap of the next, so the memories are gone over
+# MEMORY_CLOCK_PASSES times.
+# The taps' arrivals lie tens of ps apart, so the taps are judged for an
+# arrival up to one delay buffer ahead of the target, and buffers then make up
+# the rest. An arrival behind that window counts three times, since buffers
+# can't take it back.
+proc arrival_error {arrival target} {
+  set early [expr {$target - $::env(MEMORY_CLOCK_STEP)}]
+  if {$arrival < $early} {
+    return [expr {$early - $arrival}]
+  }
+  if {$arrival > $target} {
+    return [expr {3.0 * ($arrival - $target)}]
+  }
+  return 0.0
+}
+
+for {set pass 0} {$pass < $::env(MEMORY_CLOCK_PASSES)} {incr pass} {
+  foreach entry $memories {
+    lassign $entry gate memory x y
+    set gate_delay [expr {[clock_arrival [$memory getName]/clk] - [clock_arrival [$gate getName]/CLK]}]
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap net driver tap_x tap_y
+      if {abs($x - $tap_x) + abs($y - $tap_y) <= $reach} {
+        lappend ranked [list $net [arrival_error [expr {[clock_arrival [$driver getName]/Y] + $gate_delay}] $target]]
+      }
+    }
+    set best [[$gate findITerm CLK] getNet]
+    set best_error [arrival_error [clock_arrival [$memory getName]/clk] $target]
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$::env(MEMORY_CLOCK_TRIALS) - 1}]] {
+      if {$best_error <= $::env(MEMORY_CLOCK_TOLERANCE)} {
+        break
+      }
+      set net [lindex $candidate 0]
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $net
+      estimate_parasitics -placement
+      set error [arrival_error [clock_arrival [$memory getName]/clk] $target]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best
+    estimate_parasitics -placement
+  }
+}
+# Delay buffers in front of a memory's gate bring its arrival up to the
+# target. They stand MEMORY_CLOCK_SPACING um apart on the way from the gate to
+# its tap, so that each net between them is long enough for a trunk on M5 and
+# M6, and the last one's size is chosen for the arrival nearest the target.
+set delay_sizes {}
+foreach name {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+  lappend delay_sizes [[ord::get_db] findMaster $name]
+}
+set spacing [expr {$::env(MEMORY_CLOCK_SPACING) * $dbu}]
+set core [$block getCoreArea]
+set delay_count 0
+foreach entry $memories {
+  lassign $entry gate memory
+  set memory_name [$memory getName]
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [[net_driver [$clock_pin getNet]] getLocation] tap_x tap_y
+  set distance [expr {max(1, abs($tap_x - $gate_x) + abs($tap_y - $gate_y))}]
+  set count 0
+  while {$target - [clock_arrival $memory_name/clk] > $::env(MEMORY_CLOCK_TOLERANCE) && $count < 8} {
+    incr count
+    set buffer [odb::dbInst_create $block [lindex $delay_sizes 2] clkbuf_memory_$delay_count]
+    set net [odb::dbNet_create $block clknet_memory_$delay_count]
+    incr delay_count
+    $net setSigType CLOCK
+    set step [expr {$count * $spacing}]
+    set x [expr {round($gate_x + ($tap_x - $gate_x) * double($step) / $distance)}]
+    set y [expr {round($gate_y + ($tap_y - $gate_y) * double($step) / $distance)}]
+    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    $buffer setPlacementStatus PLACED
+    set input [$clock_pin getNet]
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    set clock_pin [$buffer findITerm A]
+    estimate_parasitics -placement
+    set best_master [$buffer getMaster]
+    set best_error 1e9
+    foreach master $delay_sizes {
+      $buffer swapMaster $master
+      set error [expr {abs([clock_arrival $memory_name/clk] - $target)}]
+      if {$error < $best_error} {
+        set best_master $master
+        set best_error $error
+      }
+    }
+    $buffer swapMaster $best_master
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach entry $memories {
+  lassign $entry gate memory
+  set arrival [clock_arrival [$memory getName]/clk]
+  utl::info FLW 913 [format "Memory %s clocked at %.1f ps, %.1f ps before the earliest register (target %.1f), by %s on net %s." \
+    [$memory getName] $arrival [expr {$earliest - $arrival}] $::env(MEMORY_CLOCK_LEAD) [$gate getName] \
+    [[[$gate findITerm CLK] getNet] getName]]
+}
+
+# SCAN CHAINS
+# The chains are re-ordered by the leaf nets that the tree has now built.
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # PORT BUFFERS
 # The repair can rebuffer a port net down to a bare wire (seen on
