@@ -185,6 +185,8 @@ foreach fence $fp_fences {
 # engine in tower 1's channel, and every bank's own copy of the write bus then
 # crosses the towers on M6 in place of the one shared bus. The channel's edges
 # stay free for the hold buffers at the memory pins and the read selection.
+# With the memories clocked ahead of their registers those buffers are about
+# one a pin, so the edges keep 2.5 um each and the strip is 10 um wide.
 proc pin_driver {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -215,7 +217,7 @@ proc only_feeds {inst members} {
   return 1
 }
 
-set strip_margin [expr {round(3.0 * $dbu)}]
+set strip_margin [expr {round(2.5 * $dbu)}]
 set cone_depth 4
 foreach tower {0 2} {
   set members [dict create]

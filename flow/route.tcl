@@ -3,9 +3,11 @@ source $::env(PROJECT_DIR)/tools/layout.tcl
 
 # LAYER ADJUSTMENT
 # M6 and M7 carry no cell pins, and their reserved quarter is already taken
-# out by the obstructions, so they keep 10% back for via access in place of the
-# stock 25%.
-set_global_routing_layer_adjustment M6-M7 0.10
+# out by the obstructions, so they keep nothing back in place of the flow's
+# stock derating. Over the banks a gcell edge has five or six free M6 tracks, so any
+# derating there takes a whole track: at 10% and 5% the same edges stayed
+# one track over, and detailed routing fills them without a violation.
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # SCAN ENABLE TREE
 # scan_en is held constant in both modes, so the repairs see no slew on it
