@@ -26,6 +26,26 @@ proc pin_arrival {inst pin} {
   return [expr {$arrival eq "" ? 1e9 : $arrival}]
 }
 
+proc pin_slew {inst pin} {
+  set name [string map {\[ \\[ \] \\]} "[$inst getName]/$pin"]
+  set slew 0.0
+  foreach edge {rise fall} {
+    set value [get_property [get_pins $name] slew_max_$edge]
+    if {$value ne ""} {
+      set slew [expr {max($slew, $value)}]
+    }
+  }
+  return $slew
+}
+
+proc worst_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set worst [expr {max($worst, [pin_slew [$iterm getInst] [[$iterm getMTerm] getName]])}]
+  }
+  return $worst
+}
+
 proc mean_arrival {iterms} {
   set sum 0.0
   foreach iterm $iterms {
@@ -90,26 +110,37 @@ set gate_sizes {}
 foreach size {1 2 3 4 5} {
   lappend gate_sizes [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_L]
 }
+# A size whose slow-corner slew at the registers exceeds CLOCK_GATE_MAX_SLEW
+# (on placement parasitics) is left out; where every size does, the gate
+# takes the one with the least slew.
 set sized [dict create]
 set worst_shift 0.0
+set worst_slew 0.0
 foreach group $groups {
   lassign $group inst buffer leaf sinks balanced
   set best [$inst getMaster]
   set best_error 1e9
+  set best_slew 1e9
   foreach master $gate_sizes {
     $inst swapMaster $master
+    set slew [worst_slew $sinks]
     set error [expr {abs([mean_arrival $sinks] - $balanced)}]
-    if {$error < $best_error} {
+    set fits [expr {$slew <= $::env(CLOCK_GATE_MAX_SLEW)}]
+    set best_fits [expr {$best_slew <= $::env(CLOCK_GATE_MAX_SLEW)}]
+    if {($fits && (!$best_fits || $error < $best_error)) || (!$fits && !$best_fits && $slew < $best_slew)} {
       set best $master
       set best_error $error
+      set best_slew $slew
     }
   }
   $inst swapMaster $best
   dict incr sized [$best getName]
   set worst_shift [expr {max($worst_shift, $best_error)}]
+  set worst_slew [expr {max($worst_slew, $best_slew)}]
 }
 utl::info FLW 924 [format "%d clock gates drive their registers directly, without a buffer of their own; sized %s,\
- the mean arrival of each group within %.1f ps of the balanced tree's." [llength $groups] $sized $worst_shift]
+ the mean arrival of each group within %.1f ps of the balanced tree's, slew at most %.1f ps." \
+  [llength $groups] $sized $worst_shift $worst_slew]
 
 # MEMORY CLOCKS
 # The memories' inputs have a flat 50 ps hold, so each memory is clocked
