@@ -10,7 +10,9 @@ The last column names what covers the case: a run of the top bench
 check. Where the column says what is still open, the case is listed in the
 pending files.
 The memory clock gates (M1 to M8), an RTL change after the freeze, had the
-same review before their RTL was written.
+same review before their RTL was written. The review of release 1.1 (H1 to
+H5, last table) asked for layout and flow work on the same RTL, which
+release 1.2 carries out.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +251,62 @@ same review before their RTL was written.
        cycle after an access edge.
      - all six sign-off runs; four bad RTL copies from
        ``tests/cases/bad_read_select.py``, each stopped by its assertion
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - H1
+     - 209 clock nets above the leaves, each from a clock gate's output to
+       the first buffer of its subtree, have no wire on M5 or M6, and pass the
+       yield report only because their whole route is shorter than the
+       landing allowance.
+     - Each gate whose only load is a tree buffer with at most 16 register
+       clock pins drives them itself, sized for their balanced arrival, so its
+       output is a leaf net (prach_fde floorplan, clocking and power, Clock
+       gate groups). The yield report fails a net above the leaves without an
+       M5 or M6 wire and a landing that reaches no pin of its net.
+     - Release 1.2 ``make signoff``: yield report PASS, 143 clock nets
+       above the leaves, none without a trunk, no landing short of a pin;
+       ``make yield-report-bad``: ``bad_yield_no_trunk.def`` and
+       ``bad_yield_stub.def`` each fail on their one fault
+   * - H2
+     - 16,637 hold buffers, 20% of the placed cells: at memory inputs, at
+       scan inputs, and built from plain buffers because the don't-use list
+       bars the kit's hold buffers.
+     - Each memory clocked with the block's earliest register (intended
+       offset in Memory clocks); scan chains re-ordered after the tree by
+       leaf net and clock arrival; HB2xp67 to HB4xp67 freed for hold repair
+       (Hold repair cells). The ports' minimum input delay of 0 stays as the
+       chip's budget.
+     - Release 1.2 ``make signoff``: 5,257 hold buffers of
+       409.9 um2, by class in ``runs/buffers.rst``; sign-off ``slack``
+       PASS with hold +10.3 ps at FF; ``make scan-shift`` PASS on the
+       re-ordered chains
+   * - H3
+     - Global routing ends 6 edges over capacity before detailed routing.
+     - M6 and M7 not derated in global routing, and tower 0's and 2's
+       bank-register strips 10 um wide in place of 9 (Routing and ECO).
+     - Release 1.2 ``make signoff``: global routing ends with 0 edges over
+       capacity before and after its repairs, detailed routing with 0
+       violations (run record *Release 1.2*)
+   * - H4
+     - The M5 to M8 stacks are left off along the whole M8 strap at the
+       height of a bank gap, which raised the VSS drop to 1.44%.
+     - Stacks left off only where the M5 strap lies inside a bank gap (Power
+       grid).
+     - Release 1.2 ``make signoff``: sign-off ``ir`` 0.75% on VDD and 1.11% on VSS (release 1.1: 0.87% and 1.44%)
+   * - H5
+     - Margins are thin: clock insertion 336.3 ps against 350 ps, hold
+       +5.0 ps at FF.
+     - The flow's hold margin (10 ps) unchanged and the ECO's raised from 5
+       to 7 ps, since sign-off read 2.1 ps less hold than the ECO; the memory
+       clocks are set so that the skew stays that of the registers.
+     - Run record *Release 1.2*, figures against release 1.1: setup +72.6 ps at SS (release 1.1: +80.2 ps, the fall explained there), hold +10.3 ps at FF, insertion 304.7 ps and skew 53.9 ps at SS

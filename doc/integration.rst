@@ -6,8 +6,8 @@ block of 307.8 x 193.86 um with its own clock pins, its own APB slave and its
 own power pins on M9. Ports and registers are given in the interface note, the
 floorplan and pin order in the note on floorplan, clocking and power.
 
-Figures here come from release 1.1 (one ``make signoff`` from a clean
-checkout of commit ``289b41a``, run record *Release 1.1*) unless a row names
+Figures here come from release 1.2 (one ``make signoff`` from a clean
+checkout of commit ``638bcf4``, run record *Release 1.2*) unless a row names
 another run. The hand-off views and their checks are those of the same run.
 
 Placement of the copies
@@ -117,30 +117,32 @@ against that mean.
      - FF
      - Run
    * - ``clk`` mean arrival at the registers, from the pin
-     - 272.5 ps
-     - 180.7 ps
+     - 260.6 ps
+     - 172.8 ps
      - sign-off ``clocks``
    * - ``clk`` latest arrival (insertion), with the BUFx4 driver
-     - 336.3 ps
-     - 225.2 ps
+     - 304.7 ps
+     - 207.0 ps
      - ``make clock-report``
    * - ``clk`` earliest arrival, with the BUFx4 driver
-     - 231.5 ps
-     - 152.8 ps
+     - 217.9 ps
+     - 146.0 ps
      - ``make clock-report``
    * - ``clk`` skew
-     - 66.2 ps
-     - 48.3 ps
+     - 53.9 ps
+     - 38.7 ps
      - ``make clock-report``
    * - ``pclk`` mean arrival at the registers, from the pin
-     - 145.6 ps
-     - 94.2 ps
+     - 159.4 ps
+     - 102.5 ps
      - sign-off ``clocks``
 
 The insertion, earliest arrival and skew are those of every register and
 memory clock pin, with extracted wires and the 5% derate, and are the same in
-both modes. Each memory is clocked through its own gate, which stands in the
-place of a leaf buffer. ``clk`` and
+both modes. Each memory is clocked through its own gate, set to arrive with
+the block's earliest register at the slow corner, ahead of the registers that
+write it; at the slow corner the earliest pin of the block is a memory clock
+pin. ``clk`` and
 ``pclk`` have no phase or frequency relation, and the block bounds every
 crossing inside.
 
@@ -197,13 +199,16 @@ Each model is one Liberty cell for one mode and one corner, written from the
 routed database with the extracted wires and propagated clocks. Its setup and
 hold arcs include the block's derates. Its clock-to-output arcs do not, so the
 chip applies the block's cell derate to the model cell, 0.95 early and 1.05
-late. Without it clock-to-output is up to 30.6 ps optimistic at SS.
+late. Without it clock-to-output was up to 30.6 ps optimistic at SS in release
+1.1.
 
-With that derate the worst difference between a model and flat timing of the
-routed block, at any port, is below 1 ps. The table gives the views of
-release 1.1, written and checked by ``make handoff`` in the release run:
+With that derate the difference between a model and flat timing of the
+routed block is below 1 ps at any port, but for setup at ``m_axis_bin_tready``
+in shift mode, where the model is 3.50 ps (SS) and 6.11 ps (FF) more
+pessimistic than flat timing. The table gives the views of release 1.2,
+written and checked by ``make handoff`` in the release run:
 
-.. list-table:: Model slack less flat slack, worst and least, ps (release 1.1)
+.. list-table:: Model slack less flat slack, worst and least, ps (release 1.2)
    :header-rows: 1
 
    * - Mode, corner
@@ -212,25 +217,25 @@ release 1.1, written and checked by ``make handoff`` in the release run:
      - Clock to output, late
      - Clock to output, early
    * - func, SS
-     - +0.01, -0.03
-     - 0.00, 0.00
-     - +0.43, -0.71
-     - -0.01, -0.50
+     - +0.01, -0.01
+     - 0.00, -0.01
+     - +0.64, -0.80
+     - 0.00, -0.48
    * - func, FF
-     - +0.01, -0.05
+     - +0.01, -0.01
      - 0.00, 0.00
-     - +0.06, -0.29
-     - 0.00, -0.28
+     - +0.12, -0.45
+     - -0.01, -0.29
    * - shift, SS
-     - +0.01, -0.03
-     - 0.00, 0.00
-     - +0.43, -0.71
-     - -0.01, -0.50
+     - +0.01, -3.50
+     - 0.00, -0.01
+     - +0.64, -0.80
+     - 0.00, -0.48
    * - shift, FF
-     - +0.01, -0.05
+     - +0.01, -6.11
      - 0.00, 0.00
-     - +0.06, -0.29
-     - 0.00, -0.28
+     - +0.12, -0.45
+     - -0.01, -0.29
 
 The memories (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``)
 have one timing view, typical at 0.7 V and 25 C, which the block reads at SS
@@ -302,9 +307,9 @@ above it:
 
 Any 16 um pad covers at least one M9 strap of its own rail, since each rail
 has a strap every 10.24 um. The block's own drop from the pads to its cells
-was 0.87% on VDD and 1.44% on VSS with this feed at 69.8 mW, of the 2% that
+is 0.75% on VDD and 1.11% on VSS with this feed at 68.3 mW, of the 2% that
 the specification allows a rail, so the chip's grid and bumps above the pads
-may take 0.56% at most. The figures rest on the memories'
+may take 0.89% at most. The figures rest on the memories'
 Liberty power, which has a typical view only, and the specification's added
 3 mW and 2 mW a memory, so they are estimates.
 
@@ -331,7 +336,10 @@ Sixteen chains shift at 100 MHz with ``scan_en`` and ``scan_mode`` high.
 
 The scan flops invert, so a chain with an even number of them (0 and 1)
 gives its input back unchanged, and chains 2 to 15 give it back inverted, 760,
-1,076 or 1,077 cycles later (``make scan-shift``). The reset and signal synchronizer flops are on no chain. In
+1,076 or 1,077 cycles later (``make scan-shift``). From release 1.2 the flow
+re-orders each chain after the clock tree by leaf net; a chain keeps its
+flops, its length and its last flop, and ``make scan-shift`` shifts every
+chain of the release netlist. The reset and signal synchronizer flops are on no chain. In
 scan mode the reset synchronizers pass the pins straight through.
 ``scan_in[i]`` and ``scan_out[i]`` sit in pairs in the lower third of the west
 edge, from i = 15 down to 0, below ``scan_en`` and ``scan_mode``.
@@ -342,7 +350,7 @@ the clock gates, because the timer passes no edge through a gate whose test
 enable is held high. A flat analysis of shift mode with ``scan_en`` held at
 the pin leaves the registers behind the clock gates untimed. The block's
 scan-enable tree is built for the slow corner's slew limit, and no SE pin is
-over it in release 1.1.
+over it in release 1.2.
 
 Software sequence
 -----------------

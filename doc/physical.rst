@@ -253,13 +253,15 @@ The platform gives M8 and M9 no resistance, so the final report sets 8.4e-3
 and 8.9e-3 for them.
 
 Every crossing of an M5 strap and an M8 strap of the same net gets a stack
-(``flow/power_stacks.tcl``, after the grid is built), except on the M8 straps
-that cross the height of a bank gap. The gaps carry the towers' east-west
-buses and hold no cell, so the M6 tracks under those straps are kept for
-signals. The straps get no stack over their whole length, so the cells of the
-regions and channels at that height are fed from the stacks above and below,
-and the worst drop of release 1.1 lies there. That leaves 864 stacks on VDD
-and 896 on VSS. Across the M8 strap's
+(``flow/power_stacks.tcl``, after the grid is built), except where the M5
+strap lies inside a bank gap, the space between a column's lower and upper
+bank. The gaps carry the towers' east-west buses and hold no cell, so their
+M6 tracks are kept for signals, and the M5 straps there are fed from the
+stacks above and below the gap. Release 1.1 left the stacks off along the
+whole length of every M8 strap at the height of a gap, so that the regions
+and channels at that height were fed from above and below, and its worst
+drop lay there. Release 1.2 keeps those stacks outside the bank columns,
+which gives 936 stacks on VDD and 1,010 on VSS (FLW-921). Across the M8 strap's
 1.6 um, six M6 tracks carry a short landing, each on the first or third
 track after a reserved one, so that cuts stand 0.096 um apart. V5, V6 and V7
 are stacked on each landing, and one M7 wire on the strap's centre track
@@ -285,6 +287,10 @@ gate in front of every memory, release 1.0 draws 71.1 mW, 47.2 mW of it in
 the memories, and its drop is 0.79% on VDD and 1.16% on VSS. Release 1.1,
 without stacks at the height of the bank gaps, draws 69.8 mW and drops 0.87%
 on VDD and 1.44% on VSS, worst at (281.07, 101.79) um in the east region.
+Release 1.2, with the stacks left off only inside the gaps, draws 68.3 mW
+(47.2 mW in the memories) and drops 0.75% on VDD, worst at (200.23, 99.63) um
+in the gap of ``bank_g1_b2``'s column, and 1.11% on VSS, worst at (280.07,
+21.06) um in the east region.
 
 The block is fed from pads above it. We assume a 16 um square pad of each
 rail every 50 um in both directions, with the VSS pads 25 um east of the VDD
@@ -343,77 +349,193 @@ M5 (19 ohm/um) rather than the platform's 51 ohm/um. The one level of gating
 is the inferred clock gates and the memories' own gates. ``pclk`` gets a small
 tree of its own.
 
+Clock gate groups
+~~~~~~~~~~~~~~~~~
+
+The tree builder puts one buffer behind every clock gate. Where the gate's
+registers are few, that buffer lands next to the gate, and the net between
+them, a net above the leaves, is a fraction of a micron long and has no wire
+on M5 or M6. Release 1.1 had 209 such nets, which passed the layout check
+only because their whole route counted as landings. From release 1.2 each
+gate's group is built so that the gate drives its registers itself, which
+makes the gate's output a leaf net. After the tree (``flow/post_cts.tcl``,
+clock gate groups), a gate whose only load is a tree buffer that drives at
+most 16 register clock pins and nothing else takes those pins over, and the
+buffer goes. The gate is then sized from ICGx1 to ICGx5 (LVT) for the mean
+arrival of its registers nearest the one that the tree builder balanced
+them to, among the sizes whose slow-corner slew at the registers is at most
+80 ps on placement parasitics (FLW-924). Without that bound, three ICGx1
+gates with nine or ten registers each gave 61.6 ps of clock slew at the
+typical corner, over sign-off's 60 ps. In release 1.2 this holds for 1,142
+gates (478 stay ICGx1, 508 become ICGx2, 24 ICGx3 and 132 ICGx5), and 143
+clock nets remain above the leaves, every one with its trunk on M5 and M6.
+
+Memory clocks
+~~~~~~~~~~~~~
+
 Each memory is clocked through a gate of its own, an ``ICGx8DC_ASAP7_75t_SL``
 in its wrapper. The gates are taken off the clock before the tree is built, so
-that the builder does not give the memories a macro tree of their own.
-Afterwards each gate is connected to the input net of the nearest ungated leaf
-buffer and placed on that buffer's site. The memory clock pin then sees the
-same number of stages as the registers, and the registers' leaf net carries no
-extra load. The gate is sized for the 25 fF macro pin, so that it takes about
-as long as a leaf buffer of the tree. The smallest gate, which synthesis uses
-for the registers, would delay the memory clock enough to break the bank read
-and the macro input hold budgets. The flow stops if a memory's clock pin is
-not driven by a gate of its own on ``clk``. Timing is then repaired with the
-constraints read again against the built tree, because the port budgets count
-from the registers' mean clock arrival. Ahead of that repair the buffers and
-inverters on signal port nets are held, and a port left without a buffer gets
-one at its pin, because the repair once took the port buffer of
-``m_axis_bin_tready`` away.
+that the builder does not give the memories a macro tree of their own. The
+gate is sized for the 25 fF macro pin; the smallest gate, which synthesis
+uses for the registers, would delay the memory clock enough to break the
+bank read budget. The flow stops
+if a memory's clock pin is not driven by a gate of its own on ``clk``.
+
+The memory views give a flat 50 ps hold on every input. Release 1.1 clocked
+each memory through its nearest leaf buffer's input net, so the memory came
+at its registers' latency plus the gate's delay, and hold repair put 4.8
+buffers in front of each memory input pin (``runs/buffers.rst``). The
+intended offset from release 1.2 on: **each memory's clock arrives with the
+block's earliest register clock, at the slow corner on placement
+parasitics** (``MEMORY_CLOCK_LEAD`` = 0 ps), so that it comes ahead of
+most of the registers that write it. The bounds on that choice:
+
+- Skew and insertion are measured over every register and memory clock pin,
+  against 80 ps and 350 ps. The registers alone spread about 60 ps at the
+  slow corner, so every ps that a memory comes before the earliest register
+  adds a ps of skew. A lead of 0 keeps the skew that of the registers.
+- The write paths into the memories had at least +469 ps of setup slack in
+  release 1.1, so an earlier memory clock costs them nothing that matters.
+- The reads leave the macro earlier, which adds to the bank read slack
+  (Read path).
+
+After the tree (``flow/post_cts.tcl``, memory clocks) each gate is first
+connected to the input net of the nearest leaf buffer and placed at the
+macro's clock pin, which gives the gate's own delay. The tree nets whose
+driver lies within 150 um are then ranked by their arrival plus that delay,
+and hooked up and timed in that order, until one gives an arrival no later
+than the target and no more than 15 ps ahead of it (at most 30 tries a
+memory, three passes over the memories, because each gate also loads its
+tap). Delay buffers (BUFx2 to BUFx6f, SLVT, named ``clkbuf_memory_*``) then
+make up the rest, each 8 um further from the gate toward its tap so that
+each net between them is long enough for a trunk on M5 and M6 (FLW-913).
+
+The target is met only roughly. At the end of the tree stage of release 1.2
+the memory clocks arrive from 8.0 ps before to 14.9 ps after the earliest
+register (FLW-913), because legalizing the gates and delay buffers and the
+later steps of the stage move the arrivals after each choice was timed. The
+target is also set on placement parasitics and on the earliest register of
+the whole block rather than on each memory's own write registers. A timing
+session on the release 1.2 layout (slow corner,
+extracted wires, no derate; not a sign-off figure) puts 6 memory clocks
+ahead of their earliest write register, by up to 16.8 ps, and 9 behind it,
+by up to 15.5 ps (``bank_g1_b3``). Those memories keep more hold buffers at
+their inputs; a target taken from each memory's own writers would remove
+more of them, within the skew bound above.
+
+Timing is then repaired with the constraints read again against the built
+tree, because the port budgets count from the registers' mean clock arrival.
+Ahead of that repair the buffers and inverters on signal port nets are held,
+and a port left without a buffer gets one at its pin, because the repair once
+took the port buffer of ``m_axis_bin_tready`` away.
 
 A leaf net is one whose loads are all register or memory clock pins, so the
 net from a memory's gate to its macro is a leaf. Every other net of the clock
 network, walked from the clock ports through the tree buffers and the clock
-gates, is held to M5 and M6 before global routing. The net that feeds a memory
-gate is one of these, because it also feeds a leaf buffer. The router still
-needs via stacks and short landing wires down to the cells' M1 clock pins.
+gates, is held to M5 and M6 before global routing. The nets that feed a
+memory gate and its delay buffers are among these. The router still needs
+via stacks and short landing wires down to the cells' M1 clock pins.
 
-.. list-table:: Clock tree of the routed layout with the memory gates, ``make clock-report``
+.. list-table:: Clock tree of the release layouts, ``make clock-report``
    :header-rows: 1
 
    * - Corner
-     - Insertion delay
-     - Skew
-     - Memory clock pins
+     - Release 1.2 insertion, skew
+     - Release 1.1 insertion, skew
      - Limit
    * - Slow
-     - 325.3 ps
-     - 58.4 ps
-     - 277.8 to 323.1 ps, slew at most 52.1 ps
+     - 304.7 ps, 53.9 ps
+     - 336.3 ps, 66.2 ps
      - 350 ps, 80 ps
    * - Fast
-     - 226.3 ps
-     - 52.9 ps
-     -
+     - 207.0 ps, 38.7 ps
+     - 225.2 ps, 48.3 ps
      - 350 ps, 80 ps
 
 Insertion delay is the latest late arrival at a register or memory clock
-pin, and skew is the spread of the late arrivals. The registers' mean late
-arrival at the slow corner is 285.2 ps, and the latest pin is a register, so
-the memories sit inside the registers' spread (memory figures from a timing
-session on the same layout). The layout before the memory gates gave 300.7 ps
-and 46.6 ps at the slow corner and 201.3 ps and 37.9 ps at the fast one. Both
-modes give the same figures, because in shift mode the clock gates' enable is
-freed for the measurement (the timer passes no edge through a gate held open
-by case analysis).
+pin, and skew is the spread of the late arrivals. In release 1.2 the
+earliest pin at the slow corner is a memory clock pin (``bank_g2_b0``), as
+the memory clock target intends, and the latest a register; at the fast
+corner both ends are registers. The 1,141 tree buffers that no longer stand
+behind the clock gates took 31.6 ps off the insertion. Sign-off's clocks
+check gives the worst clock slew as 52.3 ps at the typical corner (limit
+60 ps). Both modes give the same figures, because in shift mode the clock
+gates' enable is freed for the measurement (the timer passes no edge through
+a gate held open by case analysis).
+
+Hold repair cells
+-----------------
+
+The kit's hold buffers HB1xp67 to HB4xp67 fall under the ``*xp*`` pattern
+that the platform's don't-use list bars, so in release 1.1 hold repair built
+its delay from chains of plain buffers. Read from the kit's fast-corner LVT
+Liberty at 15 ps input slew and 0.8 fF load:
+
+.. list-table:: Delay per area at the fast corner
+   :header-rows: 1
+
+   * - Cell
+     - Delay (ps)
+     - Area (um2)
+     - ps per um2
+   * - BUFx2
+     - 12.6
+     - 0.0729
+     - 173
+   * - HB1xp67
+     - 13.9
+     - 0.0583
+     - 238
+   * - HB2xp67
+     - 20.8
+     - 0.0729
+     - 285
+   * - HB3xp67
+     - 27.9
+     - 0.0875
+     - 319
+   * - HB4xp67
+     - 35.9
+     - 0.1021
+     - 352
+
+From release 1.2 hold repair may use HB2xp67 to HB4xp67 (LVT): each gives
+1.7 to 2.8 times a BUFx2's delay for 1.0 to 1.4 times its area, so a chain
+needs fewer cells and less area. HB1xp67 stays barred. It gives no more
+delay than a BUFx2, and in a flow run with it free the repair took it for
+two thirds of its cells. The SL versions stay barred with the other SL
+``xp`` cells. In the kit's LEF their pins are M1 shapes much like a BUFx2's, and
+detailed routing of release 1.2, with 2,966 of them placed, ends with no
+violation; the sign-off's routing and DRC checks pass on that layout.
 
 Routing and ECO
 ---------------
 
 Global routing takes signals on M2 to M7 around the reserved M6 and M7
-tracks, with M6 and M7 derated by 10% and the lower layers by the stock 25%.
-The soft blockages in the gaps between the banks and the fences of the outer
-towers' bank registers (Towers and regions) took its overflow from 345 to a
-few single tracks at the lower mouth of tower 0's channel
-(``runs/routing.rst``). The memory clock gates raised it to 136 edges, and the
-open gap beside the west memories with the gaps' free M6 tracks brought it
-down to 6 single tracks at the pin edges of the lower banks in release 1.1
-(``runs/routing_gaps.rst``). Detailed routing clears them and ends with no
-violations.
+tracks. The soft blockages in the gaps between the banks and the fences of
+the outer towers' bank registers (Towers and regions) took its overflow from
+345 to a few single tracks at the lower mouth of tower 0's channel
+(``runs/routing.rst``). The memory clock gates raised it to 136 edges, and
+the open gap beside the west memories with the gaps' free M6 tracks brought
+it down to 6 single tracks at the pin edges of the lower banks in release 1.1
+(``runs/routing_gaps.rst``). With the stacks kept outside the bank gaps, 4 to
+6 edges stayed one track over on M6, over the banks beside the towers'
+channels, all with free tracks. Such an edge has five or six M6 tracks, so
+any derating takes a whole track; M6 and M7 carry no cell pins and their
+reserved quarter is already an obstruction, so from release 1.2 they are not
+derated in global routing (the lower layers keep the flow's stock setting).
+The one edge then left, on M3 inside tower 0's bank-register strip, went when
+the strip grew from 9 to 10 um, which the fewer hold buffers at the memory
+pins allow. Global routing of release 1.2 ends with no edge over capacity,
+before and after its repairs, and detailed routing ends with no violations
+(run record *Release 1.2*).
 
 A scripted ECO (``flow/eco.tcl``, ``make eco``) follows on the routed
 database. It extracts the wires, removes the fillers, repairs the last setup
 and hold misses with incremental routing in functional mode and then in
-shift mode, and puts the fill back. Shift mode gets its own pass for its own
+shift mode, and puts the fill back. It repairs hold to a margin of 7 ps in
+its own extraction: with 5 ps, sign-off's fast corner read +3.6 ps on a bank
+write-data input where the ECO had read +5.7 ps (run record *Release 1.2*). Shift mode gets its own pass for its own
 clocks and the tester's port budgets. The ECO's database replaces the routed
 one ahead of the finishing stage.
 
@@ -452,18 +574,21 @@ a cell other than a filler within one site of a padded cell, and any shape,
 supply included, on a reserved M6 or M7 track. On a clock net above the
 leaves, a wire or patch on M1 to M4 whose drawn extent is under 0.5 um is a
 landing, the stub between a via stack and a clock pin, and a longer one fails
-as a trunk wire. The check measures the extent only and does not look for the
-pin. The report gives the longest landing, the total landing length against
-the length of the same nets on M5 and M6, and the nets above the leaves that
-have no M5 or M6 wire at all. Such a net joins two abutting pins with
-landings alone, which the rule as written lets pass.
+as a trunk wire. A landing must reach a pin of its own net through shapes
+below M5, and every net above the leaves must have a wire on M5 or M6; the
+report fails a net without one and a landing that reaches no pin. It gives
+the longest landing and the total landing length against the length of the
+same nets on M5 and M6.
 ``scripts/clock_report.py`` measures insertion delay and skew of ``clk`` at
 both corners and in both modes, one fresh timing session each, and fails over
 350 ps or 80 ps. ``tests/cases/bad_yield.def`` and
 ``tests/cases/bad_clock.def`` break every rule of the two reports (``make
 yield-report-bad``, ``make clock-report-bad``). The bad yield layout also
 holds a 0.618 um M3 wire on a trunk net, which must fail, beside a 0.468 um
-M3 landing, which must not.
+M3 landing that reaches no pin. ``tests/cases/bad_yield_landing.py`` writes
+two more bad layouts, each with one fault alone: a net above the leaves with
+no M5 or M6 wire (``bad_yield_no_trunk.def``) and a landing that ends short
+of the pin (``bad_yield_stub.def``); ``make yield-report-bad`` sees each fail.
 
 Read path
 ---------

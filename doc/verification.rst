@@ -337,8 +337,8 @@ the twin-stream histories were added to ``memory``, caught 29 of 30 and 18
 of 20 (run record "First whole sign-off run"). Release 1.0, with the memory
 clock gates in the RTL, again reached 100% of lines and branches and caught
 30 of 30 and 18 of 20, with the same two survivors (run record "Release
-1.0"), and release 1.1, with the same RTL, gave the same figures (run record
-"Release 1.1").
+1.0"), and releases 1.1 and 1.2, with the same RTL, gave the same figures
+(run records "Release 1.1" and "Release 1.2").
 
 The mutant that the twin-stream histories catch moves the clear of one
 history pointer of the forward pairing (context 15, stream 7 into stage 3)

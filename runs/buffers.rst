@@ -1,6 +1,81 @@
 Buffers of the routed layout by purpose
 =======================================
 
+Hold buffers of releases 1.1 and 1.2
+------------------------------------
+
+``make buffer-count`` on each release's sign-off layout (the final DEF of
+``make signoff`` built from the release commit) sorts the hold buffers by
+what the end of each chain feeds. The baseline is release 1.1 counted again
+with the same script; the figures of the frozen layout further down are
+older.
+
+.. list-table:: Hold buffers by class, count and area (um2)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - Release 1.2
+   * - Memory inputs
+     - 8,729 (749.3) in front of 1,819 pins, 4.8 a pin
+     - 2,024 (171.7) in front of 1,564 pins, 1.3 a pin
+   * - Scan inputs
+     - 5,950 (469.5) in front of 4,991 SI pins
+     - 1,523 (111.3) in front of 1,401 SI pins
+   * - Register data inputs
+     - 1,958 (170.1) in front of 994 D pins, 1,074 of them on the transit bus
+     - 1,701 (126.2) in front of 1,252 D pins, 689 of them on the transit bus
+       and 2 on the reset tree
+   * - Logic inputs
+     - 0
+     - 9 (0.7)
+   * - Total
+     - 16,637 (1,388.9)
+     - 5,257 (409.9)
+
+Release 1.2 keeps 31.6% of release 1.1's hold buffers and 29.5% of their
+area, against targets of at most 5,500 buffers and a third of the area
+(463.0 um2). Hold repair inserted 3,441 after the tree, 1,198 after global
+routing and 618 in the ECO (RSZ-0032 in each log), which sum to the count
+above. Its cells are 2,199 BUFx2, 1,840 HB2xp67, 610 HB3xp67 and 608
+HB4xp67, all LVT. The ECO's share comes from its hold margin of 7 ps in
+place of 5 (prach_fde floorplan, clocking and power, Routing and ECO).
+
+The causes and what removed them:
+
+- Memory inputs. The memory views give a flat 50 ps hold on every input, and
+  release 1.1 clocked each memory through its nearest leaf buffer, so the
+  memory's clock came at its registers' latency plus the gate's own delay:
+  at ``bank_g0_b0``, 36 to 43 ps after its write registers at the fast corner
+  (a timing session on release 1.1's sign-off database). Release 1.2 sets
+  each memory's clock at the slow-corner arrival of the block's earliest
+  register (prach_fde floorplan, clocking and power, Memory clocks), which
+  puts most memories ahead of most of their write registers, though not all
+  ahead of the earliest one. The write paths had at least +469 ps of setup
+  slack in release 1.1, and the reads gain what the writes give up.
+- Scan inputs. The chains were stitched by location before the tree, so
+  neighbours hung on different leaf buffers. Release 1.2 re-orders each of
+  the 16 chains after the tree, leaf net by leaf net, and a link into a leaf
+  whose clock comes more than 10 ps later than the one it leaves is avoided
+  where a nearby leaf will do (``flow/scan_reorder.tcl``).
+- The repair cell. The don't-use list barred every ``*xp*`` cell and so the
+  kit's hold buffers; release 1.2 frees HB2xp67 to HB4xp67 (prach_fde
+  floorplan, clocking and power, Hold repair cells).
+- Input ports. Of the chains of release 1.2, 771 start at an input pin (688
+  from ``txp_in_data``, 62 from ``s_axis_smp_tdata``, 15 from ``scan_in``, 5
+  from ``s_axis_smp_tuser``, 1 from ``txp_in_valid``), against 1,214 in
+  release 1.1. These come from the ports' minimum input delay of 0 at the
+  registers' mean clock arrival. That delay is the chip's budget and stays as
+  it is, so the block keeps these buffers.
+
+The flow's hold margin (``HOLD_SLACK_MARGIN``, 10 ps) is that of release 1.1.
+The ECO's went from 5 to 7 ps, because with 5 ps sign-off read +3.6 ps of
+hold at the fast corner where the ECO's own extraction had read +5.7 ps; the
+change adds buffers and takes no margin away.
+
+Frozen layout
+-------------
+
 The routed layout of the frozen RTL (commit ``ec2e462``, the layout of the
 first whole sign-off run) holds 84,172 standard cells besides fill, and 8,690
 tap and end cells. Of the 84,172, 25,830 are repeaters: 22,956 buffers and
@@ -56,7 +131,7 @@ buffer-count`` and ``FINAL_DEF`` set to ``build/relayout/final/prach_fde.def``
 The repeaters take 18.2% of the 13,211.7 um2 of standard cells.
 
 Method
-------
+~~~~~~
 
 The script reads the DEF, with the pin directions and cell sizes from the
 kit's LEF views. A repeater is any buffer cell, and any inverter whose name
@@ -180,7 +255,7 @@ buffers renamed gave ``unclassified by prefix: spare# 3``.
      - 85
 
 Observations
-------------
+~~~~~~~~~~~~
 
 These are readings of one layout. No constraint or placement change named
 below was tried, and no timing was run for this count.
@@ -255,7 +330,7 @@ and the transit bus, set the load that the chip sees at each pin. They are
 0.8% of the count, and no fix is proposed for them.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - Which limit or path each ``rebuffer`` and ``load_slew`` cell serves.
 - Whether a hop between two SI pins on one leaf net still needs a hold buffer.

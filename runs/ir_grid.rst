@@ -148,6 +148,9 @@ VDD and 1.16% on VSS (``runs/release_1_0.rst``).
 Release 1.1, which leaves the stacks off the M8 straps at the height of the
 bank gaps, dropped 0.87% on VDD and 1.44% on VSS at 69.8 mW, worst in the east
 region at that height (``runs/release_1_1.rst``).
+Release 1.2 leaves the stacks off only where the M5 strap lies inside a bank
+gap, and dropped 0.75% on VDD and 1.11% on VSS at 68.3 mW
+(``runs/release_1_2.rst``).
 
 Unchecked: current density (the kit gives no limits), and the drop with the
 chip's own grid above the pads.

@@ -102,3 +102,7 @@ Four further runs did not remove the last edges and were dropped:
 What is still open: global routing does not end at zero, so detailed routing
 still starts with a few edges over. The requirement to start it with none is
 not met.
+
+Release 1.2 closes it: with M6 and M7 not derated in global routing and the
+outer towers' bank-register strips 10 um wide, global routing ends with no
+edge over capacity before and after its repairs (``runs/release_1_2.rst``).

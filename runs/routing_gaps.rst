@@ -146,4 +146,5 @@ What was not met
 Global routing still ends with six edges one track over in release 1.1 and
 eight in the run above, so the requirement to start detailed routing with no
 overflow is not met. The hold buffers at the memory inputs, which stand where
-those edges are, are the next thing to remove.
+those edges are, are the next thing to remove. Release 1.2 removed most of them and ends global
+routing with no edge over capacity (``runs/release_1_2.rst``).

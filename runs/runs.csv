@@ -29,3 +29,12 @@ memory_gates_parent,gaps_and_memories with each memory gate one tree level highe
 release_1_1,make signoff of 289b41a from a clean checkout (SIGNOFF PASS),gds,80.2,0,5.0,6,0,57522,84017
 release_1_1_bars,signoff run --release on the release 1.1 build (SIGNOFF PASS),gds,80.2,0,5.0,6,0,57522,84017
 gap_box_stacks,289b41a with stacks left off only inside the bank gaps (sign-off ir only),gds,33.9,0,6.4,8,0,57522,
+r12_first,gates drive their registers; memory taps by predicted arrival; scan re-order; HB1 to HB4 free,global route,,,,3,,57522,
+r12_memory_buffers,HB1 barred; gates sized; scan order weighs arrival; memory taps timed and delay buffers,global route,,,,6,,57522,
+r12_lower_layers,r12_memory_buffers with M2 to M5 derated 45%,global route,,,,263,,57522,
+r12_gap_band,r12_memory_buffers with stacks off across the gap band,global route,,,,8,,57522,
+r12_m6_5pct,r12_gap_band with M6 and M7 derated 5%,global route,,,,8,,57522,
+r12_m6_0pct,r12_gap_band with M6 and M7 not derated,global route,,,,1,,57522,
+r12_candidate,stacks in the gap boxes; 10 um bank-register strip (whole sign-off: clocks and record failed),gds,38.4,0,7.9,0,0,57522,72159
+r12_gate_slew,r12_candidate with gate sizes bounded by slew and ECO hold margin 7 ps (sign-off slack and clocks),gds,72.6,0,10.3,0,,57522,72478
+release_1_2,make signoff of 638bcf4 from a clean checkout (SIGNOFF PASS),gds,72.6,0,10.3,0,0,57522,72478

@@ -46,3 +46,11 @@ one as the longest landing:
 A copy of the bad layout with the M2 wire of ``clk`` moved to M5, made only
 for this run and not kept, still failed the clock layers with the M3 wire as
 its one fault. So the M3 wire fails on its own.
+
+The output above predates the two new rules, and ``make yield-report-bad``
+now also expects ``bad_yield.def``'s 0.468 um landing to be reported as
+reaching no pin, and checks ``bad_yield_no_trunk.def`` and
+``bad_yield_stub.def``, each failing on its one fault. On the release 1.2
+layout the report passes: 1,693 clock nets, 143 above the leaves, each with
+a wire on M5 or M6, and 0 of 7,318 landings short of a pin
+(``runs/release_1_2.rst``).
