@@ -238,6 +238,28 @@ with ten registers at 79 ps of slew. ``r12_gate_slew`` answers both, and its
 slack, electrical and clocks checks passed (``signoff run --only`` in its own
 folder) before this release.
 
+Release bars
+------------
+
+``signoff run signoff/prach_fde.toml -j 8 --release`` ran in the same clone of
+``638bcf4``, on the build of the run above, with the figures that run had
+recorded in ``runs/signoff.csv``, into a folder of its own. It took 49
+minutes and exited 0:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        10 of 10 items passed, 1525 s
+   PASS  ir           2 of 2 items passed, 2407 s
+   PASS  slack        39 of 39 items passed, 2416 s
+   PASS  drc          3 of 3 items passed, 2732 s
+   PASS  mutants      2 of 2 items passed, 2913 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach_fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars found nothing open, and the record check held all 18
+figures within 2% of the recorded file.
+
 Not met or not run
 ------------------
 

@@ -38,3 +38,4 @@ r12_m6_0pct,r12_gap_band with M6 and M7 not derated,global route,,,,1,,57522,
 r12_candidate,stacks in the gap boxes; 10 um bank-register strip (whole sign-off: clocks and record failed),gds,38.4,0,7.9,0,0,57522,72159
 r12_gate_slew,r12_candidate with gate sizes bounded by slew and ECO hold margin 7 ps (sign-off slack and clocks),gds,72.6,0,10.3,0,,57522,72478
 release_1_2,make signoff of 638bcf4 from a clean checkout (SIGNOFF PASS),gds,72.6,0,10.3,0,0,57522,72478
+release_1_2_bars,signoff run --release on the release 1.2 build (SIGNOFF PASS),gds,72.6,0,10.3,0,0,57522,72478
