@@ -602,7 +602,10 @@ On the routed layout of release 1.1, with the engine in the east region,
 ``make read-paths`` times each tower's reads on the sign-off's layout and
 slow-corner parasitics. The worst read into the engine starts in tower 0
 (+241.4 ps, ``bank_g0_b3`` into an engine lane register), and the worst read
-of all goes from tower 0 into the output unit's data register (+161.4 ps).
+of all goes from tower 0 into the output unit's data register (+161.4 ps). On
+release 1.2's sign-off layout, with the memories clocked with the block's
+earliest register, the same report gives +241.8 ps into the engine
+(``bank_g0_b3``) and +164.6 ps into the output unit (``bank_g0_b1``).
 Towers 1 and 2 have more slack on both paths. These paths rest on the
 memories' typical-only view and are estimates.
 
