@@ -504,9 +504,12 @@ From release 1.2 hold repair may use HB2xp67 to HB4xp67 (LVT): each gives
 needs fewer cells and less area. HB1xp67 stays barred. It gives no more
 delay than a BUFx2, and in a flow run with it free the repair took it for
 two thirds of its cells. The SL versions stay barred with the other SL
-``xp`` cells. In the kit's LEF their pins are M1 shapes much like a BUFx2's, and
-detailed routing of release 1.2, with 2,966 of them placed, ends with no
-violation; the sign-off's routing and DRC checks pass on that layout.
+``xp`` cells. The don't-use list holds for every repair step, so the other
+repairs may take them as well: release 1.2 places 3,577 (2,359 HB2xp67, 610
+HB3xp67, 608 HB4xp67), 3,058 of them from hold repair. In the kit's LEF their
+pins are M1 shapes much like a BUFx2's, and detailed routing of release 1.2
+ends with no violation; the sign-off's routing and DRC checks pass on that
+layout.
 
 Routing and ECO
 ---------------
