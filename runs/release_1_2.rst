@@ -33,8 +33,10 @@ Global routing
 --------------
 
 Global routing ended with no gcell edge over capacity after its first pass
-(extra iteration 9 of 30) and after each repair that followed: the log of
-the global-route stage has no GRT-9010 line. Its tightest area, (236.0, 74.1)
+(17 of its 30 extra iterations) and after each repair that followed: the
+incremental routing after timing repair first left 82 tracks over and then
+rerouted them in its own passes, and the log of the global-route stage has
+no GRT-9010 line, which names edges over capacity. Its tightest area, (236.0, 74.1)
 to (238.3, 76.4) um at the pin edge of ``bank_g2_b2``, was at 119% of what
 detailed routing can fill, with 2.3% of the die above 100%, and its wire
 length was 1,149,951 um. Detailed routing ended with 0 violations. Hold
