@@ -16,12 +16,14 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
 # The platform sets this list with "=", and DFFHQx4 and DFFLQx4 have no scan twin.
-# The weak xp cells stay barred, but for the LVT hold buffers HB2xp67 to
-# HB4xp67, which give hold repair 1.7 to 2.8 times a BUFx2's delay at the
-# fast corner for 1.0 to 1.4 times its area. HB1xp67 gives a BUFx2's delay
-# and, left free, took two thirds of the repair's cells.
-XP_CELLS = $(foreach initial,A HA I M N O X,$(initial)*xp*_ASAP7*) HB*xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L
+# The weak xp cells stay barred, the hold buffers included. HB2xp67 to HB4xp67
+# (LVT) give hold repair 1.7 to 2.8 times a BUFx2's delay at the fast corner
+# for 1.0 to 1.4 times its area, so the hold repairs of the tree, routing and
+# ECO stages free them for themselves alone (HOLD_REPAIR_CELLS). Any other
+# repair that takes them pays delay that nobody wants.
+XP_CELLS = $(foreach initial,A HA I M N O X HB,$(initial)*xp*_ASAP7*)
 override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) SDF* ICG* DFFHQx4* DFFLQx4*
+export HOLD_REPAIR_CELLS = HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # LIBRARIES AND CORNERS
 MEMORIES = fakeram_256x128 fakeram_256x64 fakeram7_128x64
@@ -65,9 +67,12 @@ export CTS_MAX_SKEW ?= 40
 export CTS_TREE_BUFFER ?= BUFx12_ASAP7_75t_SL
 export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN ?= 10
+export SETUP_SLACK_MARGIN ?= 40
 export CLOCK_GATE_LEAF_FANOUT ?= 16
-export CLOCK_GATE_MAX_SLEW ?= 80
-export MEMORY_CLOCK_LEAD ?= 0
+export CLOCK_GATE_MAX_SLEW ?= 50
+export MEMORY_CLOCK_LEAD ?= 40
+export MEMORY_CLOCK_SKEW_BUDGET ?= 65
+export MEMORY_CLOCK_READ_MARGIN ?= 100
 export MEMORY_CLOCK_REACH ?= 150
 export MEMORY_CLOCK_TRIALS ?= 30
 export MEMORY_CLOCK_TOLERANCE ?= 3

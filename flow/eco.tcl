@@ -29,11 +29,18 @@ report_eco "before, func"
 # REPAIR
 # Fillers leave the rows for the new cells and come back at the end. Shift
 # mode is repaired too, for its own clocks and the tester's port budgets.
+# Setup and design repair come first, with the hold buffers barred. The hold
+# round then frees them, and its own setup repair adds no buffers, so that
+# only hold repair places them.
 remove_fillers
+set route_args [list -droute_end_iter 20 -verbose 0]
 foreach mode $::env(ECO_MODES) {
   read_mode $mode
-  repair_routed -rounds 3 -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args $extract -route_args [list -droute_end_iter 20 -verbose 0]
+  repair_routed -rounds 3 -setup_margin 0 -skip_hold -extract_args $extract -route_args $route_args
+  unset_dont_use $::env(HOLD_REPAIR_CELLS)
+  repair_routed -rounds 3 -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
+    -repair_args [list -skip_buffering] -extract_args $extract -route_args $route_args
+  set_dont_use $::env(HOLD_REPAIR_CELLS)
   report_eco "after, $mode"
 }
 read_mode func

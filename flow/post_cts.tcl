@@ -144,12 +144,14 @@ utl::info FLW 924 [format "%d clock gates drive their registers directly, withou
 
 # MEMORY CLOCKS
 # The memories' inputs have a flat 50 ps hold, so each memory is clocked
-# ahead of the registers that write it: its slow-corner arrival is set to
-# MEMORY_CLOCK_LEAD before the block's earliest register, which is well ahead
-# of the write registers and keeps the skew over all clock pins that of the
-# registers. The gate first takes the input net of the nearest leaf buffer,
-# which gives its own delay, then the tree net that best fits the target, and
-# then delay buffers make up the rest.
+# ahead of the registers that write it: its slow-corner target is
+# MEMORY_CLOCK_LEAD before the earliest of its own write registers. The skew
+# over every register and memory clock pin bounds how early that can be, so
+# no target lies more than MEMORY_CLOCK_SKEW_BUDGET before the block's latest
+# register, and the memory's read paths bound how late, so a target keeps
+# MEMORY_CLOCK_READ_MARGIN of their setup slack. The gate first takes the
+# input net of the nearest leaf buffer, which gives its own delay, then the
+# tree net that best fits the target, and then delay buffers make up the rest.
 proc tree_nets {net} {
   set found {}
   set pending [list $net]
@@ -234,12 +236,48 @@ detailed_placement
 estimate_parasitics -placement
 
 set earliest 1e9
+set latest -1e9
 foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
   if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set earliest [expr {min($earliest, [clock_arrival [get_full_name $pin]])}]
+    set arrival [clock_arrival [get_full_name $pin]]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
   }
 }
-set target [expr {$earliest - $::env(MEMORY_CLOCK_LEAD)}]
+
+# Each memory's target from its write registers and its read paths
+proc write_registers {memory} {
+  set inputs [get_pins -of_objects [get_cells [$memory getName]] -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs {get_full_name $pin}] */clk]
+  set registers {}
+  foreach start [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $start]
+    if {[get_property $cell is_sequential] && ![string match fakeram* [get_property $cell ref_name]]} {
+      lappend registers [get_full_name $start]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+set floor [expr {$latest - $::env(MEMORY_CLOCK_SKEW_BUDGET)}]
+set targets [dict create]
+foreach entry $memories {
+  lassign $entry gate memory
+  set memory_name [$memory getName]
+  set writers [write_registers $memory]
+  if {[llength $writers] == 0} {
+    utl::error FLW 936 "Memory $memory_name has no write register."
+  }
+  set writer_arrivals [lmap pin $writers {clock_arrival $pin}]
+  set first_writer [tcl::mathfunc::min {*}$writer_arrivals]
+  set read_slack [get_property [lindex [find_timing_paths -from [get_cells $memory_name] -path_delay max] 0] slack]
+  set ceiling [expr {[clock_arrival $memory_name/clk] + $read_slack - $::env(MEMORY_CLOCK_READ_MARGIN)}]
+  set target [expr {min(max($first_writer - $::env(MEMORY_CLOCK_LEAD), $floor), $ceiling)}]
+  dict set targets $memory_name [list $target $first_writer [llength $writers] $read_slack]
+}
 set reach [expr {$::env(MEMORY_CLOCK_REACH) * $dbu}]
 
 # A tap's arrival gives the memory's only with the gate's own delay and the
@@ -269,6 +307,7 @@ proc arrival_error {arrival target} {
 for {set pass 0} {$pass < $::env(MEMORY_CLOCK_PASSES)} {incr pass} {
   foreach entry $memories {
     lassign $entry gate memory x y
+    set target [lindex [dict get $targets [$memory getName]] 0]
     set gate_delay [expr {[clock_arrival [$memory getName]/clk] - [clock_arrival [$gate getName]/CLK]}]
     set ranked {}
     foreach tap $taps {
@@ -312,6 +351,7 @@ set delay_count 0
 foreach entry $memories {
   lassign $entry gate memory
   set memory_name [$memory getName]
+  set target [lindex [dict get $targets $memory_name] 0]
   set clock_pin [$gate findITerm CLK]
   lassign [$gate getLocation] gate_x gate_y
   lassign [[net_driver [$clock_pin getNet]] getLocation] tap_x tap_y
@@ -353,11 +393,14 @@ estimate_parasitics -placement
 
 foreach entry $memories {
   lassign $entry gate memory
-  set arrival [clock_arrival [$memory getName]/clk]
-  utl::info FLW 913 [format "Memory %s clocked at %.1f ps, %.1f ps before the earliest register (target %.1f), by %s on net %s." \
-    [$memory getName] $arrival [expr {$earliest - $arrival}] $::env(MEMORY_CLOCK_LEAD) [$gate getName] \
-    [[[$gate findITerm CLK] getNet] getName]]
+  set memory_name [$memory getName]
+  lassign [dict get $targets $memory_name] target first_writer writers read_slack
+  set arrival [clock_arrival $memory_name/clk]
+  utl::info FLW 913 [format "Memory %s clocked at %.1f ps for a target of %.1f, %.1f ps before the first of its %d write registers\
+ (read slack %.1f ps before), by %s on net %s." $memory_name $arrival $target [expr {$first_writer - $arrival}] $writers \
+    $read_slack [$gate getName] [[[$gate findITerm CLK] getNet] getName]]
 }
+utl::info FLW 937 [format "Registers clocked from %.1f to %.1f ps; memory targets no earlier than %.1f ps." $earliest $latest $floor]
 
 # SCAN CHAINS
 # The chains are re-ordered by the leaf nets that the tree has now built.
@@ -432,6 +475,9 @@ source $::env(FLOW_SDC)
 cd $here
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_REPAIR_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_REPAIR_CELLS)
 detailed_placement
 check_placement -verbose

@@ -259,3 +259,17 @@ if {[llength $trunks]} {
   keep_net_layers [join $yield_clock_trunk_layers -] [get_nets $trunks]
 }
 utl::info FLW 910 "[llength $trunks] clock nets above the leaves kept on [join $yield_clock_trunk_layers -], $leaves leaf nets free."
+
+# HOLD REPAIR CELLS
+# The stage's timing repair runs in two calls, setup first with the hold
+# buffers barred and then hold with them free, so that no setup repair takes
+# a delay cell for a repeater.
+if {[info commands stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper stock_repair_timing_helper
+}
+proc repair_timing_helper {args} {
+  stock_repair_timing_helper -setup {*}$args
+  unset_dont_use $::env(HOLD_REPAIR_CELLS)
+  stock_repair_timing_helper -hold {*}$args
+  set_dont_use $::env(HOLD_REPAIR_CELLS)
+}
