@@ -13,6 +13,7 @@ REPEATER = re.compile(r"(BUF|HB|INV|CKINV)")
 BUFFER = re.compile(r"(BUF|HB)")
 REGISTER = re.compile(r"(DFF|SDF|DHL|DLL)")
 MEMORY = "fakeram"
+HOLD_CELL = re.compile(r"HB([1-4])xp67_")
 PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")
 RESET_PORTS = ("rst_n", "presetn")
 SCAN_ENABLE_PORTS = ("scan_en",)
@@ -331,6 +332,56 @@ def main():
           + ", ".join(f"{unit} {count}" for unit, count in units.most_common()))
     print("hold buffers by the driver at the head of their chain: "
           + ", ".join(f"{root} {count}" for root, count in roots.most_common()))
+
+    # MEMORY INPUTS
+    # A buffer in front of several memories counts in each of their rows and once in the total
+    memory_buffers = defaultdict(set)
+    memory_fed = defaultdict(set)
+    for inst, (purpose, step) in repeaters.items():
+        if step != "hold repair":
+            continue
+        kind, pins = hold_sinks(netlist, inst)
+        if kind != "memory input":
+            continue
+        for memory, pin in pins:
+            memory_buffers[memory].add(inst)
+            memory_fed[memory].add(pin)
+    memories = sorted(inst for inst, master in netlist.master.items() if master.startswith(MEMORY))
+    rows = []
+    for memory in memories:
+        inputs = [pin for pin, net in netlist.inputs[memory].items() if net not in clock]
+        rows.append([memory, len(memory_buffers[memory]),
+                     f"{sum(cells[netlist.master[inst]][0] for inst in memory_buffers[memory]):.1f}",
+                     len(memory_fed[memory]), len(inputs)])
+    every = set().union(*memory_buffers.values())
+    rows.append(["total", len(every), f"{sum(cells[netlist.master[inst]][0] for inst in every):.1f}",
+                 sum(len(pins) for pins in memory_fed.values()), sum(row[4] for row in rows)])
+    print()
+    print(table(rows, ["memory input hold buffers by memory", "buffers", "area um2", "pins with a buffer", "input pins"]))
+
+    # HOLD CELLS BY STEP
+    hold_cells = Counter()
+    hold_area = Counter()
+    outside = Counter()
+    for inst, master in netlist.master.items():
+        size = HOLD_CELL.match(master)
+        if not size:
+            continue
+        step = step_of(inst)
+        hold_cells[(step, size.group(1))] += 1
+        hold_area[step] += cells[master][0]
+        if step != "hold repair":
+            outside[re.sub(r"\d+", "#", inst)] += 1
+    sizes = ["1", "2", "3", "4"]
+    steps = [step for step in STEP_ORDER if any(hold_cells[(step, size)] for size in sizes)]
+    rows = [[step] + [hold_cells[(step, size)] for size in sizes]
+            + [sum(hold_cells[(step, size)] for size in sizes), f"{hold_area[step]:.1f}"] for step in steps]
+    rows.append(["total"] + [sum(hold_cells[(step, size)] for step in steps) for size in sizes]
+                + [sum(hold_cells.values()), f"{sum(hold_area.values()):.1f}"])
+    print()
+    print(table(rows, ["HB cells by step"] + [f"HB{size}" for size in sizes] + ["total", "area um2"]))
+    print(f"HB cells outside hold repair: {sum(outside.values())} ("
+          + (", ".join(f"{prefix} {count}" for prefix, count in outside.most_common()) or "none") + ")")
 
 
 if __name__ == "__main__":
