@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -103,10 +103,37 @@ read-paths:
 	READ_PATHS_ODB=$(READ_PATHS_DIR)/layout/final.odb READ_PATHS_SPEF=$(READ_PATHS_DIR)/parasitics/SS.spef \
 		$(OPENROAD) -exit -no_splash scripts/read_paths.tcl
 
-# Where the placer put each unit
-UNIT_MAP_ODB ?= $(FLOW_RESULTS)/3_place.odb
+# Each memory's clock arrival against the registers that write it, on the
+# sign-off's layout and parasitics. Every corner gets a session of its own,
+# because a second corner loaded beside the first takes the first one's delays.
+memory-clocks:
+	for corner in SS FF; do \
+		MEMORY_CLOCKS_CORNER=$$corner MEMORY_CLOCKS_ODB=$(READ_PATHS_DIR)/layout/final.odb \
+		MEMORY_CLOCKS_SPEF=$(READ_PATHS_DIR)/parasitics/$$corner.spef MEMORY_CLOCKS_LIBERTY=$(READ_PATHS_DIR)/liberty \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/memory_clocks.tcl || exit 1; \
+	done
+
+# Where the placer put each unit, and the share of each unit in the region
+# that the floorplan gives it
+UNIT_MAP_DEF ?= $(FINAL_DEF)
+UNIT_MAP_PLAN := $(FLOW_RESULTS)/floorplan_plan.tcl
 unit-map:
-	UNIT_MAP_ODB=$(UNIT_MAP_ODB) $(OPENROAD_EXE) -exit -no_splash scripts/unit_map.tcl
+	$(PYTHON) scripts/unit_map.py $(UNIT_MAP_DEF) --plan $(UNIT_MAP_PLAN)
+
+# The check must pass the mixer drawn into its region and fail it 150 um east.
+unit-map-bad: placed
+	mkdir -p $(FAULT_DIR)
+	$(PYTHON) tests/cases/bad_unit_map.py $(PLACED_DEF) $(UNIT_MAP_PLAN) $(FAULT_DIR)/unit_map_inside.def \
+		$(FAULT_DIR)/bad_unit_map.def
+	$(PYTHON) scripts/unit_map.py $(FAULT_DIR)/unit_map_inside.def --plan $(UNIT_MAP_PLAN) --unit u_nco_mixer
+	! $(PYTHON) scripts/unit_map.py $(FAULT_DIR)/bad_unit_map.def --plan $(UNIT_MAP_PLAN) --unit u_nco_mixer \
+		> $(FAULT_DIR)/bad_unit_map.txt
+	grep '^FAIL  u_nco_mixer in mixer' $(FAULT_DIR)/bad_unit_map.txt
+
+# Drawing of the floorplan's regions, and of the units' cells on the final layout
+drawings:
+	$(PYTHON) scripts/floorplan_drawing.py $(FLOORPLAN_DEF) --plan $(UNIT_MAP_PLAN) --out doc/floorplan_regions.svg
+	$(PYTHON) scripts/floorplan_drawing.py $(FINAL_DEF) --plan $(UNIT_MAP_PLAN) --cells --out doc/floorplan_units.svg
 
 # Both reports must fail on a layout that breaks every rule. A crash exits
 # non-zero as well, so the yield report's lines on the M3 trunk wire and the
@@ -300,7 +327,7 @@ vt-share-final:
 vt-share-bad:
 	! $(PYTHON) scripts/vt_share.py tests/cases/bad_vt.v
 
-own-checks: model-test vt-share-final clock-report yield-report scan-shift xcheck check-floorplan
+own-checks: model-test vt-share-final clock-report yield-report scan-shift xcheck check-floorplan unit-map
 
 # REFERENCE MODEL
 model-test:
@@ -332,6 +359,7 @@ test:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) unit-map-bad
 	$(MAKE) yield-report-bad
 	$(MAKE) clock-report-bad
 	$(MAKE) vt-share-bad

@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 911 "[llength $::memory_clock_gates] memory clock gates taken off the clock for the tree."
 
 # TRUNK
-# clk enters at the south edge midpoint, in tower 1's channel, and runs
-# straight up on M5 to a buffer at the core centre. The tree is built from
-# there.
+# clk enters at the south edge midpoint, at the foot of tower 1's west
+# column, and runs up on M5 to a buffer at the core centre, in that column's
+# bank gap. The tree is built from there.
 lassign [ord::get_core_area] core_left core_bottom core_right core_top
 set centre_y [expr {($core_bottom + $core_top) / 2}]
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]

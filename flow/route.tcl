@@ -9,6 +9,14 @@ source $::env(PROJECT_DIR)/tools/layout.tcl
 # one track over, and detailed routing fills them without a violation.
 set_global_routing_layer_adjustment M6-M7 0.0
 
+# The last edges over capacity lie at the mouths of the towers' channels,
+# where the read selections, the hold buffers at the bank pins and the buses
+# through the gaps meet on M2 to M4, and each of them has free tracks. With
+# the flow's stock 25% held back on M2 to M5, global routing ended 4 edges
+# over, with 15% one edge, and with 10% none, while detailed routing ends
+# clean in each case.
+set_global_routing_layer_adjustment M2-M5 0.10
+
 # SCAN ENABLE TREE
 # scan_en is held constant in both modes, so the repairs see no slew on it
 # and buffer it for fanout alone. Its tree is built here instead, from the

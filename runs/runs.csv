@@ -39,3 +39,19 @@ r12_candidate,stacks in the gap boxes; 10 um bank-register strip (whole sign-off
 r12_gate_slew,r12_candidate with gate sizes bounded by slew and ECO hold margin 7 ps (sign-off slack and clocks),gds,72.6,0,10.3,0,,57522,72478
 release_1_2,make signoff of 638bcf4 from a clean checkout (SIGNOFF PASS),gds,72.6,0,10.3,0,0,57522,72478
 release_1_2_bars,signoff run --release on the release 1.2 build (SIGNOFF PASS),gds,72.6,0,10.3,0,0,57522,72478
+r13_fence_lift,units fenced in their regions for the main placement and lifted for a free incremental one; engine east; channels 15/15/15 (4 threads),global route,40.6,,10.0,2,,57522,80067
+r13_engine_channel,r13_fence_lift with the engine in tower 1's 40 um channel and the output unit east (4 threads),global route,18.7,,10.0,8,,57522,81048
+r13_fence_unbuffered,units fenced; main placement adds no buffers (4 threads),global route,-63.5,,8.4,579,,57522,84322
+r13_buffers_centred,r13_fence_lift with the placement's buffers moved to the centre of their pins instead (4 threads),global route,-145.2,,10.0,1386,,57522,86175
+r13_buffers_adopted,buffers join the region of the unit they serve and the fenced placement goes on (first global-route pass 92642 edges over; stopped) (4 threads),global route,,,,92642,,57522,
+r13_free,no unit fences: channels 15/15/15 and the new memory places alone (release 1.2 repair settings; 4 threads),global route,45.4,,10.0,1,,57522,78948
+r13_fence_legalize,free placement and unit fences for its legalization only (wire estimate 868 to 1356 mm; stopped) (4 threads),detailed placement,,,,,,57522,
+r13_lift_legalize,r13_fence_lift with the fences set again for legalization (4 threads),global route,-72.5,,10.0,674,,57522,83051
+r13_refence,r13_fence_lift with the fences set again for a fenced incremental placement (wire estimate 1129 mm; stopped) (4 threads),global placement,,,,,,57522,
+r13_free_refence,free placement then a fenced incremental one (wire estimate 775 to 1269 mm; stopped) (4 threads),global placement,,,,,,57522,
+r13_small_fences,only capture; control and output units fenced in main placement (wire estimate 1096 mm; stopped) (4 threads),global placement,-664.6,,,,,57522,
+r13_small_refence,free placement then only the small units fenced for an incremental one (wire estimate 1033 mm; stopped) (4 threads),global placement,,,,,,57522,
+r13_fitted_refence,free placement then regions drawn round it fenced for an incremental one (wire estimate 1153 mm; stopped) (4 threads),global placement,,,,,,57522,
+r13_tower1_strip,r13_free with a bank-register strip in tower 1 as in towers 0 and 2 (wire estimate 938 mm against 768 mm; stopped) (4 threads),global placement,-201.3,,,,,57522,
+r13_free_margin,r13_free with per-memory clock targets; hold cells freed only for hold repair; setup margin 40 ps; gate slew 50 ps (4 and 8 threads alike),gds,47.7,0,8.1,1,0,57522,
+r13_no_strips,r13_free_margin without the bank-register strips of towers 0 and 2 (4 threads),gds,73.9,0,11.5,4,0,57522,

@@ -25,7 +25,7 @@ STACK_LENGTH = 1.6
 STACK_REACH = 0.3
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
-MEMORY_ORIENT = {"hist0": "R0", "hist1": "R0", "twiddle": "R0"}
+MEMORY_ORIENT = {"hist0": "R0", "hist1": "R0", "twiddle": "MY"}
 
 PIN_SIDES = [
     ("s_axis_smp_*", "left"), ("occ_strobe", "left"), ("rst_n", "left"), ("apb_*", "left"),

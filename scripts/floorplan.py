@@ -17,10 +17,22 @@ TAP_AREA = 0.108 * 0.27
 
 BANK_WIDTH = 16.72
 BANK_HEIGHT = 84.0
-CHANNELS = (15.0, 35.0, 15.0)
-WEST_SHARE = 65.0 / (65.0 + 40.0)
+MEMORY_WIDTH = 16.72
+HISTORY_HEIGHT = 42.0
+TWIDDLE_HEIGHT = 21.6
 MACRO_HALO = 1.08
 TRANSIT_BAND = 18.0
+
+# Widths from west to east, derived in the plan from each unit's placed area
+CHANNELS = (15.0, 15.0, 15.0)
+EAST_WIDTH = 55.0
+PORT_STRIP = 3.0
+MIXER_WIDTH = 30.0
+CONTROL_WIDTH = 50.0
+CAPTURE_WIDTH = 35.0
+CAPTURE_HEIGHT = 48.0
+OUTPUT_WIDTH = 18.0
+OUTPUT_HEIGHT = 46.0
 
 PIN_PITCH = 0.096
 TRACK_OFFSET = 0.012                # M4 and M5 alike
@@ -170,18 +182,21 @@ def main():
 
     # TOWERS AND REGIONS
     towers_width = sum(2 * BANK_WIDTH + channel for channel in CHANNELS)
-    spare = core_width - towers_width
-    if spare < 40.0:
-        sys.exit(f"floorplan: {spare:.1f} um left beside the towers")
-    west_width = snap_down(spare * WEST_SHARE, SITE_WIDTH)
+    west_width = snap_down(core_width - towers_width - EAST_WIDTH, SITE_WIDTH)
+    if west_width < 60.0:
+        sys.exit(f"floorplan: {west_width:.1f} um left west of the towers")
     tower_x = []
     x = x0 + west_width
     for channel in CHANNELS:
         tower_x.append(x)
         x += 2 * BANK_WIDTH + channel
     east_x = x
+    x1 = x0 + core_width
+    y1 = y0 + core_height
     lower_y = y0
-    upper_y = y0 + core_height - BANK_HEIGHT
+    upper_y = y1 - BANK_HEIGHT
+    gap_low = lower_y + BANK_HEIGHT
+    gap_high = upper_y
 
     macros = []
     for group, channel in enumerate(CHANNELS):
@@ -190,15 +205,52 @@ def main():
             bottom = lower_y if level == "lower" else upper_y
             macros.append(("fakeram_256x128", rf"bank_g{group}_b{bank}\.u_ram$", left, bottom, orient))
 
-    # Memories of the west region stand against tower 0 with their pins to the
-    # west, clear of the height of tower 0's bank gap. Every wire on M2 to M4
-    # between the west region and the towers enters that gap beside them.
-    memory_x = tower_x[0] - MACRO_HALO - BANK_WIDTH
-    gap_low = lower_y + BANK_HEIGHT
-    gap_high = upper_y
-    macros.append(("fakeram_256x64", r"hist0\.u_ram$", memory_x, gap_low - 42.0, "R0"))
-    macros.append(("fakeram7_128x64", r"twiddle\.u_ram$", memory_x, gap_low - 42.0 - 2 * MACRO_HALO - 21.6, "R0"))
-    macros.append(("fakeram_256x64", r"hist1\.u_ram$", memory_x, gap_high, "R0"))
+    # The histories stand against tower 0, flush with the north and south
+    # edges and their pins to the west. The column between them stays open,
+    # so that the front end's wires on M2 to M4 reach tower 0's bank gap.
+    memory_x = tower_x[0] - MACRO_HALO - MEMORY_WIDTH
+    macros.append(("fakeram_256x64", r"hist0\.u_ram$", memory_x, lower_y, "R0"))
+    macros.append(("fakeram_256x64", r"hist1\.u_ram$", memory_x, y1 - HISTORY_HEIGHT, "R0"))
+
+    # Units along the data flow, each region a list of boxes. The mixer takes
+    # the west edge beside the sample pins, the decimation engine the middle
+    # and the south, against hist0's pins, and the control registers the
+    # north beside hist1 and the APB pins' third of the edge. The capture
+    # unit stands before tower 0's bank gap.
+    west_x = x0 + west_width
+    memory_left = memory_x - MACRO_HALO
+    mixer_x = x0 + MIXER_WIDTH
+    history_low = lower_y + HISTORY_HEIGHT + MACRO_HALO
+    history_high = y1 - HISTORY_HEIGHT - MACRO_HALO
+    centre = (gap_low + gap_high) / 2
+    capture_x = west_x - CAPTURE_WIDTH
+    capture_low = centre - CAPTURE_HEIGHT / 2
+    capture_high = capture_low + CAPTURE_HEIGHT
+    control_x = west_x - CONTROL_WIDTH
+    regions = [
+        ("mixer", ["u_nco_mixer", "u_smp_in"], [(x0 + PORT_STRIP, history_low, mixer_x, y1)]),
+        ("control", ["u_apb_regs", "u_cfg_cdc", "u_occ_ctrl"],
+         [(mixer_x, history_high, memory_left, y1), (control_x, capture_high, west_x, history_high)]),
+        ("capture", ["u_capture"], [(capture_x, capture_low, west_x, capture_high)]),
+        ("decimation", ["u_decim_engine"],
+         [(x0, y0, memory_left, history_low), (mixer_x, history_low, control_x, history_high),
+          (control_x, history_low, capture_x, capture_high), (capture_x, history_low, memory_left, capture_low)]),
+    ]
+
+    # The twiddles face the engine from tower 2's east side, above the gap,
+    # and the output unit takes the east side of tower 2's gap, where the
+    # towers' lane paths arrive.
+    twiddle_x = east_x + MACRO_HALO
+    twiddle_y = gap_high + MACRO_HALO
+    macros.append(("fakeram7_128x64", r"twiddle\.u_ram$", twiddle_x, twiddle_y, "MY"))
+    output_low = centre - OUTPUT_HEIGHT / 2
+    output_high = output_low + OUTPUT_HEIGHT
+    output_x = east_x + OUTPUT_WIDTH
+    regions.append(("engine", ["u_xform_engine"],
+                    [(east_x, y0 + TRANSIT_BAND, x1 - PORT_STRIP, output_low),
+                     (east_x, output_high, x1 - PORT_STRIP, y1 - TRANSIT_BAND),
+                     (output_x, output_low, x1 - PORT_STRIP, output_high)]))
+    regions.append(("output", ["u_bin_out"], [(east_x, output_low, output_x, output_high)]))
 
     # PINS
     pins = []
@@ -272,6 +324,11 @@ def main():
     lines.append("set fp_macros {")
     for master, pattern, left, bottom, orient in macros:
         lines.append(f"  {{{master} {{{pattern}}} {left:.3f} {bottom:.3f} {orient}}}")
+    lines.append("}")
+    lines.append("set fp_regions {")
+    for name, units, boxes in regions:
+        box_text = " ".join("{" + " ".join(f"{value:.3f}" for value in box) + "}" for box in boxes)
+        lines.append(f"  {{{name} {{{' '.join(units)}}} {{{box_text}}}}}")
     lines.append("}")
     lines.append("set fp_fences {")
     for name, box in fences.items():
