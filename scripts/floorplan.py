@@ -238,13 +238,13 @@ def main():
     ]
 
     # The twiddles face the engine from tower 2's east side, above the gap,
-    # and the output unit takes the east side of tower 2's gap, where the
-    # towers' lane paths arrive.
+    # and the output unit stands below them at the mouth of tower 2's gap,
+    # where the towers' lane paths arrive.
     twiddle_x = east_x + MACRO_HALO
     twiddle_y = gap_high + MACRO_HALO
     macros.append(("fakeram7_128x64", r"twiddle\.u_ram$", twiddle_x, twiddle_y, "MY"))
-    output_low = centre - OUTPUT_HEIGHT / 2
-    output_high = output_low + OUTPUT_HEIGHT
+    output_high = twiddle_y - MACRO_HALO
+    output_low = output_high - OUTPUT_HEIGHT
     output_x = east_x + OUTPUT_WIDTH
     regions.append(("engine", ["u_xform_engine"],
                     [(east_x, y0 + TRANSIT_BAND, x1 - PORT_STRIP, output_low),
