@@ -26,13 +26,110 @@ read_mode func
 extract_parasitics -for_timing {*}$extract
 report_eco "before, func"
 
+# Fillers leave the rows for the moved and new cells and come back at the end
+remove_fillers
+
+# CLOCK TRUNKS
+# Two cases break the rule that a clock net above the leaves routes on M5 and
+# M6 alone. A tree buffer that abuts the clock gate in front of it leaves
+# their net no room for a trunk, and where an M6 landing of the grid blocks a
+# trunk's track, detailed routing can jog the trunk through a short M4 wire
+# between two M5 wires. The rules' report is run on the routed database. Each
+# such buffer moves 3 um north or south to a free site, and each net with a
+# stray shape below M5 is routed again with that shape's place blocked on its
+# own layer for the one route. This comes ahead of the repairs, so that they
+# time the clock as it is finally routed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc clock_faults {tag} {
+  set def_file $::env(RESULTS_DIR)/5_4_eco_$tag.def
+  write_def $def_file
+  catch {exec python3 $::env(PROJECT_DIR)/scripts/yield_report.py --examples 10000 $def_file} report
+  file delete $def_file
+  if {![regexp {(PASS|FAIL)  clock layers} $report]} {
+    utl::error FLW 941 "The yield report gave no clock layer result: [string range $report 0 400]"
+  }
+  set strays {}
+  foreach {line net layer x1 y1 x2 y2} [regexp -all -inline -line \
+      {^\s+(\S+) (?:wire|patch) on (M[1-4]), [\d.]+ um, from \(([\d.]+), ([\d.]+)\) to \(([\d.]+), ([\d.]+)\)} $report] {
+    lappend strays [list $net $layer $x1 $y1 $x2 $y2]
+  }
+  set bare {}
+  foreach {line net} [regexp -all -inline -line {^\s+(\S+) has no trunk} $report] {
+    lappend bare $net
+  }
+  return [list $strays $bare]
+}
+
+lassign [clock_faults before] strays bare
+utl::info FLW 942 "[llength $bare] clock nets above the leaves without a trunk and [llength $strays] trunk shapes below M5 after routing."
+if {[llength $strays] || [llength $bare]} {
+  set tech [[ord::get_db] getTech]
+  set margin [expr {round(0.1 * $dbu)}]
+  set step [expr {round(3.0 * $dbu)}]
+  set core [$block getCoreArea]
+  set blocked {}
+  set nets {}
+  global_route -start_incremental
+  set moved {}
+  foreach name $bare {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set y [expr {$y + $step + [[$inst getMaster] getHeight] < [$core yMax] ? $y + $step : $y - $step}]
+      $inst setLocation $x $y
+      lappend moved $inst
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] != "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+          lappend nets [[$pin getNet] getName]
+        }
+      }
+    }
+  }
+  if {[llength $moved]} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach stray $strays {
+    lassign $stray name layer x1 y1 x2 y2
+    lappend blocked [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+    lappend nets $name
+  }
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 20 -verbose 0
+  foreach obstruction $blocked {
+    odb::dbObstruction_destroy $obstruction
+  }
+  lassign [clock_faults after] strays bare
+  utl::info FLW 943 "[llength $moved] tree buffers moved and [llength [lsort -unique $nets]] nets routed again;\
+ [llength $bare] nets without a trunk and [llength $strays] trunk shapes below M5 left."
+}
+
 # REPAIR
-# Fillers leave the rows for the new cells and come back at the end. Shift
-# mode is repaired too, for its own clocks and the tester's port budgets.
+# Shift mode is repaired too, for its own clocks and the tester's port budgets.
 # Setup and design repair come first, with the hold buffers barred. The hold
 # round then frees them, and its own setup repair adds no buffers, so that
 # only hold repair places them.
-remove_fillers
 set route_args [list -droute_end_iter 20 -verbose 0]
 foreach mode $::env(ECO_MODES) {
   read_mode $mode
@@ -64,7 +161,6 @@ proc scan_enable_slews {} {
 }
 
 set sizes {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-set block [ord::get_db_block]
 set target $::env(ECO_SCAN_ENABLE_SLEW)
 unset_case_analysis [get_ports scan_en]
 set slews [scan_enable_slews]
@@ -120,6 +216,11 @@ set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 919 "Scan enable tree after the ECO: $sized drivers sized up, worst slew [format %.1f $slew] ps at $pin (slow corner, extracted)."
 if {$sized} {
   report_eco "after scan enable sizing, func"
+}
+
+lassign [clock_faults final] strays bare
+if {[llength $strays] || [llength $bare]} {
+  utl::warn FLW 944 "[llength $bare] clock nets above the leaves without a trunk and [llength $strays] trunk shapes below M5 after the repairs."
 }
 
 # FILL AND SUPPLIES

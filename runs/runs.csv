@@ -55,3 +55,10 @@ r13_fitted_refence,free placement then regions drawn round it fenced for an incr
 r13_tower1_strip,r13_free with a bank-register strip in tower 1 as in towers 0 and 2 (wire estimate 938 mm against 768 mm; stopped) (4 threads),global placement,-201.3,,,,,57522,
 r13_free_margin,r13_free with per-memory clock targets; hold cells freed only for hold repair; setup margin 40 ps; gate slew 50 ps (4 and 8 threads alike),gds,47.7,0,8.1,1,0,57522,
 r13_no_strips,r13_free_margin without the bank-register strips of towers 0 and 2 (4 threads),gds,73.9,0,11.5,4,0,57522,
+r13_channels_16,r13_no_strips with 16 um channels and a 53.5 um east region (4 threads),global route,60.5,,10.0,3,,57522,77518
+r13_channels_17,r13_no_strips with 17 um channels and a 52 um east region (4 threads),global route,65.5,,10.0,9,,57522,77568
+r13_m2m5_15,r13_no_strips with 15% of M2 to M5 held back in global routing (4 threads),gds,77.3,0,11.6,1,0,57522,
+r13_m2m5_10,r13_no_strips with 10% of M2 to M5 held back in global routing (4 threads; the release flow),gds,75.4,0,7.0,0,0,57522,
+r13_release_try,make signoff of 7ff4b01 (stopped at the hand-off: yield report failed on 2 clock nets above the leaves without a trunk and 1 M4 jog on a trunk),gds,75.4,0,7.0,0,0,57522,
+r13_trunk_before_grt,abutting tree buffers moved 3 um before global routing (global route ends 2 edges over),gds,66.8,0,8.1,2,0,57522,
+r13_trunk_eco_late,abutting buffers moved and jogged trunk rerouted in the ECO after its repairs (ECO hold fell to +1.8 ps),gds,75.4,0,1.8,0,0,57522,

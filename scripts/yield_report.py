@@ -331,6 +331,7 @@ def main():
     root = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
     parser.add_argument("routed", help="DEF of the routed design")
     parser.add_argument("--yield-rules", default=os.path.join(root, "flow", "generated", "yield_rules.tcl"))
+    parser.add_argument("--examples", type=int, default=EXAMPLES, help="faults of each kind to name")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
@@ -380,12 +381,12 @@ def main():
         length, net = low_only[-1]
         print(f"      no wire on {' or '.join(TRUNK_LAYERS)}: {len(low_only)} of the nets above the leaves, "
               f"with at most {length:.3f} um of landings each ({net})")
-        for length, net in low_only[:EXAMPLES]:
+        for length, net in low_only[:args.examples]:
             print(f"      {net} has no trunk, {length:.3f} um of landings from {hop(design, net)}")
     print(f"      landings that reach no pin: {len(stranded)} of {landing_count}")
-    for fault in stranded[:EXAMPLES]:
+    for fault in stranded[:args.examples]:
         print(f"      {fault} reaches no pin")
-    for fault in faults[:EXAMPLES]:
+    for fault in faults[:args.examples]:
         print(f"      {fault}")
 
     # PADDING
