@@ -1,11 +1,13 @@
 prach_fde floorplan, clocking and power
 =======================================
 
-The block is one flat ASAP7 level with fifteen memories. The twelve capture
-banks stand in three towers across the middle of the core, the filter and
-control logic fills the west region, and the output unit sits in the east
-region beside the bin pins. The outline was fixed at RTL freeze, and the
-floorplan generator places towers, regions, fences and pins inside it.
+The block is one flat ASAP7 level with fifteen memories. The units follow
+the data flow from west to east: the sample pins, the mixer, the decimation
+engine with its two history memories, the control registers and the capture
+unit, the three towers of capture banks, the transform engine with its
+twiddle memory, the output unit and the bin pins. The outline was fixed at
+RTL freeze, and the floorplan generator places towers, memories, regions,
+fences and pins inside it.
 
 Outline
 -------
@@ -84,46 +86,128 @@ channel, and every ``rd_out`` pin lies near the tower's mid-height:
      - R0
 
 The lower banks are flush with the south core edge and the upper banks with
-the north edge. The channels of towers 0 and 2 are 15 um wide and hold the
-bank registers and read selections. Tower 1's channel is 35 um wide, because
-the plan gives it the transform engine as well. A tower is therefore 48.44 um or 68.44 um
-wide, and the three add up to 165.32 um.
+the north edge. Each channel is 15 um wide and holds its tower's bank
+registers, read selections and the hold buffers at the bank pins, so a tower
+is 48.44 um wide and the three add up to 145.32 um. The towers abut each
+other, since a gap narrower than 14 um would hold rows that get no tap cell.
+Of the 158.16 um left, the east region takes 55.02 um and the west region
+103.14 um.
 
-The towers abut each other. A gap narrower than 14 um would hold rows that
-get no tap cell. The width left beside the towers is shared 65:40 between
-the west and east regions, which gives 85.48 um and 52.68 um on the frozen
-outline.
+Up to release 1.2, tower 1's channel was 35 um wide because the plan gave it
+the transform engine. The placer never put the engine there. It used the
+channel for part of the front end and put the engine in the east region, so
+the front end was split by tower 0 and the west memories. Release 1.3 sizes
+the regions from what each unit needs and gives the engine the east region.
+The engine reads 128 bits from every tower and writes 128 bits to every
+tower, and the output unit beside it reads a 32-bit lane from every tower.
+In the east region the reads from tower 0 cross two bank columns, and the
+bank read paths keep their margin (Read path). The one arrangement with the
+engine fenced in a 40 um tower 1 channel and the output unit in a 25 um east
+region used 7% more wire and ended global routing 8 edges over
+(``runs/unit_floorplan.rst``).
 
-The units themselves are not fenced, apart from the bank registers and the
-transit stages below. The front end has about 6,300 um2 of cells, more than
-routes in the west region, and in every layout so far the placer has put the
-capture unit, the APB registers, the configuration copy, the occasion control
-and part of the mixer in tower 1's channel, and most of the transform engine
-in the east region beside the output unit. A run that held the units where
-the plan draws them overflowed global routing by 15,790 tracks
-(``runs/routing_gaps.rst``). The bank read path from tower 0 to the engine is
-therefore longer than the plan's budget assumes, and it is timed as built.
+.. list-table:: Unit areas, placed cells of release 1.2, and the regions of release 1.3
+   :header-rows: 1
 
-The 21.48 um between the upper and lower banks of a column carries the
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Region
+     - Region area (um2)
+     - Cell area / region area
+   * - ``u_nco_mixer``, ``u_smp_in``
+     - 9,471
+     - 1,656.6
+     - mixer
+     - 3,954
+     - 42%
+   * - ``u_decim_engine``
+     - 15,555
+     - 3,351.4
+     - decimation
+     - 7,604
+     - 44%
+   * - ``u_apb_regs``, ``u_cfg_cdc``, ``u_occ_ctrl``
+     - 3,955
+     - 812.2
+     - control
+     - 3,722
+     - 22%
+   * - ``u_capture``
+     - 2,309
+     - 503.6
+     - capture
+     - 1,680
+     - 30%
+   * - ``u_xform_engine``
+     - 13,343
+     - 2,444.2
+     - engine
+     - 6,711
+     - 36%
+   * - ``u_bin_out``
+     - 2,070
+     - 333.7
+     - output
+     - 828
+     - 40%
+   * - ``u_bank_array``
+     - 8,211
+     - 1,381.0
+     - the three channels
+     - 8,530
+     - 16%
+
+The top level holds a further 16,798 cells (1,460.8 um2) of tree, hold,
+port and repair buffers, and the padding of the yield rules adds about a
+fifth to each unit's area. The regions are sized for about 40% of their area
+in cells, which with the padding and the top-level buffers brings them near
+the placement's target density of 60%. The control region is larger,
+because it takes the whole north band beside ``hist1``, toward the APB pins,
+and the channels are set by the banks' pins and the hold buffers, not by the
+bank array's cells.
+
+.. figure:: floorplan_regions.svg
+
+   Regions of the release 1.3 floorplan, drawn by ``make drawings``
+   (``scripts/floorplan_drawing.py``) from the floorplan database and the
+   generator's regions.
+
+The mixer takes the west edge beside the sample pins. The decimation engine
+fills the middle and the south, against ``hist0``'s pins, and reaches
+``hist1`` along the north. The control registers stand in the north beside
+``hist1`` and below it in front of tower 0, and the capture unit in front of
+tower 0's bank gap, through which its write bus reaches the channels. In the
+east region the output unit stands at the mouth of tower 2's bank gap, where
+the towers' lane paths arrive, below ``twiddle``, and the engine takes the
+rest between the transit bands, ``twiddle`` included.
+
+No unit is fenced. In this placer every region is closed to cells outside
+its group, and a fence anywhere in the placement, even round the three
+smallest units or round tower 1's bank registers alone, cost the whole
+placement 22 to 66% more wire; fences for the legalization alone moved the
+stray cells up to 270 um. The bank-register strips that releases 1.1 and
+1.2 fenced in the outer towers' channels are gone for the same reason: the
+same flow without them ended with 4% less routed wire and 26 ps more setup
+slack after the ECO (``runs/unit_floorplan.rst``). The units therefore stand
+where the placer puts them, led by the pins, the memories and the towers.
+``make unit-map`` measures each unit's share in its region on the layout and
+fails below 90%; the bank array is judged by the part of it that serves each
+tower, found through the netlist from the tower's banks. The unit map of the
+release is in the section below.
+
+The 21.54 um between the upper and lower banks of a column carries the
 towers' east-west buses at mid-height. A soft placement blockage keeps cells
-out of each of these six gaps and leaves their taps in place. The outer
-towers' bank registers (address, enable, write data, with the gates that
-feed only them) are fenced in a 9 um strip down the middle of their tower's
-channel. Left free, the placer moved them next to the transform engine in
-tower 1's channel, and every bank's own 138-wire copy of its inputs then
-crossed the towers on M6 in place of the one shared write bus. The strip
-leaves 3 um on each side of the channel for the hold buffers at the memory
-pins and for the read selection.
+out of each of these six gaps and leaves their taps in place.
 
-``hist0``, ``hist1`` and ``twiddle`` stand against tower 0's west column, in
-R0 so that their pins face the filter logic to the west. They leave the
-height of tower 0's bank gap open: ``hist1`` rests on the gap's upper edge
-(107.71 to 149.71 um), ``hist0`` ends at its lower edge (44.16 to 86.16 um)
-and ``twiddle`` stands below ``hist0`` (20.40 to 42.00 um). The memories block
-M1 to M4, so a wire on those layers between the west region and the towers
-can only pass through that gap. With the three memories in one column centred
-on mid-height, the gap was closed from the west, and those wires crowded
-round the column and over the banks (``runs/routing_gaps.rst``).
+``hist0`` and ``hist1`` stand against tower 0's west column in R0, so that
+their pins face the decimation engine, and flush with the south and north
+core edges (2.16 to 44.16 um and 149.70 to 191.70 um). The memories block M1
+to M4, so a wire on those layers between the west region and the towers can
+pass only through tower 0's bank gap. With the histories at the edges, the
+whole height between them stays open to the gap. ``twiddle`` stands against
+tower 2's east column just above its bank gap (108.78 to 130.38 um), in MY so
+that its pins face the engine.
 
 Every memory gets a keep-out of 1.08 um (four rows), both as a placement halo
 and as the gap left by the rows. Memories are found by master and instance
@@ -135,6 +219,69 @@ The memories' M4 pins are 0.288 um apart and must sit on the M4 tracks
 each memory moves by less than one track pitch towards the core until its
 pins are on tracks: the lower banks by +0.024 um, the upper banks by
 -0.036 um and the west memories by +0.006 um.
+
+Unit map
+~~~~~~~~
+
+``make unit-map`` on the final layout of release 1.3 (``make signoff`` of
+``b4f9133``) gives each unit's share in its region. It fails, and the miss
+stands in ``signoff/pending``.
+
+.. list-table:: Units in their regions, release 1.3
+   :header-rows: 1
+
+   * - Unit
+     - Region
+     - Cells
+     - In the region
+   * - ``u_nco_mixer``
+     - mixer
+     - 9,425
+     - 70.7%
+   * - ``u_decim_engine``
+     - decimation
+     - 15,541
+     - 74.8%
+   * - ``u_apb_regs``
+     - control
+     - 2,293
+     - 68.6%
+   * - ``u_cfg_cdc``
+     - control
+     - 1,039
+     - 46.0%
+   * - ``u_capture``
+     - capture
+     - 2,295
+     - 41.6%
+   * - ``u_xform_engine``
+     - engine
+     - 13,384
+     - 76.6%
+   * - ``u_bin_out``
+     - output
+     - 2,075
+     - 13.1%
+   * - ``u_bank_array``, tower 0 / 1 / 2
+     - the tower
+     - 2,362 / 2,241 / 2,025
+     - 75.2% / 82.8% / 88.6%
+
+A further 1,684 cells of the bank array serve more than one tower and are
+not judged. Of the cells outside their regions, most stand one region away:
+the mixer's top rows reach over the decimation engine towards the APB pins,
+the decimation engine runs into the control and capture regions in front of
+tower 0, and the engine's lane registers stand in tower 2's channel and
+bank gap beside the banks that they read. The units that fall furthest
+short are pulled by the buses they drive or read through the channels: the
+capture unit's write data (749 cells in tower 1's channel), the output
+unit's lane paths (in the channels of towers 0 to 2 at gap height) and the
+configuration copy, which feeds every unit.
+
+.. figure:: floorplan_units.svg
+
+   Cells of release 1.3 by unit, the unit with most cells in each 4 um bin,
+   over the regions (``make drawings``).
 
 Transit bus
 -----------
@@ -185,8 +332,8 @@ M5 track of the north and south edges.
      - midpoint of the die
      - ``clk``
 
-The ``clk`` pin falls at the foot of tower 1's channel, where the clock trunk
-starts.
+The ``clk`` pin falls at the foot of tower 1's west bank column, where the
+clock trunk starts.
 
 Yield rules
 -----------
@@ -339,10 +486,10 @@ the runs, the other points and the sign-off figures.
 Clocking
 --------
 
-``clk`` enters at the south midpoint, at the foot of tower 1's channel. A
-BUFx12 at the pin drives a trunk straight up tower 1's channel on M5 to a
-second BUFx12 at the core centre, and the tree builder grows the tree from
-there, with a skew aim of 40 ps. Both trunk buffers are legalized, fixed and
+``clk`` enters at the south midpoint, at the foot of tower 1's west bank
+column. A BUFx12 at the foot of tower 1's channel drives a trunk up on M5 to
+a second BUFx12 at the core centre, in the bank gap of tower 1's west column,
+and the tree builder grows the tree from there, with a skew aim of 40 ps. Both trunk buffers are legalized, fixed and
 kept from the builder, which otherwise moves them. The tree is built from
 SLVT buffers (BUFx4 to BUFx12, BUFx12 at the upper levels) and estimated on
 M5 (19 ohm/um) rather than the platform's 51 ohm/um. The one level of gating
@@ -364,11 +511,15 @@ most 16 register clock pins and nothing else takes those pins over, and the
 buffer goes. The gate is then sized from ICGx1 to ICGx5 (LVT) for the mean
 arrival of its registers nearest the one that the tree builder balanced
 them to, among the sizes whose slow-corner slew at the registers is at most
-80 ps on placement parasitics (FLW-924). Without that bound, three ICGx1
+50 ps on placement parasitics (FLW-924). Without a bound, three ICGx1
 gates with nine or ten registers each gave 61.6 ps of clock slew at the
-typical corner, over sign-off's 60 ps. In release 1.2 this holds for 1,142
-gates (478 stay ICGx1, 508 become ICGx2, 24 ICGx3 and 132 ICGx5), and 143
-clock nets remain above the leaves, every one with its trunk on M5 and M6.
+typical corner, over sign-off's 60 ps. Release 1.2 bounded it at 80 ps. The
+paths between two gate groups on one leaf buffer are the worst functional
+paths of both releases, and the direct drive costs them no common-path
+credit against a gate with a buffer of its own; it costs them the clock slew
+at the launching registers, about 4 ps of clock-to-output on release 1.2's
+worst path (``runs/setup_fall.rst``). From release 1.3 the bound is 50 ps,
+which gives most groups an ICGx2 or ICGx5.
 
 Memory clocks
 ~~~~~~~~~~~~~
@@ -384,20 +535,37 @@ if a memory's clock pin is not driven by a gate of its own on ``clk``.
 The memory views give a flat 50 ps hold on every input. Release 1.1 clocked
 each memory through its nearest leaf buffer's input net, so the memory came
 at its registers' latency plus the gate's delay, and hold repair put 4.8
-buffers in front of each memory input pin (``runs/buffers.rst``). The
-intended offset from release 1.2 on: **each memory's clock arrives with the
-block's earliest register clock, at the slow corner on placement
-parasitics** (``MEMORY_CLOCK_LEAD`` = 0 ps), so that it comes ahead of
-most of the registers that write it. The bounds on that choice:
+buffers in front of each memory input pin (``runs/buffers.rst``). Release 1.2
+clocked every memory with the block's earliest register, which left 9 of the
+15 after their own earliest write register once routed.
 
-- Skew and insertion are measured over every register and memory clock pin,
-  against 80 ps and 350 ps. The registers alone spread about 60 ps at the
-  slow corner, so every ps that a memory comes before the earliest register
-  adds a ps of skew. A lead of 0 keeps the skew that of the registers.
-- The write paths into the memories had at least +469 ps of setup slack in
-  release 1.1, so an earlier memory clock costs them nothing that matters.
-- The reads leave the macro earlier, which adds to the bank read slack
-  (Read path).
+From release 1.3 each memory's clock is planned from its own write
+registers, the registers whose paths end at its address, data, enable and
+write-enable pins (138 for a bank, 74 for a history memory, 73 for
+``twiddle``), found through the timing graph. At the slow corner on
+placement parasitics the intended arrival is
+
+- ``MEMORY_CLOCK_LEAD`` = 40 ps ahead of the earliest of those registers,
+  which covers most of the 50 ps hold and the 8 ps uncertainty with the
+  write register's own clock-to-output;
+- but no earlier than the block's latest register less
+  ``MEMORY_CLOCK_SKEW_BUDGET`` = 65 ps, since skew and insertion are measured
+  over every register and memory clock pin against 80 ps and 350 ps, and the
+  15 ps left cover the change from placement to extracted wires;
+- and no later than its arrival before the choice plus the setup slack of
+  its read paths less ``MEMORY_CLOCK_READ_MARGIN`` = 100 ps.
+
+The registers spread about 60 ps at the slow corner (277.8 to 340.6 ps on
+placement parasitics in release 1.3), so the skew bound decides for every
+memory: each is targeted at 275.6 ps, 2.2 ps before the block's earliest
+register, which is close to where release 1.2 put them. What changes is
+that the lead over each memory's own writers is now the planned quantity,
+and a memory whose writers come early gets as much lead as the skew bound
+leaves, not less. A larger lead would need a tighter register tree or more
+of the 80 ps skew. An earlier memory clock costs the write paths nothing
+that matters, since they start at registers in the tower channels next to
+the pins, and the reads leave the macro earlier, which adds to the bank read
+slack (Read path).
 
 After the tree (``flow/post_cts.tcl``, memory clocks) each gate is first
 connected to the input net of the nearest leaf buffer and placed at the
@@ -409,19 +577,88 @@ memory, three passes over the memories, because each gate also loads its
 tap). Delay buffers (BUFx2 to BUFx6f, SLVT, named ``clkbuf_memory_*``) then
 make up the rest, each 8 um further from the gate toward its tap so that
 each net between them is long enough for a trunk on M5 and M6 (FLW-913).
+The target is met only roughly, because legalizing the gates and delay
+buffers and the later steps of the stage move the arrivals after each choice
+was timed. ``make memory-clocks`` reports each memory's arrival on the
+sign-off's layout against its earliest and latest write register, at the
+slow and the fast corner, each in a timing session of its own.
 
-The target is met only roughly. At the end of the tree stage of release 1.2
-the memory clocks arrive from 8.0 ps before to 14.9 ps after the earliest
-register (FLW-913), because legalizing the gates and delay buffers and the
-later steps of the stage move the arrivals after each choice was timed. The
-target is also set on placement parasitics and on the earliest register of
-the whole block rather than on each memory's own write registers. A timing
-session on the release 1.2 layout (slow corner,
-extracted wires, no derate; not a sign-off figure) puts 6 memory clocks
-ahead of their earliest write register, by up to 16.8 ps, and 9 behind it,
-by up to 15.5 ps (``bank_g1_b3``). Those memories keep more hold buffers at
-their inputs; a target taken from each memory's own writers would remove
-more of them, within the skew bound above.
+.. list-table:: Memory clocks of release 1.3: the tree stage's target and its offset before the first write register (slow corner, placement parasitics, FLW-913), and the arrival less the earliest and the latest write register on the sign-off's layout (``make memory-clocks``), ps
+   :header-rows: 1
+
+   * - Memory
+     - Target, offset
+     - SS, first / last
+     - FF, first / last
+   * - ``bank_g0_b0``
+     - 275.6, 18.6
+     - -16.0 / -25.7
+     - -10.2 / -16.6
+   * - ``bank_g0_b1``
+     - 275.6, 19.3
+     - -33.7 / -56.8
+     - -20.1 / -39.7
+   * - ``bank_g0_b2``
+     - 275.6, 17.2
+     - -18.0 / -27.2
+     - -9.9 / -18.1
+   * - ``bank_g0_b3``
+     - 275.6, 14.6
+     - -31.4 / -68.1
+     - -9.8 / -42.9
+   * - ``bank_g1_b0``
+     - 275.6, 21.6
+     - -19.7 / -37.0
+     - -12.4 / -24.7
+   * - ``bank_g1_b1``
+     - 275.6, 18.5
+     - -15.2 / -37.4
+     - -6.4 / -25.6
+   * - ``bank_g1_b2``
+     - 275.6, 18.2
+     - -19.7 / -37.2
+     - -12.6 / -27.1
+   * - ``bank_g1_b3``
+     - 275.6, 14.7
+     - -31.0 / -69.9
+     - -13.0 / -46.5
+   * - ``bank_g2_b0``
+     - 275.6, 18.3
+     - -14.6 / -24.7
+     - -7.3 / -15.7
+   * - ``bank_g2_b1``
+     - 275.6, 16.4
+     - -33.8 / -49.3
+     - -20.8 / -31.7
+   * - ``bank_g2_b2``
+     - 275.6, 16.2
+     - -23.0 / -37.9
+     - -4.4 / -18.1
+   * - ``bank_g2_b3``
+     - 275.6, 16.6
+     - -16.0 / -30.9
+     - -7.0 / -17.6
+   * - ``hist0``
+     - 275.6, 16.0
+     - -9.5 / -18.2
+     - -4.3 / -12.2
+   * - ``hist1``
+     - 275.6, 15.6
+     - -16.4 / -27.7
+     - -6.5 / -16.2
+   * - ``twiddle``
+     - 275.6, 23.0
+     - -26.0 / -44.9
+     - -15.7 / -27.7
+
+The intended offset is the target's lead over each memory's first write
+register at the end of the tree stage, 14.6 to 21.6 ps, where 40 ps was
+asked. On the sign-off's layout every memory arrives ahead of its earliest
+write register at both corners, by 9.5 to 33.8 ps at SS and 4.3 to 20.8 ps
+at FF, where 9 of the 15 came after it in release 1.2. The skew over every
+register and memory clock pin is 70.0 ps at SS (10.0 ps left to 80 ps) and
+53.0 ps at FF, and the earliest pin at SS is a memory clock pin
+(``bank_g1_b3``, 258.3 ps).
 
 Timing is then repaired with the constraints read again against the built
 tree, because the port budgets count from the registers' mean clock arrival.
@@ -499,17 +736,20 @@ Liberty at 15 ps input slew and 0.8 fF load:
      - 0.1021
      - 352
 
-From release 1.2 hold repair may use HB2xp67 to HB4xp67 (LVT): each gives
-1.7 to 2.8 times a BUFx2's delay for 1.0 to 1.4 times its area, so a chain
-needs fewer cells and less area. HB1xp67 stays barred. It gives no more
-delay than a BUFx2, and in a flow run with it free the repair took it for
-two thirds of its cells. The SL versions stay barred with the other SL
-``xp`` cells. The don't-use list holds for every repair step, so the other
-repairs may take them as well: release 1.2 places 3,577 (2,359 HB2xp67, 610
-HB3xp67, 608 HB4xp67), 3,058 of them from hold repair. In the kit's LEF their
-pins are M1 shapes much like a BUFx2's, and detailed routing of release 1.2
-ends with no violation; the sign-off's routing and DRC checks pass on that
-layout.
+Hold repair may use HB2xp67 to HB4xp67 (LVT): each gives 1.7 to 2.8 times
+a BUFx2's delay for 1.0 to 1.4 times its area, so a chain needs fewer cells
+and less area. HB1xp67 stays barred. It gives no more delay than a BUFx2,
+and in a flow run with it free the repair took it for two thirds of its
+cells. The SL versions stay barred with the other SL ``xp`` cells. In
+release 1.2 the cells were free for every repair step, and 519 of the 3,577
+HB cells were placed outside hold repair, as port buffers and setup
+repeaters, where a delay cell costs delay that nobody wants. From release
+1.3 they stay on the don't-use list, and the timing repairs of the tree,
+global-routing and ECO stages each run setup first and then hold, with
+``HOLD_REPAIR_CELLS`` freed around the hold repair alone. The ECO's hold
+round adds no buffers in its own setup repair. ``make buffer-count`` counts
+the HB cells by the step that placed them. In the kit's LEF their pins are
+M1 shapes much like a BUFx2's, and detailed routing ends with no violation.
 
 Routing and ECO
 ---------------
@@ -526,12 +766,27 @@ it down to 6 single tracks at the pin edges of the lower banks in release 1.1
 channels, all with free tracks. Such an edge has five or six M6 tracks, so
 any derating takes a whole track; M6 and M7 carry no cell pins and their
 reserved quarter is already an obstruction, so from release 1.2 they are not
-derated in global routing (the lower layers keep the flow's stock setting).
-The one edge then left, on M3 inside tower 0's bank-register strip, went when
-the strip grew from 9 to 10 um, which the fewer hold buffers at the memory
-pins allow. Global routing of release 1.2 ends with no edge over capacity,
-before and after its repairs, and detailed routing ends with no violations
-(run record *Release 1.2*).
+derated in global routing. Release 1.2 ended with no edge over capacity,
+with 10 um bank-register strips in the outer channels. Release 1.3 has no
+strips, and the last edges, one track over with free tracks, lie at the
+mouths of the towers' channels where the read selections, the hold buffers
+at the bank pins and the buses through the gaps meet on M2 to M4. With the
+flow's stock 25% held back on M2 to M5, global routing ended 4 edges over,
+with 15% one, and with 10% none; detailed routing ends clean in each case.
+From release 1.3 M2 to M5 keep 10% back (``flow/route.tcl``).
+
+Two cases break the rule that a clock net above the leaves routes on M5 and
+M6 alone, and the ECO mends both. A clock gate with more registers than it
+may drive keeps the tree buffer behind it, and where that buffer abuts the
+gate, the net between them is routed by its landings alone. And where an M6
+landing of the grid blocks a trunk's track, detailed routing can jog the
+trunk through a short M4 wire between two M5 wires. The ECO runs the yield
+rules' report on its routed database, moves each such buffer 3 um north or
+south to a free site, and routes each such net again with the stray shape's
+place blocked on its layer (FLW-942, FLW-943). Release 1.2 had neither case;
+the first layout of release 1.3 had two of the first and one of the second.
+Moving those buffers before global routing instead changed the whole route,
+which then ended two edges over.
 
 A scripted ECO (``flow/eco.tcl``, ``make eco``) follows on the routed
 database. It extracts the wires, removes the fillers, repairs the last setup
@@ -608,9 +863,13 @@ slow-corner parasitics. The worst read into the engine starts in tower 0
 of all goes from tower 0 into the output unit's data register (+161.4 ps). On
 release 1.2's sign-off layout, with the memories clocked with the block's
 earliest register, the same report gives +241.8 ps into the engine
-(``bank_g0_b3``) and +164.6 ps into the output unit (``bank_g0_b1``).
-Towers 1 and 2 have more slack on both paths. These paths rest on the
-memories' typical-only view and are estimates.
+(``bank_g0_b3``) and +164.6 ps into the output unit (``bank_g0_b1``). On
+release 1.3's sign-off layout, with the engine and the output unit in the
+east region and each memory clocked ahead of its own write registers, the
+worst reads are +381.1 ps into the engine (``bank_g0_b0``) and +238.2 ps
+into the output unit (``bank_g1_b1``); the reads from tower 2 keep +441.6
+and +309.4 ps. These paths rest on the memories' typical-only view and are
+estimates.
 
 Scan
 ----

@@ -1,6 +1,72 @@
 Buffers of the routed layout by purpose
 =======================================
 
+Hold buffers of release 1.3
+---------------------------
+
+``make buffer-count`` on the final DEF of release 1.3's ``make signoff``
+(commit ``b4f9133``), against release 1.2 counted with the same script.
+
+.. list-table:: Hold buffers by class, count and area (um2)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.3
+   * - Memory inputs
+     - 2,024 (171.7) in front of 1,564 pins
+     - 1,843 (142.1) in front of 1,575 pins
+   * - Scan inputs
+     - 1,523 (111.3) in front of 1,401 SI pins
+     - 1,335 (97.6) in front of 1,267 SI pins
+   * - Register data inputs
+     - 1,701 (126.2), 689 of them on the transit bus
+     - 1,731 (140.8), 1,185 of them on the transit bus
+   * - Logic inputs
+     - 9 (0.7)
+     - 2 (0.1)
+   * - Total
+     - 5,257 (409.9)
+     - 4,911 (380.6)
+
+The memory inputs lost 181 buffers. Each memory is now clocked from its own
+write registers (prach_fde floorplan, clocking and power, Memory clocks),
+but the skew bound sets every target 2.2 ps before the block's earliest
+register, near where release 1.2 put them, so the gain is small. The
+transit bus gained 496: its first stage stands in the north band of the
+east region, the latest-clocked registers of the block (332.3 ps at the slow
+corner), and the ports' minimum input delay of 0 stays the chip's budget.
+
+.. list-table:: Memory-input hold buffers by memory, release 1.3 (release 1.2 in brackets)
+   :header-rows: 1
+
+   * - Memory
+     - Buffers
+     - Pins with a buffer
+   * - ``bank_g0_b0`` / ``b1`` / ``b2`` / ``b3``
+     - 148 (143) / 55 (268) / 155 (207) / 126 (262)
+     - 134 / 55 / 133 / 123 of 138
+   * - ``bank_g1_b0`` / ``b1`` / ``b2`` / ``b3``
+     - 141 (110) / 179 (71) / 112 (106) / 35 (82)
+     - 135 / 135 / 108 / 34 of 138
+   * - ``bank_g2_b0`` / ``b1`` / ``b2`` / ``b3``
+     - 136 (133) / 129 (132) / 193 (122) / 218 (138)
+     - 131 / 128 / 134 / 137 of 138
+   * - ``hist0`` / ``hist1`` / ``twiddle``
+     - 85 (100) / 87 (79) / 44 (71)
+     - 74 / 71 of 74, 43 of 73
+   * - Total
+     - 1,843 (2,024)
+     - 1,575 (1,564) of 1,877
+
+HB cells by the step that placed them: 2,879 by hold repair (1,948
+HB2xp67, 557 HB3xp67, 374 HB4xp67, 228.9 um2) and one outside it, against
+519 outside it in release 1.2. That one, ``rebuffer8292``, is an instance
+that the tree stage's setup repair added while the cells were barred; it is
+an HB2xp67 by the end of that stage, in which only the hold repair may use
+them, so we infer that the hold repair resized it. The count goes by
+instance name and cannot tell a resize from an insertion.
+
 Hold buffers of releases 1.1 and 1.2
 ------------------------------------
 
