@@ -11,8 +11,9 @@ check. Where the column says what is still open, the case is listed in the
 pending files.
 The memory clock gates (M1 to M8), an RTL change after the freeze, had the
 same review before their RTL was written. The review of release 1.1 (H1 to
-H5, last table) asked for layout and flow work on the same RTL, which
-release 1.2 carries out.
+H5) asked for layout and flow work on the same RTL, which release 1.2
+carries out, and the review of release 1.2 (J1 to J5, last table) the
+floorplan, clock and repair work of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +311,68 @@ Review of release 1.1
        to 7 ps, since sign-off read 2.1 ps less hold than the ECO; the memory
        clocks are set so that the skew stays that of the registers.
      - Run record *Release 1.2*, figures against release 1.1: setup +72.6 ps at SS (release 1.1: +80.2 ps, the fall explained there), hold +10.3 ps at FF, insertion 304.7 ps and skew 53.9 ps at SS
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - J1
+     - The plan gives tower 1's channel 35 um for the transform engine, but
+       the placer puts the engine in the east region and spreads the front
+       end through that channel; the plan describes a floorplan that is not
+       the one built.
+     - Channels of 15 um, the engine and ``twiddle`` east, the histories at
+       the north and south edges, and regions along the data flow sized from
+       the units' areas, written by the floorplan generator and drawn from
+       the floorplan database (prach_fde floorplan, clocking and power,
+       Towers and regions). No unit is fenced: every fence tried cost the
+       placement 22 to 66% more wire (``runs/unit_floorplan.rst``).
+     - Not met. Release 1.3 ``make signoff``: ``make unit-map`` fails, with
+       13.1 to 76.6% of each judged unit in its region (miss in
+       ``signoff/pending``); ``make unit-map-bad`` passes the mixer drawn
+       into its region and fails it 150 um east. Routed wire, overflow and
+       setup targets met (run record *Release 1.3*)
+   * - J2
+     - Every memory is clocked with the block's earliest register, and after
+       routing 9 of 15 arrive after their earliest write register.
+     - Each memory's target is 40 ps ahead of its own first write register,
+       within a skew bound over every register and memory clock pin and its
+       read paths' slack (Memory clocks); ``make memory-clocks`` reports the
+       arrivals against the write registers at SS and FF.
+     - Release 1.3 ``make memory-clocks``: 0 of 15 memories after their
+       earliest write register at SS and at FF; skew 70.0 ps at SS on the
+       sign-off's layout; 1,843 memory-input hold buffers (2,024), by
+       memory in ``runs/buffers.rst``
+   * - J3
+     - HB2xp67 to HB4xp67 are free for every repair step, and 519 were
+       placed outside hold repair.
+     - The cells stay barred and are freed around each hold repair alone
+       (Hold repair cells); ``make buffer-count`` counts HB cells by step.
+     - Release 1.3 ``make buffer-count``: 2,879 HB cells from hold repair,
+       1 outside it (519 in release 1.2), an instance of setup repair that
+       the hold repair resized
+   * - J4
+     - Setup at SS fell by 7.6 ps (shift 12.9 ps) with no split of causes;
+       the worst path's launch gate drives its registers directly.
+     - The worst 20 paths of each mode of both releases read with their
+       common-path credit; the fall lies in the data paths, and the direct
+       drive stays, with the gates' slew bound lowered from 80 to 50 ps
+       (``runs/setup_fall.rst``).
+     - ``runs/setup_fall.rst`` (release 1.1 rebuilt at 8 threads, both
+       releases' worst 20 paths a mode); release 1.3 sign-off ``slack``:
+       +81.3 ps at SS in functional mode
+   * - J5
+     - The drc check judges 124 of 620 windows a draw, and every release was
+       judged on one draw.
+     - Four further draws on the release build.
+     - Release 1.3 build: the release draw and ``--seed`` 2 to 5 each PASS
+       with 0 violations; 293 of the 620 windows judged in all
+       (``scripts/drc_windows.py``, run record *Release 1.3*)
+

@@ -6,8 +6,8 @@ block of 307.8 x 193.86 um with its own clock pins, its own APB slave and its
 own power pins on M9. Ports and registers are given in the interface note, the
 floorplan and pin order in the note on floorplan, clocking and power.
 
-Figures here come from release 1.2 (one ``make signoff`` from a clean
-checkout of commit ``638bcf4``, run record *Release 1.2*) unless a row names
+Figures here come from release 1.3 (one ``make signoff`` from a clean
+checkout of commit ``b4f9133``, run record *Release 1.3*) unless a row names
 another run. The hand-off views and their checks are those of the same run.
 
 Placement of the copies
@@ -117,32 +117,31 @@ against that mean.
      - FF
      - Run
    * - ``clk`` mean arrival at the registers, from the pin
-     - 260.6 ps
-     - 172.8 ps
+     - 273.6 ps
+     - 177.0 ps
      - sign-off ``clocks``
    * - ``clk`` latest arrival (insertion), with the BUFx4 driver
-     - 304.7 ps
-     - 207.0 ps
+     - 332.3 ps
+     - 221.1 ps
      - ``make clock-report``
    * - ``clk`` earliest arrival, with the BUFx4 driver
-     - 217.9 ps
-     - 146.0 ps
+     - 225.4 ps
+     - 145.4 ps
      - ``make clock-report``
    * - ``clk`` skew
-     - 53.9 ps
-     - 38.7 ps
+     - 74.5 ps
+     - 56.2 ps
      - ``make clock-report``
    * - ``pclk`` mean arrival at the registers, from the pin
-     - 159.4 ps
-     - 102.5 ps
+     - 125.2 ps
+     - 82.5 ps
      - sign-off ``clocks``
 
 The insertion, earliest arrival and skew are those of every register and
 memory clock pin, with extracted wires and the 5% derate, and are the same in
-both modes. Each memory is clocked through its own gate, set to arrive with
-the block's earliest register at the slow corner, ahead of the registers that
-write it; at the slow corner the earliest pin of the block is a memory clock
-pin. ``clk`` and
+both modes. Each memory is clocked through its own gate, set to arrive ahead of
+the registers that write it, as far as the skew allows; at the slow corner
+the earliest pin of the block is a memory clock pin. ``clk`` and
 ``pclk`` have no phase or frequency relation, and the block bounds every
 crossing inside.
 
@@ -204,11 +203,12 @@ late. Without it clock-to-output was up to 30.6 ps optimistic at SS in release
 
 With that derate the difference between a model and flat timing of the
 routed block is below 1 ps at any port, but for setup at ``m_axis_bin_tready``
-in shift mode, where the model is 3.50 ps (SS) and 6.11 ps (FF) more
-pessimistic than flat timing. The table gives the views of release 1.2,
-written and checked by ``make handoff`` in the release run:
+in shift mode at FF, where the model is 2.21 ps more pessimistic than flat
+timing (release 1.2: 3.50 ps at SS and 6.11 ps at FF). The table gives the
+views of release 1.3, written and checked by ``make handoff`` in the release
+run:
 
-.. list-table:: Model slack less flat slack, worst and least, ps (release 1.2)
+.. list-table:: Model slack less flat slack, worst and least, ps (release 1.3)
    :header-rows: 1
 
    * - Mode, corner
@@ -218,24 +218,24 @@ written and checked by ``make handoff`` in the release run:
      - Clock to output, early
    * - func, SS
      - +0.01, -0.01
-     - 0.00, -0.01
-     - +0.64, -0.80
-     - 0.00, -0.48
+     - +0.01, 0.00
+     - +0.49, -0.66
+     - -0.01, -0.48
    * - func, FF
      - +0.01, -0.01
-     - 0.00, 0.00
-     - +0.12, -0.45
-     - -0.01, -0.29
-   * - shift, SS
-     - +0.01, -3.50
      - 0.00, -0.01
-     - +0.64, -0.80
-     - 0.00, -0.48
+     - +0.13, -0.31
+     - -0.01, -0.31
+   * - shift, SS
+     - +0.01, -0.02
+     - +0.01, 0.00
+     - +0.49, -0.66
+     - -0.01, -0.48
    * - shift, FF
-     - +0.01, -6.11
+     - +0.01, -2.21
      - 0.00, 0.00
-     - +0.12, -0.45
-     - -0.01, -0.29
+     - +0.14, -0.31
+     - -0.01, -0.31
 
 The memories (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``)
 have one timing view, typical at 0.7 V and 25 C, which the block reads at SS
@@ -307,9 +307,9 @@ above it:
 
 Any 16 um pad covers at least one M9 strap of its own rail, since each rail
 has a strap every 10.24 um. The block's own drop from the pads to its cells
-is 0.75% on VDD and 1.11% on VSS with this feed at 68.3 mW, of the 2% that
+is 0.93% on VDD and 1.24% on VSS with this feed at 67.8 mW, of the 2% that
 the specification allows a rail, so the chip's grid and bumps above the pads
-may take 0.89% at most. The figures rest on the memories'
+may take 0.76% at most. The figures rest on the memories'
 Liberty power, which has a typical view only, and the specification's added
 3 mW and 2 mW a memory, so they are estimates.
 
@@ -350,7 +350,7 @@ the clock gates, because the timer passes no edge through a gate whose test
 enable is held high. A flat analysis of shift mode with ``scan_en`` held at
 the pin leaves the registers behind the clock gates untimed. The block's
 scan-enable tree is built for the slow corner's slew limit, and no SE pin is
-over it in release 1.2.
+over it in release 1.3.
 
 Software sequence
 -----------------

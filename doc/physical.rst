@@ -434,10 +434,12 @@ gate in front of every memory, release 1.0 draws 71.1 mW, 47.2 mW of it in
 the memories, and its drop is 0.79% on VDD and 1.16% on VSS. Release 1.1,
 without stacks at the height of the bank gaps, draws 69.8 mW and drops 0.87%
 on VDD and 1.44% on VSS, worst at (281.07, 101.79) um in the east region.
-Release 1.2, with the stacks left off only inside the gaps, draws 68.3 mW
-(47.2 mW in the memories) and drops 0.75% on VDD, worst at (200.23, 99.63) um
-in the gap of ``bank_g1_b2``'s column, and 1.11% on VSS, worst at (280.07,
-21.06) um in the east region.
+Release 1.2, with the stacks left off only inside the gaps, drew 68.3 mW
+(47.2 mW in the memories) and dropped 0.75% on VDD and 1.11% on VSS. Release
+1.3, with the same grid, draws 67.8 mW (47.3 mW in the memories) and drops
+0.93% on VDD, worst at ``hist0`` (95.86, 23.33 um), which now stands at the
+south edge, and 1.24% on VSS, worst at a leaf buffer in the east region
+(270.27, 118.80 um).
 
 The block is fed from pads above it. We assume a 16 um square pad of each
 rail every 50 um in both directions, with the VSS pads 25 um east of the VDD
@@ -677,28 +679,32 @@ via stacks and short landing wires down to the cells' M1 clock pins.
    :header-rows: 1
 
    * - Corner
+     - Release 1.3 insertion, skew
      - Release 1.2 insertion, skew
-     - Release 1.1 insertion, skew
      - Limit
    * - Slow
+     - 332.3 ps, 74.5 ps
      - 304.7 ps, 53.9 ps
-     - 336.3 ps, 66.2 ps
      - 350 ps, 80 ps
    * - Fast
+     - 221.1 ps, 56.2 ps
      - 207.0 ps, 38.7 ps
-     - 225.2 ps, 48.3 ps
      - 350 ps, 80 ps
 
 Insertion delay is the latest late arrival at a register or memory clock
-pin, and skew is the spread of the late arrivals. In release 1.2 the
-earliest pin at the slow corner is a memory clock pin (``bank_g2_b0``), as
-the memory clock target intends, and the latest a register; at the fast
-corner both ends are registers. The 1,141 tree buffers that no longer stand
-behind the clock gates took 31.6 ps off the insertion. Sign-off's clocks
-check gives the worst clock slew as 52.3 ps at the typical corner (limit
-60 ps). Both modes give the same figures, because in shift mode the clock
-gates' enable is freed for the measurement (the timer passes no edge through
-a gate held open by case analysis).
+pin, and skew is the spread of the late arrivals. In release 1.3 the
+earliest pin at the slow corner is a memory clock pin (``bank_g0_b1``), as
+the memory clock target intends, and the latest a register of the transit
+bus's first stage (``u_txp_pipe.data_first[94]``), in the north band of the
+east region behind its valid gate and that gate's buffer tree; at the fast
+corner both ends are registers. Insertion rose by 27.6 ps and skew by
+20.6 ps against release 1.2, and the rise of the insertion was not split
+between the floorplan, the gates' lower slew bound and the ECO's moved
+buffer. Sign-off's clocks check gives the worst clock slew as 41.6 ps at the
+typical corner (limit 60 ps; 52.3 ps in release 1.2). Both modes give the
+same figures, because in shift mode the clock gates' enable is freed for the
+measurement (the timer passes no edge through a gate held open by case
+analysis).
 
 Hold repair cells
 -----------------

@@ -62,3 +62,5 @@ r13_m2m5_10,r13_no_strips with 10% of M2 to M5 held back in global routing (4 th
 r13_release_try,make signoff of 7ff4b01 (stopped at the hand-off: yield report failed on 2 clock nets above the leaves without a trunk and 1 M4 jog on a trunk),gds,75.4,0,7.0,0,0,57522,
 r13_trunk_before_grt,abutting tree buffers moved 3 um before global routing (global route ends 2 edges over),gds,66.8,0,8.1,2,0,57522,
 r13_trunk_eco_late,abutting buffers moved and jogged trunk rerouted in the ECO after its repairs (ECO hold fell to +1.8 ps),gds,75.4,0,1.8,0,0,57522,
+release_1_3,make signoff of b4f9133 from a clean checkout (SIGNOFF PASS; own unit map failed),gds,81.3,0,11.1,0,0,57522,70799
+r13_drc_seeds,signoff drc with --seed 2 to 5 on the release 1.3 build (each PASS; 293 of 620 windows over five draws),gds,,,,,0,57522,70799
