@@ -202,11 +202,11 @@ out of each of these six gaps and leaves their taps in place.
 
 ``hist0`` and ``hist1`` stand against tower 0's west column in R0, so that
 their pins face the decimation engine, and flush with the south and north
-core edges (2.16 to 44.16 um and 149.70 to 191.70 um). The memories block M1
+core edges (2.16 to 44.16 um and 149.66 to 191.66 um). The memories block M1
 to M4, so a wire on those layers between the west region and the towers can
 pass only through tower 0's bank gap. With the histories at the edges, the
 whole height between them stays open to the gap. ``twiddle`` stands against
-tower 2's east column just above its bank gap (108.78 to 130.38 um), in MY so
+tower 2's east column just above its bank gap (108.82 to 130.42 um), in MY so
 that its pins face the engine.
 
 Every memory gets a keep-out of 1.08 um (four rows), both as a placement halo
@@ -217,8 +217,8 @@ list.
 The memories' M4 pins are 0.288 um apart and must sit on the M4 tracks
 (0.012 + 0.048 k um), or the router finds no access point. After placement
 each memory moves by less than one track pitch towards the core until its
-pins are on tracks: the lower banks by +0.024 um, the upper banks by
--0.036 um and the west memories by +0.006 um.
+pins are on tracks: the lower banks by +0.024 um, the upper banks and
+``hist1`` by -0.036 um, ``twiddle`` by +0.036 um, and ``hist0`` not at all.
 
 Unit map
 ~~~~~~~~
