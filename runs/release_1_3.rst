@@ -11,8 +11,9 @@ their regions, below). Its miss was listed in ``signoff/pending`` after the
 run, under a key of the project's own, which the sign-off does not read; at
 ``b4f9133`` the file was empty. The sign-off's figures are in
 ``runs/signoff.csv`` and the picture is ``runs/release_1_3_routed.png``. The
-commits after ``b4f9133`` change documents and records, none of which
-``make signoff`` reads.
+commits after ``b4f9133`` change documents, records, a counting script that
+``make signoff`` does not run, and ``signoff/pending``, whose new row the
+sign-off does not read.
 
 The RTL is that of releases 1.0 to 1.2. The flow changes since release 1.2:
 
@@ -270,6 +271,16 @@ memory can hold nothing but its tap cell, and four such windows (one in draw
 4, three in draw 5) were placed by their tap alone, so the count may be off
 by a few. The draw favours windows that hold more wires, which is why the
 draws overlap. The other 327 windows were not judged.
+
+Landing check
+-------------
+
+``.ci/run`` on a clean clone of ``d1710f3`` with an empty home folder
+(``make test``: model tests, the sign-off's lock, design, bench, mutant and
+coverage checks, the flow through placement, the equivalence proof, the
+early sign-off, the floorplan check and every bad input, the unit map's
+among them) exited 0 after 14.7 minutes, with ``signoff run --release``
+running beside it.
 
 What was not checked
 --------------------
