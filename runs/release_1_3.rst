@@ -272,6 +272,21 @@ memory can hold nothing but its tap cell, and four such windows (one in draw
 by a few. The draw favours windows that hold more wires, which is why the
 draws overlap. The other 327 windows were not judged.
 
+Release bars
+------------
+
+``signoff run signoff/prach_fde.toml --release -j 8 --out ...`` on the same
+build, in its own output folder, ended ``SIGNOFF PASS`` with 29 checks
+passed and exit 0 after 63 minutes; its record check compared the 18 figures
+of ``runs/signoff.csv`` and found all within 2%.
+
+::
+
+   PASS  drc          3 of 3 items passed, 3470 s
+   PASS  mutants      2 of 2 items passed, 3568 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach_fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Landing check
 -------------
 

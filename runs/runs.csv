@@ -64,3 +64,4 @@ r13_trunk_before_grt,abutting tree buffers moved 3 um before global routing (glo
 r13_trunk_eco_late,abutting buffers moved and jogged trunk rerouted in the ECO after its repairs (ECO hold fell to +1.8 ps),gds,75.4,0,1.8,0,0,57522,
 release_1_3,make signoff of b4f9133 from a clean checkout (SIGNOFF PASS; own unit map failed),gds,81.3,0,11.1,0,0,57522,70799
 r13_drc_seeds,signoff drc with --seed 2 to 5 on the release 1.3 build (each PASS; 293 of 620 windows over five draws),gds,,,,,0,57522,70799
+release_1_3_bars,signoff run --release on the release 1.3 build (SIGNOFF PASS),gds,81.3,0,11.1,0,0,57522,70799
