@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--parasitics", choices=["extract", "placement"], default="extract",
                         help="without a SPEF: extract routed wires, or estimate them from the placement")
     parser.add_argument("--sdc", default="", help="constraints in place of the mode's own")
+    parser.add_argument("--liberty", default="",
+                        help="folder of edited library copies, by the platform's path, as the sign-off keeps them")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -33,12 +35,13 @@ def main():
             environment = dict(os.environ, PROJECT_DIR=root, CLOCK_LAYOUT=os.path.abspath(args.layout),
                                CLOCK_SPEF=args.spef and os.path.abspath(args.spef),
                                CLOCK_PARASITICS=args.parasitics,
+                               CLOCK_LIBERTY=args.liberty and os.path.abspath(args.liberty),
                                CLOCK_SDC=args.sdc and os.path.abspath(args.sdc), CLOCK_NAME=args.clock,
                                CLOCK_MODE=mode, CLOCK_CORNER=corner, CLOCK_SKEW_LIMIT=str(args.skew),
                                CLOCK_INSERTION_LIMIT=str(args.insertion))
             run = subprocess.run([args.tool, "-exit", "-no_splash", script], env=environment,
                                  capture_output=True, text=True)
-            lines = [line for line in run.stdout.splitlines() if line.startswith(("clock_report", "  latest", "  earliest"))]
+            lines = [line for line in run.stdout.splitlines() if line.startswith(("clock_report", "  latest", "  earliest", "  not counted"))]
             if not lines or not lines[0].endswith("PASS") or run.returncode:
                 failures += 1
             if lines:

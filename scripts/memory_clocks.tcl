@@ -35,19 +35,38 @@ foreach flavor {RVT LVT SLVT} {
 foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
   lappend libraries $platform/lib/NLDM/$memory.lib
 }
+set copies_read 0
 foreach library $libraries {
   set copy $liberty_copies[file normalize $library]
   if {$liberty_copies ne "" && [file exists $copy]} {
     set library $copy
+    incr copies_read
   }
   read_liberty $library
+}
+if {$liberty_copies ne ""} {
+  set liberty_source "liberty $corner with $copies_read copies from $liberty_copies"
+} else {
+  set liberty_source "liberty $corner of the platform"
 }
 
 # LAYOUT AND CONSTRAINTS
 # The parasitics are read again after the constraints, as in sign-off. The
 # port budgets ask for clock arrivals, and the reduced net models that the
-# timer keeps from them are not updated by a later load.
-read_db $layout
+# timer keeps from them are not updated by a later load. A DEF of the layout
+# serves a layout tool that cannot read the sign-off's database schema.
+if {[file extension $layout] eq ".def"} {
+  read_lef [lindex [glob $platform/lef/asap7_tech_*.lef] 0]
+  foreach flavor {L R SL} {
+    read_lef [lindex [glob $platform/lef/asap7sc7p5t_28_${flavor}_*.lef] 0]
+  }
+  foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_lef $platform/lef/$memory.lef
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
 read_spef $parasitics
 
 set ::clock_tree_built 1
@@ -61,6 +80,8 @@ set_operating_conditions -analysis_type on_chip_variation
 read_spef $parasitics
 
 # CLOCK PINS
+# Every register and memory clock pin of clk. An untimed register pin is
+# counted and left out of the skew, and an untimed memory pin fails below.
 set register_pins {}
 set memory_pins {}
 set memory_clocks {}
@@ -73,11 +94,19 @@ foreach pin [all_registers -clock_pins -clock $clock_name] {
   }
   if {[string match $memory_masters $master]} {
     dict set memory_pins [get_full_name [get_cells -of_objects $pin]] $arrival
-    dict set memory_clocks [get_full_name $pin] 1
+    dict set memory_clocks [get_full_name $pin] $arrival
   } elseif {$arrival eq ""} {
     incr untimed
   } else {
     dict set register_pins [get_full_name $pin] $arrival
+  }
+}
+
+set other_clocks {}
+foreach clock [all_clocks] {
+  set other_name [get_name $clock]
+  if {$other_name ne $clock_name && ![get_property $clock is_virtual]} {
+    lappend other_clocks "[llength [all_registers -clock_pins -clock $clock]] register clock pins of $other_name"
   }
 }
 
@@ -163,12 +192,15 @@ if {![dict size $register_pins]} {
 set register_times [dict values $register_pins]
 set register_min [tcl::mathfunc::min {*}$register_times]
 set register_max [tcl::mathfunc::max {*}$register_times]
-set memory_times [lmap row $rows { lindex $row 1 }]
+set memory_times [lsearch -all -inline -not -exact [dict values $memory_clocks] ""]
+set memory_untimed [expr {[dict size $memory_clocks] - [llength $memory_times]}]
 set all_times [concat $register_times $memory_times]
 set skew [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]
 puts [format "registers: %d clock pins, %d untimed, earliest %.1f ps, latest %.1f ps, skew %.1f ps" \
   [dict size $register_pins] $untimed $register_min $register_max [expr {$register_max - $register_min}]]
 puts [format "memories: earliest %.1f ps, latest %.1f ps, %d of %d clocked after their earliest write register" \
   [tcl::mathfunc::min {*}$memory_times] [tcl::mathfunc::max {*}$memory_times] $late_count [llength $rows]]
-puts [format "skew over %d register and memory clock pins: %.1f ps, limit %.1f ps, margin %.1f ps" \
-  [llength $all_times] $skew $skew_limit [expr {$skew_limit - $skew}]]
+puts [format "skew over %d clock pins (%d registers, %d memories): %.1f ps, limit %.1f ps, margin %.1f ps, parasitics %s, %s" \
+  [llength $all_times] [dict size $register_pins] [llength $memory_times] $skew $skew_limit \
+  [expr {$skew_limit - $skew}] $parasitics $liberty_source]
+puts "not counted: [join [concat [list "[expr {$untimed + $memory_untimed}] untimed pins of $clock_name"] $other_clocks] {, }]"

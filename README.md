@@ -44,7 +44,7 @@ timing and power views and are estimates.
 | APB clock | 100 MHz, asynchronous | met, crossings bounded at 1.0 ns | sign-off `slack`, `crossings` |
 | Uncertainty | setup 30 ps, hold 8 ps | in the SDC of both modes | sign-off `sdc` |
 | Port budgets | 450/400/550/500 ps, APB 4 ns | met; port registers within 33.8 ps of the mean arrival | sign-off `slack`, `clocks` |
-| Clock skew | 80 ps | 74.5 ps at SS, 56.2 ps at FF (own report, every register and memory clock pin) | `make clock-report` |
+| Clock skew | 80 ps | 74.5 ps at SS, 56.2 ps at FF over all 16,177 register and memory clock pins, on the report's own extraction (70.0 and 53.0 ps on the sign-off's parasitics, `runs/clock_reports.rst`) | `make clock-report` |
 | Insertion delay | 350 ps | 332.3 ps at SS, 221.1 ps at FF | `make clock-report` |
 | Modes and scan | func and shift, 16 chains, clock gating | both modes timed; 16 chains (pclk 760, clk 1,076 and 14 x 1,077) shift correctly; a gate on every memory and 1,163 on the registers | `make scan-shift`, sign-off `slack` |
 | SLVT share | at most 25% | 12.1% | `make vt-share-final` |
