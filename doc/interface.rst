@@ -140,11 +140,23 @@ streams in order, and the output unit sends each stream as soon as its
 transform is done and the stream before it has been sent. The engine starts a
 stream only when the output unit has sent the whole stream two places before
 it, so a long TREADY stall holds the engine and no data are lost. The core is
-idle again when the last beat of the last stream has been accepted.
+idle again at the first ``clk`` edge after the edge that transfers the last beat
+of the last stream.
 
-If the filters stop (``FILT_EN`` cleared) while an occasion is armed or
-capturing, the occasion is abandoned: the core returns to idle and sends no bins
-for it.
+If the filters stop (``FILT_EN`` cleared, or ``presetn`` asserted while
+``FILT_EN`` is 1) while an occasion is armed or capturing, the occasion is abandoned: the core returns to idle and sends no bins
+for it. Once capture has ended the occasion is no longer abandoned this way, and
+its bins are sent whatever ``FILT_EN`` does.
+
+Occasion done
+~~~~~~~~~~~~~
+
+The event ``OCC_DONE`` (new in release 1.4) tells software that an occasion has
+ended with its last bin sent, without watching the bin stream. The core sets it
+at the edge at which it returns to idle after the last beat of the occasion's
+last stream, that is, the first ``clk`` edge after the edge that transfers that
+beat. In rate mode 1 the last stream is stream 3. An abandoned occasion and a
+core reset never set it, and ``OCC_DONE`` reads 0 after every core reset.
 
 Bin stream
 ----------
@@ -215,7 +227,7 @@ changes nothing. Register accesses take no wait state; memory accesses through
      - ``EVENTS``
      - RW1C
      - 0
-     - [0] ``STROBE_IGN``, [1] ``ID_ERR``, [2] ``FILT_OVF``
+     - [0] ``STROBE_IGN``, [1] ``ID_ERR``, [2] ``FILT_OVF``, [3] ``OCC_DONE`` (new in release 1.4)
    * - 0x018
      - ``CAPS``
      - RO
@@ -249,7 +261,24 @@ core holds the copy. ``CFG_VALID`` is the core's copy-valid flag.
 
 ``EVENTS`` are sticky flags kept in the core. Writing 1 to a bit asks the core
 to clear it through the next configuration copy, so the bit reads 0 once
-``CFG_PENDING`` has fallen. A core reset clears them.
+``CFG_PENDING`` has fallen, unless its cause came again. A flag that is set and
+cleared at the same ``clk`` edge stays set, and the clear is used up. A core
+reset clears them, and ``presetn`` leaves them as they are. ``STROBE_IGN`` is
+set at the ``clk`` edge after the one that samples the ignored strobe, and
+``OCC_DONE`` at the edge given under Occasion done. Each flag reaches ``pclk``
+through its own two-stage synchronizer, as the ``STATUS`` bits do.
+
+``BUSY`` is the core's idle state registered once more before its synchronizer,
+so in the core ``OCC_DONE`` rises one ``clk`` cycle before ``BUSY`` falls. Over
+APB, ``OCC_DONE`` reads 1 no later than ``BUSY`` reads 0 at the end of an
+occasion whose last bin was sent. When a ``STATUS`` read returns ``BUSY`` = 0
+and ``CFG_PENDING`` = 0 after such an occasion, every later ``EVENTS`` read
+returns ``OCC_DONE`` = 1 until software clears it or a core reset comes. The
+reverse does not hold. ``OCC_DONE`` can read 1 while ``BUSY`` still reads 1 for
+one more ``pclk`` cycle, and between an occasion and a strobe accepted right
+after it ``BUSY`` may never read 0 at all. The order rests on the two crossing
+paths, whose delays on the layout are given in the integration notes; the
+constraints bound each of them to 1 ns only.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -334,10 +363,12 @@ synchronized into ``pclk`` and ``presetn`` into ``clk``.
    * - ``presetn`` alone
      - 40 ns (four ``pclk`` cycles)
      - Clears the APB registers to their reset values and abandons any
-       transfer. The core goes on with the occasion in progress, its filters stop
-       if ``FILT_EN`` was 1 (the reset value is 0), and its shadow is marked
-       invalid. A configuration copy of the reset values starts when the reset
-       ends, so the core and the registers agree again
+       transfer. Its filters stop if ``FILT_EN`` was 1 (the reset value is 0),
+       which abandons an occasion that is armed or capturing. An occasion that is
+       transforming or sending goes on. The shadow is marked invalid, and a
+       configuration copy of the reset values starts when the reset ends, so the
+       core and the registers agree again. An ``EVENTS`` clear written but not
+       yet copied is lost
    * - both
      - 40 ns
      - Both of the above
@@ -348,7 +379,11 @@ synchronized into ``pclk`` and ``presetn`` into ``clk``.
 The minimum length lets the ``pclk`` domain see a core reset and lets both
 handshakes return to idle. From the first ``pclk`` edge of ``presetn`` the APB
 outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0, and from the first ``clk``
-edge of ``rst_n`` the bin stream outputs are low.
+edge of ``rst_n`` the bin stream outputs are low. The APB registers leave reset
+at the second ``pclk`` edge after ``presetn`` rises. A transfer may start at the
+first edge and is answered, but a write whose access phase ends at that second
+edge is lost although it ends with OKAY, so the first write must start its
+setup phase at the second edge or later.
 
 Where requests meet
 -------------------
@@ -361,6 +396,25 @@ Where requests meet
    * - Strobe while busy, while the filters are disabled or clearing, or before
        the first copy after a reset
      - Ignored, sets ``STROBE_IGN``
+   * - Strobe sampled at the edge that transfers an occasion's last beat
+     - Ignored, because the core is still busy. ``STROBE_IGN`` and ``OCC_DONE``
+       are set at the same edge. A strobe sampled one edge later is accepted if
+       ``FILT_RUN`` and ``CFG_VALID`` are 1
+   * - Clear of ``OCC_DONE`` applied at the edge that sets it
+     - ``OCC_DONE`` stays 1; software must clear it again
+   * - Core reset whose first ``clk`` edge is at or before the edge that would
+       set ``OCC_DONE``, the last beat's transfer edge included
+     - ``OCC_DONE`` stays 0. The sink may already have taken the last beat
+   * - Core reset after ``OCC_DONE`` is set
+     - ``OCC_DONE`` is cleared
+   * - ``presetn`` while an occasion is armed or capturing, with ``FILT_EN`` = 1
+     - Abandoned, ``OCC_DONE`` is not set; a flag already set is kept
+   * - ``presetn`` while an occasion is transforming or sending
+     - The bins are sent and ``OCC_DONE`` is set
+   * - ``FILT_EN`` cleared while an occasion is armed or capturing
+     - Abandoned, ``OCC_DONE`` is not set
+   * - ``FILT_EN`` cleared after capture has ended
+     - The bins are sent and ``OCC_DONE`` is set
    * - Strobe and a stream-0 beat in one cycle
      - The beat is before the occasion start
    * - Stream ID 4 to 7 in rate mode 1
