@@ -12,8 +12,10 @@ pending files.
 The memory clock gates (M1 to M8), an RTL change after the freeze, had the
 same review before their RTL was written. The review of release 1.1 (H1 to
 H5) asked for layout and flow work on the same RTL, which release 1.2
-carries out, and the review of release 1.2 (J1 to J5, last table) the
-floorplan, clock and repair work of release 1.3.
+carries out, and the review of release 1.2 (J1 to J5) the floorplan, clock
+and repair work of release 1.3. The review of release 1.3 (K1 to K3) and the
+review of the occasion-done event (E1 to E10), an RTL change made as an ECO on
+release 1.3's routed database, close the document.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +378,150 @@ Review of release 1.2
        with 0 violations; 293 of the 620 windows judged in all
        (``scripts/drc_windows.py``, run record *Release 1.3*)
 
+
+Review of release 1.3
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - K1
+     - Two own reports give different skew at SS on one layout: 70.0 ps
+       (``make memory-clocks``) and 74.5 ps (``make clock-report``), with
+       the latest register at 328.4 and 332.3 ps.
+     - Both count the same 16,177 register and memory clock pins of ``clk``
+       and print what they leave out (the ``pclk`` pins). The difference is
+       the parasitics (4.0 ps, own extraction against the sign-off's SPEF)
+       and the timer (0.5 ps); ``clock_report`` takes the sign-off's SPEF and
+       liberty copies as options, and on identical inputs both agree.
+     - ``runs/clock_reports.rst`` (both reports on the release 1.3 build);
+       the README keeps the whole set's figure from ``make clock-report``
+   * - K2
+     - The clock margins at SS are 5.5 ps of skew and 17.7 ps of insertion,
+       and the latest pin is the transit bus's first stage.
+     - ECO 1 adds sinks only to existing leaf nets, with no new tree level,
+       and records both figures before and after. Pulling the transit
+       stage's clock earlier is left to a later release.
+     - ``make clock-report`` on the ECO database, run record *ECO 1*
+   * - K3
+     - The unit map stays below 90% after more than three attempts, so
+       ``make signoff`` exits 2 on a listed miss.
+     - No further fencing; the miss stays in ``signoff/pending`` with its
+       best figures, and the README says at its top that ``make signoff``
+       exits 2 on it.
+     - ``make unit-map`` on both databases in ``make signoff``
+
+Review of ECO 1
+---------------
+
+The occasion-done event (ECO 1) was reviewed from its specification change and
+patch plan before its RTL was written, by working the frozen RTL through each
+case edge by edge. The edge names are those of the review: T is the ``clk``
+edge that transfers the last beat of the last stream, and the flag is set at
+T+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - ``presetn`` while an occasion is armed or capturing clears the
+       shadow's ``FILT_EN``, the filters stop and the occasion is abandoned,
+       but the change said the flag is set as usual and the frozen Resets
+       table said the core goes on with the occasion.
+     - high
+     - The interface note splits the case: abandoned while armed or
+       capturing, bins sent and the flag set while transforming or sending;
+       the Resets table says the same.
+     - ``+test=back2back`` (``presetn`` while capturing and while sending)
+   * - E2
+     - Three new scan flops change the chain lengths and the inversion that
+       the integration notes give: the ``pclk`` chain and one ``clk`` chain
+       grow.
+     - high
+     - Accepted as a release 1.4 interface change: the new flops are stitched
+       into the nearest chain of their clock, and the integration notes give
+       the new lengths and inversion.
+     - ``make scan-shift`` on the ECO netlist (chain 0: 762, chain 8: 1,078,
+       not inverting)
+   * - E3
+     - The nearest leaf clock net of a new flop can sit behind a clock gate
+       that opens only on an accepted strobe, so ``OCC_DONE`` would never
+       load.
+     - medium
+     - The stage takes only leaf nets that a tree buffer drives with no gate
+       between it and the clock port.
+     - ECO log FLW-958; sign-off ``equiv`` and the eqcheck proof of the ECO
+       netlist; the bench runs on the ECO netlist (sign-off ``gatesim``)
+   * - E4
+     - New sinks on existing nets (the reused cone terms, clock leaves, scan
+       enable, chain nets) change existing paths, but the plan repaired only
+       paths through new cells.
+     - medium
+     - Every net whose pins changed is routed again and may be repaired; the
+       whole design is then timed by the sign-off in both modes, with
+       ``make clock-report`` and ``make yield-report`` on the ECO database.
+     - Sign-off ``slack``, ``electrical`` and ``clocks`` on the ECO
+       configuration; run record *ECO 1*
+   * - E5
+     - The planned test had no occasion in rate mode 1, no ``FILT_EN``
+       cleared while armed and none after capture, so an RTL that takes
+       stream 7 as the last one, or that needs ``FILT_RUN`` for the flag,
+       would pass.
+     - medium
+     - Cases added to the test.
+     - ``+test=mode1``, ``+test=back2back``
+   * - E6
+     - A core reset at or before T+1 and one after T+1 both leave the flag
+       at 0, so a test of the first cannot fail for any flag that a reset
+       clears.
+     - low
+     - The note says that the flag reads 0 after every core reset. The test
+       checks that the sink has the last beat when the reset's first edge is
+       T, that the flag reads 0, and that the next occasion sets it again.
+     - ``+test=core_reset``
+   * - E7
+     - The rule that ``OCC_DONE`` reads 1 once ``BUSY`` reads 0 fails after
+       an abandoned or reset occasion and when a clear lands after T+1.
+     - low
+     - The rule is limited to an occasion whose last bin was sent, with
+       ``CFG_PENDING`` = 0 at the ``STATUS`` read.
+     - Every run of ``occ_done_tb`` checks the order at the end of each
+       completed occasion
+   * - E8
+     - The order of ``OCC_DONE`` and ``BUSY`` over APB rests on the two
+       crossing paths, which the constraints bound to 1 ns each only.
+     - low
+     - The constraints stay frozen. The margin is measured on the layout
+       and given in the integration notes; this is a stated weakness.
+     - ``make event-order`` on the ECO database
+   * - E9
+     - Frozen RTL: a write whose setup phase is the first ``pclk`` edge after
+       ``presetn`` rises ends OKAY but is lost, because the registers leave
+       reset one edge later; a pending ``EVENTS`` clear is lost to
+       ``presetn``.
+     - medium
+     - No RTL change (frozen). The interface note states both, and that the
+       first write must start its setup phase at the second edge after
+       ``presetn`` rises or later.
+     - Specification only; no test drives a write at the first edge
+   * - E10
+     - The change asks for the flag in the cycle of the last beat's
+       acceptance, "when the core becomes idle"; in the RTL these are T and
+       T+1. A strobe sampled at T+1 is accepted only with ``FILT_RUN`` and
+       ``CFG_VALID``.
+     - low
+     - The flag is set at T+1, when the core returns to idle, so that a read
+       that shows the flag finds the core idle; the TREADY port takes no new
+       load. The strobe row names its conditions.
+     - ``+test=clear_edge`` (flag and ``STROBE_IGN`` at one edge)
