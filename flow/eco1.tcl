@@ -25,6 +25,32 @@ proc report_eco {stage} {
   report_worst_slack -min
 }
 
+# Worst paths through the new cells, and into the scan inputs that the
+# stitching moved
+proc report_new_paths {stage insts chain_pins} {
+  set pins {}
+  foreach inst $insts {
+    lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  }
+  foreach delay {max min} {
+    set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+    foreach endpoint $chain_pins {
+      lappend paths {*}[find_timing_paths -to $endpoint -path_delay $delay -group_path_count 1]
+    }
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set where [get_full_name [get_property $path endpoint]]
+      }
+    }
+    if {$worst ne ""} {
+      utl::info FLW 965 "$stage: worst $delay slack through the new cells [format %.2f $worst] ps at $where."
+    }
+  }
+}
+
 proc physical {inst} {
   return [regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]
 }
@@ -292,6 +318,7 @@ foreach inst [$block getInsts] {
 }
 
 set scan_nets {}
+set chain_pins {}
 foreach inst $eco_scan_flops {
   set sink [nearest_sink $inst $enable_nets SE]
   set net [$sink getNet]
@@ -328,6 +355,7 @@ foreach inst $eco_scan_flops {
   [$next findITerm SI] disconnect
   [$inst findITerm SI] connect $chain_net
   [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+  lappend chain_pins [get_pins "[$next getName]/SI"]
   dict set successor [$best getName] $inst
   dict set successor [$inst getName] $next
   lappend scan_nets $chain_net [[$inst findITerm QN] getNet]
@@ -419,12 +447,14 @@ foreach mode {func shift} {
   read_mode $mode
   extract_parasitics -for_timing {*}$extract
   report_eco "patched, $mode"
+  report_new_paths "patched, $mode" $new_insts $chain_pins
   repair_routed -rounds 3 -setup_margin 0 -skip_hold -extract_args $extract -route_args $route_args
   unset_dont_use $::env(HOLD_REPAIR_CELLS)
   repair_routed -rounds 3 -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
     -repair_args [list -skip_buffering] -extract_args $extract -route_args $route_args
   set_dont_use $::env(HOLD_REPAIR_CELLS)
   report_eco "after, $mode"
+  report_new_paths "after, $mode" $new_insts $chain_pins
 }
 
 set added 0
