@@ -3,21 +3,12 @@ import argparse
 import glob
 import gzip
 import json
-import os
 import random
 import re
 import sys
 from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
-TIE = re.compile(r"^TIE(HI|LO)")
-CLOCK_PINS = {"CLK"}
-
-
-def base_function(master):
-    """Cell function without drive strength and threshold flavor."""
-    name = re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
-    return re.sub(r"x[0-9p]+(f|DC)?$", "", name)
 
 
 def read_directions(lef_files):
