@@ -15,3 +15,19 @@ prach_fde,setup_slack_ns,0.081323
 prach_fde,synth_cells,59004
 prach_fde,timed_endpoints,74572
 prach_fde,wire_length_um,824923
+prach_fde_eco1,bench_cycles,892089
+prach_fde_eco1,bench_drain_cycles,64087
+prach_fde_eco1,bench_xform_cycles,7933
+prach_fde_eco1,cell_area_um2,12044.6
+prach_fde_eco1,core_area_um2,57521.6
+prach_fde_eco1,die_area_um2,59670.1
+prach_fde_eco1,excepted_endpoints,9864
+prach_fde_eco1,exceptions,11
+prach_fde_eco1,hold_slack_ns,0.011103
+prach_fde_eco1,max_delays_ns,1
+prach_fde_eco1,period_ns,1
+prach_fde_eco1,power_mw,67.8388
+prach_fde_eco1,setup_slack_ns,0.081323
+prach_fde_eco1,synth_cells,59064
+prach_fde_eco1,timed_endpoints,74588
+prach_fde_eco1,wire_length_um,826234
