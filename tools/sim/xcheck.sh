@@ -3,11 +3,13 @@ set -u
 cd "$(dirname "$0")/../.."
 
 targets=()
+design=design.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) targets+=(rtl) ;;
     --netlist) targets+=("$2"); shift ;;
-    *) echo "usage: tools/sim/xcheck.sh [--rtl] [--netlist FILE]"; exit 2 ;;
+    --design) design=$2; shift ;;
+    *) echo "usage: tools/sim/xcheck.sh [--design JSON] [--rtl] [--netlist FILE]"; exit 2 ;;
   esac
   shift
 done
@@ -20,7 +22,7 @@ failed=0
 for target in "${targets[@]}"; do
   if [ "$target" = rtl ]; then
     label=rtl
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
       > "$build/$label.f"
     ls tb/models/*.sv >> "$build/$label.f"
     options=()
