@@ -419,8 +419,10 @@ eco1-test-bad: eco1-src
 eco1-equiv: eco1-layout
 	$(call prove,$(ECO1)/final/$(TOP).v,$(ECO1_SYNTH)/hints,$(ECO1)/equiv,$(ECO1_RTL))
 
-eco1-equiv-bad: eco1-synth
-	! $(call prove,$(BUILD)/final/$(TOP).v,$(ECO1_SYNTH)/hints,$(ECO1)/equiv_bad,$(ECO1_RTL))
+eco1-equiv-bad: eco1-layout
+	$(PYTHON) eco/fault.py netlist $(ECO1)/final/$(TOP).v $(ECO1)/bad_netlist.v
+	! $(call prove,$(ECO1)/bad_netlist.v,$(ECO1_SYNTH)/hints,$(ECO1)/equiv_bad,$(ECO1_RTL)) > $(ECO1)/equiv_bad.txt 2>&1
+	grep -i "not equivalent\|differ" $(ECO1)/equiv_bad.txt
 
 # Margin of the order in which OCC_DONE and BUSY reach pclk, a figure for the
 # integration notes
@@ -437,7 +439,7 @@ eco1-own-checks: eco1-layout
 	status=0; \
 	$(MAKE) vt-share-final clock-report yield-report scan-shift FINAL_DEF=$(ECO1_FINAL_DEF) \
 		FINAL_ODB=$(ECO1_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO1)/final/$(TOP).v || status=1; \
-	bash tools/sim/xcheck.sh --netlist $(ECO1)/final/$(TOP).v || status=1; \
+	bash tools/sim/xcheck.sh --design eco/prach_fde_eco1.json --rtl --netlist $(ECO1_NETLIST) || status=1; \
 	$(MAKE) eco1-equiv || status=1; \
 	$(MAKE) eco1-equiv-bad || status=1; \
 	$(MAKE) unit-map FINAL_DEF=$(ECO1_FINAL_DEF) || status=1; \

@@ -24,9 +24,20 @@ FAULTS = {
                  "read_value = {28'd0, 1'b0, events_sync[2:0]};"),
 }
 
+# A copy of the ECO netlist whose new event flop loads its own output, for
+# the equivalence proof's bad input
+if len(sys.argv) == 4 and sys.argv[1] == "netlist":
+    text = open(sys.argv[2]).read()
+    old = ".D(eco1_net_u_cfg_cdc__0513_),"
+    if text.count(old) != 1:
+        sys.exit(f"fault netlist: the D pin of core_events[3] is not in {sys.argv[2]} once")
+    open(sys.argv[3], "w").write(text.replace(old, ".D(eco1_net_u_cfg_cdc_core_events_3___DFF_P__QN),"))
+    print(f"fault netlist written to {sys.argv[3]}")
+    sys.exit(0)
+
 name = sys.argv[1] if len(sys.argv) == 2 else ""
 if name not in FAULTS:
-    sys.exit(f"usage: eco/fault.py {{{','.join(FAULTS)}}}")
+    sys.exit(f"usage: eco/fault.py {{{','.join(FAULTS)}}} | netlist IN OUT")
 file_name, old, new = FAULTS[name]
 path = SOURCE + file_name
 text = open(path).read()
