@@ -155,7 +155,9 @@ The event ``OCC_DONE`` (new in release 1.4) tells software that an occasion has
 ended with its last bin sent, without watching the bin stream. The core sets it
 at the edge at which it returns to idle after the last beat of the occasion's
 last stream, that is, the first ``clk`` edge after the edge that transfers that
-beat. In rate mode 1 the last stream is stream 3. An abandoned occasion and a
+beat. An occasion keeps the rate mode that held at its strobe until its last
+bin is sent, so in an occasion of rate mode 1 the last stream is stream 3
+whatever ``MODE`` does later. An abandoned occasion and a
 core reset never set it, and ``OCC_DONE`` reads 0 after every core reset.
 
 Bin stream

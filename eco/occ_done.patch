@@ -193,13 +193,14 @@ diff -ruN a/rtl/prach_fde.sv b/rtl/prach_fde.sv
 diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 --- a/tb/occ_done_tb.sv
 +++ b/tb/occ_done_tb.sv
-@@ -0,0 +1,851 @@
+@@ -0,0 +1,1006 @@
 +`timescale 1ns/1ps
 +
 +module occ_done_tb;
 +
 +  // REGISTER MAP
 +  localparam logic [11:0] REG_CTRL       = 12'h004;
++  localparam logic [11:0] REG_CAP_OFFSET = 12'h008;
 +  localparam logic [11:0] REG_STATUS     = 12'h010;
 +  localparam logic [11:0] REG_EVENTS     = 12'h014;
 +  localparam logic [11:0] REG_NCO_FREQ   = 12'h020;
@@ -233,6 +234,9 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +  localparam real   RESET_NS          = 40.3;
 +  localparam int    CLEAR_SWEEP_FIRST = -8;
 +  localparam int    CLEAR_SWEEP_LAST  = 160;
++  localparam int    STALL_CYCLES      = 50;
++  localparam int    LONG_STALL_CYCLES = 20000;
++  localparam real   TRANSIT_DELAY_NS  = 0.2;
 +  localparam longint OCCASION_CYCLES  = 1300000;
 +
 +  // CLOCKS, RESETS AND PINS
@@ -414,6 +418,8 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +  int     ready_percent = 100;
 +  longint release_edge = -1;
 +  longint last_transfer_edge = -1;
++  int     stall_cycles = 0;
++  longint stall_end = -1;
 +  bit     held_before = 1'b0;
 +  logic [80:0] held_payload = '0;
 +
@@ -423,11 +429,15 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +    bins_expected = 1'b1;
 +  endfunction
 +
-+  // The last beat of every occasion is held until the test releases it.
++  // The last beat of every occasion is held until the test releases it. With
++  // stall_cycles set, TREADY also drops from the edge after each other stream's
++  // last beat, so the next stream's first reads land with TVALID low.
 +  always @(negedge clk) begin
 +    if (cycle == release_edge)
 +      m_axis_bin_tready <= 1'b1;
 +    else if (bins_expected && bins_seen == bins_streams * BEATS_PER_STREAM - 1)
++      m_axis_bin_tready <= 1'b0;
++    else if (cycle < stall_end)
 +      m_axis_bin_tready <= 1'b0;
 +    else if (ready_percent < 100)
 +      m_axis_bin_tready <= $urandom_range(99) < ready_percent;
@@ -455,6 +465,8 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +                       beat));
 +      bins_seen++;
 +      last_transfer_edge = cycle;
++      if (stall_cycles > 0 && beat == BEATS_PER_STREAM - 1 && stream < bins_streams - 1)
++        stall_end = cycle + 1 + stall_cycles;
 +      if (bins_seen == bins_streams * BEATS_PER_STREAM)
 +        bins_expected = 1'b0;
 +    end
@@ -471,6 +483,61 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +            m_axis_bin_tdata} !== '0)
 +      fail("bin stream outputs not low during a core reset");
 +    rst_n_at_edge <= rst_n;
++  end
++
++  // TRANSIT BUS
++  // Words change every cycle, 0.2 ns after the rising edge (inside the 550 ps
++  // input budget), so a stage clocked on the wrong edge passes a word one cycle
++  // early. Valid is high three cycles in four.
++  bit           transit_on = 1'b0;
++  logic [63:0]  transit_state = 64'h9E37_79B9_7F4A_7C15;
++  logic [255:0] transit_data [2];
++  logic         transit_valid [2];
++  logic [255:0] transit_held;
++  bit           transit_loaded = 1'b0;
++  int           transit_edges = 0;
++
++  function automatic logic [63:0] xorshift(input logic [63:0] value);
++    value ^= value << 13;
++    value ^= value >> 7;
++    value ^= value << 17;
++    return value;
++  endfunction
++
++  always @(posedge clk) begin
++    if (transit_on || txp_in_valid) begin
++      #(TRANSIT_DELAY_NS);
++      for (int part = 0; part < 4; part++) begin
++        transit_state = xorshift(transit_state);
++        txp_in_data[64 * part +: 64] = transit_state;
++      end
++      txp_in_valid = transit_on && transit_state[1:0] != 2'b00;
++    end
++  end
++
++  // Output against the input two edges before, in every cycle. Data seen with
++  // valid low must be the last word delivered.
++  always @(posedge clk) begin
++    if (transit_edges == 2) begin
++      if (txp_out_valid !== transit_valid[1])
++        fail($sformatf("transit valid %b, sent %b two cycles before", txp_out_valid,
++                       transit_valid[1]));
++      else if (transit_valid[1] && txp_out_data !== transit_data[1])
++        fail($sformatf("transit data %h, sent %h two cycles before", txp_out_data,
++                       transit_data[1]));
++      else if (!transit_valid[1] && transit_loaded && txp_out_data !== transit_held)
++        fail("transit data changed with valid low");
++      if (transit_valid[1]) begin
++        transit_held = transit_data[1];
++        transit_loaded = 1'b1;
++      end
++    end else begin
++      transit_edges++;
++    end
++    transit_data[1] = transit_data[0];
++    transit_valid[1] = transit_valid[0];
++    transit_data[0] = txp_in_data;
++    transit_valid[0] = txp_in_valid;
 +  end
 +
 +  // APB MASTER
@@ -648,6 +715,28 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +    reads_after_reset(core, done_kept, what);
 +  endtask
 +
++  // rst_n rises a quarter period after an edge, so the first edge after it is
++  // the current cycle. The core leaves reset at the second edge, and its first
++  // copy of the configuration comes tens of cycles later.
++  task automatic strobe_after_core_reset(input int edge_number, input logic [3:0] events,
++                                         input string what);
++    rst_n = 1'b0;
++    #(RESET_NS);
++    @(posedge clk);
++    #(period_ns / 4.0);
++    rst_n = 1'b1;
++    strobe_edge = cycle + edge_number - 1;
++    wait_status((32'h1 << STATUS_CORE_RST) | (32'h1 << STATUS_CFG_VALID)
++                | (32'h1 << STATUS_CFG_PENDING),
++                32'h1 << STATUS_CFG_VALID, "the copy after the core reset");
++    expect_status(32'h1 << STATUS_BUSY, 32'h0, what);
++    expect_events(events, what);
++    if (events != EVENTS_NONE) begin
++      clear_events(events);
++      expect_events(EVENTS_NONE, {what, ", cleared"});
++    end
++  endtask
++
 +  task automatic power_up();
 +    rst_n = 1'b0;
 +    presetn = 1'b0;
@@ -739,6 +828,23 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +    if (bins_expected || last_transfer_edge != edge_index)
 +      fail($sformatf("%s: last beat taken at edge %0d, expected edge %0d (%0d of %0d beats)", what,
 +                     last_transfer_edge, edge_index, bins_seen, bins_streams * BEATS_PER_STREAM));
++  endtask
++
++  // Until the last beat is offered, the flag must stay clear and the core busy.
++  task automatic watch_to_last_offered(input string what);
++    logic [31:0] events;
++    logic [31:0] status;
++    int          last;
++    last = bins_streams * BEATS_PER_STREAM - 1;
++    while (!(bins_seen == last && m_axis_bin_tvalid === 1'b1 && m_axis_bin_tready === 1'b0)) begin
++      read_register(REG_EVENTS, events);
++      read_register(REG_STATUS, status, 1'b1);
++      if (events[EVENT_OCC_DONE] || !status[STATUS_BUSY]) begin
++        fail($sformatf("%s: EVENTS %04b, STATUS %05b after %0d of %0d beats", what, events[3:0],
++                       status[4:0], bins_seen, last + 1));
++        finish_run();
++      end
++    end
 +  endtask
 +
 +  // ORDER OF BUSY AND OCC_DONE
@@ -862,11 +968,30 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +    $display("clear lands %0d clk edges after the EVENTS write's pclk edge", first_set + 1);
 +  endtask
 +
++  // CONFIGURATION COPY
++  // The acknowledge needs two pclk edges to come back, so the transfer right
++  // after a write still sees the copy it started.
++  task automatic expect_pending_after(input logic [11:0] address, input logic [31:0] data,
++                                      input bit pending, input string what);
++    logic [31:0] status;
++    write_register(address, data);
++    read_register(REG_STATUS, status, 1'b1);
++    if (status[STATUS_CFG_PENDING] !== pending)
++      fail($sformatf("%s: CFG_PENDING reads %b right after the write, expected %b", what,
++                     status[STATUS_CFG_PENDING], pending));
++  endtask
++
 +  // TESTS
 +  task automatic test_back2back();
 +    watchdog_cycles = 2 * OCCASION_CYCLES + 200000;
++    stall_cycles = STALL_CYCLES;
 +    enable_filters(0);
 +    start_occasion(EVENTS_NONE, "first occasion");
++
++    // Two transforms' time with TREADY low in stream 0, so the engine gets
++    // ahead and the next streams start inside the stalls at their boundaries
++    wait_bins(BEATS_PER_STREAM / 2);
++    stall_end = cycle + LONG_STALL_CYCLES;
 +    wait_last_offered(EVENTS_NONE, "first occasion");
 +    release_with_order_check(1'b1, "first occasion");
 +
@@ -884,13 +1009,35 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +    expect_status((32'h1 << STATUS_BUSY) | (32'h1 << STATUS_FILT_RUN), 32'h1 << STATUS_BUSY,
 +                  "FILT_EN cleared in the output");
 +    expect_events(EVENTS_NONE, "FILT_EN cleared in the output");
++
++    // Filters on again in rate mode 1 while the occasion still sends 8 streams
++    source_streams_next = streams_of(1);
++    mode = 1;
++    write_register(REG_CTRL, 32'h3);
++    wait_copied();
++    watch_to_last_offered("second occasion, rate mode 1 enabled");
 +    wait_last_offered(EVENTS_NONE, "second occasion");
 +    release_with_order_check(1'b0, "second occasion");
 +    expect_events(EVENTS_DONE, "after the second occasion");
 +  endtask
 +
 +  task automatic test_mode1();
++    logic [31:0] data;
 +    watchdog_cycles = OCCASION_CYCLES + 300000;
++
++    // Writes that start a copy and writes that do not
++    wait_copied();
++    expect_pending_after(REG_CAP_OFFSET, 32'd40, 1'b1, "CAP_OFFSET");
++    wait_copied();
++    read_register(REG_CAP_OFFSET, data);
++    if (data !== 32'd40)
++      fail($sformatf("CAP_OFFSET reads %08h after writing 40", data));
++    expect_pending_after(REG_CAP_OFFSET, 32'd0, 1'b1, "CAP_OFFSET back to 0");
++    wait_copied();
++    expect_pending_after(REG_MEM_ADDR, {20'd0, 4'(MACRO_TWIDDLE), 8'd5}, 1'b0, "MEM_ADDR");
++    expect_pending_after(REG_MEM_DATA, 32'h1234_5678, 1'b0, "MEM_DATA0");
++    expect_pending_after(REG_MEM_DATA + 12'd12, 32'h9ABC_DEF0, 1'b0, "MEM_DATA3");
++    expect_status(32'h1 << STATUS_CFG_PENDING, 32'h0, "after the memory register writes");
 +
 +    // Abandoned while armed
 +    enable_filters(1);
@@ -951,6 +1098,14 @@ diff -ruN a/tb/occ_done_tb.sv b/tb/occ_done_tb.sv
 +    longint taken;
 +    watchdog_cycles = 2 * OCCASION_CYCLES + 200000;
 +    enable_filters(0);
++
++    // Strobes in the first edges after a core reset, with transit traffic
++    transit_on = 1'b1;
++    strobe_after_core_reset(1, EVENTS_NONE, "strobe at the first edge after rst_n");
++    strobe_after_core_reset(2, EVENTS_NONE, "strobe at the second edge after rst_n");
++    strobe_after_core_reset(3, EVENTS_IGNORED, "strobe at the third edge after rst_n");
++    transit_on = 1'b0;
++    wait_ready_to_strobe();
 +
 +    // Core reset in mid-occasion
 +    start_occasion(EVENTS_NONE, "capture");
