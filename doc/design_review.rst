@@ -443,7 +443,7 @@ T+1.
      - The interface note splits the case: abandoned while armed or
        capturing, bins sent and the flag set while transforming or sending;
        the Resets table says the same.
-     - ``+test=back2back`` (``presetn`` while capturing and while sending)
+     - ``+test=mode1`` (``presetn`` while capturing and while sending)
    * - E2
      - Three new scan flops change the chain lengths and the inversion that
        the integration notes give: the ``pclk`` chain and one ``clk`` chain

@@ -6,9 +6,11 @@ block of 307.8 x 193.86 um with its own clock pins, its own APB slave and its
 own power pins on M9. Ports and registers are given in the interface note, the
 floorplan and pin order in the note on floorplan, clocking and power.
 
-Figures here come from release 1.3 (one ``make signoff`` from a clean
-checkout of commit ``b4f9133``, run record *Release 1.3*) unless a row names
-another run. The hand-off views and their checks are those of the same run.
+Figures here come from release 1.4, release 1.3's routed database with ECO 1
+(one ``make signoff`` from a clean checkout of commit ``cd2cd17``, run record
+*Release 1.4*), unless a row names another run. The hand-off views and their
+checks are those of the same run (``make handoff``); release 1.3's views are
+still built by ``make handoff-r13``.
 
 Placement of the copies
 -----------------------
@@ -152,12 +154,30 @@ Resets
 for at least 40 ns (four ``pclk`` cycles), and ``clk`` and ``pclk`` must run
 during the reset. Either can be given alone, or both together, and the effect
 of each is given in the interface note, section Resets. After power up both
-are released, and software waits for ``STATUS.CFG_VALID``.
+are released, and software waits for ``STATUS.CFG_VALID``. The APB registers
+leave reset at the second ``pclk`` edge after ``presetn`` rises, so the first
+write must start its setup phase at that edge or later; an earlier one ends
+OKAY but is lost (interface note, Resets).
 
 Inside the block each reset reaches every register within 1 ns of the pin.
 The models carry setup and hold arcs on both pins against both clocks, which
 count the clock latency and do not stand for that bound. The chip treats both
 pins as asynchronous inputs.
+
+Occasion done
+-------------
+
+From release 1.4 software can wait for ``EVENTS.OCC_DONE`` instead of
+watching the bin stream. The flag rises in the core one ``clk`` cycle before
+``STATUS.BUSY`` falls, and the two cross into ``pclk`` by separate
+synchronizers, whose paths the constraints bound to 1 ns each. On the
+release 1.4 layout (the ECO's database of the development build, identical
+to the release run's DEF) the event reaches its first synchronizer stage 5.5 ps
+later than ``BUSY`` reaches its own at SS, and 3.1 ps later at FF, each
+against its stage's clock, so the order holds with 994.5 and 996.9 ps to
+spare (``make event-order``, own extraction). Software that reads ``BUSY`` =
+0 and ``CFG_PENDING`` = 0 after an occasion whose last bin was sent then
+reads ``OCC_DONE`` = 1.
 
 Port budgets
 ------------
@@ -205,10 +225,10 @@ With that derate the difference between a model and flat timing of the
 routed block is below 1 ps at any port, but for setup at ``m_axis_bin_tready``
 in shift mode at FF, where the model is 2.21 ps more pessimistic than flat
 timing (release 1.2: 3.50 ps at SS and 6.11 ps at FF). The table gives the
-views of release 1.3, written and checked by ``make handoff`` in the release
+views of release 1.4, written and checked by ``make handoff`` in the release
 run:
 
-.. list-table:: Model slack less flat slack, worst and least, ps (release 1.3)
+.. list-table:: Model slack less flat slack, worst and least, ps (release 1.4)
    :header-rows: 1
 
    * - Mode, corner
@@ -217,25 +237,25 @@ run:
      - Clock to output, late
      - Clock to output, early
    * - func, SS
-     - +0.01, -0.01
+     - +0.01, -0.05
      - +0.01, 0.00
-     - +0.49, -0.66
-     - -0.01, -0.48
+     - +0.49, -0.67
+     - -0.02, -0.49
    * - func, FF
-     - +0.01, -0.01
-     - 0.00, -0.01
-     - +0.13, -0.31
-     - -0.01, -0.31
+     - +0.01, -0.07
+     - 0.00, 0.00
+     - +0.13, -0.30
+     - -0.01, -0.30
    * - shift, SS
-     - +0.01, -0.02
-     - +0.01, 0.00
-     - +0.49, -0.66
-     - -0.01, -0.48
+     - +0.01, -0.05
+     - 0.00, 0.00
+     - +0.49, -0.67
+     - -0.02, -0.49
    * - shift, FF
      - +0.01, -2.21
      - 0.00, 0.00
-     - +0.14, -0.31
-     - -0.01, -0.31
+     - +0.13, -0.30
+     - -0.01, -0.30
 
 The memories (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``)
 have one timing view, typical at 0.7 V and 25 C, which the block reads at SS
@@ -326,17 +346,23 @@ Sixteen chains shift at 100 MHz with ``scan_en`` and ``scan_mode`` high.
      - Flops
    * - 0
      - ``pclk``
-     - 760
+     - 762
    * - 1
      - ``clk``
      - 1,076
-   * - 2 to 15
+   * - 8
+     - ``clk``
+     - 1,078
+   * - 2 to 7, 9 to 15
      - ``clk``
      - 1,077 each
 
-The scan flops invert, so a chain with an even number of them (0 and 1)
-gives its input back unchanged, and chains 2 to 15 give it back inverted, 760,
-1,076 or 1,077 cycles later (``make scan-shift``). From release 1.2 the flow
+The scan flops invert, so a chain with an even number of them (0, 1 and 8)
+gives its input back unchanged, and the other chains give it back inverted,
+as many cycles later as the chain has flops (``make scan-shift``). Release 1.4
+added two flops to chain 0 and one to chain 8 with ECO 1, so chain 8 no
+longer inverts (release 1.3: 760 flops in chain 0 and 1,077 inverting in
+chain 8, run record *ECO 1*). From release 1.2 the flow
 re-orders each chain after the clock tree by leaf net; a chain keeps its
 flops, its length and its last flop, and ``make scan-shift`` shifts every
 chain of the release netlist. The reset and signal synchronizer flops are on no chain. In
@@ -350,7 +376,7 @@ the clock gates, because the timer passes no edge through a gate whose test
 enable is held high. A flat analysis of shift mode with ``scan_en`` held at
 the pin leaves the registers behind the clock gates untimed. The block's
 scan-enable tree is built for the slow corner's slew limit, and no SE pin is
-over it in release 1.3.
+over it in release 1.4 (sign-off ``electrical``).
 
 Software sequence
 -----------------
@@ -363,6 +389,8 @@ After power up:
 3. Write ``NCO_FREQ``, ``CAP_OFFSET``, ``START_BIN``, then ``CTRL`` with
    ``FILT_EN`` and the rate mode and format.
 4. Wait for ``STATUS.FILT_RUN``, then give the occasion strobes.
+5. From release 1.4, after each occasion wait for ``EVENTS.OCC_DONE`` and
+   write 8 to ``EVENTS`` to clear it before the next strobe.
 
 The twiddles and the histories survive both resets. After ``rst_n`` alone the
 configuration is copied into the core again by itself.

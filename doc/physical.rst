@@ -803,6 +803,19 @@ write-data input where the ECO had read +5.7 ps (run record *Release 1.2*). Shif
 clocks and the tester's port budgets. The ECO's database replaces the routed
 one ahead of the finishing stage.
 
+Functional ECOs
+---------------
+
+Release 1.4 is release 1.3's final database with ECO 1, the occasion-done
+event, and nothing of the layout above changes with it. The stage
+(``flow/eco1.tcl``, ``make eco1-layout``) copies the cones of the changed
+registers from a synthesis of the patched RTL into a copy of that database,
+places the new cells with every other cell locked, where fillers and decaps
+give way in a window of 3 by 0.6 um round each, and hangs each new flop on
+the nearest ungated leaf net of its clock, so that the tree keeps its levels
+and its buffers. Only the nets that the change touched are routed again and
+may be repaired. The record is ``runs/eco1.rst``.
+
 Fill and decap
 --------------
 

@@ -390,6 +390,159 @@ second changes only what the interface leaves open:
        Memory access). No status bit or later read can tell the two apart,
        so the bench accepts the old or the new word after such a write
 
+Occasion-done test (ECO 1)
+--------------------------
+
+ECO 1 adds the event ``OCC_DONE`` as a patch in ``eco/``, and the patch adds
+its test, ``occ_done_tb``, a second bench of the same top that drives the
+block through its ports alone. The locked bench runs unchanged on the patched
+RTL. The test is the patched configuration's extra bench, so the sign-off's
+coverage and mutant checks count it, and ``make eco1-test`` runs it in the
+team's simulator (``make test`` runs both). Every run reads ``EVENTS`` and
+``STATUS`` in the first ``pclk`` cycle after each reset, power up included,
+and checks the order of ``BUSY`` and ``OCC_DONE`` at the end of every
+occasion whose last bin was sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``+test=back2back``
+     - One occasion, the flag 0 while stream 7's last beat is held and 1
+       after; a strobe one edge after the last transfer, accepted with no
+       ``STROBE_IGN``; a clear between the occasions; ``FILT_EN`` cleared
+       after the second occasion's first bin and set again with MODE = 1,
+       all 3,360 beats still sent and the flag set; TREADY stalls of 20,000
+       cycles in stream 0 and of 50 cycles at each stream boundary
+   * - ``+test=mode1``
+     - Occasions abandoned by clearing ``FILT_EN`` while armed and while
+       capturing, and by ``presetn`` while capturing; a rate mode 1
+       occasion with ``presetn`` after its first bin, the flag set after
+       stream 3; ``presetn`` keeps a set flag and a core reset clears it;
+       ``CFG_PENDING`` after a ``CAP_OFFSET`` write alone and after memory
+       register writes
+   * - ``+test=core_reset``
+     - A core reset while capturing, and one whose first edge is the last
+       beat's transfer edge: the sink has the beat, the flag reads 0, and the
+       next occasion sets it again; strobes at the first three edges after a
+       core reset; transit traffic driven 0.2 ns after the edge
+   * - ``+test=clear_edge``, ``+offset`` -1, 0 and 1
+     - The clear's landing edge found during capture by sweeping a strobe
+       against an ``EVENTS`` write of bits 0 and 3 (it lands 12 ``clk``
+       edges after the write's ``pclk`` edge), then the last beat released so
+       that the flag is set one edge before, at, or one edge after the clear,
+       with a strobe at the last beat's edge; ``OCC_DONE`` and
+       ``STROBE_IGN`` must end equal, 0, 1 and 1
+
+The six runs take about 21 s in Verilator and 6 s in the team's simulator.
+On the frozen RTL every run fails (``make eco1-test-bad``). Ten faults put
+into copies of the patched RTL while the test was written (clear wins over
+set, the flag one or 30 cycles late, the flag on any stream, the last stream
+fixed at 7, an abandoned occasion setting it, a core reset keeping it,
+``presetn`` clearing it, bit 3 not cleared, a strobe one edge after the last
+beat refused) each failed at least one run; the one-cycle-late flag fails
+only the offset -1 run and the clear that wins only the offset 0 run.
+
+Mutants of the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the patched RTL, with the occasion-done test counted, the release draw
+catches 30 of 30 overall and 18 of 20 in control logic, with the same two
+survivors as before (run record *Release 1.4*). Neither that draw nor four
+further draws (``--seed`` 2 to 5, run while working) put a mutant into the
+new logic, about 25 changed lines of 4,617. The new logic is therefore
+held by five planted faults in the sign-off's ``faults`` check (a flag on any
+stream, a clear that wins, a core reset that keeps the flag, bit 3 not
+cleared, bit 3 not read; ``eco/fault.py``), each of which fails the
+occasion-done test.
+
+The four further draws passed the bars (96.7/85.0, 90.0/100, 90.0/95.0 and
+93.3/95.0% by the locked bench alone) and left 14 survivors in the frozen
+logic. Each was simulated in lockstep against the unmutated RTL on the
+occasion-done test's stimulus, and the unit benches were run on copies with
+the mutation made by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, mutant
+     - Seen at the ports
+     - Reason, or the sequence that shows it
+   * - 2, 32: ``bin_out`` free slot ignores ``!tvalid``
+     - yes
+     - TREADY low for four or more edges from the edge where a stream's first
+       beat lands loses that beat
+   * - 2, 92: ``four_streams`` loaded every cycle
+     - yes
+     - FILT_EN cleared during output and set again with MODE = 1 sends 4
+       streams in place of 8
+   * - 2, 96: ``bank_ce[7]`` stuck at 1
+     - no
+     - the repeated access is the last one again; its write stores the same
+       word and its read data is never selected
+   * - 2, 106: ``cap_done`` with ``stage2_valid`` inverted
+     - timing only
+     - every occasion's bins come 3 cycles early, with the same values
+   * - 3, 12: ``u_reset_core.stage`` without reset
+     - yes
+     - the core leaves reset one edge early; a strobe at the second edge
+       after ``rst_n`` rises then sets ``STROBE_IGN``
+   * - 3, 15: ``late_differences`` bit 60 inverted
+     - no
+     - the bit is inverted on write and on read alike at one butterfly, and
+       stale data are flushed before use
+   * - 3, 28 and 5, 93: conflict terms of stages 2 and 3 in ``capture``
+     - no
+     - the capture queue holds an entry for one cycle at most, 16 cycles
+       after the last sample left the pipeline
+   * - 4, 8: bit 11 of a butterfly difference stuck at 1
+     - no
+     - bits 13 to 0 are shifted out and cannot carry
+   * - 4, 12: forward queue index not cleared by a flush
+     - yes
+     - FILT_EN off and on before a strobe gives different bins, which only a
+       case with model bins after a restart can check
+   * - 4, 23: clock inverted at the transit bus's first gate
+     - yes
+     - transit data driven 0.2 ns after the edge comes out one cycle early
+   * - 4, 101: ``CAP_OFFSET`` decode of the copy request inverted
+     - yes
+     - a ``CAP_OFFSET`` write alone starts no copy (``CFG_PENDING`` stays 0)
+       and the occasion takes the old offset
+   * - 5, 27: ``debug_done`` reset to 1
+     - no
+     - the spurious acknowledge after a core reset finds no access in flight
+   * - 5, 31: class test of lane 1's I stuck at 0
+     - yes, crafted input
+     - only a tone whose large values fall in lane 1's I alone, at two phases
+       of sixteen, changes a bin
+
+The occasion-done test was then extended, from the specification, for the
+five of these that its stimulus can reach: a 20,000-cycle TREADY stall in
+stream 0 and a 50-cycle one after each stream's last beat (2, 32), MODE set
+to 1 with the filters enabled again during the second occasion's output,
+which must still send eight streams (2, 92), a strobe at the first, second
+and third edge after a core reset, giving ``EVENTS`` 0000, 0000 and 0001
+(3, 12), transit traffic driven 0.2 ns after each edge across those resets,
+checked in every cycle of every run (4, 23), and ``CFG_PENDING`` read right
+after a ``CAP_OFFSET`` write alone and after ``MEM_ADDR`` and ``MEM_DATA``
+writes (4, 101). Each addition fails its mutant in the mutated netlist of its
+draw and passes with no mutant selected. Draws 2 to 4 run again with the extended test, while working, left 96 and
+106 (draw 2), 15 and 28 (draw 3) and 8 and 12 (draw 4), so all five are
+caught. Mutants 2, 106 (the
+specification fixes no capture latency to the cycle), 4, 12 (only model bins
+after a filter restart show it, and the locked bench has no such case) and
+5, 31 (only a crafted tone shows it) stay survivors, with the six that no
+input reaches.
+
+Not covered by this test: a clear lost to ``presetn`` before its copy, a
+write in the first ``pclk`` cycle after ``presetn`` (interface note, Resets),
+formats 1 and 2, and an order of ``BUSY`` and ``OCC_DONE`` reversed for one
+``pclk`` cycle only, because the bench's reads are at least 20 ns apart.
+The clear's latency is measured through ``STROBE_IGN`` and its set-wins rule,
+so only a difference between bits 0 and 3 is seen there.
+
 Open failures
 -------------
 
