@@ -68,3 +68,4 @@ release_1_3_bars,signoff run --release on the release 1.3 build (SIGNOFF PASS),g
 eco1_dev_a,ECO 1 first stage on release 1.3's database (sign-off parasitics and electrical failed: new flops named without escaped brackets; port nets reused ahead of their input buffers),gds,,,,0,,57522,
 eco1_dev_b,ECO 1 stage of cd2cd17 on release 1.3's database (sign-off: every check passed but record; no row for the ECO yet),gds,81.3,0,11.1,0,0,57522,70831
 release_1_4,make signoff of cd2cd17 from a clean checkout: release 1.3 and ECO 1 both SIGNOFF PASS; own unit map failed on both; the ECO's four-state check on the routed netlist failed on scan_out (mended in c5c83fd),gds,81.3,0,11.1,0,0,57522,70831
+release_1_4_bars,signoff run --release of prach_fde_eco1 on the release 1.4 build (SIGNOFF PASS; faults 5 of 5; record 18 of 18),gds,81.3,0,11.1,0,0,57522,70831
