@@ -461,7 +461,7 @@ T+1.
      - medium
      - The stage takes only leaf nets that a tree buffer drives with no gate
        between it and the clock port.
-     - ECO log FLW-958; sign-off ``equiv`` and the eqcheck proof of the ECO
+     - ECO log FLW-958; sign-off ``equiv`` and the equivalence checker's proof of the ECO
        netlist; the bench runs on the ECO netlist (sign-off ``gatesim``)
    * - E4
      - New sinks on existing nets (the reused cone terms, clock leaves, scan

@@ -60,7 +60,7 @@ It stops at every net whose values a net of the database also carries, as
 long as that function is true for 2 to 98% of the patterns; a rarely true
 term, such as a 10-bit address decode, looks like any other over random
 patterns, so its cone is copied instead. An input port's net is taken behind
-its input buffer. The eqcheck proof of the ECO netlist against the patched
+its input buffer. The equivalence checker's proof of the ECO netlist against the patched
 RTL, and the sign-off's ``equiv`` and ``rtl`` checks, confirm every reuse.
 
 .. list-table:: What the stage changed (ECO log, FLW-951 to FLW-964)
@@ -303,7 +303,7 @@ Failed or not checked
   an inconclusive verdict instead of a difference; both were mended after it
   (run record *Release 1.4*, Own checks).
 - The cone search rests on random patterns for the choice of reused nets;
-  only the proofs (eqcheck, sign-off ``equiv`` and ``rtl``) show that the
+  only the proofs (the equivalence checker, sign-off ``equiv`` and ``rtl``) show that the
   reuse is right.
 - The order of ``BUSY`` and ``OCC_DONE`` over APB rests on the measured
   crossing paths, not on a constraint (``make event-order``).

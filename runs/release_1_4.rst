@@ -102,7 +102,7 @@ through every chain, the four-state check and the floorplan check passed,
 with release 1.3's figures. On the ECO's database the SLVT share, the clock
 report, the yield report and the scan shift passed (the figures above), and
 ``make eco1-equiv`` proved the ECO netlist equal to the patched RTL
-(eqcheck: EQUIVALENT, exit 0). The unit map failed on both databases, with
+(the equivalence checker: EQUIVALENT, exit 0). The unit map failed on both databases, with
 release 1.3's shares (13.1 to 88.6%; on the ECO's database the APB
 registers and the configuration copy count their new cells, 68.8 and 46.1%).
 
@@ -116,7 +116,7 @@ the run:
   ``c5c83fd`` the ECO's check runs on the patched RTL and its synthesized
   netlist; it passes with both seeds on files identical to this run's.
 - The equivalence proof's bad input was release 1.3's netlist, for which
-  eqcheck gave no verdict (INCONCLUSIVE, exit 2: the five new registers have
+  the equivalence checker gave no verdict (INCONCLUSIVE, exit 2: the five new registers have
   no partner). From ``c5c83fd`` it is the ECO netlist with the new event flop
   fed from its own output, which the proof finds NOT-EQUIVALENT at
   ``apb_rdata[3]`` (exit 1), again on this run's netlist.

@@ -71,7 +71,7 @@ on their typical-only timing and power views and are estimates.
 | ECO 1 | at most 150 cells added, no start cell moved, at most 500 nets rerouted | 40 added, 0 moved, 143 rerouted | sign-off `frozen`, `goals` |
 | DRC, LVS | no class beyond a stock block's | 0 violations in the 124 of 620 windows of the release draw (release 1.3: five draws, 293 windows); metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
 | Verification | bench, coverage, mutants | the locked bench's 6 runs and the occasion-done test's 6 runs pass on the patched RTL, the locked bench's on both netlists; 100% lines and branches by the locked bench alone; 30 of 30 and 18 of 20 mutants | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Equivalence | ECO netlist against the patched RTL | proved by eqcheck, and by the sign-off's `equiv` and `rtl` | `make eco1-equiv` |
+| Equivalence | ECO netlist against the patched RTL | proved by the equivalence checker, and by the sign-off's `equiv` and `rtl` | `make eco1-equiv` |
 | Global routing | no overflow before detailed routing | 0 edges over capacity in release 1.3's flow; the ECO's incremental routing ends with 0 violations | flow log, `runs/eco1.rst` |
 
 ## Open items
