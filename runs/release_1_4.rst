@@ -151,6 +151,14 @@ The release bars count the locked bench alone for coverage and mutants:
 100% of lines and branches, 30 of 30 and 18 of 20 mutants, with survivors 93
 and 110 as in release 1.3.
 
+Landing check
+-------------
+
+``.ci/run`` on a clean clone of ``e6fe687`` with an empty home folder ran
+``make test``, the ECO's lock, design and bench checks and the occasion-done
+test included, and exited 0 after 18 minutes, beside the ``--release`` run.
+The commits after ``e6fe687`` change documents and records only.
+
 Not run or not met
 ------------------
 

@@ -122,7 +122,8 @@ checks, each of which must fail. For ECO 1 it then patches a copy of the
 sources, runs the sign-off's lock, design and bench checks on the ECO's
 configuration (the locked bench on the patched RTL), and the occasion-done
 test on the patched RTL and on the frozen RTL, where it must fail. It takes
-about 20 minutes.
+about 20 minutes (18 minutes for `.ci/run` on a clean clone of `e6fe687` with
+an empty home folder, beside another sign-off run).
 
 `make signoff` builds every stage of release 1.3 to GDS and its hand-off
 views from a clean checkout, runs the whole sign-off on
