@@ -84,6 +84,13 @@ checks ``OCC_DONE`` over APB in these cases:
   registers at the end of every occasion whose last bin was sent with no clear
   pending.
 
+Five survivors of further mutant draws on the frozen logic added a TREADY
+stall at a stream boundary, MODE changed during output, strobes at the first
+three edges after a core reset, transit traffic driven just after the edge
+and ``CFG_PENDING`` after single register writes. ``fault.py`` plants five
+faults of the new logic in the patched copy for the sign-off's faults check,
+and writes the equivalence proof's bad netlist.
+
 ECO stage
 ---------
 
