@@ -24,7 +24,7 @@ module apb_regs #(
   output logic [15:0]      cfg_cap_offset,
   output logic [10:0]      cfg_start_bin,
   output logic [7:0][31:0] cfg_nco_freq,
-  output logic [2:0]       cfg_event_clear,
+  output logic [3:0]       cfg_event_clear,
   input  logic             cfg_ack,
 
   // MEMORY ACCESS
@@ -41,7 +41,7 @@ module apb_regs #(
   input  logic             core_busy,
   input  logic             core_filt_run,
   input  logic             core_cfg_valid,
-  input  logic [2:0]       core_events
+  input  logic [3:0]       core_events
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5052_4631;
@@ -69,7 +69,7 @@ module apb_regs #(
   logic [15:0]      cap_offset;
   logic [10:0]      start_bin;
   logic [7:0][31:0] nco_freq;
-  logic [2:0]       event_clear;
+  logic [3:0]       event_clear;
   logic [3:0][31:0] mem_data;
 
   // HANDSHAKE STATE
@@ -84,7 +84,7 @@ module apb_regs #(
   logic             busy_sync;
   logic             filt_run_sync;
   logic             cfg_valid_sync;
-  logic [2:0]       events_sync;
+  logic [3:0]       events_sync;
 
   // RESPONSE
   logic [31:0]      rdata_reg;
@@ -105,10 +105,11 @@ module apb_regs #(
   logic [31:0]      read_value;
 
   // SYNCHRONIZERS
-  sync_cell #(.WIDTH(8)) u_sync (
+  // The occasion-done event takes the top stage, so the other stages keep their places.
+  sync_cell #(.WIDTH(9)) u_sync (
     .clk (pclk),
-    .d   ({cfg_ack, mem_ack, core_busy, core_filt_run, core_cfg_valid, core_events}),
-    .q   ({cfg_ack_sync, mem_ack_sync, busy_sync, filt_run_sync, cfg_valid_sync, events_sync})
+    .d   ({core_events[3], cfg_ack, mem_ack, core_busy, core_filt_run, core_cfg_valid, core_events[2:0]}),
+    .q   ({events_sync[3], cfg_ack_sync, mem_ack_sync, busy_sync, filt_run_sync, cfg_valid_sync, events_sync[2:0]})
   );
 
   // ADDRESS DECODE
@@ -142,7 +143,7 @@ module apb_regs #(
         read_value = {27'd0, cfg_valid_sync, filt_run_sync, cfg_pending, core_rst, busy_sync};
       end
       WORD_EVENTS: begin
-        read_value = {29'd0, events_sync};
+        read_value = {28'd0, events_sync};
       end
       WORD_CAPS: begin
         read_only = 1'b1;
@@ -301,7 +302,7 @@ module apb_regs #(
     if (prst)
       event_clear <= '0;
     else if (copy_start || (write_done && word == WORD_EVENTS))
-      event_clear <= (copy_start ? 3'd0 : event_clear) | (write_done && word == WORD_EVENTS ? apb_wdata[2:0] : 3'd0);
+      event_clear <= (copy_start ? 4'd0 : event_clear) | (write_done && word == WORD_EVENTS ? apb_wdata[3:0] : 4'd0);
   end
 
   // MEMORY ACCESS

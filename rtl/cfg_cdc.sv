@@ -12,7 +12,7 @@ module cfg_cdc (
   input  logic [15:0]      cfg_cap_offset,
   input  logic [10:0]      cfg_start_bin,
   input  logic [7:0][31:0] cfg_nco_freq,
-  input  logic [2:0]       cfg_event_clear,
+  input  logic [3:0]       cfg_event_clear,
   output logic             cfg_ack,
 
   // MEMORY ACCESS
@@ -28,7 +28,7 @@ module cfg_cdc (
   // STATUS
   output logic             core_busy,
   output logic             core_filt_run,
-  output logic [2:0]       core_events,
+  output logic [3:0]       core_events,
 
   // SHADOW
   output logic             filt_en,
@@ -46,6 +46,7 @@ module cfg_cdc (
   input  logic             strobe_ign,
   input  logic             id_err,
   input  logic             filt_ovf,
+  input  logic             occ_done,
 
   // MEMORY PORTS
   output logic             bank_dbg_req,
@@ -67,7 +68,7 @@ module cfg_cdc (
   logic       mem_req_sync;
   logic       copy_take;
   logic       copy_taken;
-  logic [2:0] event_clear;
+  logic [3:0] event_clear;
   logic       is_bank;
   logic       is_hist;
   logic       is_twiddle;
@@ -123,13 +124,13 @@ module cfg_cdc (
   end
 
   // EVENTS
-  assign event_clear = copy_take ? cfg_event_clear : 3'd0;
+  assign event_clear = copy_take ? cfg_event_clear : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst)
       core_events <= '0;
     else
-      core_events <= (core_events & ~event_clear) | {filt_ovf, id_err, strobe_ign};
+      core_events <= (core_events & ~event_clear) | {occ_done, filt_ovf, id_err, strobe_ign};
   end
 
   // STATUS

@@ -19,6 +19,7 @@ module occ_ctrl (
   output logic             occ_arm,
   output logic             strobe_ign,
   output logic             core_idle,
+  output logic             occ_done,
   output logic             cap_active,
   output logic [1:0]       format,
   output logic [15:0]      cap_offset,
@@ -99,6 +100,9 @@ module occ_ctrl (
   end
 
   assign core_idle = state == IDLE;
+
+  // Only an occasion whose last bin has left ends here
+  assign occ_done = state == DRAIN && out_done && last_out;
   assign cap_active = state == ARMED || state == CAPTURE;
 
   // STREAM ORDER

@@ -74,6 +74,7 @@ module prach_fde #(
   logic                occ_arm;
   logic                strobe_ign;
   logic                core_idle;
+  logic                occ_done;
   logic                cap_active;
   logic [1:0]          format;
   logic [15:0]         cap_offset;
@@ -119,7 +120,7 @@ module prach_fde #(
   logic [15:0]         cfg_cap_offset;
   logic [10:0]         cfg_start_bin;
   logic [7:0][31:0]    cfg_nco_freq;
-  logic [2:0]          cfg_event_clear;
+  logic [3:0]          cfg_event_clear;
   logic                cfg_ack;
   logic                filt_en;
   logic                mode_cfg;
@@ -130,7 +131,7 @@ module prach_fde #(
   logic [7:0][31:0]    sh_nco_freq;
   logic                core_busy;
   logic                core_filt_run;
-  logic [2:0]          core_events;
+  logic [3:0]          core_events;
 
   // MEMORY ACCESS
   logic                mem_req;
@@ -365,6 +366,7 @@ module prach_fde #(
     .occ_arm       (occ_arm),
     .strobe_ign    (strobe_ign),
     .core_idle     (core_idle),
+    .occ_done      (occ_done),
     .cap_active    (cap_active),
     .format        (format),
     .cap_offset    (cap_offset),
@@ -453,6 +455,7 @@ module prach_fde #(
     .strobe_ign        (strobe_ign),
     .id_err            (id_err),
     .filt_ovf          (filt_ovf),
+    .occ_done          (occ_done),
     .bank_dbg_req      (bank_dbg_req),
     .hist_dbg_req      (hist_dbg_req),
     .twiddle_dbg_req   (twiddle_dbg_req),
