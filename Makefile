@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: eco1-test eco1-test-bad event-order eco1-src eco1-synth eco1-layout eco1-equiv eco1-equiv-bad eco1-own-checks handoff-r13 handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: occ-done-test eco1-test eco1-test-bad event-order eco1-src eco1-synth eco1-layout eco1-equiv eco1-equiv-bad eco1-own-checks handoff-r13 handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -338,6 +338,11 @@ vt-share-bad:
 
 own-checks: model-test vt-share-final clock-report yield-report scan-shift xcheck check-floorplan unit-map
 
+# The OCC_DONE event's own test. The sign-off's faults check plants five faults
+# of its logic, and the test must fail on each.
+occ-done-test:
+	bash tools/sim/occ_done_test.sh
+
 # REFERENCE MODEL
 model-test:
 	$(PYTHON) model/test_model.py
@@ -466,6 +471,7 @@ test:
 	$(MAKE) model-test
 	$(MAKE) model-bad
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS)
+	$(MAKE) occ-done-test
 	$(MAKE) eco1-src
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench
 	$(MAKE) eco1-test

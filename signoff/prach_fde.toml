@@ -11,6 +11,47 @@ synth = "$build/synth/prach_fde.v"
 def = "$layout"
 gds = "$build/final/prach_fde.gds"
 
+# OCCASION-DONE TEST
+# The test of the OCC_DONE event, a bench of its own top beside the locked one
+[[extra_bench]]
+top = "occ_done_tb"
+files = ["tb/occ_done_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=back2back", "+test=mode1", "+test=core_reset", "+test=clear_edge +offset=-1", "+test=clear_edge +offset=0", "+test=clear_edge +offset=1"]
+
+# FAULTS OF THE OCCASION-DONE LOGIC
+# Each is planted in rtl/ of a copy of the project, and the occasion-done
+# test must fail on it.
+[[fault]]
+name = "occ_done_any_stream"
+build = "python3 tests/cases/occ_done_faults.py any_stream"
+command = "bash tools/sim/occ_done_test.sh"
+says = "OCC DONE TEST FAIL"
+
+[[fault]]
+name = "occ_done_clear_wins"
+build = "python3 tests/cases/occ_done_faults.py clear_wins"
+command = "bash tools/sim/occ_done_test.sh"
+says = "OCC DONE TEST FAIL"
+
+[[fault]]
+name = "occ_done_reset_keeps"
+build = "python3 tests/cases/occ_done_faults.py reset_keeps"
+command = "bash tools/sim/occ_done_test.sh"
+says = "OCC DONE TEST FAIL"
+
+[[fault]]
+name = "occ_done_no_clear"
+build = "python3 tests/cases/occ_done_faults.py no_clear"
+command = "bash tools/sim/occ_done_test.sh"
+says = "OCC DONE TEST FAIL"
+
+[[fault]]
+name = "occ_done_not_read"
+build = "python3 tests/cases/occ_done_faults.py not_read"
+command = "bash tools/sim/occ_done_test.sh"
+says = "OCC DONE TEST FAIL"
+
 # MODES
 [[mode]]
 name = "func"
