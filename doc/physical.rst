@@ -816,6 +816,141 @@ the nearest ungated leaf net of its clock, so that the tree keeps its levels
 and its buffers. Only the nets that the change touched are routed again and
 may be repaired. The record is ``runs/eco1.rst``.
 
+Spare cells
+-----------
+
+From release 1.5 every base layout carries spare clusters, so that a logic
+change after the base layers are fixed can be made in metal alone. Such an
+ECO connects spare cells with new wires on M1 to M7 and keeps every cell,
+tap, fill and supply shape of the base in place.
+
+Contents
+~~~~~~~~
+
+A cluster holds fourteen cells, all LVT. Each function takes the drive that
+the synthesized netlist uses most for it, as counted by
+``scripts/spare_plan.py`` when the flow runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Sites
+   * - Inverter
+     - ``INVx1``
+     - 3
+   * - Buffer
+     - ``BUFx4``
+     - 7
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 6 each
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 6 each
+   * - 2-2 OR-AND
+     - ``OA22x2``
+     - 10
+   * - 2:1 multiplexer as AO22 (select and its inverse on the two pairs)
+     - ``AO22x1``
+     - 9
+   * - XOR2
+     - ``XOR2x2``
+     - 11
+   * - AND-OR 2-1
+     - ``AO21x1``
+     - 6
+   * - Scan flip-flops, the design's own type
+     - two ``SDFHx1``
+     - 25 each
+   * - Tie-high and tie-low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 3 each
+
+AO21 is the most used gate of the netlist after the inverter and the flop
+that is not a full adder or a cell of six or more pins. The 2:1 multiplexer
+has no cell in the kit's library, so the AO22 stands in with the cluster's
+inverter making the inverted select.
+
+A cluster is two rows tall and 4.48 um wide (83 sites). The lower row holds
+the eight small gates side by side. The upper row holds the tie-high cell,
+``OA22x2``, the two flops, ``AO22x1`` and the tie-low cell. The three padded
+cell types (five or more signal pins) keep one free site to the tie cells at
+the row's ends and two between each other, because the legalizer's check
+does not let two paddings overlap. No padded cell stands at a cluster's end,
+so a logic cell may abut the cluster on either side.
+
+Spread and count
+~~~~~~~~~~~~~~~~
+
+Cluster sites are chosen by ``scripts/spare_plan.py`` from the global
+placement. Every movable cell must lie within 25 um (Manhattan distance) of
+a site. The densest cover for that distance is a diamond lattice of 25 um
+pitch, so the script tries that lattice at 25 offsets, moves each point to the
+nearest legal site, adds sites until every cell is reached, and removes any
+site whose cells all have another within reach. The fewest sites win. A site
+must lie 3 um (east-west) and 1.5 um (north-south) clear of the memories,
+the placement blockages in the bank gaps and the transit fences. A region
+that holds logic but received no site gets one at its nearest legal point to
+the centre of its cells. The regions are those of the floorplan (mixer,
+decimation, capture, control, engine, output), the three tower channels,
+and the rest of the west and east regions.
+
+The 25 um reach leaves 5 um of the 30 um that the block promises. Half a
+cluster's width takes 2.3 um, and the rest covers the cells that
+legalization, the tree and the repairs place after the sites are chosen.
+The bank gaps hold no site, so their few buffers are reached from the
+channels and regions beside them.
+
+On the first placement of release 1.5 the script chose 67 clusters (938
+cells): 9 in each channel, 12 in the engine region, 8 each in the mixer and
+decimation regions, 4 in the control region, 2 each in the capture and output
+regions and 4 in the rest of the west and east regions. That is 1.3% of about
+71,800 placed cells, within the 0.8 to 1.5% that the plan allows, and
+1.84 um2 a cluster.
+
+Insertion
+~~~~~~~~~
+
+The global placement hook (``flow/spares.tcl``) inserts the clusters after
+global placement and before the first legalization:
+
+- each cluster takes the two rows nearest its site, and the nearest span
+  within 10 um along them that no tap, memory, blockage, fence or other
+  cluster occupies (FLW-970, FLW-971 if none is free);
+- every spare cell is placed with status FIRM, so the legalizer, the tree,
+  the repairs and the routing-stage moves treat it as fixed;
+- every input pin is tied to the cluster's tie-low cell (net
+  ``spare_cNN_low``), every output is left open, and the tie-high cell's
+  output stays open for an ECO to use;
+- gates, tie cells and the tie net are dont_touch. The flops are not,
+  because the tree builder stops on a dont_touch flop. With their clock pin
+  on the tie net they are no sink of the tree;
+- scan stitching runs before the spares exist, and the re-order after the
+  tree leaves out every ``spare_*`` flop, so no spare flop is in a chain;
+- the padding rule of the yield rules holds for the spare cells as for any
+  other cell.
+
+Cells are named ``spare_cNN_FUNCTION`` (``spare_c07_nand2``), and the hook
+writes the placed position of every spare cell to ``spares_inserted.txt`` in
+the flow's results.
+
+Checks and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+``make spare-report`` reads the final DEF and gives the counts by function
+and region, the worst distance from a logic cell to the farthest cell of its
+nearest complete cluster, and confirms that every spare input is on a tie
+net, no spare output has a load, and no spare cell moved between insertion
+and the final database. It fails on a layout with one cluster removed and on
+one with a spare output loaded. The hand-off views carry a spare map
+(instance, cell, cluster, region and location) written from the final DEF,
+and the netlist and DEF hold the spares.
+
+The spares cost no timing path and only their leakage in power. Their inputs
+are held low, so they never switch.
+
 Fill and decap
 --------------
 
