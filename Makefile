@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: occ-done-test eco1-test eco1-test-bad event-order eco1-src eco1-synth eco1-layout eco1-equiv eco1-equiv-bad eco1-own-checks handoff-r13 handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: occ-done-test handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -178,13 +178,8 @@ STA ?= sta
 	handoff-check-model handoff-check-model-bad
 
 # One session per mode and corner. The func sessions write the parasitics that
-# the shift sessions read, so func comes first. Release 1.4's views come from
-# the ECO's database, and release 1.3's from the frozen flow's.
-handoff: eco1-layout
-	$(MAKE) handoff-views FINAL_ODB=$(ECO1_RESULTS)/6_final.odb FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_GDS=$(ECO1)/final/$(TOP).gds \
-		HANDOFF_DIR=$(ECO1)/handoff HANDOFF_WORK=$(ECO1)/handoff_work
-
-handoff-r13: final
+# the shift sessions read, so func comes first.
+handoff: final
 	$(MAKE) handoff-views
 
 handoff-views:
@@ -351,117 +346,19 @@ model-test:
 model-bad:
 	$(PYTHON) tests/cases/bad_cordic.py
 
-# ECO 1
-# The occasion-done event, as a patch on a copy of the frozen sources and a
-# stage on release 1.3's final database.
-ECO1 := $(CURDIR)/build/prach_fde_eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
-ECO1_PATCHED := $(ECO1_SRC)/patched
-
-eco1-src: $(ECO1_PATCHED)
-
-$(ECO1_PATCHED): eco/occ_done.patch $(RTL_FILES) $(wildcard tb/*.sv)
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	patch -p1 -d $(ECO1_SRC) < eco/occ_done.patch
-	touch $@
-
-ECO1_SYNTH := $(ECO1)/synth
-ECO1_NETLIST := $(ECO1_SYNTH)/$(TOP).v
-
-eco1-synth: $(ECO1_NETLIST)
-
-$(ECO1_NETLIST): $(ECO1_PATCHED) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT)
-	mkdir -p $(ECO1_SYNTH)
-	$(call synthesize,$(ECO1_SYNTH),$(NUM_BFLY),$(ECO1_RTL))
-	$(PYTHON) scripts/cell_count.py $(ECO1_NETLIST) | tee $(ECO1_SYNTH)/cell_count.txt
-
-# The changed registers' cones, as database edits on release 1.3's final layout
-ECO1_RESULTS := $(BUILD)/results/asap7/$(TOP)/eco1
-ECO1_CONES := $(ECO1)/cones.tcl
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-SYNCHRONIZERS = $(shell sed -n '/^set fp_synchronizers {/,/^}/p' $(UNIT_MAP_PLAN) | sed -n 's/^ *{\(.*\)}$$/\1/p')
-
-# The frozen flow's final database, built once
-$(FLOW_RESULTS)/6_final.v:
-	$(MAKE) final
-
-$(ECO1_CONES): $(ECO1_NETLIST) $(NETLIST) $(FLOW_RESULTS)/6_final.v scripts/eco_cones.py
-	$(PYTHON) scripts/eco_cones.py --frozen $(NETLIST) --patched $(ECO1_NETLIST) --layout $(FLOW_RESULTS)/6_final.v \
-		--lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef" "$(PLATFORM_DIR)/lef/fakeram*.lef" \
-		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*" --synchronizers $(foreach pattern,$(SYNCHRONIZERS),'$(pattern)') \
-		--tcl $@ --report $(ECO1)/cones.json
-
-# The stage itself, as a variant of the flow that starts from the final database
-ECO1_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=eco1 \
-	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(NETLIST) \
-	ECO1_CONES=$(ECO1_CONES) ECO1_WINDOW_X=3 ECO1_WINDOW_Y=0.6
-
-ECO1_FINAL_DEF := $(ECO1)/final/$(TOP).def
-
-eco1-layout: $(ECO1_FINAL_DEF)
-
-$(ECO1_FINAL_DEF): $(ECO1_CONES) flow/eco1.tcl flow/config.mk
-	rm -rf $(ECO1_RESULTS) $(BUILD)/logs/asap7/$(TOP)/eco1 $(BUILD)/reports/asap7/$(TOP)/eco1
-	mkdir -p $(ECO1_RESULTS) $(ECO1)/final
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_start.sdc
-	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1
-	$(ECO1_FLOW) do-6_report do-gds
-	cp $(ECO1_RESULTS)/6_final.gds $(ECO1)/final/$(TOP).gds
-	$(call export_layout,$(ECO1_RESULTS)/6_final.odb,$(ECO1)/final/$(TOP).def,$(ECO1)/final/$(TOP).v)
-
-# The occasion-done test on the patched RTL. It must fail on the frozen RTL.
-eco1-test: eco1-src
-	bash tools/sim/eco1_test.sh
-
-eco1-test-bad: eco1-src
-	! bash tools/sim/eco1_test.sh --frozen
-
-# The ECO's netlist against the patched RTL. Release 1.3's netlist must fail it.
-eco1-equiv: eco1-layout
-	$(call prove,$(ECO1)/final/$(TOP).v,$(ECO1_SYNTH)/hints,$(ECO1)/equiv,$(ECO1_RTL))
-
-eco1-equiv-bad: eco1-layout
-	$(PYTHON) eco/fault.py netlist $(ECO1)/final/$(TOP).v $(ECO1)/bad_netlist.v
-	! $(call prove,$(ECO1)/bad_netlist.v,$(ECO1_SYNTH)/hints,$(ECO1)/equiv_bad,$(ECO1_RTL)) > $(ECO1)/equiv_bad.txt 2>&1
-	grep -i "not equivalent\|differ" $(ECO1)/equiv_bad.txt
-
-# Margin of the order in which OCC_DONE and BUSY reach pclk, a figure for the
-# integration notes
-event-order: eco1-layout
-	for corner in slow fast; do \
-		EVENT_CORNER=$$corner EVENT_LAYOUT=$(ECO1_RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) \
-		$(OPENROAD_EXE) -exit -no_splash scripts/event_order.tcl | grep '^event_order' || exit 1; \
-	done
-
-# The own checks on the ECO's database
-ECO1_CONFIG := signoff/$(TOP)_eco1.toml
-
-eco1-own-checks: eco1-layout
-	status=0; \
-	$(MAKE) vt-share-final clock-report yield-report scan-shift FINAL_DEF=$(ECO1_FINAL_DEF) \
-		FINAL_ODB=$(ECO1_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO1)/final/$(TOP).v || status=1; \
-	bash tools/sim/xcheck.sh --design eco/prach_fde_eco1.json --rtl --netlist $(ECO1_NETLIST) || status=1; \
-	$(MAKE) eco1-equiv || status=1; \
-	$(MAKE) eco1-equiv-bad || status=1; \
-	$(MAKE) unit-map FINAL_DEF=$(ECO1_FINAL_DEF) || status=1; \
-	exit $$status
-
 # SIGN-OFF
-# From a clean checkout: every stage to GDS, the hand-off views, the sign-off
-# command and the own checks.
+# From a clean checkout: every stage to GDS, the sign-off command, the own
+# checks and the hand-off views.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: handoff-r13
+# The views are written by handoff-views, since make handoff goes through
+# final, which runs the eco and finishing stages again on the database that
+# was just signed off.
+signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1-own-checks || status=1; \
+	$(MAKE) handoff-views || status=1; \
 	exit $$status
 
 early: placed
@@ -472,10 +369,6 @@ test:
 	$(MAKE) model-bad
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS)
 	$(MAKE) occ-done-test
-	$(MAKE) eco1-src
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench
-	$(MAKE) eco1-test
-	$(MAKE) eco1-test-bad
 	$(MAKE) placed
 	$(MAKE) vt-share
 	$(MAKE) equiv-placed
