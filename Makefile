@@ -346,6 +346,121 @@ model-test:
 model-bad:
 	$(PYTHON) tests/cases/bad_cordic.py
 
+# FUNCTIONAL ECO
+# A logic change as a patch on a copy of rtl/ and tb/, synthesized with the
+# base settings, whose changed register cones are copied into a final
+# database with every other cell and wire kept. None of this is part of
+# make signoff, and an ECO that is released gets a sign-off configuration of
+# its own. For example:
+#   make eco-layout ECO=name ECO_PATCH=eco/name.patch ECO_START=build/.../6_final.odb
+.PHONY: eco-src eco-synth eco-cones eco-layout eco-equiv eco-own-checks eco-handoff
+
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error ECO must name the change, for example make eco-src ECO=name)
+endif
+endif
+
+ECO_DIR := $(CURDIR)/build/$(TOP)_$(ECO)
+ECO_PATCH ?= eco/$(ECO).patch
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHED := $(ECO_SRC)/patched
+# A patch that adds an RTL file lists the copy's files here
+ECO_RTL ?= $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+eco-src: $(ECO_PATCHED)
+
+$(ECO_PATCHED): $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_PATCHED) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT)
+	mkdir -p $(ECO_SYNTH)
+	$(call synthesize,$(ECO_SYNTH),$(NUM_BFLY),$(ECO_RTL))
+	$(PYTHON) scripts/cell_count.py $(ECO_NETLIST) | tee $(ECO_SYNTH)/cell_count.txt
+
+# The start database with the netlist and constraints written beside it, the
+# synthesized netlist of the sources that it was built from, and its
+# floorplan plan, which names the synchronizers. By default the base flow's.
+ECO_START ?= $(FLOW_RESULTS)/6_final.odb
+ECO_START_SDC ?= $(ECO_START:.odb=.sdc)
+ECO_START_NETLIST ?= $(ECO_START:.odb=.v)
+ECO_BASE_NETLIST ?= $(NETLIST)
+ECO_PLAN ?= $(UNIT_MAP_PLAN)
+
+# The base flow's final database, built once
+$(FLOW_RESULTS)/6_final.v:
+	$(MAKE) final
+
+# The changed registers' cones, as database edits. New nets and cells take
+# the prefix, and the fillers its capitals.
+ECO_CONES := $(ECO_DIR)/cones.tcl
+ECO_PREFIX ?= $(ECO)_
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SYNCHRONIZERS = $(shell sed -n '/^set fp_synchronizers {/,/^}/p' $(ECO_PLAN) | sed -n 's/^ *{\(.*\)}$$/\1/p')
+
+eco-cones: $(ECO_CONES)
+
+$(ECO_CONES): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_START_NETLIST) $(ECO_PLAN) scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --base $(ECO_BASE_NETLIST) --patched $(ECO_NETLIST) --layout $(ECO_START_NETLIST) \
+		--lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef" "$(PLATFORM_DIR)/lef/fakeram*.lef" \
+		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*" --synchronizers $(foreach pattern,$(SYNCHRONIZERS),'$(pattern)') \
+		--prefix $(ECO_PREFIX) --tcl $@ --report $(ECO_DIR)/cones.json
+
+# The stage, as a flow variant of its own that starts from the start database.
+# Fillers and decaps within the window round each new cell give way to it.
+ECO_WINDOW_X ?= 3
+ECO_WINDOW_Y ?= 0.6
+ECO_RESULTS := $(ECO_DIR)/results/asap7/$(TOP)/$(ECO)
+ECO_FINAL := $(ECO_DIR)/final
+ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_DIR) FLOW_VARIANT=$(ECO) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(ECO_NETLIST) \
+	ECO_START=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_CONES=$(ECO_CONES) \
+	ECO_PREFIX=$(ECO_PREFIX) ECO_WINDOW_X=$(ECO_WINDOW_X) ECO_WINDOW_Y=$(ECO_WINDOW_Y)
+
+eco-layout: $(ECO_FINAL)/$(TOP).def
+
+$(ECO_FINAL)/$(TOP).def: $(ECO_CONES) $(ECO_START) flow/logic_eco.tcl flow/config.mk
+	rm -rf $(ECO_RESULTS) $(ECO_DIR)/logs/asap7/$(TOP)/$(ECO) $(ECO_DIR)/reports/asap7/$(TOP)/$(ECO)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/logic_eco.tcl RUN_LOG_NAME_STEM=6_0_logic_eco
+	$(ECO_FLOW) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
+	$(call export_layout,$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL)/$(TOP).def,$(ECO_FINAL)/$(TOP).v)
+
+# The ECO's netlist against the patched RTL. Each ECO brings its own bad
+# input, a fault planted in that netlist, on which the proof must fail.
+eco-equiv: $(ECO_FINAL)/$(TOP).def
+	$(call prove,$(ECO_FINAL)/$(TOP).v,$(ECO_SYNTH)/hints,$(ECO_DIR)/equiv,$(ECO_RTL))
+
+# The own checks on the ECO's database. The four-state check reads the
+# patched copy through a design description of its own.
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+$(ECO_DESIGN): design.json $(ECO_PATCHED)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); design["files"] = sys.argv[2:]; json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_RTL)
+
+eco-own-checks: $(ECO_FINAL)/$(TOP).def $(ECO_DESIGN)
+	status=0; \
+	$(MAKE) vt-share-final clock-report yield-report scan-shift FINAL_DEF=$(ECO_FINAL)/$(TOP).def \
+		FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO_FINAL)/$(TOP).v || status=1; \
+	$(MAKE) unit-map FINAL_DEF=$(ECO_FINAL)/$(TOP).def UNIT_MAP_PLAN=$(ECO_PLAN) || status=1; \
+	bash tools/sim/xcheck.sh --design $(ECO_DESIGN) --rtl --netlist $(ECO_NETLIST) || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	exit $$status
+
+eco-handoff: $(ECO_FINAL)/$(TOP).def
+	$(MAKE) handoff-views FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_DEF=$(ECO_FINAL)/$(TOP).def \
+		FINAL_GDS=$(ECO_FINAL)/$(TOP).gds HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work
+
 # SIGN-OFF
 # From a clean checkout: every stage to GDS, the sign-off command, the own
 # checks and the hand-off views.

@@ -220,7 +220,7 @@ class Signatures:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--frozen", required=True, help="frozen design's synthesized netlist")
+    parser.add_argument("--base", required=True, help="synthesized netlist of the sources that the start database was built from")
     parser.add_argument("--patched", required=True, help="patched design's synthesized netlist")
     parser.add_argument("--layout", required=True, help="netlist written from the start database")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -228,7 +228,7 @@ def main():
     parser.add_argument("--synchronizers", nargs="*", default=[],
                         help="regular expressions of synchronizer registers, which stay plain flip-flops")
     parser.add_argument("--patterns", type=int, default=4096)
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", required=True, help="start of every new net and cell name")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -241,10 +241,10 @@ def main():
 
     directions = read_directions(files(args.lef))
     functions = read_functions(files(args.liberty))
-    frozen = Netlist(args.frozen, directions)
+    base = Netlist(args.base, directions)
     patched = Netlist(args.patched, directions)
     layout = Netlist(args.layout, directions)
-    frozen_values = Signatures(frozen, directions, functions, args.patterns)
+    base_values = Signatures(base, directions, functions, args.patterns)
     patched_values = Signatures(patched, directions, functions, args.patterns)
     layout_values = Signatures(layout, directions, functions, args.patterns)
 
@@ -252,8 +252,8 @@ def main():
     # A register changes when its next state differs over the patterns or
     # when the patch's new registers reach it. Memories and output ports must
     # not change.
-    new_registers = sorted(name for name in patched.cells if patched.is_state(name) and name not in frozen.cells)
-    removed = sorted(name for name in frozen.cells if frozen.is_state(name) and name not in patched.cells)
+    new_registers = sorted(name for name in patched.cells if patched.is_state(name) and name not in base.cells)
+    removed = sorted(name for name in base.cells if base.is_state(name) and name not in patched.cells)
     if removed:
         sys.exit(f"eco_cones: registers removed by the patch are not handled: {removed[:5]}")
 
@@ -292,21 +292,21 @@ def main():
             continue
         master, pins = patched.cells[name]
         if master.startswith("fakeram"):
-            old_pins = frozen.cells[name][1]
+            old_pins = base.cells[name][1]
             for pin, net in pins.items():
                 if directions[master][pin] != "OUTPUT" and pin != "clk":
-                    if frozen_values.of(old_pins.get(pin, "")) != patched_values.of(net):
+                    if base_values.of(old_pins.get(pin, "")) != patched_values.of(net):
                         sys.exit(f"eco_cones: memory input {name}/{pin} changed, which is not handled")
             continue
         if master.startswith("ICG"):
             continue
-        differs = frozen_values.next_state(name) != patched_values.next_state(name)
+        differs = base_values.next_state(name) != patched_values.next_state(name)
         if differs or any(depends_on_new(net) for pin, net in pins.items() if directions[master][pin] != "OUTPUT"):
-            if frozen_values.clock_of(name)[0] != "port" or patched_values.clock_of(name)[0] != "port":
+            if base_values.clock_of(name)[0] != "port" or patched_values.clock_of(name)[0] != "port":
                 sys.exit(f"eco_cones: changed register {name} is behind a clock gate, which is not handled")
             changed.append(name)
     for port in sorted(patched.outputs):
-        if frozen_values.of(port) != patched_values.of(port) or depends_on_new(port):
+        if base_values.of(port) != patched_values.of(port) or depends_on_new(port):
             sys.exit(f"eco_cones: output port {port} changed, which is not handled")
 
     # LAYOUT NETS BY VALUE

@@ -1,4 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# START
+# The start database is copied in beside the results, because load_design
+# reads from there only.
+file copy -force $::env(ECO_START) $::env(RESULTS_DIR)/6_start.odb
+file copy -force $::env(ECO_START_SDC) $::env(RESULTS_DIR)/6_start.sdc
 load_design 6_start.odb 6_start.sdc
 source $::env(FLOW_DIR)/padding.tcl
 source $::env(PROJECT_DIR)/tools/layout.tcl
@@ -8,6 +14,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set extract [list -ext_model_file $::env(RCX_RULES)]
+set prefix $::env(ECO_PREFIX)
 
 proc read_mode {mode} {
   set ::clock_tree_built 1
@@ -19,7 +26,7 @@ proc read_mode {mode} {
 }
 
 proc report_eco {stage} {
-  puts "ECO1 $stage"
+  puts "ECO $stage"
   report_worst_slack -max
   report_tns
   report_worst_slack -min
@@ -91,7 +98,7 @@ foreach net [$block getNets] {
 
 # PATCH
 global_route -start_incremental
-source $::env(ECO1_CONES)
+source $::env(ECO_CONES)
 utl::info FLW 951 "Patch: [llength $eco_new_insts] new cells, [llength $eco_changed_pins] register inputs moved to new cones."
 
 # DEAD GATES
@@ -166,8 +173,8 @@ foreach inst $new_insts {
   }
 }
 
-set window_x [expr {round($::env(ECO1_WINDOW_X) * $dbu)}]
-set window_y [expr {round($::env(ECO1_WINDOW_Y) * $dbu)}]
+set window_x [expr {round($::env(ECO_WINDOW_X) * $dbu)}]
+set window_y [expr {round($::env(ECO_WINDOW_Y) * $dbu)}]
 set cleared {}
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
@@ -389,7 +396,7 @@ foreach name [dict keys $reroute] {
 }
 foreach inst $new_insts {
   foreach iterm [signal_iterms $inst] {
-    if {[string match eco1_* [[$iterm getNet] getName]]} {
+    if {[string match $prefix* [[$iterm getNet] getName]]} {
       dict set causes [[$iterm getNet] getName] "new net"
     }
   }
@@ -400,7 +407,7 @@ foreach net $clock_nets {
 foreach net $scan_nets {
   dict set causes [$net getName] [expr {[regexp {^scan_en} [$net getName]] ? "scan enable" : "scan chain"}]
 }
-set cause_file [open $::env(RESULTS_DIR)/eco1_nets.txt w]
+set cause_file [open $::env(RESULTS_DIR)/${prefix}nets.txt w]
 foreach name [lsort [dict keys $causes]] {
   puts $cause_file "[dict get $causes $name]\t$name"
 }
@@ -492,7 +499,7 @@ foreach inst [$block getInsts] {
 }
 
 # FILL
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+filler_placement -prefix [string toupper $prefix]FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement
 
