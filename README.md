@@ -20,10 +20,10 @@ Release 1.4 is release 1.3's routed database with ECO 1, which adds the
 event `OCC_DONE` (`EVENTS[3]`, interface note, Occasion done) as a
 functional change on that database (`runs/eco1.rst`). One `make signoff`
 from a clean checkout of commit `cd2cd17` built release 1.3's database,
-applied the ECO, and ended `SIGNOFF PASS` on both configurations,
-`signoff/prach_fde.toml` (release 1.3) and `signoff/prach_fde_eco1.toml`
-(release 1.4), which includes the same locked limits (`runs/release_1_4.rst`).
-`signoff run signoff/prach_fde_eco1.toml --release` on the same build, with
+applied the ECO, and ended `SIGNOFF PASS` on both configurations of that
+commit, the base one (release 1.3) and the ECO's own (release 1.4), which
+includes the same locked limits (`runs/release_1_4.rst`).
+`signoff run --release` on the ECO's configuration and the same build, with
 the configuration of `3ab3662` (five planted faults of the new logic added),
 ended `SIGNOFF PASS` with 31 checks, the record within 2% on 18 of 18
 figures. Every own check passed on both databases but the unit map; two of
@@ -35,10 +35,11 @@ region of the floorplan and stands in `signoff/pending`: the units are left to t
 fencing them that was tried cost the placement 22 to 66% more wire
 (`runs/unit_floorplan.rst`). Releases 1.3 (`b4f9133`), 1.2 (`638bcf4`), 1.1
 (`289b41a`) and 1.0 (`5f315a8`) passed both runs. The RTL under `rtl/` is
-that of release 1.1; the ECO's RTL change is a patch in `eco/` that `make`
-applies to a copy. The RTL changed after the freeze at `ec2e462` for two
-reasons given in the records: the CORDIC's guard bits (the model test's
-accuracy bound) and a clock gate in front of every memory (the static drop).
+that of release 1.1 with ECO 1's change taken in after release 1.4, so the
+next base layout (release 1.5) is built with `OCC_DONE`. The RTL changed
+after the freeze at `ec2e462` for two reasons given in the records: the
+CORDIC's guard bits (the model test's accuracy bound) and a clock gate in
+front of every memory (the static drop).
 
 ## Targets and results
 
@@ -71,7 +72,7 @@ on their typical-only timing and power views and are estimates.
 | ECO 1 | at most 150 cells added, no start cell moved, at most 500 nets rerouted | 40 added, 0 moved, 143 rerouted | sign-off `frozen`, `goals` |
 | DRC, LVS | no class beyond a stock block's | 0 violations in the 124 of 620 windows of the release draw (release 1.3: five draws, 293 windows); metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
 | Verification | bench, coverage, mutants | the locked bench's 6 runs and the occasion-done test's 6 runs pass on the patched RTL, the locked bench's on both netlists; 100% lines and branches by the locked bench alone; 30 of 30 and 18 of 20 mutants | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Equivalence | ECO netlist against the patched RTL | proved by the equivalence checker, and by the sign-off's `equiv` and `rtl` | `make eco1-equiv` |
+| Equivalence | ECO netlist against the patched RTL | proved by the equivalence checker, and by the sign-off's `equiv` and `rtl` | equivalence proof in release 1.4's `make signoff` |
 | Global routing | no overflow before detailed routing | 0 edges over capacity in release 1.3's flow; the ECO's incremental routing ends with 0 violations | flow log, `runs/eco1.rst` |
 
 ## Open items
@@ -114,38 +115,57 @@ The test command is:
     make test
 
 It runs the model tests and their bad input, the sign-off command's lock,
-design, bench, mutant and coverage checks, the flow through placement, the
-SLVT share, the equivalence proof of the placed netlist against the RTL, the
-early sign-off of the placed layout and the floorplan check, and then the
-bad inputs of the floorplan, unit-map, yield-rule, clock, SLVT and hand-off
-checks, each of which must fail. For ECO 1 it then patches a copy of the
-sources, runs the sign-off's lock, design and bench checks on the ECO's
-configuration (the locked bench on the patched RTL), and the occasion-done
-test on the patched RTL and on the frozen RTL, where it must fail. It takes
-about 20 minutes (18 minutes for `.ci/run` on a clean clone of `e6fe687` with
-an empty home folder, beside another sign-off run).
+design, bench, mutant and coverage checks, the occasion-done test on the RTL
+(`make occ-done-test`), the flow through placement, the SLVT share, the
+equivalence proof of the placed netlist against the RTL, the early sign-off
+of the placed layout and the floorplan check, and then the bad inputs of the
+floorplan, unit-map, yield-rule, clock, SLVT and hand-off checks, each of
+which must fail. It takes about 20 minutes (18 minutes for `.ci/run` on a
+clean clone of `e6fe687` with an empty home folder, beside another sign-off
+run).
 
-`make signoff` builds every stage of release 1.3 to GDS and its hand-off
-views from a clean checkout, runs the whole sign-off on
-`signoff/prach_fde.toml` and the project's own checks (model tests, SLVT
-share, clock skew and insertion, yield rules, scan shift through every chain,
-four-state check, floorplan, units in their regions). It then applies ECO 1
-to release 1.3's final database, writes release 1.4's hand-off views, runs
-the whole sign-off on `signoff/prach_fde_eco1.toml` and the own checks on the
-ECO's database, with the equivalence proof of the ECO netlist against the
-patched RTL and its bad input. `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv` for both. `make handoff` writes release 1.4's views into
-`build/prach_fde_eco1/handoff/` and checks them, and `make handoff-r13`
-writes release 1.3's into `build/prach_fde/handoff/`. `make eco1-src`,
-`eco1-synth` and `eco1-layout` run the ECO by step, and `make event-order`
-measures the order in which `OCC_DONE` and `BUSY` reach `pclk`. `make synth`,
-`place`, `cts`, `route`, `eco` and `final` run the flow by stage into
-`build/`; a stage whose scripts changed is redone with every stage after it.
-`make unit-map` counts each unit's cells by 20 um strip and its share in its
-region, `make drawings` draws the regions and the units' cells into `doc/`,
-`make read-paths` times the bank reads and `make memory-clocks` each
-memory's clock against its write registers on the sign-off's layout, and
-`make buffer-count` sorts the buffers by purpose.
+`make signoff` builds every stage to GDS from a clean checkout, runs the
+whole sign-off on `signoff/prach_fde.toml` and the project's own checks
+(model tests, SLVT share, clock skew and insertion, yield rules, scan shift
+through every chain, four-state check, floorplan, units in their regions),
+and then writes the hand-off views into `build/prach_fde/handoff/` and checks
+them. It exits nonzero if any of these fails. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. `make handoff` builds the final database if needed and
+writes and checks its views. `make synth`, `place`, `cts`, `route`, `eco`
+and `final` run the flow by stage into `build/`; a stage whose scripts
+changed is redone with every stage after it. `make unit-map` counts each
+unit's cells by 20 um strip and its share in its region, `make drawings`
+draws the regions and the units' cells into `doc/`, `make read-paths` times
+the bank reads and `make memory-clocks` each memory's clock against its
+write registers on the sign-off's layout, and `make buffer-count` sorts the
+buffers by purpose.
+
+### Rebuilding releases 1.3 and 1.4
+
+ECO 1's change is now in `rtl/`, and `make signoff` builds the base only, so
+an earlier release is rebuilt from its own commit. We check out the commit in
+a clean clone with an empty build folder and run `make signoff THREADS=8`
+there.
+
+| Release | Commit | What `make signoff` does there |
+|---|---|---|
+| 1.3 | `b4f9133` | builds release 1.3 with its hand-off views and signs it off |
+| 1.4 | `cd2cd17` | builds release 1.3, applies ECO 1 to its final database and signs off both configurations |
+
+At `cd2cd17` the hand-off views of both releases are written, release 1.3's
+into `build/prach_fde/handoff/` and release 1.4's into
+`build/prach_fde_eco1/handoff/`.
+
+### Functional ECOs
+
+A later logic change on a signed-off database goes through the targets
+`eco-src`, `eco-synth`, `eco-cones`, `eco-layout`, `eco-equiv`,
+`eco-own-checks` and `eco-handoff`, for example
+
+    make eco-layout ECO=name ECO_PATCH=eco/name.patch ECO_START=<final .odb>
+
+which builds under `build/prach_fde_name/`. These targets are not part of
+`make signoff`. `eco/README.rst` describes them.
 
 | Folder | Contents |
 |---|---|
@@ -155,7 +175,7 @@ memory's clock against its write registers on the sign-off's layout, and
 | `tests/` | unit benches, the cases the project generates and the bad inputs of its checks |
 | `constraints/` | SDC by mode |
 | `flow/`, `scripts/` | flow settings and hooks, floorplan, power stacks, yield rules, checks |
-| `eco/` | ECO 1: the RTL and test patch, its design description and notes |
+| `eco/` | notes on functional ECOs and on rebuilding releases 1.3 and 1.4 |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface, review, verification, physical design, integration |
 | `runs/` | run table and records |
