@@ -25,6 +25,13 @@ def is_flop(master):
     return master.startswith("SDF")
 
 
+# A spare flop stays out of the chains only while every input sits on its
+# cluster's tie net
+def is_tied_spare(name, pins):
+    return (re.match(r"spare_c\d+_flop\d+$", name) is not None
+            and all(re.match(r"spare_c\d+_low$", pins.get(pin, "")) for pin in ("CLK", "D", "SE", "SI")))
+
+
 def is_repeater(master):
     return re.match(r"^(BUF|HB|INV|CKINV)", master) is not None
 
@@ -89,11 +96,12 @@ def main():
     arguments = parser.parse_args()
 
     cells = read_netlist(arguments.netlist)
-    flops = sum(1 for master, _ in cells.values() if is_flop(master))
+    spares = sum(1 for name, (master, pins) in cells.items() if is_flop(master) and is_tied_spare(name, pins))
+    flops = sum(1 for master, _ in cells.values() if is_flop(master)) - spares
     chains = trace(cells)
     chained = sum(len(members) for members, _ in chains)
     if chained != flops:
-        sys.exit(f"{flops} scan flops, {chained} in chains")
+        sys.exit(f"{flops} scan flops, {chained} in chains, {spares} tied spare flops left out")
 
     # Each SDFH cell inverts from SI to QN, so the output is inverted when
     # the flops and inverters together are odd.
@@ -108,7 +116,7 @@ def main():
     for chain, (members, inverters) in enumerate(chains):
         print(f"chain {chain:2d}: {len(members):5d} flops, {inverters} inverters, "
               f"{'inverting' if (len(members) + inverters) % 2 else 'not inverting'}")
-    print(f"{flops} scan flops, all in {CHAINS} chains")
+    print(f"{flops} scan flops, all in {CHAINS} chains, {spares} tied spare flops left out")
 
 
 if __name__ == "__main__":
