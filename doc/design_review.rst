@@ -15,7 +15,9 @@ H5) asked for layout and flow work on the same RTL, which release 1.2
 carries out, and the review of release 1.2 (J1 to J5) the floorplan, clock
 and repair work of release 1.3. The review of release 1.3 (K1 to K3) and the
 review of the occasion-done event (E1 to E10), an RTL change made as an ECO on
-release 1.3's routed database, close the document.
+release 1.3's routed database, follow. The review of release 1.4 (L1 to L6)
+asked for the second base layout of release 1.5, and the review of its spare
+plan (P1 to P6) closes the document.
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +527,145 @@ T+1.
        that shows the flag finds the core idle; the TREADY port takes no new
        load. The strobe row names its conditions.
      - ``+test=clear_edge`` (flag and ``STROBE_IGN`` at one edge)
+
+Review of release 1.4
+---------------------
+
+Release 1.5 is the block's second base layout, built from RTL that carries
+ECO 1, with spare clusters designed in and the transit stage's clock pulled
+in. Outline, pins, memory places, regions, power grid, constraints and the
+limits are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - L1
+     - No release has spare cells, so once the base layers are out any logic
+       change needs a full mask set.
+     - Spare clusters of thirteen cells, placed after global placement,
+       fixed and tied, within 30 um of every logic cell (physical notes,
+       Spare cells). The plan was reviewed first (rows P1 to P6).
+     - ``make spare-report`` and the spare map in the hand-off views, run
+       record *Release 1.5*
+   * - L2
+     - ECO 1 exists only as a patch on release 1.3's database; a base rebuilt
+       from rtl/ would lose ``OCC_DONE``.
+     - The patch is in rtl/ and tb/ as one change (reasons in rows E1 to
+       E10). The occasion-done test is an extra bench of the base
+       configuration and its five faults are ``[[fault]]`` entries. ECO 1's
+       configuration and targets are gone, and release 1.4 rebuilds from its
+       own commit.
+     - ``make occ-done-test``, sign-off ``faults``, ``bench``, ``coverage``
+       and ``mutants`` of the release run
+   * - L3
+     - The clock margins at SS are thin (5.5 ps of skew, 17.7 ps of
+       insertion), and the latest pin is the transit bus's first stage
+       behind its valid gate and a buffer subtree.
+     - The transit stages have a pair of gates for each 16-bit slice, so
+       each gate drives its flops directly with no subtree. Leaf cells whose
+       registers come after 312 ps at the end of the tree stage take their
+       clock from an earlier tree net (FLW-973), and the memories' skew
+       budget is 40 ps where it was 65.
+     - ``make clock-report``, the transit paths and buffer split in run
+       record *Release 1.5*
+   * - L4
+     - The drc check judged release 1.4 on one draw of windows.
+     - The release is judged on the release draw and ``--seed`` 2 to 5, as
+       release 1.3 was, with the windows covered recorded.
+     - ``signoff run --only drc --seed N`` on the release build, run record
+       *Release 1.5*
+   * - L5
+     - The flag's set edge (E10) is one reading of the request.
+     - Accepted as the interface note states it: ``OCC_DONE`` is set at
+       T+1, when the core returns to idle. No change.
+     - ``+test=clear_edge`` runs of ``occ_done_tb``
+   * - L6
+     - The ECO's own hold figures differ by 3.2 ps on an untouched scan
+       input path, and the cause was not traced.
+     - Stays a listed weakness of ECO 1's record. Release 1.5 has no ECO
+       stage of that kind.
+     - Run record *ECO 1*
+
+Review of the spare plan
+------------------------
+
+The spare plan (physical notes, Spare cells) was reviewed before the flow
+change landed, against the trial insertion of its first draft on a global
+placement of release 1.5. The draft had fourteen cells a cluster (AND2
+besides OR2), a reach of 25 um over the movable cells alone, and took the
+first free span along the nearest rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The floorplan check and the scan chain tracer count every scan flop,
+       so the 134 spare flops of the trial fail scan coverage, the scan
+       enable check and ``make scan-shift``.
+     - high
+     - Both leave a spare flop out only while every input of it sits on its
+       cluster's tie net, and print the count. A layout with one spare flop
+       input off its tie must fail scan coverage and scan enable.
+     - ``make check-floorplan``, ``make scan-shift``, ``make
+       spare-report-bad`` (``spares_untied_flop.def``)
+   * - P2
+     - A spare flop's clock pin on a tie is an unclocked register pin to the
+       timer's setup check, which the sign-off's ``constrained`` check
+       might fail.
+     - high
+     - No change. The sign-off's ``constrained`` check passed 19 of 19 on a
+       development layout with 146 tied spare flops, and ``equiv`` and
+       ``structure`` passed on it too.
+     - Sign-off ``constrained`` of the release run
+   * - P3
+     - The 30 um reach fails on the legalized trial: six port buffers of
+       ``txp_in_data`` that the legalizer pushed to the north-east corner
+       lie 30.2 to 31.8 um from their nearest complete cluster, and 1,342
+       cells lie beyond 27.5 um. The script measured on positions rounded to
+       1 um, and a cluster could stand up to 10 um from its site.
+     - high
+     - Every signal pin counts as a logic site, positions are taken to
+       0.5 um, the reach is 24 um, and a cluster takes the nearest free span
+       within 6 um of its site. On the same placement the worst cell then
+       lies 27.0 um from its cluster. Fewer than 0.8% spares would not reach
+       every cell at that distance, and fourteen cells a cluster would pass
+       1.5%, so AND2 left the cluster (OR2 is used more, and NOR2 with the
+       inverter makes either).
+     - ``make spare-report`` on the final layout
+   * - P4
+     - Removing one cluster does not always break the reach: for 13 of the
+       trial's clusters every cell still has another complete cluster within
+       30 um.
+     - medium
+     - The report compares every spare cell with the insertion record, so a
+       missing cell fails by itself. The bad layout drops the cluster whose
+       loss leaves the widest gap, and both failures are checked.
+     - ``make spare-report-bad`` (``spares_no_cluster.def``)
+   * - P5
+     - The buffer count takes the spare buffers and inverters for repair
+       buffers, and the Vt share counts the spares as logic.
+     - low
+     - Both leave the ``spare_c*`` cells out and the buffer count prints
+       their number. The spare report counts them apart from the other
+       placed cells.
+     - ``make buffer-count``, ``make vt-share-final``
+   * - P6
+     - The plan never says how a metal-only change takes a spare: a spare
+       flop needs a leaf clock net, the scan enable and a place in a chain,
+       has only ``QN``, and the AO22 multiplexer uses the cluster's one
+       inverter; the tie net is dont_touch.
+     - low
+     - The integration notes give the steps (Spare cells and metal-only
+       changes).
+     - Integration notes

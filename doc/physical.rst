@@ -827,7 +827,7 @@ tap, fill and supply shape of the base in place.
 Contents
 ~~~~~~~~
 
-A cluster holds fourteen cells, all LVT. Each function takes the drive that
+A cluster holds thirteen cells, all LVT. Each function takes the drive that
 the synthesized netlist uses most for it, as counted by
 ``scripts/spare_plan.py`` when the flow runs:
 
@@ -846,9 +846,9 @@ the synthesized netlist uses most for it, as counted by
    * - NAND2, NOR2
      - ``NAND2x1``, ``NOR2x1``
      - 6 each
-   * - AND2, OR2
-     - ``AND2x2``, ``OR2x2``
-     - 6 each
+   * - OR2
+     - ``OR2x2``
+     - 6
    * - 2-2 OR-AND
      - ``OA22x2``
      - 10
@@ -869,12 +869,13 @@ the synthesized netlist uses most for it, as counted by
      - 3 each
 
 AO21 is the most used gate of the netlist after the inverter and the flop
-that is not a full adder or a cell of six or more pins. The 2:1 multiplexer
+that is not a full adder or a cell of six or more pins. OR2 is used more than
+AND2 (1,118 against 840 cells), and NOR2 with the inverter makes either. The 2:1 multiplexer
 has no cell in the kit's library, so the AO22 stands in with the cluster's
 inverter making the inverted select.
 
 A cluster is two rows tall and 4.48 um wide (83 sites). The lower row holds
-the eight small gates side by side. The upper row holds the tie-high cell,
+the seven small gates side by side. The upper row holds the tie-high cell,
 ``OA22x2``, the two flops, ``AO22x1`` and the tie-low cell. The three padded
 cell types (five or more signal pins) keep one free site to the tie cells at
 the row's ends and two between each other, because the legalizer's check
@@ -885,30 +886,29 @@ Spread and count
 ~~~~~~~~~~~~~~~~
 
 Cluster sites are chosen by ``scripts/spare_plan.py`` from the global
-placement. Every movable cell must lie within 25 um (Manhattan distance) of
-a site. The densest cover for that distance is a diamond lattice of 25 um
-pitch, so the script tries that lattice at 25 offsets, moves each point to the
-nearest legal site, adds sites until every cell is reached, and removes any
-site whose cells all have another within reach. The fewest sites win. A site
-must lie 3 um (east-west) and 1.5 um (north-south) clear of the memories,
-the placement blockages in the bank gaps and the transit fences. A region
-that holds logic but received no site gets one at its nearest legal point to
-the centre of its cells. The regions are those of the floorplan (mixer,
-decimation, capture, control, engine, output), the three tower channels,
-and the rest of the west and east regions.
+placement. Every movable cell, and every signal pin (where a port buffer
+will stand), must lie within 24 um (Manhattan distance) of a site, with
+positions taken to 0.5 um. The densest cover for that distance is a diamond
+lattice of 24 um pitch, so the script tries that lattice at 25 offsets,
+moves each point to the nearest legal site, adds sites until every cell is
+reached, and removes any site whose cells all have another within reach. The
+fewest sites win. A site must lie 3 um (east-west) and 1.5 um (north-south)
+clear of the memories, the placement blockages in the bank gaps and the
+transit fences. A region that holds logic but received no site gets one at
+its nearest legal point to the centre of its cells. The regions are those of
+the floorplan (mixer, decimation, capture, control, engine, output), the
+three tower channels, and the rest of the west and east regions.
 
-The 25 um reach leaves 5 um of the 30 um that the block promises. Half a
-cluster's width takes 2.3 um, and the rest covers the cells that
-legalization, the tree and the repairs place after the sites are chosen.
-The bank gaps hold no site, so their few buffers are reached from the
-channels and regions beside them.
+The 24 um reach leaves 6 um of the 30 um that the block promises. Half a
+cluster's width takes 2.3 um, a cluster may stand up to 6 um (in practice
+under 2.5 um) from its site, and the rest covers the cells that
+legalization, the tree and the repairs place or move after the sites are
+chosen. The bank gaps hold no site, so their few buffers are reached from
+the channels and regions beside them.
 
-On the first placement of release 1.5 the script chose 67 clusters (938
-cells): 9 in each channel, 12 in the engine region, 8 each in the mixer and
-decimation regions, 4 in the control region, 2 each in the capture and output
-regions and 4 in the rest of the west and east regions. That is 1.3% of about
-71,800 placed cells, within the 0.8 to 1.5% that the plan allows, and
-1.84 um2 a cluster.
+On a trial placement the script chose 73 clusters (949 cells), about 1.3% of
+the placed cells, within the 0.8 to 1.5% that the plan allows. A cluster
+takes 1.75 um2.
 
 Insertion
 ~~~~~~~~~
@@ -916,9 +916,9 @@ Insertion
 The global placement hook (``flow/spares.tcl``) inserts the clusters after
 global placement and before the first legalization:
 
-- each cluster takes the two rows nearest its site, and the nearest span
-  within 10 um along them that no tap, memory, blockage, fence or other
-  cluster occupies (FLW-970, FLW-971 if none is free);
+- each cluster takes the free span of two rows nearest its site, within
+  6 um, that no tap, memory, blockage, fence or other cluster occupies
+  (FLW-970, FLW-971 if none is free);
 - every spare cell is placed with status FIRM, so the legalizer, the tree,
   the repairs and the routing-stage moves treat it as fixed;
 - every input pin is tied to the cluster's tie-low cell (net
@@ -928,7 +928,9 @@ global placement and before the first legalization:
   because the tree builder stops on a dont_touch flop. With their clock pin
   on the tie net they are no sink of the tree;
 - scan stitching runs before the spares exist, and the re-order after the
-  tree leaves out every ``spare_*`` flop, so no spare flop is in a chain;
+  tree leaves out every ``spare_*`` flop, so no spare flop is in a chain.
+  The floorplan check and the scan shift check leave a spare flop out of
+  the chains only while every input of it sits on its tie net;
 - the padding rule of the yield rules holds for the spare cells as for any
   other cell.
 
