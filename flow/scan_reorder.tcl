@@ -82,7 +82,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  # Spare flops belong to no chain
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
     if {![dict exists $owner $inst]} {
       utl::error FLW 929 "Scan flop [$inst getName] is in no chain."

@@ -9,8 +9,9 @@ STAGES = [
     ("2", ["flow/config.mk", "tools/tools.mk", "scripts/floorplan.py", "constraints/*.sdc", "flow/floorplan.tcl",
            "flow/pins.tcl", "flow/scan_insert.tcl", "flow/macro_place.tcl", "flow/pdn.tcl", "flow/power_stacks.tcl",
            "flow/blockages.tcl", "flow/generated/*"]),
-    ("3", ["flow/padding.tcl", "flow/scan_stitch.tcl", "flow/global_place.tcl", "flow/detail_place.tcl"]),
-    ("4", ["flow/cts.tcl", "flow/post_cts.tcl", "flow/scan_reorder.tcl"]),
+    ("3", ["flow/padding.tcl", "flow/scan_stitch.tcl", "flow/global_place.tcl", "flow/spares.tcl", "scripts/spare_plan.py",
+           "flow/detail_place.tcl"]),
+    ("4", ["flow/cts.tcl", "flow/post_cts.tcl", "flow/late_leaves.tcl", "flow/scan_reorder.tcl"]),
     ("5", ["flow/route.tcl", "tools/layout.tcl", "flow/eco.tcl", "flow/decap.tcl"]),
     ("6", ["flow/final.tcl"]),
 ]
