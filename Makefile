@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: occ-done-test handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: spare-report spare-report-bad occ-done-test handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -86,6 +86,41 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 yield-report:
 	$(PYTHON) scripts/yield_report.py $(FINAL_DEF)
+
+# SPARE CELLS
+# Counts, reach and ties of the spare clusters on the final layout, against
+# the places the flow gave them at insertion
+SPARE_RECORD = $(FLOW_RESULTS)/spares_inserted.txt
+
+spare-report:
+	$(PYTHON) scripts/spare_report.py $(FINAL_DEF) --record $(SPARE_RECORD)
+
+# Each bad layout must fail on its own fault: a missing cluster, a loaded
+# spare output, and a spare flop taken off its tie, which the floorplan
+# check must then count as an unstitched scan flop.
+spare-report-bad: placed
+	mkdir -p $(FAULT_DIR)
+	$(PYTHON) tests/cases/bad_spares.py $(PLACED_DEF) $(SPARE_RECORD) $(FAULT_DIR)
+	$(PYTHON) scripts/spare_report.py $(FAULT_DIR)/spares_no_cluster.def --record $(SPARE_RECORD) \
+		> $(FAULT_DIR)/spares_no_cluster.txt; test $$? -eq 1
+	cat $(FAULT_DIR)/spares_no_cluster.txt
+	grep -q '^FAIL  reach: worst ' $(FAULT_DIR)/spares_no_cluster.txt
+	grep -q '^FAIL  spare placement: ' $(FAULT_DIR)/spares_no_cluster.txt
+	grep -q '^      spare_c[0-9]*_[a-z0-9]* missing$$' $(FAULT_DIR)/spares_no_cluster.txt
+	grep -q '^PASS  spare inputs: ' $(FAULT_DIR)/spares_no_cluster.txt
+	grep -q '^PASS  spare outputs: ' $(FAULT_DIR)/spares_no_cluster.txt
+	$(PYTHON) scripts/spare_report.py $(FAULT_DIR)/spares_loaded.def --record $(SPARE_RECORD) \
+		> $(FAULT_DIR)/spares_loaded.txt; test $$? -eq 1
+	cat $(FAULT_DIR)/spares_loaded.txt
+	grep -q '^FAIL  spare outputs: .* 1 loaded$$' $(FAULT_DIR)/spares_loaded.txt
+	grep -q '^      spare_c05_nand2 Y on ' $(FAULT_DIR)/spares_loaded.txt
+	grep -q '^PASS  spare inputs: ' $(FAULT_DIR)/spares_loaded.txt
+	grep -q '^PASS  spare placement: ' $(FAULT_DIR)/spares_loaded.txt
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) $(FAULT_DIR)/spares_untied_flop.def \
+		> $(FAULT_DIR)/spares_untied_flop.txt; test $$? -eq 1
+	grep '^FAIL' $(FAULT_DIR)/spares_untied_flop.txt
+	grep -q '^FAIL  scan coverage: ' $(FAULT_DIR)/spares_untied_flop.txt
+	grep -q '^FAIL  scan enable: .* (spare_c05_flop0)$$' $(FAULT_DIR)/spares_untied_flop.txt
 
 buffer-count:
 	$(PYTHON) scripts/buffer_count.py $(FINAL_DEF)
@@ -195,6 +230,8 @@ handoff-views:
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp scripts/yield_rules.py flow/generated/yield_rules.tcl $(HANDOFF_DIR)/
 	$(PYTHON) scripts/yield_report.py $(FINAL_DEF) > $(HANDOFF_DIR)/$(TOP)_yield.txt
+	$(PYTHON) scripts/spare_report.py $(FINAL_DEF) --record $(SPARE_RECORD) --map $(HANDOFF_DIR)/$(TOP)_spares.txt \
+		> $(HANDOFF_WORK)/$(TOP)_spares_report.txt
 	$(MAKE) handoff-check
 
 # HAND-OFF CHECKS
@@ -331,7 +368,7 @@ vt-share-final:
 vt-share-bad:
 	! $(PYTHON) scripts/vt_share.py tests/cases/bad_vt.v
 
-own-checks: model-test vt-share-final clock-report yield-report scan-shift xcheck check-floorplan unit-map
+own-checks: model-test vt-share-final clock-report yield-report spare-report scan-shift xcheck check-floorplan unit-map
 
 # The OCC_DONE event's own test. The sign-off's faults check plants five faults
 # of its logic, and the test must fail on each.
@@ -492,6 +529,7 @@ test:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) unit-map-bad
 	$(MAKE) yield-report-bad
+	$(MAKE) spare-report-bad
 	$(MAKE) clock-report-bad
 	$(MAKE) vt-share-bad
 	$(MAKE) handoff-check-bad

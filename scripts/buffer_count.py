@@ -15,6 +15,7 @@ REGISTER = re.compile(r"(DFF|SDF|DHL|DLL)")
 MEMORY = "fakeram"
 HOLD_CELL = re.compile(r"HB([1-4])xp67_")
 PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")
+SPARE = re.compile(r"spare_c\d+_")
 RESET_PORTS = ("rst_n", "presetn")
 SCAN_ENABLE_PORTS = ("scan_en",)
 TRANSIT_INPUTS = re.compile(r"txp_in_")
@@ -209,8 +210,12 @@ def main():
     # A transit register's output that feeds only the next scan input is a scan hop, not the bus.
     repeaters = {}
     logic_inverters = 0
+    spares = 0
     unclassified = Counter()
     for inst, master in netlist.master.items():
+        if SPARE.match(inst):
+            spares += 1
+            continue
         if not REPEATER.match(master):
             continue
         step = step_of(inst)
@@ -235,16 +240,16 @@ def main():
     total = len(repeaters)
     total_area = sum(areas.values())
     buffers = sum(1 for inst in repeaters if BUFFER.match(netlist.master[inst]))
-    standard = sum(1 for master in netlist.master.values()
-                   if not PHYSICAL.match(master) and not master.startswith(MEMORY))
-    standard_area = sum(cells[master][0] for master in netlist.master.values()
-                        if not PHYSICAL.match(master) and not master.startswith(MEMORY))
+    standard = sum(1 for inst, master in netlist.master.items()
+                   if not PHYSICAL.match(master) and not master.startswith(MEMORY) and not SPARE.match(inst))
+    standard_area = sum(cells[master][0] for inst, master in netlist.master.items()
+                        if not PHYSICAL.match(master) and not master.startswith(MEMORY) and not SPARE.match(inst))
 
     # REPORT
     print(f"{args.design}")
-    print(f"{standard} standard cells without fill and taps, {standard_area:.1f} um2; {total} of them repeaters "
+    print(f"{standard} standard cells without fill, taps and spares, {standard_area:.1f} um2; {total} of them repeaters "
           f"({buffers} buffers, {total - buffers} inverters from the flow), {total_area:.1f} um2")
-    print(f"not counted: {logic_inverters} inverters from synthesis")
+    print(f"not counted: {logic_inverters} inverters from synthesis, {spares} spare cells")
     print()
     rows = [[purpose, counts[purpose], f"{areas[purpose]:.1f}", f"{100 * counts[purpose] / total:.1f}%"]
             for purpose in PURPOSES]

@@ -366,8 +366,21 @@ def reaches_port(design, net, port):
     return False
 
 
+# A spare flop stays out of the chains only while every input sits on its
+# cluster's tie net
+SPARE_FLOP = re.compile(r"spare_c\d+_flop\d+$")
+SPARE_TIE = re.compile(r"spare_c\d+_low$")
+
+
+def spare_flops(design):
+    return {name for name, (master, *_rest) in design.components.items()
+            if master.startswith("SDF") and SPARE_FLOP.match(name)
+            and all(SPARE_TIE.match(design.pin_nets.get((name, pin)) or "") for pin in ("CLK", "D", "SE", "SI"))}
+
+
 def check_scan(report, design):
-    flops = {name for name, (master, *_rest) in design.components.items() if master.startswith("SDF")}
+    spares = spare_flops(design)
+    flops = {name for name, (master, *_rest) in design.components.items() if master.startswith("SDF")} - spares
     plain = {name for name, (master, *_rest) in design.components.items()
              if re.match(r"DFF[HL]QN", master)}
     chains = []
@@ -400,7 +413,8 @@ def check_scan(report, design):
 
     unstitched = flops - seen
     report.item("scan coverage", not unstitched,
-                f"{len(seen)} of {len(flops)} scan flops in chains, {len(plain)} plain flops")
+                f"{len(seen)} of {len(flops)} scan flops in chains, {len(plain)} plain flops, "
+                f"{len(spares)} tied spare flops left out")
 
     domains = []
     for chain in chains:
@@ -435,7 +449,7 @@ def check_scan(report, design):
                 + (f" ({crossing_ends[0]})" if crossing_ends else ""))
 
     enables = [name for name, (master, *_rest) in design.components.items()
-               if master.startswith("SDF") or master.startswith("ICG")]
+               if (master.startswith("SDF") or master.startswith("ICG")) and name not in spares]
     loose = [name for name in enables if not reaches_port(design, design.pin_nets.get((name, "SE")), "scan_en")]
     report.item("scan enable", not loose,
                 f"{len(enables) - len(loose)} of {len(enables)} SE pins on scan_en" + (f" ({loose[0]})" if loose else ""))

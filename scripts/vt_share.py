@@ -6,13 +6,15 @@ import sys
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(SRAM|SL|L|R)$")
+# Spare cells are LVT by choice and would dilute the share, so they stay out
+SPARE = re.compile(r"^\\?spare_c\d+_")
 
 
 def masters_in_verilog(path):
     with open(path) as file:
         for line in file:
-            match = re.match(r"\s*(\w+_ASAP7_75t_\w+)\s+\S", line)
-            if match:
+            match = re.match(r"\s*(\w+_ASAP7_75t_\w+)\s+(\S+)", line)
+            if match and not SPARE.match(match.group(2)):
                 yield match.group(1)
 
 
@@ -25,9 +27,9 @@ def masters_in_def(path):
             elif line.startswith("END COMPONENTS"):
                 return
             elif inside:
-                match = re.match(r"\s*-\s+\S+\s+(\w+)", line)
-                if match:
-                    yield match.group(1)
+                match = re.match(r"\s*-\s+(\S+)\s+(\w+)", line)
+                if match and not SPARE.match(match.group(1)):
+                    yield match.group(2)
 
 
 def count(masters):
