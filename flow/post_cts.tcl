@@ -481,3 +481,9 @@ repair_timing_helper -hold
 set_dont_use $::env(HOLD_REPAIR_CELLS)
 detailed_placement
 check_placement -verbose
+
+# LATE LEAVES
+# After the repair and the legalizer, whose moves draw registers away from
+# their leaves
+source $::env(FLOW_DIR)/late_leaves.tcl
+trim_late_leaves "Late leaves"
