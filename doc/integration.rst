@@ -378,6 +378,48 @@ the pin leaves the registers behind the clock gates untimed. The block's
 scan-enable tree is built for the slow corner's slew limit, and no SE pin is
 over it in release 1.4 (sign-off ``electrical``).
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.5 the block carries spare clusters, so that a logic change
+after the base layers are fixed can be made in metal only. Each cluster holds
+an inverter, a buffer, NAND2, NOR2, OR2, OA22, AO22, XOR2 and AO21 gates, two
+scan flops (``SDFHx1``, the block's flop type) and a tie-high and a tie-low
+cell, and every logic cell has a complete cluster within 30 um. The spare map
+``prach_fde_spares.txt`` in the hand-off views lists every spare cell with
+its cell, cluster, region, place and orientation, written from the final
+database, and the hand-off netlist and DEF hold the spares. Cells are named
+``spare_cNN_FUNCTION``, and every input of a cluster sits on its net
+``spare_cNN_low``.
+
+A metal-only change takes a spare as follows:
+
+1. Pick the nearest complete cluster to the logic that changes, from the
+   map. A change of several gates should stay within one or two clusters.
+2. Lift dont_touch from the spare cells and the tie net that the change
+   uses, because the flow sets it on both.
+3. Take the used inputs off ``spare_cNN_low`` and connect them to the logic
+   nets. An input that must be 1 goes to the cluster's tie-high output,
+   which is left open. Unused inputs stay on the tie-low net, and unused
+   spares stay as they are.
+4. Connect the spare's output to its loads. A 2:1 multiplexer is the AO22
+   with the select on one pair and the inverted select on the other, which
+   takes the cluster's inverter.
+5. A spare flop has only an inverted output (``QN``) and its clock pin on the
+   tie. Its clock pin goes to a leaf net of the right clock, gated or not,
+   which adds one sink to that net and no tree level. Its ``SE`` goes to the
+   nearest scan-enable net, and it joins a scan chain (``SI`` from one flop's
+   ``QN``, its own ``QN`` to the next ``SI``), so that the chain length
+   changes by one. A spare flop is left out of the scan checks only while
+   every input stays on its tie.
+6. Route only the nets that the change touched, and keep every cell, tap,
+   fill and supply shape in place. The functional ECO stage
+   (``flow/logic_eco.tcl``) routes that way, but it places new cells, so a
+   metal-only change must map its cells onto spares first.
+
+After such a change the project's spare report counts the used spares as
+loaded, and the ECO's own configuration must list them.
+
 Software sequence
 -----------------
 
