@@ -393,15 +393,17 @@ second changes only what the interface leaves open:
 Occasion-done test (ECO 1)
 --------------------------
 
-ECO 1 adds the event ``OCC_DONE`` as a patch in ``eco/``, and the patch adds
-its test, ``occ_done_tb``, a second bench of the same top that drives the
-block through its ports alone. The locked bench runs unchanged on the patched
-RTL. The test is the patched configuration's extra bench, so the sign-off's
-coverage and mutant checks count it, and ``make eco1-test`` runs it in the
-team's simulator (``make test`` runs both). Every run reads ``EVENTS`` and
-``STATUS`` in the first ``pclk`` cycle after each reset, power up included,
-and checks the order of ``BUSY`` and ``OCC_DONE`` at the end of every
-occasion whose last bin was sent.
+The event ``OCC_DONE`` of ECO 1 is part of the RTL, and its test,
+``occ_done_tb`` (``tb/occ_done_tb.sv``), is a second bench of the same top
+that drives the block through its ports alone. The locked bench runs
+unchanged beside it. The test is an extra bench of the base configuration
+``signoff/prach_fde.toml``, so the sign-off's coverage and mutant checks count
+it, though not at ``--release``, where the locked bench alone binds.
+``make occ-done-test`` runs it in the team's simulator with the runs that the
+configuration lists (``make test`` includes it). Every run reads ``EVENTS``
+and ``STATUS`` in the first ``pclk`` cycle after each reset, power up
+included, and checks the order of ``BUSY`` and ``OCC_DONE`` at the end of
+every occasion whose last bin was sent.
 
 .. list-table::
    :header-rows: 1
@@ -436,58 +438,96 @@ occasion whose last bin was sent.
        ``STROBE_IGN`` must end equal, 0, 1 and 1
 
 The six runs take about 21 s in Verilator and 6 s in the team's simulator.
-On the frozen RTL every run fails (``make eco1-test-bad``). Ten faults put
-into copies of the patched RTL while the test was written (clear wins over
-set, the flag one or 30 cycles late, the flag on any stream, the last stream
-fixed at 7, an abandoned occasion setting it, a core reset keeping it,
-``presetn`` clearing it, bit 3 not cleared, a strobe one edge after the last
-beat refused) each failed at least one run; the one-cycle-late flag fails
-only the offset -1 run and the clear that wins only the offset 0 run.
-
-Mutants of the patched RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-On the patched RTL, with the occasion-done test counted, the release draw
-catches 30 of 30 overall and 18 of 20 in control logic, with the same two
-survivors as before (run record *Release 1.4*). Neither that draw nor four
-further draws (``--seed`` 2 to 5, run while working) put a mutant into the
-new logic, about 25 changed lines of 4,617. The new logic is therefore
-held by five planted faults in the sign-off's ``faults`` check (a flag on any
+The base configuration's five ``[[fault]]`` entries show that the test fails
+on bad logic: the sign-off's ``faults`` check plants each in ``rtl/`` of a
+copy of the project (``tests/cases/occ_done_faults.py``: a flag on any
 stream, a clear that wins, a core reset that keeps the flag, bit 3 not
-cleared, bit 3 not read; ``eco/fault.py``), each of which fails the
-occasion-done test.
+cleared, bit 3 not read) and needs ``OCC DONE TEST FAIL`` from
+``tools/sim/occ_done_test.sh``. While the test was written, ten faults in
+copies of the RTL (those five, the flag one or 30 cycles late, the last
+stream fixed at 7, an abandoned occasion setting it, ``presetn`` clearing
+it, a strobe one edge after the last beat refused) each failed at least one
+run; the one-cycle-late flag fails only the offset -1 run and the clear that
+wins only the offset 0 run.
 
-The four further draws passed the bars (96.7/85.0, 90.0/100, 90.0/95.0 and
-93.3/95.0% by the locked bench alone) and left 14 survivors in the frozen
-logic. Each was simulated in lockstep against the unmutated RTL on the
-occasion-done test's stimulus, and the unit benches were run on copies with
-the mutation made by hand:
+In the coverage check of the release 1.5 work, all runs reach 100%
+of lines (1,208 of 1,208) and branches (612 of 612), with the two exclusions
+above and no other. The locked bench alone reaches the same, so line and
+branch coverage does not show what the test adds. A toggle count of the six
+locked runs does: they never write ``EVENTS`` bit 3, so ``event_clear[3]``
+(``apb_regs.sv`` line 305) and ``cfg_event_clear[3]`` never rise and the clear
+in ``cfg_cdc.sv`` lines 127 and 133 never acts on bit 3; ``core_events[3]``
+rises and never falls; and they mask bit 3 out of every ``EVENTS`` read
+(``apb_regs.sv`` line 146). Only the occasion-done test checks the flag, its
+clear and its reset.
+
+Not covered by this test: a clear lost to ``presetn`` before its copy, a
+write in the first ``pclk`` cycle after ``presetn`` (interface note, Resets),
+formats 1 and 2, and an order of ``BUSY`` and ``OCC_DONE`` reversed for one
+``pclk`` cycle only, because the bench's reads are at least 20 ns apart.
+The clear's latency is measured through ``STROBE_IGN`` and its set-wins rule,
+so only a difference between bits 0 and 3 is seen there.
+
+Mutants with the occasion-done test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Draws of the release 1.5 work, with the test counted (the locked bench alone
+in brackets, as the release bars count it). The release run's own figures
+come later, in its run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - release 1.5 work, release draw
+     - 30 of 30 (30)
+     - 18 of 20 (18)
+     - 93, 110, as in release 1.4
+   * - release 1.5 work, ``--seed 2``
+     - 30 of 30 (29)
+     - 18 of 20 (17)
+     - 96, 106
+   * - release 1.5 work, ``--seed 3``
+     - 28 of 30 (27)
+     - 20 of 20 (20)
+     - 15, 28
+   * - release 1.5 work, ``--seed 4``
+     - 28 of 30 (27)
+     - 20 of 20 (19)
+     - 8, 12
+   * - release 1.5 work, ``--seed 5``
+     - 28 of 30 (28)
+     - 19 of 20 (19)
+     - 27, 31, 93
+
+The release draw is the same draw, with the same verdicts, as release 1.4's
+on the patched copy. The test catches the five mutants that it was extended
+for while ECO 1 was a patch (2, 32 and 92; 3, 12; 4, 23 and 101, in the
+runs ``back2back``, ``core_reset`` and ``mode1``), and every survivor is one
+explained before, with the same mutant text. No draw puts a mutant into the
+new logic, about 25 lines of 4,617: they touch the nine-stage status
+synchronizer of ``apb_regs`` only in stages that it had before, and the
+``EVENTS`` decode of the copy request, which is older. The new logic is
+therefore held by the five faults above. The survivors of the four further
+draws:
 
 .. list-table::
    :header-rows: 1
 
    * - Draw, mutant
      - Seen at the ports
-     - Reason, or the sequence that shows it
-   * - 2, 32: ``bin_out`` free slot ignores ``!tvalid``
-     - yes
-     - TREADY low for four or more edges from the edge where a stream's first
-       beat lands loses that beat
-   * - 2, 92: ``four_streams`` loaded every cycle
-     - yes
-     - FILT_EN cleared during output and set again with MODE = 1 sends 4
-       streams in place of 8
+     - Reason
    * - 2, 96: ``bank_ce[7]`` stuck at 1
      - no
      - the repeated access is the last one again; its write stores the same
        word and its read data is never selected
    * - 2, 106: ``cap_done`` with ``stage2_valid`` inverted
      - timing only
-     - every occasion's bins come 3 cycles early, with the same values
-   * - 3, 12: ``u_reset_core.stage`` without reset
-     - yes
-     - the core leaves reset one edge early; a strobe at the second edge
-       after ``rst_n`` rises then sets ``STROBE_IGN``
+     - every occasion's bins come 3 cycles early, with the same values, and
+       the interface fixes no capture latency to the cycle
    * - 3, 15: ``late_differences`` bit 60 inverted
      - no
      - the bit is inverted on write and on read alike at one butterfly, and
@@ -502,14 +542,8 @@ the mutation made by hand:
    * - 4, 12: forward queue index not cleared by a flush
      - yes
      - FILT_EN off and on before a strobe gives different bins, which only a
-       case with model bins after a restart can check
-   * - 4, 23: clock inverted at the transit bus's first gate
-     - yes
-     - transit data driven 0.2 ns after the edge comes out one cycle early
-   * - 4, 101: ``CAP_OFFSET`` decode of the copy request inverted
-     - yes
-     - a ``CAP_OFFSET`` write alone starts no copy (``CFG_PENDING`` stays 0)
-       and the occasion takes the old offset
+       case with model bins after a restart can check, and the locked bench
+       has none
    * - 5, 27: ``debug_done`` reset to 1
      - no
      - the spurious acknowledge after a core reset finds no access in flight
@@ -517,31 +551,6 @@ the mutation made by hand:
      - yes, crafted input
      - only a tone whose large values fall in lane 1's I alone, at two phases
        of sixteen, changes a bin
-
-The occasion-done test was then extended, from the specification, for the
-five of these that its stimulus can reach: a 20,000-cycle TREADY stall in
-stream 0 and a 50-cycle one after each stream's last beat (2, 32), MODE set
-to 1 with the filters enabled again during the second occasion's output,
-which must still send eight streams (2, 92), a strobe at the first, second
-and third edge after a core reset, giving ``EVENTS`` 0000, 0000 and 0001
-(3, 12), transit traffic driven 0.2 ns after each edge across those resets,
-checked in every cycle of every run (4, 23), and ``CFG_PENDING`` read right
-after a ``CAP_OFFSET`` write alone and after ``MEM_ADDR`` and ``MEM_DATA``
-writes (4, 101). Each addition fails its mutant in the mutated netlist of its
-draw and passes with no mutant selected. Draws 2 to 4 run again with the extended test, while working, left 96 and
-106 (draw 2), 15 and 28 (draw 3) and 8 and 12 (draw 4), so all five are
-caught. Mutants 2, 106 (the
-specification fixes no capture latency to the cycle), 4, 12 (only model bins
-after a filter restart show it, and the locked bench has no such case) and
-5, 31 (only a crafted tone shows it) stay survivors, with the six that no
-input reaches.
-
-Not covered by this test: a clear lost to ``presetn`` before its copy, a
-write in the first ``pclk`` cycle after ``presetn`` (interface note, Resets),
-formats 1 and 2, and an order of ``BUSY`` and ``OCC_DONE`` reversed for one
-``pclk`` cycle only, because the bench's reads are at least 20 ns apart.
-The clear's latency is measured through ``STROBE_IGN`` and its set-wins rule,
-so only a difference between bits 0 and 3 is seen there.
 
 Open failures
 -------------
