@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: spare-report spare-report-bad occ-done-test handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: transit-paths spare-report spare-report-bad occ-done-test handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -138,6 +138,15 @@ READ_PATHS_DIR ?= build/signoff/$(TOP)
 read-paths:
 	READ_PATHS_ODB=$(READ_PATHS_DIR)/layout/final.odb READ_PATHS_SPEF=$(READ_PATHS_DIR)/parasitics/SS.spef \
 		$(OPENROAD) -exit -no_splash scripts/read_paths.tcl
+
+# Worst setup and hold of the transit bus's paths and the clock at its two
+# stages, on the sign-off's layout and parasitics, one corner a session
+transit-paths:
+	for corner in SS FF; do \
+		TRANSIT_CORNER=$$corner TRANSIT_ODB=$(READ_PATHS_DIR)/layout/final.odb \
+		TRANSIT_SPEF=$(READ_PATHS_DIR)/parasitics/$$corner.spef \
+		$(OPENROAD) -exit -no_splash scripts/transit_paths.tcl | grep '^transit_paths' || exit 1; \
+	done
 
 # Each memory's clock arrival against the registers that write it, on the
 # sign-off's layout and parasitics. Every corner gets a session of its own,
