@@ -6,8 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # GEOMETRY FOR THE PLAN
 # Cluster sites stay clear of macros, placement blockages (the bank gaps) and
-# the transit fences. Every movable cell of the global placement is a logic
-# site that a cluster must reach.
+# the transit fences. Every movable cell of the global placement, and every
+# point of the core outside the macros, is a place that a cluster must reach.
 set geometry_file $::env(RESULTS_DIR)/spare_geometry.txt
 set geometry [open $geometry_file w]
 set core [$block getCoreArea]
@@ -17,7 +17,7 @@ set obstacles {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
-    puts $geometry [format "blocked %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    puts $geometry [format "macro %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   } elseif {[$inst isFixed]} {
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

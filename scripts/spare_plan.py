@@ -17,7 +17,6 @@ FUNCTIONS = [
     ("oa22", ["OA22", "AO22"]),
     ("mux", ["AO22"]),
     ("xor2", ["XOR2", "XNOR2"]),
-    ("ao21", ["AO21"]),
     ("flop0", ["SDFH"]),
     ("flop1", ["SDFH"]),
     ("tiehi", ["TIEHI"]),
@@ -28,7 +27,7 @@ FUNCTIONS = [
 # second row with one free site between them, and never at its ends, so that
 # a logic cell may abut the cluster on either side.
 ROWS = [
-    ["inv", "buf", "nand2", "nor2", "or2", "ao21", "xor2"],
+    ["inv", "buf", "nand2", "nor2", "or2", "xor2"],
     ["tiehi", "oa22", "flop0", "flop1", "mux", "tielo"],
 ]
 
@@ -68,6 +67,7 @@ def choose_cells(counts, flop_counts, barred):
 
 def read_geometry(path):
     core = None
+    macros = []
     blocked = []
     cells = []
     for line in open(path):
@@ -76,15 +76,17 @@ def read_geometry(path):
             continue
         if fields[0] == "core":
             core = [float(value) for value in fields[1:5]]
+        elif fields[0] == "macro":
+            macros.append([float(value) for value in fields[1:5]])
         elif fields[0] == "blocked":
             blocked.append([float(value) for value in fields[1:5]])
         elif fields[0] == "cell":
             cells.append((float(fields[1]), float(fields[2])))
         else:
             raise SystemExit(f"spare_plan: unread line in {path}: {line.strip()}")
-    if core is None or not cells:
-        raise SystemExit(f"spare_plan: {path} has no core or no cells")
-    return core, blocked, numpy.array(cells)
+    if core is None or not cells or not macros:
+        raise SystemExit(f"spare_plan: {path} has no core, cells or macros")
+    return core, macros, blocked, numpy.array(cells)
 
 
 def read_plan(path):
@@ -195,16 +197,22 @@ def main():
     barred = [pattern.replace("*", ".*") for pattern in args.barred]
     chosen = choose_cells(counts, flop_counts, barred)
 
-    core, blocked, cells = read_geometry(args.geometry)
+    core, macros, blocked, cells = read_geometry(args.geometry)
     regions, towers, west, east = read_plan(args.plan)
 
-    # Logic sites at 0.5 um, cluster sites on a 1 um grid clear of macros,
-    # blockages and fences
-    samples = numpy.unique(numpy.round(cells * 2) / 2, axis=0)
-    grid_x = numpy.arange(core[0] + args.site_margin, core[2] - args.site_margin, 1.0)
-    grid_y = numpy.arange(core[1] + 1.0, core[3] - 1.0, 1.0)
+    # Places to reach: the cells at 0.5 um, and the core outside the macros on
+    # a 1.5 um grid, because the tree, the scan-enable tree, the repairs and
+    # the legalizer put buffers where global placement left none, bank gaps
+    # included. Cluster sites lie on a
+    # 1.5 um grid clear of macros, blockages and fences.
+    area = numpy.array([(x, y) for x in numpy.arange(core[0] + 0.75, core[2], 1.5)
+                        for y in numpy.arange(core[1] + 0.75, core[3], 1.5)])
+    area = area[~inside(area, macros, 0.0, 0.0)]
+    samples = numpy.unique(numpy.vstack([numpy.round(cells * 2) / 2, area]), axis=0)
+    grid_x = numpy.arange(core[0] + args.site_margin, core[2] - args.site_margin, 1.5)
+    grid_y = numpy.arange(core[1] + 1.0, core[3] - 1.0, 1.5)
     candidates = numpy.array([(x, y) for x in grid_x for y in grid_y])
-    candidates = candidates[~inside(candidates, blocked, args.site_margin, 1.5)]
+    candidates = candidates[~inside(candidates, macros + blocked, args.site_margin, 1.5)]
     covered = coverage(samples, candidates, args.radius)
 
     # A diamond lattice of the reach is the densest cover. Its offset is tried
