@@ -6,7 +6,9 @@
 # clock from the ungated tree: a tree buffer, or the clock gate in front of a
 # gated subtree, never a buffer behind a gate. That cell takes its clock from
 # an earlier tree net within CLOCK_LATE_REACH, the one whose predicted arrival
-# lies nearest below the target less CLOCK_LATE_MARGIN.
+# lies nearest below the target less CLOCK_LATE_MARGIN, and no more than
+# CLOCK_LATE_WINDOW below it, so that no register lands ahead of the rest and
+# widens the skew from below.
 proc ungated_nets {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -224,7 +226,7 @@ proc trim_late_leaves {label} {
           continue
         }
         set predicted [expr {$arrival + $through + $per_um * $distance / $dbu}]
-        if {$predicted > $aim} {
+        if {$predicted > $aim || $predicted < $aim - $::env(CLOCK_LATE_WINDOW)} {
           continue
         }
         lappend ranked [list $net [expr {$aim - $predicted}]]
