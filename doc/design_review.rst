@@ -547,7 +547,7 @@ limits are those of release 1.3.
    * - L1
      - No release has spare cells, so once the base layers are out any logic
        change needs a full mask set.
-     - Spare clusters of thirteen cells, placed after global placement,
+     - Spare clusters of twelve cells, placed after global placement,
        fixed and tied, within 30 um of every logic cell (physical notes,
        Spare cells). The plan was reviewed first (rows P1 to P6).
      - ``make spare-report`` and the spare map in the hand-off views, run
@@ -635,13 +635,14 @@ first free span along the nearest rows.
        cells lie beyond 27.5 um. The script measured on positions rounded to
        1 um, and a cluster could stand up to 10 um from its site.
      - high
-     - Every signal pin counts as a logic site, positions are taken to
-       0.5 um, the reach is 24 um, and a cluster takes the nearest free span
-       within 6 um of its site. On the same placement the worst cell then
-       lies 27.0 um from its cluster. Fewer than 0.8% spares would not reach
-       every cell at that distance, and fourteen cells a cluster would pass
-       1.5%, so AND2 left the cluster (OR2 is used more, and NOR2 with the
-       inverter makes either).
+     - Every signal pin and every point of the core outside the memories
+       counts as a place to reach, positions are taken to 0.5 um, the reach
+       is 24 um, and a cluster takes the nearest free span within 6 um of
+       its site. Two later trials still failed before the whole core
+       counted: a scan-enable buffer (33.8 um) and a buffer that the
+       legalizer put into a bank gap (33.6 um). Covering the core takes
+       about 89 clusters, so the cluster keeps the twelve cells that the
+       block asks for (AND2 and AO21 left out) to stay under 1.5%.
      - ``make spare-report`` on the final layout
    * - P4
      - Removing one cluster does not always break the reach: for 13 of the

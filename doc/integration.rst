@@ -383,7 +383,7 @@ Spare cells and metal-only changes
 
 From release 1.5 the block carries spare clusters, so that a logic change
 after the base layers are fixed can be made in metal only. Each cluster holds
-an inverter, a buffer, NAND2, NOR2, OR2, OA22, AO22, XOR2 and AO21 gates, two
+an inverter, a buffer, NAND2, NOR2, OR2, OA22, AO22 and XOR2 gates, two
 scan flops (``SDFHx1``, the block's flop type) and a tie-high and a tie-low
 cell, and every logic cell has a complete cluster within 30 um. The spare map
 ``prach_fde_spares.txt`` in the hand-off views lists every spare cell with

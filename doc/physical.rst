@@ -827,7 +827,7 @@ tap, fill and supply shape of the base in place.
 Contents
 ~~~~~~~~
 
-A cluster holds thirteen cells, all LVT. Each function takes the drive that
+A cluster holds twelve cells, all LVT. Each function takes the drive that
 the synthesized netlist uses most for it, as counted by
 ``scripts/spare_plan.py`` when the flow runs:
 
@@ -858,9 +858,6 @@ the synthesized netlist uses most for it, as counted by
    * - XOR2
      - ``XOR2x2``
      - 11
-   * - AND-OR 2-1
-     - ``AO21x1``
-     - 6
    * - Scan flip-flops, the design's own type
      - two ``SDFHx1``
      - 25 each
@@ -868,14 +865,14 @@ the synthesized netlist uses most for it, as counted by
      - ``TIEHIx1``, ``TIELOx1``
      - 3 each
 
-AO21 is the most used gate of the netlist after the inverter and the flop
-that is not a full adder or a cell of six or more pins. OR2 is used more than
-AND2 (1,118 against 840 cells), and NOR2 with the inverter makes either. The 2:1 multiplexer
+OR2 is used more than AND2 (1,118 against 840 cells), and NOR2 with the
+inverter makes either. AO21, the most used gate after the inverter and the
+flop, is left out to keep the count under 1.5% (below). The 2:1 multiplexer
 has no cell in the kit's library, so the AO22 stands in with the cluster's
 inverter making the inverted select.
 
 A cluster is two rows tall and 4.48 um wide (83 sites). The lower row holds
-the seven small gates side by side. The upper row holds the tie-high cell,
+the six small gates side by side. The upper row holds the tie-high cell,
 ``OA22x2``, the two flops, ``AO22x1`` and the tie-low cell. The three padded
 cell types (five or more signal pins) keep one free site to the tie cells at
 the row's ends and two between each other, because the legalizer's check
@@ -886,29 +883,33 @@ Spread and count
 ~~~~~~~~~~~~~~~~
 
 Cluster sites are chosen by ``scripts/spare_plan.py`` from the global
-placement. Every movable cell, and every signal pin (where a port buffer
-will stand), must lie within 24 um (Manhattan distance) of a site, with
-positions taken to 0.5 um. The densest cover for that distance is a diamond
-lattice of 24 um pitch, so the script tries that lattice at 25 offsets,
-moves each point to the nearest legal site, adds sites until every cell is
-reached, and removes any site whose cells all have another within reach. The
-fewest sites win. A site must lie 3 um (east-west) and 1.5 um (north-south)
-clear of the memories, the placement blockages in the bank gaps and the
-transit fences. A region that holds logic but received no site gets one at
-its nearest legal point to the centre of its cells. The regions are those of
-the floorplan (mixer, decimation, capture, control, engine, output), the
-three tower channels, and the rest of the west and east regions.
+placement. Every point of the core outside the memories (on a 1.5 um grid,
+bank gaps included), every movable cell and every signal pin (where a port
+buffer will stand) must lie within 24 um (Manhattan distance) of a site,
+with cell positions taken to 0.5 um. The whole core counts, and not only the
+placed cells, because the tree, the scan-enable tree, the repairs and the
+legalizer later put buffers where global placement left none. The densest
+cover for that distance is a diamond lattice of 24 um pitch, so the script
+tries that lattice at 25 offsets, moves each point to the nearest legal
+site, adds sites until every place is reached, and removes any site whose
+places all have another within reach. The fewest sites win. A site must lie
+3 um (east-west) and 1.5 um (north-south) clear of the memories, the
+placement blockages in the bank gaps and the transit fences. A region that
+holds logic but received no site gets one at its nearest legal point to the
+centre of its cells. The regions are those of the floorplan (mixer,
+decimation, capture, control, engine, output), the three tower channels,
+and the rest of the west and east regions.
 
 The 24 um reach leaves 6 um of the 30 um that the block promises. Half a
 cluster's width takes 2.3 um, a cluster may stand up to 6 um (in practice
-under 2.5 um) from its site, and the rest covers the cells that
-legalization, the tree and the repairs place or move after the sites are
-chosen. The bank gaps hold no site, so their few buffers are reached from
-the channels and regions beside them.
+under 3 um) from its site, and the rest covers rounding and the cells that
+land in the bank gaps, which hold no site.
 
-On a trial placement the script chose 73 clusters (949 cells), about 1.3% of
-the placed cells, within the 0.8 to 1.5% that the plan allows. A cluster
-takes 1.75 um2.
+The whole core takes 84 to 89 clusters, about 1,070 cells. With thirteen
+cells a cluster this came to 1.5 to 1.6% of the placed cells, so the cluster
+keeps only the cells that the block asks for, twelve, and the count is about
+1.45%, within the 0.8 to 1.5% that the plan allows. A cluster takes
+1.66 um2.
 
 Insertion
 ~~~~~~~~~
