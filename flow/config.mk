@@ -55,7 +55,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 # Every logic cell and port within this Manhattan distance of a spare
 # cluster's site, which keeps the whole cluster within 30 um
-export SPARE_REACH ?= 24.5
+export SPARE_REACH ?= 24
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
