@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: transit-paths spare-report spare-report-bad occ-done-test handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: picture transit-paths spare-report spare-report-bad occ-done-test handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -86,6 +86,24 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 yield-report:
 	$(PYTHON) scripts/yield_report.py $(FINAL_DEF)
+
+# LAYOUT PICTURE
+# The routed layout with its spare cells in red, drawn once as it is, once
+# with the spares alone and once with no cell, so that the spares' own
+# pixels can be told apart
+PICTURE_DIR := $(BUILD)/picture
+draw_layout = DEF_FILE=$(1) IMAGE_FILE=$(2) IMAGE_RESOLUTION=0.235 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+picture:
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/spare_picture.py only $(FINAL_DEF) $(PICTURE_DIR)/spares.def
+	$(PYTHON) scripts/spare_picture.py only --empty $(FINAL_DEF) $(PICTURE_DIR)/empty.def
+	$(call draw_layout,$(FINAL_DEF),$(PICTURE_DIR)/layout.png)
+	$(call draw_layout,$(PICTURE_DIR)/spares.def,$(PICTURE_DIR)/spares.png)
+	$(call draw_layout,$(PICTURE_DIR)/empty.def,$(PICTURE_DIR)/empty.png)
+	$(PYTHON) scripts/spare_picture.py compose $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/spares.png $(PICTURE_DIR)/empty.png \
+		$(PICTURE_DIR)/$(TOP)_routed.png
 
 # SPARE CELLS
 # Counts, reach and ties of the spare clusters on the final layout, against
