@@ -293,6 +293,18 @@ same band along the south edge, both as wide as the pin row plus 4 um each
 side. The flops are found from the ports through at most one buffer or
 inverter (257 in each stage).
 
+Up to release 1.4 each data stage sat behind one clock gate on its valid
+bit, and the tree builder hung the 256 flops on a buffer subtree behind that
+gate: two levels more than the gated registers elsewhere, which made the
+first stage the block's latest clock pin (332.3 ps at SS in release 1.3)
+and its late clock cost 1,185 hold buffers on the inputs, whose minimum
+delay is 0. From release 1.5 each 16-bit slice of either stage has its own
+gate on the same valid bit (``rtl/txp_pipe.sv``), so each gate drives its
+16 flops directly once the tree is built (Clock gate groups) and the bus is
+clocked with the other gated registers. The input paths give up setup for
+this, since their capture clock comes earlier, and the run record gives
+their worst setup and hold slack before and after (``make transit-paths``).
+
 Pins
 ----
 
@@ -551,9 +563,13 @@ placement parasitics the intended arrival is
   which covers most of the 50 ps hold and the 8 ps uncertainty with the
   write register's own clock-to-output;
 - but no earlier than the block's latest register less
-  ``MEMORY_CLOCK_SKEW_BUDGET`` = 65 ps, since skew and insertion are measured
-  over every register and memory clock pin against 80 ps and 350 ps, and the
-  15 ps left cover the change from placement to extracted wires;
+  ``MEMORY_CLOCK_SKEW_BUDGET`` = 55 ps, since skew and insertion are measured
+  over every register and memory clock pin, and from release 1.5 the skew is
+  held to 70 ps. On the release 1.5 work the memories came out 10 to 16 ps
+  earlier on extracted wires than on placement parasitics, which the 15 ps
+  left over cover. A budget of 40 ps kept the skew at 57.7 ps but put 3,182
+  hold buffers in front of the memories (1,843 in release 1.3), and 65 ps
+  gave 101.4 ps of skew before the late leaves below were pulled in;
 - and no later than its arrival before the choice plus the setup slack of
   its read paths less ``MEMORY_CLOCK_READ_MARGIN`` = 100 ps.
 
@@ -705,6 +721,25 @@ typical corner (limit 60 ps; 52.3 ps in release 1.2). Both modes give the
 same figures, because in shift mode the clock gates' enable is freed for the
 measurement (the timer passes no edge through a gate held open by case
 analysis).
+
+Late leaves
+-----------
+
+The tree builder leaves a tail of registers behind leaves that hang deeper
+than the rest, and that tail sets the insertion delay. At the end of the
+tree stage, after its timing repair and legalization (``flow/late_leaves.tcl``,
+FLW-973), each register clocked after 312 ps on placement parasitics at the
+slow corner is traced up to the first cell that takes its clock from the
+ungated tree: a tree buffer, or the clock gate in front of a gated subtree,
+never a buffer behind a gate. Worst first, that cell takes its clock from an
+earlier tree net within 60 um whose predicted arrival lies within 25 ps
+below 302 ps. A move stays only if its registers come at least 2 ps earlier
+and no register behind the new net ends up later than the next cell in
+line, so the block's latest register never moves later. A tree net takes at
+most two such loads, and the memories' delay chains none. Without the 25 ps
+window a trial moved gated registers to 213 ps and the skew to 114 ps.
+Routing then moves the arrivals by a few ps either way, and the release's
+figures are those of ``make clock-report`` on the final layout.
 
 Hold repair cells
 -----------------
