@@ -13,7 +13,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; pri
 BUILD := $(CURDIR)/build/$(TOP)
 
 .DELETE_ON_ERROR:
-.PHONY: picture transit-paths spare-report spare-report-bad occ-done-test handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
+.PHONY: event-order picture transit-paths spare-report spare-report-bad occ-done-test handoff-views model-test model-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-share-final vt-share-bad own-checks handoff synth sweep vt-share floorplan place placed cts route eco final yield-report yield-report-bad buffer-count unit-map unit-map-bad drawings memory-clocks read-paths clock-report clock-report-bad power-sources signoff early equiv equiv-placed check-floorplan check-floorplan-bad test clean
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -156,6 +156,14 @@ READ_PATHS_DIR ?= build/signoff/$(TOP)
 read-paths:
 	READ_PATHS_ODB=$(READ_PATHS_DIR)/layout/final.odb READ_PATHS_SPEF=$(READ_PATHS_DIR)/parasitics/SS.spef \
 		$(OPENROAD) -exit -no_splash scripts/read_paths.tcl
+
+# Margin of the order in which OCC_DONE and BUSY reach pclk, a figure for the
+# integration notes, on the final database with the flow's own extraction
+event-order:
+	for corner in slow fast; do \
+		EVENT_CORNER=$$corner EVENT_LAYOUT=$(FINAL_ODB) PROJECT_DIR=$(CURDIR) \
+		$(OPENROAD_EXE) -exit -no_splash scripts/event_order.tcl | grep '^event_order' || exit 1; \
+	done
 
 # Worst setup and hold of the transit bus's paths and the clock at its two
 # stages, on the sign-off's layout and parasitics, one corner a session

@@ -171,11 +171,11 @@ From release 1.4 software can wait for ``EVENTS.OCC_DONE`` instead of
 watching the bin stream. The flag rises in the core one ``clk`` cycle before
 ``STATUS.BUSY`` falls, and the two cross into ``pclk`` by separate
 synchronizers, whose paths the constraints bound to 1 ns each. On the
-release 1.4 layout (the ECO's database of the development build, identical
-to the release run's DEF) the event reaches its first synchronizer stage 5.5 ps
-later than ``BUSY`` reaches its own at SS, and 3.1 ps later at FF, each
-against its stage's clock, so the order holds with 994.5 and 996.9 ps to
-spare (``make event-order``, own extraction). Software that reads ``BUSY`` =
+release 1.5 layout the event reaches its first synchronizer stage 1.7 ps
+later than ``BUSY`` reaches its own at SS, and 0.3 ps later at FF, each
+against its stage's clock, so the order holds with 998.3 and 999.7 ps to
+spare (``make event-order``, own extraction; release 1.4: 994.5 and
+996.9 ps). Software that reads ``BUSY`` =
 0 and ``CFG_PENDING`` = 0 after an occasion whose last bin was sent then
 reads ``OCC_DONE`` = 1.
 

@@ -841,9 +841,10 @@ one ahead of the finishing stage.
 Functional ECOs
 ---------------
 
-Release 1.4 is release 1.3's final database with ECO 1, the occasion-done
-event, and nothing of the layout above changes with it. The stage
-(``flow/eco1.tcl``, ``make eco1-layout``) copies the cones of the changed
+Release 1.4 was release 1.3's final database with ECO 1, the occasion-done
+event, and nothing of the layout above changed with it. From release 1.5
+the event is in the RTL. The stage (``flow/logic_eco.tcl``, ``make
+eco-layout ECO=name``, outside ``make signoff``) copies the cones of the changed
 registers from a synthesis of the patched RTL into a copy of that database,
 places the new cells with every other cell locked, where fillers and decaps
 give way in a window of 3 by 0.6 um round each, and hangs each new flop on
