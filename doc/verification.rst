@@ -471,14 +471,128 @@ so only a difference between bits 0 and 3 is seen there.
 Mutants with the occasion-done test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Draws of the release 1.5 work, with the test counted (the locked bench alone
-in brackets, as the release bars count it). The release run's own figures
-come later, in its run record.
+The transit stages were gated by slice in commit 6f2a891. The draw is taken
+from each expression's own text, so that edit moved some draws, and we ran
+``--seed`` 2 to 5 again on commit 7834d7b, whose RTL, benches and sign-off
+configuration are the release's. These are the runs "release 1.5 work,
+``--seed N``" below. The figures count the test, with the locked bench alone
+in brackets as the release bars count it, both as the run's mutants check
+reports them. The release draw's own figures on this RTL will be added from
+the run record of the release run.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
+     - All
+     - Control
+     - Survivors
+   * - release 1.5 work, ``--seed 2``
+     - 30 of 30 (30)
+     - 18 of 20 (17)
+     - 96, 106
+   * - release 1.5 work, ``--seed 3``
+     - 27 of 30 (26)
+     - 20 of 20 (20)
+     - 15, 25, 28
+   * - release 1.5 work, ``--seed 4``
+     - 28 of 30 (28)
+     - 20 of 20 (19)
+     - 8, 12
+   * - release 1.5 work, ``--seed 5``
+     - 28 of 30 (28)
+     - 19 of 20 (19)
+     - 27, 31, 93
+
+The test alone catches one mutant in each of three draws: 2, 92
+(``occ_arm`` stuck at 1, run ``back2back``), 3, 12 (``u_reset_core.stage``
+never reset, run ``core_reset``) and 4, 101 (the ``CAP_OFFSET`` decode of
+``cfg_write`` inverted, run ``mode1``). Each draw puts two mutants into
+``txp_pipe`` or its slice gates. All of them are caught except 3, 18, the
+enable of one slice gate stuck at 1, which the sign-off sets aside. No draw
+puts a mutant into the ``OCC_DONE`` logic. The draws touch the status
+synchronizer of ``apb_regs`` only at bit 7 (``cfg_ack``), and the ``EVENTS``
+decode of the copy request, which is older.
+
+We compared the survivors with those of the earlier draws by mutant text.
+The survivors of seeds 2, 4 and 5, and seed 3's 15 and 28, have the same
+numbers and the same text. Seed 3's 25 is a new survivor but not a new
+mutant. The earlier draw had the same text at the same number and proved it
+equivalent, while on the release RTL the proof was still undecided after its
+minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, mutant
+     - Seen at the ports
+     - Reason
+   * - 2, 96: ``bank_ce[7]`` stuck at 1
+     - no
+     - the repeated access is the last one again; its write stores the same
+       word and its read data is never selected
+   * - 2, 106: ``cap_done`` with ``stage2_valid`` inverted
+     - timing only
+     - every occasion's bins come 3 cycles early, with the same values, and
+       the interface fixes no capture latency to the cycle
+   * - 3, 15: ``late_differences`` bit 60 inverted
+     - no
+     - the bit is inverted on write and on read alike at one butterfly, and
+       stale data are flushed before use
+   * - 3, 25: ``part_valid`` of engine 1 not cleared by ``rst || flush``
+     - no
+     - ``rst || flush`` is high for at least two edges in a row, and the
+       second clears ``term_valid`` behind the stray ``part_valid``
+   * - 3, 28 and 5, 93: conflict terms of stages 2 and 3 in ``capture``
+     - no
+     - the capture queue holds an entry for one cycle at most, 16 cycles
+       after the last sample left the pipeline
+   * - 4, 8: bit 11 of a butterfly difference stuck at 1
+     - no
+     - bits 13 to 0 are shifted out and cannot carry
+   * - 4, 12: forward queue index not cleared by a flush
+     - yes
+     - FILT_EN off and on before a strobe gives different bins, which only a
+       case with model bins after a restart can check, and the locked bench
+       has none
+   * - 5, 27: ``debug_done`` reset to 1
+     - no
+     - the spurious acknowledge after a core reset finds no access in flight
+   * - 5, 31: class test of lane 1's I stuck at 0
+     - yes, crafted input
+     - only a tone whose large values fall in lane 1's I alone, at two phases
+       of sixteen, changes a bin
+
+Mutant 3, 25 takes the clear away from ``part_valid`` in engine 1
+(``decim_fir.sv`` line 306), so that at the first edge of a core reset or a
+flush it copies ``word_valid`` instead of falling. A core reset puts the
+enable state of ``decim_engine`` in ``IDLE``, and a flush begins with the
+step from ``RUN`` to ``IDLE``. Either way ``flush`` stays high through
+``IDLE`` and the 256 cycles of ``CLEAR``, scan mode included, so the next
+edge clears ``term_valid`` and ``word_valid`` is already 0. The ``term_*``
+registers that the stray ``part_valid`` loads are loaded again whenever
+``term_valid`` next rises, and ``flush`` falls only after ``word_valid`` has
+been 0 for the whole of ``CLEAR``. No input sequence makes the mutant seen
+at the ports, so no test from the specification can catch it, and the
+occasion-done test was left as it is. A copy of the RTL with a shadow of the
+mutant's ``part_valid`` was run in the team's simulator under the six locked
+runs and the occasion-done runs ``back2back``, ``mode1`` and
+``core_reset``. The shadow differed from ``part_valid`` once in ``resets``
+and once in ``mode1``, and the ``term_valid`` behind it never differed. The
+copy was not kept.
+
+The draws before the transit slicing, on the RTL before commit 6f2a891, are
+kept below for reference. Their release draw was the same draw, with the
+same verdicts, as release 1.4's on the patched copy. The test caught the
+five mutants that it was extended for while ECO 1 was a patch (2, 32 and 92;
+3, 12; 4, 23 and 101, in the runs ``back2back``, ``core_reset`` and
+``mode1``). None of those draws put a mutant into the ``OCC_DONE`` logic,
+about 25 lines of 4,617, which is therefore held by the five faults above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, RTL before 6f2a891
      - All
      - Control
      - Survivors
@@ -502,55 +616,6 @@ come later, in its run record.
      - 28 of 30 (28)
      - 19 of 20 (19)
      - 27, 31, 93
-
-The release draw is the same draw, with the same verdicts, as release 1.4's
-on the patched copy. The test catches the five mutants that it was extended
-for while ECO 1 was a patch (2, 32 and 92; 3, 12; 4, 23 and 101, in the
-runs ``back2back``, ``core_reset`` and ``mode1``), and every survivor is one
-explained before, with the same mutant text. No draw puts a mutant into the
-new logic, about 25 lines of 4,617: they touch the nine-stage status
-synchronizer of ``apb_regs`` only in stages that it had before, and the
-``EVENTS`` decode of the copy request, which is older. The new logic is
-therefore held by the five faults above. The survivors of the four further
-draws:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw, mutant
-     - Seen at the ports
-     - Reason
-   * - 2, 96: ``bank_ce[7]`` stuck at 1
-     - no
-     - the repeated access is the last one again; its write stores the same
-       word and its read data is never selected
-   * - 2, 106: ``cap_done`` with ``stage2_valid`` inverted
-     - timing only
-     - every occasion's bins come 3 cycles early, with the same values, and
-       the interface fixes no capture latency to the cycle
-   * - 3, 15: ``late_differences`` bit 60 inverted
-     - no
-     - the bit is inverted on write and on read alike at one butterfly, and
-       stale data are flushed before use
-   * - 3, 28 and 5, 93: conflict terms of stages 2 and 3 in ``capture``
-     - no
-     - the capture queue holds an entry for one cycle at most, 16 cycles
-       after the last sample left the pipeline
-   * - 4, 8: bit 11 of a butterfly difference stuck at 1
-     - no
-     - bits 13 to 0 are shifted out and cannot carry
-   * - 4, 12: forward queue index not cleared by a flush
-     - yes
-     - FILT_EN off and on before a strobe gives different bins, which only a
-       case with model bins after a restart can check, and the locked bench
-       has none
-   * - 5, 27: ``debug_done`` reset to 1
-     - no
-     - the spurious acknowledge after a core reset finds no access in flight
-   * - 5, 31: class test of lane 1's I stuck at 0
-     - yes, crafted input
-     - only a tone whose large values fall in lane 1's I alone, at two phases
-       of sixteen, changes a bin
 
 Open failures
 -------------
