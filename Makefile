@@ -265,8 +265,10 @@ handoff-views:
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp scripts/yield_rules.py flow/generated/yield_rules.tcl $(HANDOFF_DIR)/
 	$(PYTHON) scripts/yield_report.py $(FINAL_DEF) > $(HANDOFF_DIR)/$(TOP)_yield.txt
+	# The map is written whatever the report's own verdict, which make spare-report gives; it stops only if it can't run
 	$(PYTHON) scripts/spare_report.py $(FINAL_DEF) --record $(SPARE_RECORD) --map $(HANDOFF_DIR)/$(TOP)_spares.txt \
-		> $(HANDOFF_WORK)/$(TOP)_spares_report.txt
+		> $(HANDOFF_WORK)/$(TOP)_spares_report.txt; status=$$?; \
+		[ $$status -le 1 ] && [ -s $(HANDOFF_DIR)/$(TOP)_spares.txt ] || { cat $(HANDOFF_WORK)/$(TOP)_spares_report.txt; exit 1; }
 	$(MAKE) handoff-check
 
 # HAND-OFF CHECKS
@@ -403,7 +405,13 @@ vt-share-final:
 vt-share-bad:
 	! $(PYTHON) scripts/vt_share.py tests/cases/bad_vt.v
 
-own-checks: model-test vt-share-final clock-report yield-report spare-report scan-shift xcheck check-floorplan unit-map
+# Every own check runs, and the target fails if any of them did
+OWN_CHECKS := model-test vt-share-final clock-report yield-report spare-report scan-shift xcheck check-floorplan unit-map
+
+own-checks:
+	status=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
+	done; exit $$status
 
 # The OCC_DONE event's own test. The sign-off's faults check plants five faults
 # of its logic, and the test must fail on each.

@@ -101,10 +101,10 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/padding.tcl
 
 # ECO
-# Sign-off's fast corner read 2.1 ps less hold at a memory input than the
-# ECO's own extraction (+3.6 against +5.7 ps), so the ECO keeps 7 ps where
-# it kept 5, for a sign-off hold of at least 5 ps.
-export ECO_HOLD_MARGIN ?= 7
+# Sign-off's fast corner reads up to 2.1 ps less hold than the ECO's own
+# extraction (+6.3 against +7.7 ps on release 1.5's first build), and the
+# block's hold target is 8 ps, so the ECO keeps 10 ps.
+export ECO_HOLD_MARGIN ?= 10
 export ECO_MODES ?= func shift
 export ECO_SCAN_ENABLE_SLEW ?= 250
 
