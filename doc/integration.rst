@@ -6,11 +6,11 @@ block of 307.8 x 193.86 um with its own clock pins, its own APB slave and its
 own power pins on M9. Ports and registers are given in the interface note, the
 floorplan and pin order in the note on floorplan, clocking and power.
 
-Figures here come from release 1.4, release 1.3's routed database with ECO 1
-(one ``make signoff`` from a clean checkout of commit ``cd2cd17``, run record
-*Release 1.4*), unless a row names another run. The hand-off views and their
-checks are those of the same run (``make handoff``); release 1.3's views are
-still built by ``make handoff-r13``.
+Figures here come from release 1.5, the second base layout (one ``make
+signoff`` from a clean checkout of commit ``4805ed4``, run record *Release
+1.5*), unless a row names another run. The hand-off views and their checks
+are those of the same run (``make handoff``). Releases 1.3 and 1.4 are
+rebuilt from their own commits (README).
 
 Placement of the copies
 -----------------------
@@ -119,24 +119,24 @@ against that mean.
      - FF
      - Run
    * - ``clk`` mean arrival at the registers, from the pin
-     - 273.6 ps
-     - 177.0 ps
+     - 263.9 ps
+     - 174.0 ps
      - sign-off ``clocks``
    * - ``clk`` latest arrival (insertion), with the BUFx4 driver
-     - 332.3 ps
-     - 221.1 ps
+     - 312.3 ps
+     - 210.7 ps
      - ``make clock-report``
    * - ``clk`` earliest arrival, with the BUFx4 driver
-     - 225.4 ps
+     - 221.5 ps
      - 145.4 ps
      - ``make clock-report``
    * - ``clk`` skew
-     - 74.5 ps
-     - 56.2 ps
+     - 54.7 ps
+     - 43.2 ps
      - ``make clock-report``
    * - ``pclk`` mean arrival at the registers, from the pin
-     - 125.2 ps
-     - 82.5 ps
+     - 109.5 ps
+     - 67.8 ps
      - sign-off ``clocks``
 
 The insertion, earliest arrival and skew are those of every register and
@@ -222,13 +222,12 @@ late. Without it clock-to-output was up to 30.6 ps optimistic at SS in release
 1.1.
 
 With that derate the difference between a model and flat timing of the
-routed block is below 1 ps at any port, but for setup at ``m_axis_bin_tready``
-in shift mode at FF, where the model is 2.21 ps more pessimistic than flat
-timing (release 1.2: 3.50 ps at SS and 6.11 ps at FF). The table gives the
-views of release 1.4, written and checked by ``make handoff`` in the release
+routed block is below 1 ps at every port (release 1.4: 2.21 ps at
+``m_axis_bin_tready``'s setup in shift mode at FF). The table gives the
+views of release 1.5, written and checked by ``make handoff`` in the release
 run:
 
-.. list-table:: Model slack less flat slack, worst and least, ps (release 1.4)
+.. list-table:: Model slack less flat slack, worst and least, ps (release 1.5)
    :header-rows: 1
 
    * - Mode, corner
@@ -237,25 +236,25 @@ run:
      - Clock to output, late
      - Clock to output, early
    * - func, SS
-     - +0.01, -0.05
-     - +0.01, 0.00
-     - +0.49, -0.67
-     - -0.02, -0.49
+     - +0.01, -0.54
+     - 0.00, 0.00
+     - +0.35, -0.64
+     - +0.01, -0.39
    * - func, FF
-     - +0.01, -0.07
-     - 0.00, 0.00
-     - +0.13, -0.30
-     - -0.01, -0.30
+     - +0.01, -0.14
+     - +0.01, 0.00
+     - +0.12, -0.27
+     - +0.01, -0.32
    * - shift, SS
-     - +0.01, -0.05
+     - +0.01, -0.54
      - 0.00, 0.00
-     - +0.49, -0.67
-     - -0.02, -0.49
+     - +0.35, -0.64
+     - +0.01, -0.39
    * - shift, FF
-     - +0.01, -2.21
+     - +0.01, -0.14
      - 0.00, 0.00
-     - +0.13, -0.30
-     - -0.01, -0.30
+     - +0.12, -0.27
+     - +0.01, -0.32
 
 The memories (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``)
 have one timing view, typical at 0.7 V and 25 C, which the block reads at SS
@@ -327,9 +326,9 @@ above it:
 
 Any 16 um pad covers at least one M9 strap of its own rail, since each rail
 has a strap every 10.24 um. The block's own drop from the pads to its cells
-is 0.93% on VDD and 1.24% on VSS with this feed at 67.8 mW, of the 2% that
+is 0.93% on VDD and 1.23% on VSS with this feed at 68.1 mW, of the 2% that
 the specification allows a rail, so the chip's grid and bumps above the pads
-may take 0.76% at most. The figures rest on the memories'
+may take 0.77% at most. The figures rest on the memories'
 Liberty power, which has a typical view only, and the specification's added
 3 mW and 2 mW a memory, so they are estimates.
 
@@ -347,28 +346,23 @@ Sixteen chains shift at 100 MHz with ``scan_en`` and ``scan_mode`` high.
    * - 0
      - ``pclk``
      - 762
-   * - 1
-     - ``clk``
-     - 1,076
-   * - 8
-     - ``clk``
-     - 1,078
-   * - 2 to 7, 9 to 15
+   * - 1 to 15
      - ``clk``
      - 1,077 each
 
-The scan flops invert, so a chain with an even number of them (0, 1 and 8)
-gives its input back unchanged, and the other chains give it back inverted,
-as many cycles later as the chain has flops (``make scan-shift``). Release 1.4
-added two flops to chain 0 and one to chain 8 with ECO 1, so chain 8 no
-longer inverts (release 1.3: 760 flops in chain 0 and 1,077 inverting in
-chain 8, run record *ECO 1*). From release 1.2 the flow
+The scan flops invert, so chain 0, with an even number of them, gives its
+input back unchanged, and the other chains give it back inverted, as many
+cycles later as the chain has flops (``make scan-shift``). Release 1.5 is
+stitched anew with ``OCC_DONE``'s flops in the RTL, so its chains differ
+from release 1.4's (762, 1,076, 1,078 in chain 8, which did not invert, and
+13 x 1,077). The spare flops are on no chain. From release 1.2 the flow
 re-orders each chain after the clock tree by leaf net; a chain keeps its
 flops, its length and its last flop, and ``make scan-shift`` shifts every
-chain of the release netlist. The reset and signal synchronizer flops are on no chain. In
-scan mode the reset synchronizers pass the pins straight through.
-``scan_in[i]`` and ``scan_out[i]`` sit in pairs in the lower third of the west
-edge, from i = 15 down to 0, below ``scan_en`` and ``scan_mode``.
+chain of the release netlist. The reset and signal synchronizer flops are on
+no chain. In scan mode the reset synchronizers pass the pins straight
+through. ``scan_in[i]`` and ``scan_out[i]`` sit in pairs in the lower third
+of the west edge, from i = 15 down to 0, below ``scan_en`` and
+``scan_mode``.
 
 The chip times scan shift with the shift models and ``prach_fde_shift.sdc``.
 The shift models hold the scan enable at the scan flops and leave it free at
@@ -376,7 +370,7 @@ the clock gates, because the timer passes no edge through a gate whose test
 enable is held high. A flat analysis of shift mode with ``scan_en`` held at
 the pin leaves the registers behind the clock gates untimed. The block's
 scan-enable tree is built for the slow corner's slew limit, and no SE pin is
-over it in release 1.4 (sign-off ``electrical``).
+over it in release 1.5 (sign-off ``electrical``).
 
 Spare cells and metal-only changes
 ----------------------------------

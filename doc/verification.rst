@@ -477,8 +477,11 @@ from each expression's own text, so that edit moved some draws, and we ran
 configuration are the release's. These are the runs "release 1.5 work,
 ``--seed N``" below. The figures count the test, with the locked bench alone
 in brackets as the release bars count it, both as the run's mutants check
-reports them. The release draw's own figures on this RTL will be added from
-the run record of the release run.
+reports them. The release run of ``4805ed4``, whose RTL and benches are the
+same, drew 30 and 20 mutants and caught 30 of 30 overall and 18 of 20 in
+control logic, with survivors 93 and 110 as before and the five planted
+faults of the occasion-done logic each failing its test (run record *Release
+1.5*).
 
 .. list-table::
    :header-rows: 1

@@ -10,95 +10,91 @@ floating point) and sends 839 bins per stream, with a block exponent, on a
 macros. The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and what the chip must provide in `doc/integration.rst`.
 
-![Routed layout of release 1.4](runs/release_1_4_routed.png)
+![Routed layout of release 1.5, spare cells in red](runs/release_1_5_routed.png)
 
 `make signoff` exits 2 on one listed miss of the project's own checks, the
-unit map (below); the sign-off command itself passes on both levels.
+unit map (below); the sign-off command itself passes.
 
-**Status: release 1.4 signed off by the sign-off command; one own target open.**
-Release 1.4 is release 1.3's routed database with ECO 1, which adds the
-event `OCC_DONE` (`EVENTS[3]`, interface note, Occasion done) as a
-functional change on that database (`runs/eco1.rst`). One `make signoff`
-from a clean checkout of commit `cd2cd17` built release 1.3's database,
-applied the ECO, and ended `SIGNOFF PASS` on both configurations of that
-commit, the base one (release 1.3) and the ECO's own (release 1.4), which
-includes the same locked limits (`runs/release_1_4.rst`).
-`signoff run --release` on the ECO's configuration and the same build, with
-the configuration of `3ab3662` (five planted faults of the new logic added),
-ended `SIGNOFF PASS` with 31 checks, the record within 2% on 18 of 18
-figures. Every own check passed on both databases but the unit map; two of
-the ECO's own checks were set up wrongly in that commit (the four-state
-check on the routed netlist, and an equivalence bad input that gave no
-verdict) and were mended and run again on the same files after it
-(`runs/release_1_4.rst`). The unit map measures each unit's share in its
-region of the floorplan and stands in `signoff/pending`: the units are left to the placer, because every way of
-fencing them that was tried cost the placement 22 to 66% more wire
-(`runs/unit_floorplan.rst`). Releases 1.3 (`b4f9133`), 1.2 (`638bcf4`), 1.1
-(`289b41a`) and 1.0 (`5f315a8`) passed both runs. The RTL under `rtl/` is
-that of release 1.1 with ECO 1's change taken in after release 1.4, so the
-next base layout (release 1.5) is built with `OCC_DONE`. The RTL changed
-after the freeze at `ec2e462` for two reasons given in the records: the
-CORDIC's guard bits (the model test's accuracy bound) and a clock gate in
-front of every memory (the static drop).
+**Status: release 1.5 signed off by the sign-off command; two own targets open.**
+Release 1.5 is the block's second base layout, built from RTL that carries
+the event `OCC_DONE` (`EVENTS[3]`, interface note, Occasion done), with 90
+spare clusters for metal-only changes (`doc/physical.rst`, Spare cells;
+`doc/integration.rst`, Spare cells and metal-only changes) and the transit
+stages' clock pulled in. One `make signoff` from a clean checkout of commit
+`4805ed4` ended `SIGNOFF PASS` with 29 checks, and every own check and every
+hand-off check passed but the unit map (`runs/release_1_5.rst`).
+`signoff run --release` on the same build ended @BARS_SHORT@. Two targets
+are missed and listed in `signoff/pending`: the unit map, whose units are
+left to the placer because every fence tried cost 22 to 66% more wire
+(`runs/unit_floorplan.rst`), and the hold buffer count (5,526 against
+4,911), which the memories' skew budget and the hold margin behind the 8 ps
+hold target raise. Releases 1.4 (`cd2cd17`), 1.3 (`b4f9133`), 1.2
+(`638bcf4`), 1.1 (`289b41a`) and 1.0 (`5f315a8`) passed both runs. The RTL
+changed after the freeze at `ec2e462` for the reasons given in the records:
+the CORDIC's guard bits, a clock gate in front of every memory, ECO 1 and a
+clock gate per 16-bit slice of the transit stages.
 
 ## Targets and results
 
-Figures are those of release 1.4, the ECO's database, from the release run:
-one `make signoff` from a clean checkout of commit `cd2cd17`
-(`runs/release_1_4.rst`), unless the check column names another run. Every
-timing, power, drop, clock and yield figure equals release 1.3's to the
-digit but those that the table marks. Figures that involve the memories rest
+Figures are those of release 1.5 from the release run, one `make signoff`
+from a clean checkout of commit `4805ed4` (`runs/release_1_5.rst`), unless
+the check column names another run. Figures that involve the memories rest
 on their typical-only timing and power views and are estimates.
 
-| Target | Specification | Measured | Check |
+| Target | Specification or job | Measured | Check |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +81.3 ps at SS (shift +268.7 ps; release 1.3: +269.2 ps), hold +11.1 ps at FF, every mode and corner | sign-off `slack` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C; setup at least +70 ps in func | setup +71.7 ps at SS (shift +233.6 ps), every mode and corner | sign-off `slack` |
+| Hold | at least +8.0 ps at FF | +10.2 ps at FF (+30.3 ps at SS) | sign-off `slack` |
 | APB clock | 100 MHz, asynchronous | met, crossings bounded at 1.0 ns | sign-off `slack`, `crossings` |
 | Uncertainty | setup 30 ps, hold 8 ps | in the SDC of both modes | sign-off `sdc` |
-| Port budgets | 450/400/550/500 ps, APB 4 ns | met; port registers within 33.8 ps of the mean arrival | sign-off `slack`, `clocks` |
-| Clock skew | 80 ps | 74.5 ps at SS, 56.2 ps at FF over all 16,178 register and memory clock pins of `clk`, on the report's own extraction (release 1.3: 70.0 and 53.0 ps on the sign-off's parasitics, `runs/clock_reports.rst`) | `make clock-report` |
-| Insertion delay | 350 ps | 332.3 ps at SS, 221.1 ps at FF | `make clock-report` |
-| Modes and scan | func and shift, 16 chains, clock gating | both modes timed; 16 chains (pclk 762, clk 1,076, 1,078 and 13 x 1,077; release 1.3: 760 and 1,077 in chain 8) shift correctly; a gate on every memory and 1,163 on the registers | `make scan-shift`, sign-off `slack` |
-| SLVT share | at most 25% | 12.1% | `make vt-share-final` |
+| Port budgets | 450/400/550/500 ps, APB 4 ns | met; port registers within 31.4 ps of the mean arrival | sign-off `slack`, `clocks` |
+| Clock skew | 80 ps; at most 70 ps at SS and 80 ps at FF for this release | 54.7 ps at SS, 43.2 ps at FF over all 16,178 register and memory clock pins of `clk` (release 1.3: 74.5 and 56.2 ps) | `make clock-report` |
+| Insertion delay | 350 ps; at most 320 ps at SS and 350 ps at FF for this release | 312.3 ps at SS, 210.7 ps at FF (release 1.3: 332.3 and 221.1 ps) | `make clock-report` |
+| Transit stage | clock pulled in, fewer than 1,185 transit hold buffers | first stage clocked at 275.6 to 280.7 ps at SS (was 325.8 to 328.4); 512 transit hold buffers; input setup +142.4 ps at SS (was +84.7), hold +15.4 ps at FF (was +30.9) | `make transit-paths`, `make buffer-count` |
+| Hold buffers | at most 4,911 (release 1.3) | **missed:** 5,526 (memory inputs 2,694, transit 512, scan 1,722, other 598; release 1.3: 1,843, 1,186, 1,335, 547) | `make buffer-count` |
+| Spare cells | a complete cluster within 30 um of every logic cell, 0.8 to 1.5% of the placed cells | 90 clusters of 12 cells, 1,080 cells, 1.49% of 72,638; worst logic cell 26.5 um from its cluster; all inputs tied, no output loaded, none moved | `make spare-report` |
+| Modes and scan | func and shift, 16 chains, clock gating | both modes timed; 16 chains (pclk 762, clk 15 x 1,077) shift correctly; spare flops on no chain | `make scan-shift`, sign-off `slack` |
+| SLVT share | at most 25% | 9.1% | `make vt-share-final` |
 | Outline | 1.6:1, 52% start, fixed at RTL freeze | 303.480 x 189.540 um core (1.601:1), die 59,670 um2 | `make check-floorplan`, sign-off `goals` |
 | Edges | as specified | every pin on its edge; transit stages within 20 um of their edges | `make check-floorplan` |
 | Signal layers | M1 to M7, M8/M9 power | no signal above M7 | sign-off `routing` |
-| Static IR drop | 2% per rail, 3 mW a bank, 2 mW a smaller memory | 0.93% VDD, 1.24% VSS (67.8 mW), from 16 um pads every 50 um | sign-off `ir` |
-| Yield rules | clock trunks M5/M6, padding, reserved tracks | all three hold in the routed database; each of the 145 clock nets above the leaves has its trunk on M5/M6 | `make yield-report` |
+| Static IR drop | 2% per rail, 3 mW a bank, 2 mW a smaller memory; within 2% of release 1.3 | 0.93% VDD, 1.23% VSS (68.1 mW, release 1.3 67.8 mW), from 16 um pads every 50 um | sign-off `ir`, `power` |
+| Yield rules | clock trunks M5/M6, padding, reserved tracks | all three hold in the routed database; each of the 142 clock nets above the leaves has its trunk on M5/M6 | `make yield-report` |
 | Slew, capacitance, fanout | Liberty's limits | none over | sign-off `electrical` |
 | Drain of eight streams | 100 us | 64,087 cycles (64.1 us) with one butterfly | bench `workload` |
 | Transform per stream | 4,600 cycles with two butterflies | 7,933 with one (limit 9,200) | bench `workload` |
-| Cells | about 50,000 | 59,064 after synthesis of the patched RTL, 70,831 placed with buffers and scan (ECO 1 added 40 and removed 8), 4,911 of them hold buffers | sign-off `size`, `placement`, `frozen` |
-| ECO 1 | at most 150 cells added, no start cell moved, at most 500 nets rerouted | 40 added, 0 moved, 143 rerouted | sign-off `frozen`, `goals` |
-| DRC, LVS | no class beyond a stock block's | 0 violations in the 124 of 620 windows of the release draw (release 1.3: five draws, 293 windows); metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
-| Verification | bench, coverage, mutants | the locked bench's 6 runs and the occasion-done test's 6 runs pass on the patched RTL, the locked bench's on both netlists; 100% lines and branches by the locked bench alone; 30 of 30 and 18 of 20 mutants | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Equivalence | ECO netlist against the patched RTL | proved by the equivalence checker, and by the sign-off's `equiv` and `rtl` | equivalence proof in release 1.4's `make signoff` |
-| Global routing | no overflow before detailed routing | 0 edges over capacity in release 1.3's flow; the ECO's incremental routing ends with 0 violations | flow log, `runs/eco1.rst` |
+| Cells | about 50,000 | 59,046 after synthesis, 72,638 placed with buffers, scan and spares | sign-off `size`, `placement` |
+| Routed wire | within 3% of 824,923 um | 828,099 um (+0.4%) | sign-off `routing` |
+| Global routing | no overflow before detailed routing | 0 edges over capacity; after its repairs one edge one track over the adjusted capacity, with free tracks | flow log, `runs/release_1_5.rst` |
+| DRC, LVS | no class beyond a stock block's | 0 violations in the release draw and four further draws @DRC_WINDOWS@; metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
+| Verification | bench, coverage, mutants | the locked bench's 6 runs and the occasion-done test's 6 runs pass on the RTL, the locked bench's on both netlists; 100% lines and branches by the locked bench alone; 30 of 30 and 18 of 20 mutants; the five planted faults of the occasion-done logic fail its test | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults` |
+| Equivalence | netlists against the RTL | proved by the sign-off's `equiv` and `rtl`, and the placed netlist by the equivalence checker in `make test` | sign-off, `make equiv-placed` |
 
 ## Open items
 
-- The units are not held in their regions. The unit map gives 13.1 to
-  76.6% of each judged unit in its region on release 1.3 against the target
-  of 90%, and the miss stands in `signoff/pending`; the ECO moves no start
-  cell. Every fence tried in this placer cost far more wire than the target
-  allows (`runs/unit_floorplan.rst`).
-- The clock margins at SS are 5.5 ps of skew and 17.7 ps of insertion on
-  the own report, the same before and after ECO 1. The latest-clocked
-  registers are the transit bus's first stage in the north band of the east
-  region, and pulling them earlier is left to a later release.
-- Each memory's clock target is bound by the skew, not by the planned 40 ps
-  lead over its own writers; the leads came to 14.6 to 21.6 ps
-  (`doc/physical.rst`, Memory clocks).
+- The units are not held in their regions. The unit map gives 1.7 to 98.6%
+  of each judged unit in its region on release 1.5 against the target of
+  90%, and the miss stands in `signoff/pending`. Every fence tried in this
+  placer cost far more wire than the target allows
+  (`runs/unit_floorplan.rst`), and no further fence was tried.
+- 5,526 hold buffers against 4,911 (`signoff/pending`). The memories' skew
+  budget (55 ps) that keeps the skew under 70 ps leaves them 0.4 to 13.3 ps
+  ahead of their first write register on placement parasitics, and the
+  routing-stage hold margin of 10 ps that gives +10.2 ps at sign-off adds
+  950 buffers, most at scan inputs.
+- The spare count has little room: 1.49% of the placed cells against 1.5%.
+  A layout with fewer repair buffers would push it over, since covering the
+  whole core within 24 um takes 84 to 92 clusters.
 - The order in which `OCC_DONE` and `BUSY` reach `pclk` rests on the
-  measured crossing paths (994.5 ps to spare at SS), because the frozen
-  constraints bound each crossing to 1 ns only.
+  measured crossing paths (998.2 ps to spare at SS, `make event-order`),
+  because the constraints bound each crossing to 1 ns only.
 - A write whose setup phase is the first `pclk` edge after `presetn` rises
-  ends OKAY but is lost in the frozen RTL; the interface note states the
-  rule for software, and no test drives it.
-- ECO 1 lengthened scan chains 0 and 8 and changed chain 8's inversion,
-  which the chip's scan patterns must follow (`doc/integration.rst`, Scan).
-- Mutants 93 and 110 survive; `doc/verification.rst` gives the reason for
-  each.
+  ends OKAY but is lost; the interface note states the rule for software,
+  and no test drives it.
+- The scan chains of release 1.5 differ from release 1.4's
+  (`doc/integration.rst`, Scan).
+- Mutants 93 and 110 survive the release draw, and the further draws leave
+  survivors that `doc/verification.rst` explains.
 - The memories have typical-only timing and power views, so the power, the
   static drop and every path through a memory are estimates.
 
@@ -116,29 +112,33 @@ The test command is:
 
 It runs the model tests and their bad input, the sign-off command's lock,
 design, bench, mutant and coverage checks, the occasion-done test on the RTL
-(`make occ-done-test`), the flow through placement, the SLVT share, the
-equivalence proof of the placed netlist against the RTL, the early sign-off
-of the placed layout and the floorplan check, and then the bad inputs of the
-floorplan, unit-map, yield-rule, clock, SLVT and hand-off checks, each of
-which must fail. It takes about 20 minutes (18 minutes for `.ci/run` on a
-clean clone of `e6fe687` with an empty home folder, beside another sign-off
-run).
+(`make occ-done-test`), the flow through placement with the spare clusters,
+the SLVT share, the equivalence proof of the placed netlist against the RTL,
+the early sign-off of the placed layout and the floorplan check, and then the
+bad inputs of the floorplan, unit-map, yield-rule, spare, clock, SLVT and
+hand-off checks, each of which must fail. It takes about 20 minutes (16
+minutes for `.ci/run` on a clean clone of `b6b985b` with an empty home
+folder, beside another sign-off run).
 
 `make signoff` builds every stage to GDS from a clean checkout, runs the
-whole sign-off on `signoff/prach_fde.toml` and the project's own checks
-(model tests, SLVT share, clock skew and insertion, yield rules, scan shift
-through every chain, four-state check, floorplan, units in their regions),
-and then writes the hand-off views into `build/prach_fde/handoff/` and checks
-them. It exits nonzero if any of these fails. `SIGNOFF_ARGS=--record` renews
+whole sign-off on `signoff/prach_fde.toml` (the five planted faults of the
+occasion-done logic included) and every one of the project's own checks
+(model tests, SLVT share, clock skew and insertion, yield rules, spare
+cells, scan shift through every chain, four-state check, floorplan, units in
+their regions), and then writes the hand-off views into
+`build/prach_fde/handoff/`, the spare map among them, and checks them. It
+exits nonzero if any of these fails. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. `make handoff` builds the final database if needed and
 writes and checks its views. `make synth`, `place`, `cts`, `route`, `eco`
 and `final` run the flow by stage into `build/`; a stage whose scripts
 changed is redone with every stage after it. `make unit-map` counts each
 unit's cells by 20 um strip and its share in its region, `make drawings`
 draws the regions and the units' cells into `doc/`, `make read-paths` times
-the bank reads and `make memory-clocks` each memory's clock against its
-write registers on the sign-off's layout, and `make buffer-count` sorts the
-buffers by purpose.
+the bank reads, `make transit-paths` the transit bus and `make
+memory-clocks` each memory's clock against its write registers on the
+sign-off's layout, `make event-order` measures the order of `OCC_DONE` and
+`BUSY`, `make buffer-count` sorts the buffers by purpose, and `make picture`
+draws the routed layout with its spare cells in red.
 
 ### Rebuilding releases 1.3 and 1.4
 
