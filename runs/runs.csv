@@ -69,3 +69,10 @@ eco1_dev_a,ECO 1 first stage on release 1.3's database (sign-off parasitics and 
 eco1_dev_b,ECO 1 stage of cd2cd17 on release 1.3's database (sign-off: every check passed but record; no row for the ECO yet),gds,81.3,0,11.1,0,0,57522,70831
 release_1_4,make signoff of cd2cd17 from a clean checkout: release 1.3 and ECO 1 both SIGNOFF PASS; own unit map failed on both; the ECO's four-state check on the routed netlist failed on scan_out (mended in c5c83fd),gds,81.3,0,11.1,0,0,57522,70831
 release_1_4_bars,signoff run --release of prach_fde_eco1 on the release 1.4 build (SIGNOFF PASS; faults 5 of 5; record 18 of 18),gds,81.3,0,11.1,0,0,57522,70831
+dev15a,release 1.5 work: transit stages gated by slice and spare clusters; no late-leaf step (clock insertion 329.0 ps and skew 57.2 ps at SS on the own report),gds,,,,,,57522,
+dev15b,release 1.5 work: late-leaf step without a window and a 40 ps memory skew budget (insertion 324.0 ps and skew 57.7 ps at SS; 3182 hold buffers at the memories; spare reach 33.8 um),gds,,,,,,57522,
+dev15c,release 1.5 work: gate copies at the leaves of two-level gated subtrees and a 55 ps budget (skew 114.1 ps at SS; copies dropped),gds,,,,,,57522,
+dev15d,release 1.5 work: late-leaf window of 25 ps and spare sites over the whole core (insertion 312.3 ps and skew 54.7 ps at SS; spares 1.51%),gds,,,,,,57522,71688
+dev15e,release 1.5 work: spare reach 24.5 um (92 clusters; latest register 325.2 ps at the tree stage; stopped),cts,,,,,,57522,
+release_1_5a,make signoff of 7834d7b from a clean checkout (SIGNOFF PASS; hold +6.3 ps at FF under the 8 ps target; own checks stopped at the spare count of 1.51%; hand-off checks not run),gds,71.7,0,6.3,0,0,57522,71688
+release_1_5,make signoff of 4805ed4 from a clean checkout (SIGNOFF PASS; unit map failed as listed),gds,71.7,0,10.2,0,0,57522,72638
