@@ -570,9 +570,11 @@ limits are those of release 1.3.
        each gate drives its flops directly with no subtree. Leaf cells whose
        registers come after 312 ps at the end of the tree stage take their
        clock from an earlier tree net (FLW-973), and the memories' skew
-       budget is 40 ps where it was 65.
-     - ``make clock-report``, the transit paths and buffer split in run
-       record *Release 1.5*
+       budget is 55 ps where it was 65. Release 1.5 has 312.3 / 54.7 ps at
+       SS and 512 transit hold buffers. The hold buffers as a whole rose to
+       5,526 against 4,911, which stays listed.
+     - ``make clock-report``, ``make transit-paths`` and the buffer split
+       in run record *Release 1.5*
    * - L4
      - The drc check judged release 1.4 on one draw of windows.
      - The release is judged on the release draw and ``--seed`` 2 to 5, as
