@@ -218,13 +218,18 @@ output folder of its own):
      - PASS, 0 violations
      - 58,838 in 15 rules
    * - ``--seed 4``
-     - @SEED4@
-     - @SEED4M@
+     - PASS, 0 violations
+     - 59,413 in 15 rules
    * - ``--seed 5``
-     - @SEED5@
-     - @SEED5M@
+     - PASS, 0 violations
+     - 56,144 in 15 rules
 
-@WINDOWS@
+``scripts/drc_windows.py`` finds each window from the shapes in its GDS: the
+five draws covered 296 distinct windows of the 620 (48%), against 293 for
+release 1.3. Six windows (one in draws 2 and 3, two in draws 4 and 5) were
+placed by their tap cell alone, so the count may be off by a few. The other
+324 windows were not judged. Every draw took 20 minutes at three threads,
+beside other runs.
 
 Own checks
 ----------

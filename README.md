@@ -66,7 +66,7 @@ on their typical-only timing and power views and are estimates.
 | Cells | about 50,000 | 59,046 after synthesis, 72,638 placed with buffers, scan and spares | sign-off `size`, `placement` |
 | Routed wire | within 3% of 824,923 um | 828,099 um (+0.4%) | sign-off `routing` |
 | Global routing | no overflow before detailed routing | 0 edges over capacity; after its repairs one edge one track over the adjusted capacity, with free tracks | flow log, `runs/release_1_5.rst` |
-| DRC, LVS | no class beyond a stock block's | 0 violations in the release draw and four further draws @DRC_WINDOWS@; metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
+| DRC, LVS | no class beyond a stock block's | 0 violations in the release draw and four further draws (296 of 620 windows); metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
 | Verification | bench, coverage, mutants | the locked bench's 6 runs and the occasion-done test's 6 runs pass on the RTL, the locked bench's on both netlists; 100% lines and branches by the locked bench alone; 30 of 30 and 18 of 20 mutants; the five planted faults of the occasion-done logic fail its test | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults` |
 | Equivalence | netlists against the RTL | proved by the sign-off's `equiv` and `rtl`, and the placed netlist by the equivalence checker in `make test` | sign-off, `make equiv-placed` |
 
