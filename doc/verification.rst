@@ -481,7 +481,12 @@ reports them. The release run of ``4805ed4``, whose RTL and benches are the
 same, drew 30 and 20 mutants and caught 30 of 30 overall and 18 of 20 in
 control logic, with survivors 93 and 110 as before and the five planted
 faults of the occasion-done logic each failing its test (run record *Release
-1.5*).
+1.5*). Its ``--release`` run, which counts the locked bench alone, caught 30
+of 30 and 17 of 20, with 104 (``'rst || flush'`` stuck at 0 in engine 0's
+``word_valid``) a survivor besides 93 and 110. The sign-off's own analysis
+had set 104 aside in the first run as changing only a memory's idle pins or
+unused reads, and did not finish under ``--release``. We have not analysed
+it further.
 
 .. list-table::
    :header-rows: 1

@@ -259,7 +259,23 @@ the models against flat timing in both modes at both corners within +0.35 /
 Release bars
 ------------
 
-@BARS@
+``signoff run signoff/prach_fde.toml --release -j 8`` ran on the same build
+from the release clone, with an output folder of its own, beside the DRC
+draws. It ended after 54 minutes:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 17 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach_fde: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release bars count the locked bench alone: 100% of lines and branches,
+30 of 30 mutants overall and 17 of 20 in control logic (at least 14), with
+survivors 93, 110 and 104 (``'rst || flush'`` stuck at 0 in engine 0's
+``word_valid``). In the ``make signoff`` run the sign-off's own analysis set
+104 aside, as changing only a memory's idle pins or unused reads, and drew
+another in its place; under ``--release`` that analysis did not finish and
+104 stayed a survivor. We have not analysed 104 further.
 
 Landing check
 -------------

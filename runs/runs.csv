@@ -76,3 +76,4 @@ dev15d,release 1.5 work: late-leaf window of 25 ps and spare sites over the whol
 dev15e,release 1.5 work: spare reach 24.5 um (92 clusters; latest register 325.2 ps at the tree stage; stopped),cts,,,,,,57522,
 release_1_5a,make signoff of 7834d7b from a clean checkout (SIGNOFF PASS; hold +6.3 ps at FF under the 8 ps target; own checks stopped at the spare count of 1.51%; hand-off checks not run),gds,71.7,0,6.3,0,0,57522,71688
 release_1_5,make signoff of 4805ed4 from a clean checkout (SIGNOFF PASS; unit map failed as listed),gds,71.7,0,10.2,0,0,57522,72638
+release_1_5_bars,signoff run --release on the release 1.5 build (SIGNOFF PASS; faults 5 of 5; record 18 of 18),gds,71.7,0,10.2,0,0,57522,72638

@@ -23,7 +23,9 @@ spare clusters for metal-only changes (`doc/physical.rst`, Spare cells;
 stages' clock pulled in. One `make signoff` from a clean checkout of commit
 `4805ed4` ended `SIGNOFF PASS` with 29 checks, and every own check and every
 hand-off check passed but the unit map (`runs/release_1_5.rst`).
-`signoff run --release` on the same build ended @BARS_SHORT@. Two targets
+`signoff run --release` on the same build ended `SIGNOFF PASS` with 30
+checks, the record within 2% on 18 of 18 figures and the five planted faults
+caught. Two targets
 are missed and listed in `signoff/pending`: the unit map, whose units are
 left to the placer because every fence tried cost 22 to 66% more wire
 (`runs/unit_floorplan.rst`), and the hold buffer count (5,526 against
@@ -67,7 +69,7 @@ on their typical-only timing and power views and are estimates.
 | Routed wire | within 3% of 824,923 um | 828,099 um (+0.4%) | sign-off `routing` |
 | Global routing | no overflow before detailed routing | 0 edges over capacity; after its repairs one edge one track over the adjusted capacity, with free tracks | flow log, `runs/release_1_5.rst` |
 | DRC, LVS | no class beyond a stock block's | 0 violations in the release draw and four further draws (296 of 620 windows); metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
-| Verification | bench, coverage, mutants | the locked bench's 6 runs and the occasion-done test's 6 runs pass on the RTL, the locked bench's on both netlists; 100% lines and branches by the locked bench alone; 30 of 30 and 18 of 20 mutants; the five planted faults of the occasion-done logic fail its test | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults` |
+| Verification | bench, coverage, mutants | the locked bench's 6 runs and the occasion-done test's 6 runs pass on the RTL, the locked bench's on both netlists; 100% lines and branches by the locked bench alone; 30 of 30 and 18 of 20 mutants (17 of 20 under `--release`, where the locked bench alone counts); the five planted faults of the occasion-done logic fail its test | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults` |
 | Equivalence | netlists against the RTL | proved by the sign-off's `equiv` and `rtl`, and the placed netlist by the equivalence checker in `make test` | sign-off, `make equiv-placed` |
 
 ## Open items
