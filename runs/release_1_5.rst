@@ -280,9 +280,10 @@ another in its place; under ``--release`` that analysis did not finish and
 Landing check
 -------------
 
-``.ci/run`` on a clean clone of ``b6b985b`` with an empty home folder ran
-``make test`` and exited 0 after 16 minutes. The commits after it change
-documents, records and the Makefile's own-check and hand-off recipes.
+``.ci/run`` on a clean clone of ``7d441c4`` with an empty home folder ran
+``make test`` and exited 0 after 17 minutes, beside the ``--release`` run
+(16 minutes on ``b6b985b`` before it). The commits after ``7d441c4`` change
+documents and records only.
 
 Not met or not run
 ------------------

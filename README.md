@@ -118,8 +118,8 @@ design, bench, mutant and coverage checks, the occasion-done test on the RTL
 the SLVT share, the equivalence proof of the placed netlist against the RTL,
 the early sign-off of the placed layout and the floorplan check, and then the
 bad inputs of the floorplan, unit-map, yield-rule, spare, clock, SLVT and
-hand-off checks, each of which must fail. It takes about 20 minutes (16
-minutes for `.ci/run` on a clean clone of `b6b985b` with an empty home
+hand-off checks, each of which must fail. It takes about 20 minutes (17
+minutes for `.ci/run` on a clean clone of `7d441c4` with an empty home
 folder, beside another sign-off run).
 
 `make signoff` builds every stage to GDS from a clean checkout, runs the
