@@ -941,11 +941,12 @@ cluster's width takes 2.3 um, a cluster may stand up to 6 um (in practice
 under 3 um) from its site, and the rest covers rounding and the cells that
 land in the bank gaps, which hold no site.
 
-The whole core takes 84 to 89 clusters, about 1,070 cells. With thirteen
-cells a cluster this came to 1.5 to 1.6% of the placed cells, so the cluster
-keeps only the cells that the block asks for, twelve, and the count is about
-1.45%, within the 0.8 to 1.5% that the plan allows. A cluster takes
-1.66 um2.
+The whole core takes 84 to 92 clusters on the placements tried. With
+thirteen cells a cluster this came to 1.5 to 1.6% of the placed cells, so the
+cluster keeps only the cells that the block asks for, twelve. Release 1.5
+has 90 clusters, 1,080 cells or 1.49% of its 72,638 placed cells, within the
+0.8 to 1.5% that the plan allows, and its worst logic cell lies 26.5 um from
+a complete cluster (run record *Release 1.5*). A cluster takes 1.66 um2.
 
 Insertion
 ~~~~~~~~~
