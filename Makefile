@@ -508,6 +508,12 @@ ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.
 
 eco-layout: $(ECO_FINAL)/$(TOP).def
 
+# An ECO with a connection list in eco/ is metal-only and takes spare cells;
+# any other copies its cones into the database
+ECO_CONNECTIONS ?= eco/$(ECO)_spares.txt
+ECO_KIND ?= $(if $(wildcard $(ECO_CONNECTIONS)),metal,logic)
+
+ifeq ($(ECO_KIND),logic)
 $(ECO_FINAL)/$(TOP).def: $(ECO_CONES) $(ECO_START) flow/logic_eco.tcl flow/config.mk
 	rm -rf $(ECO_RESULTS) $(ECO_DIR)/logs/asap7/$(TOP)/$(ECO) $(ECO_DIR)/reports/asap7/$(TOP)/$(ECO)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
@@ -515,6 +521,39 @@ $(ECO_FINAL)/$(TOP).def: $(ECO_CONES) $(ECO_START) flow/logic_eco.tcl flow/confi
 	$(ECO_FLOW) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
 	$(call export_layout,$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL)/$(TOP).def,$(ECO_FINAL)/$(TOP).v)
+else
+# Metal-only: the list's pins are reconnected in the start DEF, the touched
+# nets are routed in a scratch session on ECO_LAYERS with every other net
+# held, and their routing is spliced back, so that no other line of the DEF
+# changes. The finishing stage then writes the reports, views and GDS.
+ECO_START_DEF ?= $(FINAL_DEF)
+ECO_LAYERS ?= M2-M4
+ECO_MARGIN ?= 15
+ECO_WORK := $(ECO_DIR)/metal
+ECO_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
+	$(foreach memory,$(shell sed -n 's/^MEMORIES = //p' flow/config.mk),$(PLATFORM_DIR)/lef/$(memory).lef)
+
+$(ECO_FINAL)/$(TOP).def: $(ECO_CONNECTIONS) $(ECO_START_DEF) $(ECO_START_SDC) scripts/spare_eco.py flow/spare_eco.tcl \
+	flow/read_layout.tcl flow/config.mk
+	rm -rf $(ECO_RESULTS) $(ECO_WORK) $(ECO_DIR)/logs/asap7/$(TOP)/$(ECO) $(ECO_DIR)/reports/asap7/$(TOP)/$(ECO)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_WORK)
+	$(PYTHON) scripts/spare_eco.py apply $(ECO_START_DEF) $(ECO_CONNECTIONS) --out $(ECO_WORK)/patched.def \
+		--nets $(ECO_WORK)/nets.txt
+	ECO_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_WORK)/patched.def \
+		ECO_NETS=$(ECO_WORK)/nets.txt ECO_MARGIN=$(ECO_MARGIN) ECO_LAYERS=$(ECO_LAYERS) ECO_REPORT_DIR=$(ECO_WORK) \
+		ECO_OUT_DEF=$(ECO_WORK)/routed.def $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/spare_eco.tcl \
+		> $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
+	grep "FLW-098\|DRT-9910\|ANT-000" $(ECO_WORK)/route.log
+	$(PYTHON) scripts/spare_eco.py splice $(ECO_WORK)/patched.def $(ECO_WORK)/routed.def --nets $(ECO_WORK)/nets.txt \
+		--drc $(ECO_WORK)/spare_eco_drc.rpt --antenna $(ECO_WORK)/spare_eco_antenna.rpt --out $(ECO_WORK)/$(TOP).def
+	LAYOUT_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef LAYOUT_LEFS="$(ECO_LEFS)" LAYOUT_DEF=$(ECO_WORK)/$(TOP).def \
+		LAYOUT_ODB=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD_EXE) -exit -no_splash flow/read_layout.tcl \
+		> $(ECO_WORK)/read_layout.log 2>&1 || { tail -20 $(ECO_WORK)/read_layout.log; exit 1; }
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
+	$(call export_layout,$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL)/$(TOP).def,$(ECO_FINAL)/$(TOP).v)
+endif
 
 # The ECO's netlist against the patched RTL. Each ECO brings its own bad
 # input, a fault planted in that netlist, on which the proof must fail.
@@ -526,7 +565,7 @@ eco-equiv: $(ECO_FINAL)/$(TOP).def
 ECO_DESIGN := $(ECO_DIR)/design.json
 
 $(ECO_DESIGN): design.json $(ECO_PATCHED)
-	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); design["files"] = sys.argv[2:]; json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_RTL)
+	$(PYTHON) -c 'import json, os, sys; design = json.load(open("design.json")); design["files"] = [os.path.relpath(name) for name in sys.argv[2:]]; json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_RTL)
 
 eco-own-checks: $(ECO_FINAL)/$(TOP).def $(ECO_DESIGN)
 	status=0; \

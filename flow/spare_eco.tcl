@@ -1,0 +1,95 @@
+# Scratch routing of a metal-only ECO. Every net near the change is held as
+# special wiring, so that the router can only route the touched nets and
+# cannot move a neighbour.
+read_lef $::env(ECO_TECH_LEF)
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+set touched [split [string trim [read [open $::env(ECO_NETS)]]] "\n"]
+set touched_set [dict create]
+foreach name $touched {
+  dict set touched_set $name 1
+}
+
+# WINDOW
+# The pins of the touched nets, with a margin for detours
+set margin [ord::microns_to_dbu $::env(ECO_MARGIN)]
+set xlo 1e12
+set ylo 1e12
+set xhi -1e12
+set yhi -1e12
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    utl::error FLW 980 "Touched net $name is not in the design."
+  }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set xlo [expr {min($xlo, [$box xMin])}]
+    set ylo [expr {min($ylo, [$box yMin])}]
+    set xhi [expr {max($xhi, [$box xMax])}]
+    set yhi [expr {max($yhi, [$box yMax])}]
+  }
+}
+set xlo [expr {int($xlo - $margin)}]
+set ylo [expr {int($ylo - $margin)}]
+set xhi [expr {int($xhi + $margin)}]
+set yhi [expr {int($yhi + $margin)}]
+utl::info FLW 981 "Window ([ord::dbu_to_microns $xlo], [ord::dbu_to_microns $ylo]) to ([ord::dbu_to_microns $xhi], [ord::dbu_to_microns $yhi]) um."
+
+# HELD NETS
+# Inside the window each wire shape becomes a special box. Outside it a net
+# only turns special, since nothing is routed there.
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held 0
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched_set [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    set box [$wire getBBox]
+    if {[$box xMax] >= $xlo && [$box xMin] <= $xhi && [$box yMax] >= $ylo && [$box yMin] <= $yhi} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      set iterator [odb::dbWirePathItr]
+      $iterator begin $wire
+      while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via == "NULL"} {
+              set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $swire $via $x $y NONE
+          } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          }
+          incr boxes
+        }
+      }
+      incr held
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+utl::info FLW 982 "$held nets held in the window as $boxes special boxes."
+
+# ROUTE
+set_routing_layers -signal $::env(ECO_LAYERS)
+global_route -verbose
+detailed_route -bottom_routing_layer [lindex [split $::env(ECO_LAYERS) -] 0] \
+  -top_routing_layer [lindex [split $::env(ECO_LAYERS) -] 1] \
+  -output_drc $::env(ECO_REPORT_DIR)/spare_eco_drc.rpt -verbose 1
+set antenna [check_antennas -report_file $::env(ECO_REPORT_DIR)/spare_eco_antenna.rpt]
+utl::info FLW 983 "Antenna check of the routed nets: $antenna violations."
+
+write_def $::env(ECO_OUT_DEF)

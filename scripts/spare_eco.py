@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+"""Metal-only ECO on spare cells, as edits of the final DEF.
+
+apply:  reconnect the pins that a connection list names, drop the routing of
+        every net whose pins change, and list those nets
+splice: put the routing of those nets, routed in a scratch session, back
+        into the patched DEF, leaving every other line as it was
+"""
+import argparse
+import re
+import sys
+
+UPPER_LAYERS = ("M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8", "V9")
+
+
+def fail(message):
+    sys.exit(f"spare_eco: {message}")
+
+
+# DEF SECTIONS
+def read_sections(path):
+    lines = open(path).read().split("\n")
+    marks = {}
+    for index, line in enumerate(lines):
+        for section in ("NETS", "VIAS", "COMPONENTS"):
+            if line.startswith(section + " ") and section not in marks:
+                marks[section] = index
+            if line.startswith("END " + section):
+                marks["END " + section] = index
+    for section in ("NETS", "VIAS", "COMPONENTS"):
+        if section not in marks or "END " + section not in marks:
+            fail(f"{path} has no {section} section")
+    return lines, marks
+
+
+def net_entries(lines, start, end):
+    """Each net as (name, first line, last line), in file order."""
+    entries = []
+    index = start + 1
+    while index < end:
+        line = lines[index]
+        if not line.startswith("    - "):
+            fail(f"unexpected line {index + 1} in NETS: {line[:60]}")
+        first = index
+        while not lines[index].rstrip().endswith(";"):
+            index += 1
+        entries.append((line.split()[1], first, index))
+        index += 1
+    return entries
+
+
+def split_entry(text):
+    """Name, pin list and the options before the routing of one net entry."""
+    body = text.strip()
+    if not body.startswith("- ") or not body.endswith(";"):
+        fail(f"net entry not understood: {body[:80]}")
+    body = body[2:-1]
+    routed = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\b", body)
+    head = body[:routed.start()] if routed else body
+    name = head.split()[0]
+    pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    first_option = head.find("+")
+    options = head[first_option:].split() if first_option >= 0 else []
+    return name, pins, " ".join(options)
+
+
+def format_entry(name, pins, options):
+    lines = []
+    line = f"    - {name}"
+    for instance, pin in pins:
+        item = f" ( {instance} {pin} )"
+        if len(line) + len(item) > 200:
+            lines.append(line)
+            line = "     "
+        line += item
+    if options:
+        line += " " + options
+    lines.append(line + " ;")
+    return lines
+
+
+# CONNECTION LIST
+def read_connections(path):
+    connections = []
+    for number, raw in enumerate(open(path), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            fail(f"{path}:{number}: want instance, pin, net before (or -) and net after")
+        connections.append(tuple(fields) + (number,))
+    if not connections:
+        fail(f"{path} lists no connection")
+    return connections
+
+
+def apply(args):
+    lines, marks = read_sections(args.defin)
+    connections = read_connections(args.connections)
+
+    components = {}
+    for line in lines[marks["COMPONENTS"] + 1:marks["END COMPONENTS"]]:
+        if line.startswith("    - "):
+            fields = line.split()
+            components[fields[1]] = fields[2]
+
+    entries = net_entries(lines, marks["NETS"], marks["END NETS"])
+    nets = {}
+    for name, first, last in entries:
+        _, pins, options = split_entry("\n".join(lines[first:last + 1]))
+        nets[name] = [pins, options, first, last]
+
+    # Check every change against the database before making any
+    pin_net = {}
+    for name, (pins, _, _, _) in nets.items():
+        for pin in pins:
+            pin_net[pin] = name
+    touched = []
+    new_nets = []
+    for instance, pin, before, after, number in connections:
+        if instance not in components:
+            fail(f"line {number}: no instance {instance}")
+        now = pin_net.get((instance, pin), "-")
+        if now != before:
+            fail(f"line {number}: {instance} {pin} is on {now}, not on {before}")
+        if after != "-" and after not in nets and after not in new_nets:
+            new_nets.append(after)
+        for net in (before, after):
+            if net != "-" and net not in touched:
+                touched.append(net)
+
+    for name in new_nets:
+        nets[name] = [[], "+ USE SIGNAL", None, None]
+    for instance, pin, before, after, _ in connections:
+        if before != "-":
+            nets[before][0].remove((instance, pin))
+        if after != "-":
+            nets[after][0].append((instance, pin))
+
+    # Touched nets lose their routing; a net left with no pin is an error
+    replaced = {}
+    for name in touched:
+        pins, options, _, _ = nets[name]
+        if not pins:
+            fail(f"net {name} is left with no pin")
+        replaced[name] = format_entry(name, pins, options)
+
+    out = []
+    for index, line in enumerate(lines[:marks["NETS"]]):
+        out.append(line)
+    out.append(f"NETS {len(entries) + len(new_nets)} ;")
+    for name, first, last in entries:
+        if name in replaced:
+            out.extend(replaced[name])
+        else:
+            out.extend(lines[first:last + 1])
+    for name in new_nets:
+        out.extend(replaced[name])
+    out.extend(lines[marks["END NETS"]:])
+    open(args.out, "w").write("\n".join(out))
+    open(args.nets, "w").write("\n".join(touched) + "\n")
+    print(f"spare_eco: {len(connections)} pins reconnected, {len(new_nets)} new nets, "
+          f"{len(touched)} nets to route: {' '.join(touched)}")
+
+
+def splice(args):
+    lines, marks = read_sections(args.defin)
+    routed_lines, routed_marks = read_sections(args.routed)
+    touched = [name for name in open(args.nets).read().split() if name]
+
+    routed = {}
+    for name, first, last in net_entries(routed_lines, routed_marks["NETS"], routed_marks["END NETS"]):
+        if name in touched:
+            routed[name] = routed_lines[first:last + 1]
+    status = 0
+    for name in touched:
+        if name not in routed:
+            fail(f"net {name} is not in {args.routed}")
+        text = "\n".join(routed[name])
+        if "ROUTED" not in text:
+            print(f"FAIL  {name} has no routing")
+            status = 1
+        upper = sorted({layer for layer in re.findall(r"\b(M\d|V\d|Pad)\b", text) if layer in UPPER_LAYERS}
+                       | {via for via in re.findall(r"\b(VIA\d\d\w*|via\d_\w+)\b", text)
+                          if re.match(r"(VIA|via)([4-9])", via)})
+        if upper:
+            print(f"FAIL  {name} uses {' '.join(upper)}")
+            status = 1
+
+    # Vias that the router generated join the VIAS section
+    vias = {line.split()[1]: line for line in lines[marks["VIAS"] + 1:marks["END VIAS"]] if line.startswith("    - ")}
+    new_vias = []
+    for line in routed_lines[routed_marks["VIAS"] + 1:routed_marks["END VIAS"]]:
+        if line.startswith("    - ") and line.split()[1] not in vias:
+            used = any(re.search(r"\b%s\b" % re.escape(line.split()[1]), "\n".join(text)) for text in routed.values())
+            if used:
+                new_vias.append(line)
+
+    out = []
+    entries = net_entries(lines, marks["NETS"], marks["END NETS"])
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if index == marks["VIAS"]:
+            out.append(f"VIAS {len(vias) + len(new_vias)} ;")
+        elif index == marks["END VIAS"]:
+            out.extend(new_vias)
+            out.append(line)
+        elif index == marks["NETS"]:
+            out.append(line)
+            for name, first, last in entries:
+                out.extend(routed[name] if name in routed else lines[first:last + 1])
+            index = marks["END NETS"]
+            out.append(lines[index])
+        else:
+            out.append(line)
+        index += 1
+    # Router faults on the touched nets. The others lie between held nets,
+    # whose wires turn into special boxes in the scratch session.
+    report = open(args.drc).read()
+    if report.strip() and "violation type:" not in report:
+        fail(f"{args.drc} not understood")
+    faults = report.split("violation type:")[1:]
+    own = [fault for fault in faults
+           if any(re.search(r"net:%s(\s|$)" % re.escape(name), fault) for name in touched)]
+    for fault in own:
+        print("FAIL  router: " + " ".join(fault.split()))
+        status = 1
+    print(f"spare_eco: {len(own)} router faults on the touched nets, {len(faults) - len(own)} between held nets")
+    antenna = open(args.antenna).read()
+    if antenna.strip():
+        print(f"FAIL  antenna: {' '.join(antenna.split())[:300]}")
+        status = 1
+
+    open(args.out, "w").write("\n".join(out))
+    print(f"spare_eco: routing of {len(routed)} nets spliced, {len(new_vias)} vias added")
+    if status:
+        fail("a touched net is unrouted, uses M5 or above, or breaks a rule")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    step = commands.add_parser("apply")
+    step.add_argument("defin")
+    step.add_argument("connections")
+    step.add_argument("--out", required=True)
+    step.add_argument("--nets", required=True)
+    step = commands.add_parser("splice")
+    step.add_argument("defin")
+    step.add_argument("routed")
+    step.add_argument("--nets", required=True)
+    step.add_argument("--drc", required=True)
+    step.add_argument("--antenna", required=True)
+    step.add_argument("--out", required=True)
+    args = parser.parse_args()
+    apply(args) if args.command == "apply" else splice(args)
+
+
+if __name__ == "__main__":
+    main()
