@@ -11,7 +11,7 @@ was made this way on release 1.3's database. Its patch was taken into
 built with ``OCC_DONE`` and this folder no longer holds it.
 
 The stage places new cells, so it does not serve a metal-only ECO on spare
-cells.
+cells. That kind has a stage of its own (Metal-only ECO stage, below).
 
 Targets
 -------
@@ -171,3 +171,171 @@ positions, so the stage could match registers by name.
 
 The three scan flops lengthened two chains of release 1.4, the ``pclk`` chain
 by two flops and one ``clk`` chain by one.
+
+Metal-only ECO stage
+--------------------
+
+An ECO that has a connection list ``eco/$(ECO)_spares.txt`` changes metal
+and vias only. The list names every pin that moves, with its net before and
+after, so the change is read and reviewed as a list and not as a netlist. The
+same targets apply (``eco-src``, ``eco-synth``, ``eco-layout``,
+``eco-equiv``, ``eco-own-checks``, ``eco-handoff``); ``eco-layout`` then
+works in these steps:
+
+1. ``scripts/spare_eco.py apply`` checks each line against the start DEF
+   (the instance exists, the pin is on the net before) and writes a copy of
+   the DEF in which the listed pins are reconnected. Every net whose pins
+   change loses its routing, and the list of these nets is written beside it.
+2. ``flow/spare_eco.tcl`` routes those nets in a scratch session read from
+   that DEF. Within a window round their pins (``ECO_MARGIN``, 15 um) every
+   other net is turned into special wiring with the same shapes, so the
+   router sees it as fixed metal and cannot move it; outside the window the
+   nets only turn special. Global and detailed routing are held to
+   ``ECO_LAYERS`` (M2 to M4).
+3. ``scripts/spare_eco.py splice`` copies the new routing of those nets into
+   the DEF and nothing else, so every other line stays as it was. It stops
+   if a touched net is unrouted, uses M5 or above, or has a router or
+   antenna fault of its own. Router faults between held nets are counted
+   apart: they come from the held wires' conversion to special boxes and are
+   not faults of the layout, which the sign-off's DRC judges from the GDS.
+4. The DEF is read into a database, and the finishing stage writes the
+   reports, netlist, parasitics, views and GDS as for any other ECO.
+
+A net whose pins change is routed again from scratch. A change must
+therefore leave alone every net that has wiring on M5 or above, or the
+layers that ``[frozen]`` holds change with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``ECO_CONNECTIONS``
+     - ``eco/$(ECO)_spares.txt``
+     - connection list; with this file the ECO is metal-only
+   * - ``ECO_START_DEF``
+     - base flow's final DEF
+     - layout that the ECO starts from
+   * - ``ECO_LAYERS``
+     - ``M2-M4``
+     - layers on which the touched nets are routed
+   * - ``ECO_MARGIN``
+     - 15 um
+     - margin of the window in which other nets are held as fixed metal
+
+ECO 2
+-----
+
+ECO 2 (release 1.6) refuses with PSLVERR a write that ends in the last cycle
+of the APB reset, made in metal only on release 1.5's spare cells. The
+interface note, section Resets, gives the rule. The patch ``eco/eco2.patch``
+changes ``apb_regs`` only and adds the refused-write test
+(``tb/reset_write_tb.sv`` in the patched copy).
+
+Logic
+~~~~~
+
+A write whose access phase ends at the second ``pclk`` edge after
+``presetn`` rises is set up at the first edge. At that edge both reset
+stages still read as in reset, exactly as at the second edge, whose write
+must land, so the response registers cannot tell the two apart. Only the
+synchronizer's first stage can, and a first stage must feed its second stage
+and nothing else. The refusal is therefore made in the access phase itself:
+
+- ``apb_slverr = slverr_reg || (prst && write_done)``. ``write_done`` holds
+  in the access phase of every write that would complete, and ``prst``
+  holds until the second edge, so every write that completes at the first or
+  second edge ends with PSLVERR. The registers behind it are in reset at that
+  edge, so none of them is written. PSLVERR now has a combinational path
+  from PSEL, PENABLE and PWRITE in that cycle only.
+- In the ``prst`` branch of the response, ``slverr_reg <= !ready_reg``. A
+  memory command has a wait state, so one set up at the first edge is still
+  waiting when ``prst`` abandons it at the second. It now ends at the third
+  edge with PSLVERR instead of OKAY. So does a command that a later
+  ``presetn`` abandons while it waits.
+
+Reads keep their response, and a write that completes at the third edge or
+later is unchanged. The direction bit of a refused command (``mem_write``)
+still loads at its setup edge, as in release 1.5. It is read only with a
+request, and none is raised.
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+In the release 1.5 netlist the PSLVERR output buffer ``output1640`` is fed by
+the inverter ``_07158_``, whose input is ``slverr_reg``'s ``QN``
+(``_01643_``). ``u_apb_regs._0689_`` is the complement of ``write_done``,
+``u_apb_regs._0684_`` is ``prst``, ``_01644_`` is ``ready_reg``'s ``QN``,
+``u_apb_regs._0326_`` is the setup phase and ``u_apb_regs._1647_`` is
+``slverr_reg``'s next state. Five cells of spare cluster 44, which stands
+about 14 um from the APB registers, take the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Pins
+     - Output net
+   * - ``spare_c44_inv``
+     - ``!prst``
+     - A ``u_apb_regs._0684_``
+     - ``eco2_prst_n``
+   * - ``spare_c44_oa22``
+     - ``QN & !(prst & write_done)``
+     - A1 ``u_apb_regs._0689_``, A2 ``eco2_prst_n``, B1 ``_01643_``, B2 tie
+     - ``eco2_slverr_out_n``, into ``_07158_`` A
+   * - ``spare_c44_nand2``
+     - ``!(prst & !ready_reg)``
+     - A ``u_apb_regs._0684_``, B ``_01644_``
+     - ``eco2_abandon_n``
+   * - ``spare_c44_nor2``
+     - ``prst & !ready_reg`` outside setup
+     - A ``eco2_abandon_n``, B ``u_apb_regs._0326_``
+     - ``eco2_abandon``
+   * - ``spare_c44_or2``
+     - next state of ``slverr_reg``
+     - A ``u_apb_regs._1647_``, B ``eco2_abandon``
+     - ``eco2_slverr_next``, into ``slverr_reg`` D
+
+``_07158_`` then drives ``slverr_reg || (prst && write_done)``, so the output
+buffer and its route to the pin stay as they are. The oa22's B2 and every
+input of the cluster's other cells (buffer, xor2, mux, both flops) stay on
+the cluster's tie net ``spare_c44_low``. No spare flop is used, so no clock
+leaf and no scan chain changes.
+
+Nets
+~~~~
+
+The change routes 12 nets again: the five new ones, the tie net
+``spare_c44_low``, which loses the used pins, and six nets whose pins
+change (``u_apb_regs._0684_``, ``u_apb_regs._0689_``, ``_01643_``,
+``_01644_``, ``u_apb_regs._0326_`` and ``u_apb_regs._1647_``). None of them
+had wiring on M5 or above in release 1.5. The first mappings tried were
+dropped for that reason: the output nets ``net1624`` and ``apb_slverr``,
+``write_done`` itself and the memory handshake's start (``u_apb_regs._1643_``)
+all run on M5 and above.
+
+Frozen table
+~~~~~~~~~~~~
+
+``signoff/prach_fde_eco2.toml`` compares the ECO's DEF with release 1.5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Value
+   * - ``start``
+     - release 1.5's final DEF (``build/prach_fde/final/prach_fde.def``)
+   * - ``keep``
+     - ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``,
+       ``clock_tree``
+   * - ``layers``
+     - V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
+   * - goals
+     - ``cells_added``, ``cells_removed``, ``cells_resized`` and
+       ``cells_moved`` at most 0, ``nets_rerouted`` at most 30
+
+No ``except`` entry is needed, since no cell is added, removed or moved.
