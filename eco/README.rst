@@ -237,11 +237,11 @@ Logic
 ~~~~~
 
 A write whose access phase ends at the second ``pclk`` edge after
-``presetn`` rises is set up at the first edge. At that edge both reset
-stages still read as in reset, exactly as at the second edge, whose write
-must land, so the response registers cannot tell the two apart. Only the
-synchronizer's first stage can, and a first stage must feed its second stage
-and nothing else. The refusal is therefore made in the access phase itself:
+``presetn`` rises is set up at the first edge. At that edge ``prst`` holds
+exactly as at the second edge, where a write that is set up must land, so
+the response registers cannot tell the two apart. Only the synchronizer's
+first stage can, and a first stage must feed its second stage and nothing
+else. The refusal is therefore made in the access phase itself:
 
 - ``apb_slverr = slverr_reg || (prst && write_done)``. ``write_done`` holds
   in the access phase of every write that would complete, and ``prst``
