@@ -267,6 +267,7 @@ handoff-views:
 	$(PYTHON) scripts/yield_report.py $(FINAL_DEF) > $(HANDOFF_DIR)/$(TOP)_yield.txt
 	# The map is written whatever the report's own verdict, which make spare-report gives; it stops only if it can't run
 	$(PYTHON) scripts/spare_report.py $(FINAL_DEF) --record $(SPARE_RECORD) --map $(HANDOFF_DIR)/$(TOP)_spares.txt \
+		$(if $(SPARES_USED),--used $(SPARES_USED)) \
 		> $(HANDOFF_WORK)/$(TOP)_spares_report.txt; status=$$?; \
 		[ $$status -le 1 ] && [ -s $(HANDOFF_DIR)/$(TOP)_spares.txt ] || { cat $(HANDOFF_WORK)/$(TOP)_spares_report.txt; exit 1; }
 	$(MAKE) handoff-check
@@ -433,7 +434,8 @@ model-bad:
 # make signoff, and an ECO that is released gets a sign-off configuration of
 # its own. For example:
 #   make eco-layout ECO=name ECO_PATCH=eco/name.patch ECO_START=build/.../6_final.odb
-.PHONY: eco-src eco-synth eco-cones eco-layout eco-equiv eco-own-checks eco-handoff
+.PHONY: eco-src eco-synth eco-cones eco-layout eco-equiv eco-equiv-bad eco-design eco-own-checks eco-spare-report-bad \
+	eco-test eco-test-bad eco-handoff
 
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
@@ -557,8 +559,14 @@ endif
 
 # The ECO's netlist against the patched RTL. Each ECO brings its own bad
 # input, a fault planted in that netlist, on which the proof must fail.
-eco-equiv: $(ECO_FINAL)/$(TOP).def
+eco-equiv: $(ECO_FINAL)/$(TOP).def $(ECO_NETLIST)
 	$(call prove,$(ECO_FINAL)/$(TOP).v,$(ECO_SYNTH)/hints,$(ECO_DIR)/equiv,$(ECO_RTL))
+
+# A metal-only ECO's bad input is the start netlist, which lacks the change:
+# the proof must find a difference
+eco-equiv-bad: $(ECO_NETLIST)
+	$(call prove,$(ECO_START_NETLIST),$(ECO_SYNTH)/hints,$(ECO_DIR)/equiv_bad,$(ECO_RTL)); test $$? -eq 1
+	grep -q "Verdict: NOT-EQUIVALENT" $(ECO_DIR)/equiv_bad/eqcheck.log
 
 # The own checks on the ECO's database. The four-state check reads the
 # patched copy through a design description of its own.
@@ -567,24 +575,56 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 $(ECO_DESIGN): design.json $(ECO_PATCHED)
 	$(PYTHON) -c 'import json, os, sys; design = json.load(open("design.json")); design["files"] = [os.path.relpath(name) for name in sys.argv[2:]]; json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_RTL)
 
-eco-own-checks: $(ECO_FINAL)/$(TOP).def $(ECO_DESIGN)
+eco-design: $(ECO_DESIGN)
+
+# A metal-only ECO also has the spare report with the cells it takes, the
+# floorplan check on its layout, and the proof's bad input
+ECO_METAL_CHECKS = $(PYTHON) scripts/spare_report.py $(ECO_FINAL)/$(TOP).def --record $(SPARE_RECORD) \
+		--used $(ECO_CONNECTIONS) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) $(ECO_FINAL)/$(TOP).def || status=1; \
+	$(MAKE) eco-spare-report-bad eco-equiv-bad || status=1;
+
+eco-own-checks: $(ECO_FINAL)/$(TOP).def $(ECO_DESIGN) $(ECO_NETLIST)
 	status=0; \
 	$(MAKE) vt-share-final clock-report yield-report scan-shift FINAL_DEF=$(ECO_FINAL)/$(TOP).def \
 		FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO_FINAL)/$(TOP).v || status=1; \
 	$(MAKE) unit-map FINAL_DEF=$(ECO_FINAL)/$(TOP).def UNIT_MAP_PLAN=$(ECO_PLAN) || status=1; \
 	bash tools/sim/xcheck.sh --design $(ECO_DESIGN) --rtl --netlist $(ECO_NETLIST) || status=1; \
 	$(MAKE) eco-equiv || status=1; \
+	$(if $(filter metal,$(ECO_KIND)),$(ECO_METAL_CHECKS)) \
 	exit $$status
+
+# The spare report must fail on the start layout against the ECO's list,
+# whose spare pins are not yet on their nets there
+eco-spare-report-bad:
+	mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/spare_report.py $(ECO_START_DEF) --record $(SPARE_RECORD) --used $(ECO_CONNECTIONS) \
+		> $(ECO_DIR)/spare_report_bad.txt; test $$? -eq 1
+	grep -q "^FAIL  used spares: " $(ECO_DIR)/spare_report_bad.txt
+
+# The ECO's own test on the patched copy, and on the frozen RTL, where it must fail
+eco-test: $(ECO_PATCHED)
+	bash tools/sim/$(ECO)_test.sh
+
+eco-test-bad: $(ECO_PATCHED)
+	! bash tools/sim/$(ECO)_test.sh --frozen
 
 eco-handoff: $(ECO_FINAL)/$(TOP).def
 	$(MAKE) handoff-views FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_DEF=$(ECO_FINAL)/$(TOP).def \
-		FINAL_GDS=$(ECO_FINAL)/$(TOP).gds HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work
+		FINAL_GDS=$(ECO_FINAL)/$(TOP).gds HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
+		$(if $(filter metal,$(ECO_KIND)),SPARES_USED=$(ECO_CONNECTIONS))
 
 # SIGN-OFF
 # From a clean checkout: every stage to GDS, the sign-off command, the own
 # checks and the hand-off views.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
+
+# The release is the base and the ECO on top of it. ECO_SIGNOFF_ARGS=--release
+# applies the release bars to the ECO's configuration alone.
+RELEASE_ECO ?= eco2
+RELEASE_ECO_CONFIG := signoff/$(TOP)_$(RELEASE_ECO).toml
+ECO_SIGNOFF_ARGS ?=
 
 # The views are written by handoff-views, since make handoff goes through
 # final, which runs the eco and finishing stages again on the database that
@@ -593,6 +633,10 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff-views || status=1; \
+	$(MAKE) eco-layout eco-synth eco-design ECO=$(RELEASE_ECO) || status=1; \
+	$(SIGNOFF) run $(RELEASE_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-own-checks ECO=$(RELEASE_ECO) || status=1; \
+	$(MAKE) eco-handoff ECO=$(RELEASE_ECO) || status=1; \
 	exit $$status
 
 early: placed

@@ -59,7 +59,24 @@ def main():
     parser.add_argument("--record", required=True, help="spares_inserted.txt written at insertion")
     parser.add_argument("--map", help="spare map to write from the DEF")
     parser.add_argument("--reach", type=float, default=30.0, help="um from a logic cell to a complete cluster")
+    parser.add_argument("--used", help="connection list of a metal-only ECO, whose spare pins are taken")
     args = parser.parse_args()
+
+    # SPARES TAKEN BY AN ECO
+    used = defaultdict(dict)
+    if args.used:
+        if not os.path.isfile(args.used):
+            stop(f"no connection list {args.used}")
+        for number, line in enumerate(open(args.used), 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 4:
+                stop(f"{args.used} line {number} unread: {line.strip()}")
+            if SPARE.match(fields[0].replace("\\", "")):
+                used[fields[0].replace("\\", "")][fields[1]] = fields[3]
+        if not used:
+            stop(f"{args.used} takes no spare cell")
 
     # LIBRARY
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -162,7 +179,8 @@ def main():
     functions = defaultdict(set)
     for cluster, function in spares.values():
         functions[cluster].add(function)
-    complete = sorted(cluster for cluster, present in functions.items() if len(present) == len(FUNCTION_ORDER))
+    complete = sorted(cluster for cluster, present in functions.items() if len(present) == len(FUNCTION_ORDER)
+                      and not any(spares[name][0] == cluster for name in used))
     faults = list(odd_names)
     if not SHARE[0] <= share <= SHARE[1]:
         faults.append(f"spare share {share:.2f}% outside {SHARE[0]} to {SHARE[1]}%")
@@ -180,7 +198,20 @@ def main():
     if incomplete:
         print("      incomplete clusters: " + ", ".join(
             f"{cluster} lacks {' '.join(f for f in FUNCTION_ORDER if f not in functions[cluster])}"
-            for cluster in incomplete))
+            for cluster in incomplete if len(functions[cluster]) < len(FUNCTION_ORDER)))
+
+    # USED SPARES
+    if args.used:
+        faults = [f"{name} is not in the DEF" for name in sorted(used) if name not in spares]
+        for name in sorted(used.keys() & spares.keys()):
+            for pin, net in sorted(used[name].items()):
+                if net != "-" and pin_nets.get((name, pin)) != net:
+                    faults.append(f"{name} {pin} on {pin_nets.get((name, pin), 'no net')}, not on {net}")
+        failures = report(failures, "used spares", faults,
+                          f"{len(used)} spare cells taken in {len({spares[name][0] for name in used if name in spares})} "
+                          f"clusters, each listed pin on its listed net")
+        for name in sorted(used):
+            print(f"      {name} " + " ".join(f"{pin}={net}" for pin, net in sorted(used[name].items())))
 
     # REACH
     # A cluster's distance from a cell is that of its farthest cell, so it is
@@ -224,12 +255,17 @@ def main():
                        key=lambda name: abs(centres[name][0] - x) + abs(centres[name][1] - y))
         faults = [f"{logic[index]} ({components[logic[index]][0]}) at ({points[index, 0]:.2f}, {points[index, 1]:.2f}) "
                   f"{reach[index]:.1f} um from {reached[nearest[index]]}" for index in order[:beyond]]
-        failures = report(failures, "reach", faults,
-                          f"worst {reach[worst]:.1f} um from {logic[worst]} ({components[logic[worst]][0]}) at "
-                          f"({x:.2f}, {y:.2f}) to cluster {cluster} "
-                          f"({regions.get(cluster, 'unrecorded')}, farthest cell {farthest}); {beyond} of {len(logic)} "
-                          f"logic cells beyond {args.reach:g} um of the {len(reached)} complete clusters "
-                          f"(Manhattan, cell centres)")
+        # After an ECO the rule no longer binds: the reach of the clusters that
+        # are still complete is a figure
+        detail = (f"worst {reach[worst]:.1f} um from {logic[worst]} ({components[logic[worst]][0]}) at "
+                  f"({x:.2f}, {y:.2f}) to cluster {cluster} "
+                  f"({regions.get(cluster, 'unrecorded')}, farthest cell {farthest}); {beyond} of {len(logic)} "
+                  f"logic cells beyond {args.reach:g} um of the {len(reached)} complete clusters "
+                  f"(Manhattan, cell centres)")
+        if used:
+            print(f"FIGURE  reach after the ECO, not judged: {detail}")
+        else:
+            failures = report(failures, "reach", faults, detail)
 
     # TIED INPUTS
     def spare_pin(inst, pin, direction):
@@ -242,6 +278,8 @@ def main():
         master = components[name][0]
         for pin, direction in directions[master].items():
             if direction != "INPUT":
+                continue
+            if pin in used.get(name, {}):
                 continue
             input_pins += 1
             if (name, pin) not in pin_nets:
@@ -261,7 +299,7 @@ def main():
         faults.append("no spare cell in the DEF")
     failures = report(failures, "spare inputs", faults,
                       f"{input_pins} input pins of spare cells on {len(tie_nets)} nets; each net driven by one "
-                      f"spare tie cell, and no other load")
+                      f"spare tie cell, and no other load" + (", the pins taken by the ECO aside" if used else ""))
 
     # OPEN OUTPUTS
     faults = []
@@ -271,6 +309,8 @@ def main():
         master = components[name][0]
         for pin, direction in directions[master].items():
             if direction != "OUTPUT":
+                continue
+            if pin in used.get(name, {}):
                 continue
             output_pins += 1
             net = pin_nets.get((name, pin))
@@ -289,7 +329,7 @@ def main():
         faults.append("no spare cell in the DEF")
     failures = report(failures, "spare outputs", faults,
                       f"{output_pins} output pins of spare cells, {tie_outputs} tie outputs on their own cluster's "
-                      f"spare inputs, {loaded} loaded")
+                      f"spare inputs, {loaded} loaded" + (", the outputs taken by the ECO aside" if used else ""))
 
     # PLACEMENT SINCE INSERTION
     faults = []
@@ -321,12 +361,14 @@ def main():
 
     # SPARE MAP
     if args.map:
-        rows = [("instance", "cell", "cluster", "region", "x_um", "y_um", "orientation")]
+        rows = [("instance", "cell", "cluster", "region", "x_um", "y_um", "orientation", "use")]
         for name, (cluster, function) in sorted(spares.items(),
                                                 key=lambda item: (item[1][0], FUNCTION_ORDER.index(item[1][1]))):
             master, status, x, y, orient = components[name]
             rows.append((name, master, cluster, regions.get(cluster, "unrecorded"),
-                         "-" if x is None else f"{x:.3f}", "-" if y is None else f"{y:.3f}", orient or "-"))
+                         "-" if x is None else f"{x:.3f}", "-" if y is None else f"{y:.3f}", orient or "-",
+                         ("used: " + ",".join(f"{pin}={net}" for pin, net in sorted(used[name].items())))
+                         if name in used else "free"))
         widths = [max(len(row[index]) for row in rows) for index in range(len(rows[0]))]
         with open(args.map, "w") as out:
             for row in rows:
