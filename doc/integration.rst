@@ -156,8 +156,11 @@ during the reset. Either can be given alone, or both together, and the effect
 of each is given in the interface note, section Resets. After power up both
 are released, and software waits for ``STATUS.CFG_VALID``. The APB registers
 leave reset at the second ``pclk`` edge after ``presetn`` rises, so the first
-write must start its setup phase at that edge or later; an earlier one ends
-OKAY but is lost (interface note, Resets).
+write must start its setup phase at that edge or later. An earlier one is
+lost. Up to release 1.5 it ends with OKAY; from release 1.6 (ECO 2) it ends
+with PSLVERR, and so does a memory command that ``presetn`` abandons
+(interface note, Resets). In release 1.6 PSLVERR has a combinational path from
+PSEL, PENABLE and PWRITE, which is live only while the APB reset holds.
 
 Inside the block each reset reaches every register within 1 ns of the pin.
 The models carry setup and hold arcs on both pins against both clocks, which
@@ -419,7 +422,9 @@ Software sequence
 
 After power up:
 
-1. Release both resets and wait until ``STATUS.CFG_VALID`` is set.
+1. Release both resets and wait until ``STATUS.CFG_VALID`` is set. A write
+   before that may end with PSLVERR from release 1.6 and must then be
+   repeated; in earlier releases it may end with OKAY and still be lost.
 2. Load the 128 twiddle words through ``MEM_ADDR``, ``MEM_DATA`` and
    ``MEM_CMD``.
 3. Write ``NCO_FREQ``, ``CAP_OFFSET``, ``START_BIN``, then ``CTRL`` with

@@ -380,12 +380,43 @@ synchronized into ``pclk`` and ``presetn`` into ``clk``.
 
 The minimum length lets the ``pclk`` domain see a core reset and lets both
 handshakes return to idle. From the first ``pclk`` edge of ``presetn`` the APB
-outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0, and from the first ``clk``
-edge of ``rst_n`` the bin stream outputs are low. The APB registers leave reset
-at the second ``pclk`` edge after ``presetn`` rises. A transfer may start at the
-first edge and is answered, but a write whose access phase ends at that second
-edge is lost although it ends with OKAY, so the first write must start its
-setup phase at the second edge or later.
+outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0, but for the refused
+transfers of release 1.6 in the table below, and from the first ``clk`` edge of
+``rst_n`` the bin stream outputs are low. The APB registers leave reset at the
+second ``pclk`` edge after ``presetn`` rises. A transfer may start at the first
+edge and is answered. What becomes of a write that ends before the
+registers leave reset depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Release 1.5 and earlier
+     - Release 1.6 (ECO 2)
+   * - Write whose access phase ends at the first or second edge after
+       ``presetn`` rises, or while ``presetn`` is low
+     - OKAY, nothing changes
+     - PSLVERR, nothing changes
+   * - ``MEM_CMD`` write set up at the first edge (its wait state ends after
+       the second edge)
+     - OKAY at the third edge, no memory access
+     - PSLVERR at the third edge, no memory access
+   * - Memory command that waits when ``presetn`` asserts
+     - Abandoned, OKAY at the edge after the first edge of ``presetn``
+     - Abandoned, PSLVERR at that edge
+   * - Read in any of these cycles
+     - Answered, OKAY
+     - Answered, OKAY
+   * - Write whose access phase ends at the third edge or later, and a
+       ``MEM_CMD`` write set up at the second edge or later
+     - OKAY, lands
+     - OKAY, lands
+
+Nothing is written in any of the refused cases: no register, configuration
+copy, event clear or memory command. From release 1.6 PSLVERR in these cycles
+follows PSEL, PENABLE and PWRITE within the cycle, since the registers behind
+the write are still in reset at the edge that ends it. The first write should
+still start its setup phase at the second edge or later.
 
 Where requests meet
 -------------------
