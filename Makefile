@@ -435,7 +435,7 @@ model-bad:
 # its own. For example:
 #   make eco-layout ECO=name ECO_PATCH=eco/name.patch ECO_START=build/.../6_final.odb
 .PHONY: eco-src eco-synth eco-cones eco-layout eco-equiv eco-equiv-bad eco-design eco-own-checks eco-spare-report-bad \
-	eco-test eco-test-bad eco-handoff
+	eco-test eco-test-bad eco-picture eco-handoff
 
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
@@ -593,6 +593,26 @@ eco-own-checks: $(ECO_FINAL)/$(TOP).def $(ECO_DESIGN) $(ECO_NETLIST)
 	$(MAKE) eco-equiv || status=1; \
 	$(if $(filter metal,$(ECO_KIND)),$(ECO_METAL_CHECKS)) \
 	exit $$status
+
+# Picture of the changed area: the used spares and the rerouted nets in red
+# over the cells
+ECO_PICTURE_AREA ?= 44 88 96 116
+ECO_PICTURE_DIR = $(ECO_DIR)/picture
+draw_area = DEF_FILE=$(1) IMAGE_FILE=$(2) IMAGE_RESOLUTION=0.03 IMAGE_AREA="$(ECO_PICTURE_AREA)" $(3) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(2).log 2>&1 \
+	|| { tail -5 $(2).log; exit 1; }
+
+eco-picture: $(ECO_FINAL)/$(TOP).def
+	mkdir -p $(ECO_PICTURE_DIR)
+	$(PYTHON) scripts/eco_picture.py subset $(ECO_FINAL)/$(TOP).def $(ECO_CONNECTIONS) $(ECO_WORK)/nets.txt \
+		$(ECO_PICTURE_DIR)/changed.def
+	$(PYTHON) scripts/eco_picture.py subset --empty $(ECO_FINAL)/$(TOP).def $(ECO_CONNECTIONS) $(ECO_WORK)/nets.txt \
+		$(ECO_PICTURE_DIR)/empty.def
+	$(call draw_area,$(ECO_FINAL)/$(TOP).def,$(ECO_PICTURE_DIR)/layout.png)
+	$(call draw_area,$(ECO_PICTURE_DIR)/changed.def,$(ECO_PICTURE_DIR)/changed.png,IMAGE_NETS=1)
+	$(call draw_area,$(ECO_PICTURE_DIR)/empty.def,$(ECO_PICTURE_DIR)/empty.png,IMAGE_NETS=1)
+	$(PYTHON) scripts/eco_picture.py compose $(ECO_PICTURE_DIR)/layout.png $(ECO_PICTURE_DIR)/changed.png \
+		$(ECO_PICTURE_DIR)/empty.png $(ECO_PICTURE_DIR)/$(TOP)_$(ECO).png
 
 # The spare report must fail on the start layout against the ECO's list,
 # whose spare pins are not yet on their nets there
