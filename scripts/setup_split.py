@@ -29,8 +29,8 @@ def split(label, before, after):
     print(f"\tpast common\t{before['launch_tail']} / {before['capture_tail']}\t{after['launch_tail']} / {after['capture_tail']}")
     print(f"\tcommon\t{before['common'] or '-'}\t{after['common'] or '-'}")
     for name, a, b in zip([name for name, _ in PARTS] + ["edge", "slack"], old, new):
-        print(f"\t{name}\t{a:+.1f}\t{b:+.1f}\t{b - a:+.1f}")
-    print(f"\tunexplained\t\t\t{(new[-1] - old[-1]) - sum(b - a for a, b in zip(old[:-2], new[:-2])):+.1f}")
+        print(f"\t{name}\t{a:+.2f}\t{b:+.2f}\t{b - a:+.2f}")
+    print(f"\tunexplained\t\t\t{(new[-1] - old[-1]) - sum(b - a for a, b in zip(old[:-2], new[:-2])):+.2f}")
 
 
 if __name__ == "__main__":
