@@ -77,3 +77,4 @@ dev15e,release 1.5 work: spare reach 24.5 um (92 clusters; latest register 325.2
 release_1_5a,make signoff of 7834d7b from a clean checkout (SIGNOFF PASS; hold +6.3 ps at FF under the 8 ps target; own checks stopped at the spare count of 1.51%; hand-off checks not run),gds,71.7,0,6.3,0,0,57522,71688
 release_1_5,make signoff of 4805ed4 from a clean checkout (SIGNOFF PASS; unit map failed as listed),gds,71.7,0,10.2,0,0,57522,72638
 release_1_5_bars,signoff run --release on the release 1.5 build (SIGNOFF PASS; faults 5 of 5; record 18 of 18),gds,71.7,0,10.2,0,0,57522,72638
+r13_rebuild_slack,make final of b4f9133 at 6 threads (DEF and netlist identical to the release run) and signoff run --only slack (PASS; func SS 0.081323 ns as released),gds,81.3,0,11.1,,,57522,70799
