@@ -273,16 +273,21 @@ under +80 ps in release 1.5 (``stage[9].rotate.x[20]``, ``x[19]`` and
 
 The repairs leave the chains where they are. The tree and routing stages
 repair setup to a margin of 40 ps (``SETUP_SLACK_MARGIN``), and the ECO to
-0. In the routing stage's log the setup repair of release 1.5 started at
-+38.4 ps with one endpoint under the margin and ended at +48.0 ps with none,
-its worst endpoint ``stage[9].rotate.x[20]``, the one that sign-off finds
-worst. The ECO read +68.5 ps at its end. Nothing in the flow asks that
-chain for more, so how many of its adders stay LVT is left to where the
-tree and routing repairs stopped. The tree stage's repair started from
--171.6 ps in release 1.3 and from -41.4 ps in release 1.5, and swapped the
-threshold of 4,556 and 4,118 cells. The
-block's SLVT share went from 12.1 to 9.1%, while the CORDIC kept 278 and 272
-SLVT full adders of 574 and 572.
+0. In both releases the routing stage's setup repair ended at +48.0 ps in
+its own estimate with no endpoint under the margin. It started from +14.6
+ps with 7 endpoints under the margin in release 1.3 and from +38.4 ps with
+one in release 1.5. Its worst endpoint at the end was
+``stage[11].rotate.y[20]`` in release 1.3 and ``stage[9].rotate.x[20]`` in
+release 1.5, the endpoint that sign-off finds worst. The ECO read +75.4 and
++68.5 ps at its end, and sign-off +81.3 and +71.7 ps. So the flow brings
+both releases to the same floor, and the worst slack then rises by 33.3 ps
+from the routing stage's estimate to sign-off in release 1.3 and by 23.7 ps
+in release 1.5. Nothing in the flow asks the chains for more than
+the floor, so how many of their adders stay LVT is left to where the
+repairs stopped. The tree stage's repair started from -171.6 ps in release
+1.3 and from -41.4 ps in release 1.5, and swapped the threshold of 4,556
+and 4,118 cells. The block's SLVT share went from 12.1 to 9.1%, while the
+CORDIC kept 278 and 272 SLVT full adders of 574 and 572.
 
 What a next base would change
 -----------------------------
@@ -291,16 +296,16 @@ The clock of release 1.5 stays as it is. It costs the worst paths less than
 a picosecond net and took the transit inputs and most of the decimation
 engine's paths out of the tail.
 
-The next base should aim the tree and routing repairs past the target for
-the few paths that sit near it: ``SETUP_SLACK_MARGIN`` of 60 ps in place of
-40 ps is the run to try. With the gap of release 1.5 between the routing
-stage's estimate and sign-off (+48.0 to +71.7 ps), a routing-stage worst of
-+60 ps would read about +84 ps at sign-off. The repair would then swap
-LVT adders of the CORDIC's carry chains to SLVT, at about 8 ps an adder by
-the figures above, and there are only three endpoints under +80 ps and
-eight under +90 ps at sign-off. The cost is more SLVT cells and leakage,
-and possibly some hold slack at FF. Keeping the CORDIC's full adders SLVT
-from synthesis on would reach the same chains more directly.
+The next base should raise the floor that the tree and routing repairs
+leave, and ``SETUP_SLACK_MARGIN`` of 50 ps in place of 40 ps is the run to
+try. If the routing stage's floor rises by as much as the margin, to about
++58 ps, release 1.5's gain of 23.7 ps to sign-off gives about +82 ps, the
+level of release 1.3, and release 1.3's gain gives about +91 ps. The repair
+would then swap LVT adders of the CORDIC's carry chains to SLVT, at about 8
+ps an adder by the figures above, and at sign-off only three endpoints lie
+under +80 ps and eight under +90 ps. The cost is more SLVT cells and
+leakage, and possibly some hold slack at FF. Keeping the CORDIC's full
+adders SLVT from synthesis on would reach the same chains more directly.
 
 Not checked
 -----------
@@ -308,11 +313,10 @@ Not checked
 - No layout was built with a higher setup margin or with SLVT adders in the
   CORDIC, so the gain per adder is read from the path's own cells, not
   timed, and the effect on hold, leakage and the SLVT share is unknown.
-- The gap between the routing stage's estimate and sign-off was not stable
-  between releases: release 1.3 ended its routing-stage repair at +38.4 ps
-  (18 endpoints still under the margin, the worst ``stage[6].rotate.x[20]``)
-  and read +81.3 ps at sign-off, against +48.0 and +71.7 ps in release 1.5.
-  We did not find why, so the margin of 60 ps is an estimate.
+- We did not find why the worst slack rises less from the routing stage's
+  estimate to sign-off in release 1.5 (23.7 ps) than in release 1.3 (33.3
+  ps), nor time the two worst pairs at the routing stage. The margin of 50 ps and
+  the +82 ps it should give are estimates.
 - We did not trace which adders each repair swapped, nor separate the parts
   of release 1.5's changes (ECO 1 in the RTL, spare clusters, sliced transit
   gates, late leaves, the memories' skew budget) in the choice. The wires of
