@@ -231,8 +231,8 @@ the reports.
      - 0.0
      - 0.0
 
-The fall from 81.323 to 71.667 ps is 9.66 ps. Taken as asked, it splits
-into a launch clock 23.2 ps earlier (+23.2), a capture clock 21.1 ps
+The fall from 81.323 to 71.667 ps is 9.66 ps. Along the parts of the path it
+splits into a launch clock 23.2 ps earlier (+23.2), a capture clock 21.1 ps
 earlier (-21.1) with 2.8 ps less credit, 17.9 ps more cell delay on the
 data path (+16.9 of clock-to-output, -34.9 in the other cells), 0.2 ps less
 wire delay and 8.8 ps less setup time. The clock parts net -0.7 ps. The
@@ -242,7 +242,8 @@ ps) and ends on a rising D (24.3 ps), release 1.5's starts at an SLVT one
 (69.0 ps) and ends on a falling D (15.5 ps).
 
 Release 1.5's worst pair shows the cause. Its clock lost 2.0 ps net: both
-gates moved from two leaves under ``clkbuf_4_2__f`` onto ``clkbuf_leaf_5``,
+gates moved from two leaves under ``clkbuf_4_2__f_clk_spine`` onto
+``clkbuf_leaf_5_clk_spine``,
 which raised the credit by 6.9 ps, but the capture end came 8.9 ps further
 forward than the launch end. Its data path lost 28.4 ps in the cells
 besides the launch register. The carry chain has the same 18 full adders in
@@ -293,8 +294,8 @@ What a next base would change
 -----------------------------
 
 The clock of release 1.5 stays as it is. It costs the worst paths less than
-a picosecond net and took the transit inputs and most of the decimation
-engine's paths out of the tail.
+a picosecond net, and in release 1.5 the transit inputs and most of the
+decimation engine's paths have left the tail.
 
 The next base should raise the floor that the tree and routing repairs
 leave, and ``SETUP_SLACK_MARGIN`` of 50 ps in place of 40 ps is the run to
