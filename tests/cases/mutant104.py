@@ -145,6 +145,136 @@ def run_lockstep(out, control=False):
     return status
 
 
+# ENGINE LOCKSTEP
+# Random stimulus on decim_engine itself: core resets of one to three edges,
+# enables cut at any point (inside the clear as well), bursts of mixer
+# beats and history accesses while idle.
+ENGINE_BENCH = """module engine_lockstep;
+  logic clk = 1'b0;
+  always #0.5 clk = !clk;
+
+  logic        rst = 1'b1;
+  logic        filt_en = 1'b0;
+  logic        mode_cfg = 1'b0;
+  logic        mix_valid = 1'b0;
+  logic [2:0]  mix_stream = '0;
+  logic [31:0] mix_data = '0;
+  logic        mix_first = 1'b0;
+  logic        dbg_req = 1'b0;
+  logic        dbg_sel = 1'b0;
+  logic [7:0]  dbg_row = '0;
+  logic        dbg_we = 1'b0;
+  logic [63:0] dbg_wdata = '0;
+@DECLARATIONS@
+  int stray_cycles = 0;
+  int port_mismatches = 0;
+  int decimated = 0;
+  int cycles = 0;
+
+@INSTANCES@
+  // COMPARE
+  always @(posedge clk) begin
+    cycles++;
+    if (@COMPARE@) begin
+      port_mismatches++;
+      $display("LOCKSTEP MISMATCH at cycle %0d", cycles);
+    end
+    if (gold.u_engine0.word_valid != mutant.u_engine0.word_valid)
+      stray_cycles++;
+    if (gold_dec_valid)
+      decimated++;
+  end
+
+  // STIMULUS
+  int seed;
+  int hold;
+  int stream;
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    hold = 0;
+    stream = 0;
+    repeat (@CYCLES@) begin
+      @(negedge clk);
+      rst = ($urandom_range(4999) == 0) || (rst && $urandom_range(1) == 1);
+
+      // Enables of any length, so some cut the clear or a running job
+      if (hold == 0) begin
+        filt_en = !filt_en;
+        mode_cfg = $urandom_range(1);
+        hold = filt_en ? ($urandom_range(3) == 0 ? $urandom_range(300) : $urandom_range(6000)) : $urandom_range(40);
+      end else
+        hold--;
+
+      mix_valid = $urandom_range(2) == 0;
+      if (mix_valid) begin
+        mix_stream = 3'(stream);
+        mix_data = $urandom;
+        mix_first = $urandom_range(63) == 0;
+        stream = (stream + 1) % (mode_cfg ? 4 : 8);
+      end
+
+      dbg_req = gold_filt_idle && !filt_en && !rst && $urandom_range(15) == 0;
+      dbg_sel = $urandom_range(1);
+      dbg_row = 8'($urandom);
+      dbg_we = $urandom_range(1);
+      dbg_wdata = {$urandom, $urandom};
+    end
+    $display("LOCKSTEP word_valid differed in %0d cycles, ports in %0d, %0d decimated words", stray_cycles, port_mismatches, decimated);
+    if (port_mismatches == 0 && stray_cycles > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+endmodule
+"""
+
+
+def run_engine(out, cycles, seeds, control=False):
+    lockstep(out, control)
+    header = re.search(r"^module decim_engine \(.*?\n\);\n", source("rtl/decim_engine.sv"), re.M | re.S).group(0)
+    ports = re.findall(r"^\s*(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)", header, re.M)
+    outputs = [(width or "", name) for direction, width, name in ports if direction == "output"]
+    declarations = "\n".join(f"  logic {width} {copy}_{name};" for copy in ("gold", "m104") for width, name in outputs)
+    instances = ""
+    for module, copy, instance in (("decim_engine", "gold", "gold"), ("decim_engine_m104", "m104", "mutant")):
+        connections = [f"    .{name} ({'1' + chr(39) + 'b0' if name == 'scan_en' else name})"
+                       for direction, width, name in ports if direction == "input"]
+        connections += [f"    .{name} ({copy}_{name})" for width, name in outputs]
+        instances += f"  {module} {instance} (\n" + ",\n".join(connections) + "\n  );\n\n"
+    compare = " || ".join(f"gold_{name} !== m104_{name}" for width, name in outputs)
+    bench = (ENGINE_BENCH.replace("@DECLARATIONS@", declarations).replace("@INSTANCES@", instances)
+             .replace("@COMPARE@", compare).replace("@CYCLES@", str(cycles)))
+    open(os.path.join(out, "engine_lockstep.sv"), "w").write(bench)
+    design = ["decim_queue.sv", "decim_pairing.sv", "decim_fir.sv", "decim_engine.sv",
+              "sram_256x64.sv", "memory_clock_gate.sv"]
+    files = [os.path.join(out, f"{copy}_{name}") for copy in ("gold", "m104") for name in design]
+    models = os.path.join(ROOT, "tb", "models")
+    files += sorted(os.path.join(models, entry) for entry in os.listdir(models) if entry.endswith(".sv"))
+    build = os.path.join(out, "engine_lockstep")
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--timescale", "1ns/1ps", "-j", "4", "--top-module", "engine_lockstep", "-Mdir", build,
+               os.path.join(out, "engine_lockstep.sv")] + files
+    if run(command, os.path.join(out, "engine_lockstep_build.log")) != 0:
+        print(f"FAIL  build of engine_lockstep, see {out}/engine_lockstep_build.log")
+        return 1
+    status = 0
+    for seed in range(1, seeds + 1):
+        log = os.path.join(out, f"engine_lockstep_seed{seed}.log")
+        run([os.path.join(build, "Vengine_lockstep"), f"+seed={seed}"], log)
+        text = open(log).read()
+        summary = re.search(r"LOCKSTEP .*", text)
+        passed = "BENCH PASS" in text and "Error" not in text
+        if control:
+            passed = "LOCKSTEP MISMATCH" in text
+        status |= not passed
+        print(f"{'pass' if passed else 'FAIL'}  engine seed {seed}: {summary.group(0) if summary else 'no summary'}")
+    return status
+
+
 # PROOF SOURCES
 def shadow(text):
     registers = "\n".join(f"  logic {declaration}" for declaration in [
@@ -249,9 +379,12 @@ def run_proof(out, depth):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 3 or sys.argv[1] not in ("lockstep", "lockstep-control", "proof"):
-        sys.exit("usage: tests/cases/mutant104.py lockstep|lockstep-control|proof OUT_DIR [DEPTH]")
+    modes = ("lockstep", "lockstep-control", "engine", "engine-control", "proof")
+    if len(sys.argv) < 3 or sys.argv[1] not in modes:
+        sys.exit(f"usage: tests/cases/mutant104.py {'|'.join(modes)} OUT_DIR [DEPTH]")
     out = os.path.abspath(sys.argv[2])
+    if sys.argv[1].startswith("engine"):
+        sys.exit(run_engine(out, 2000000, 4, sys.argv[1] == "engine-control"))
     if sys.argv[1].startswith("lockstep"):
         sys.exit(run_lockstep(out, sys.argv[1] == "lockstep-control"))
     sys.exit(run_proof(out, int(sys.argv[3]) if len(sys.argv) > 3 else 20))
