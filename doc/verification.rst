@@ -485,8 +485,8 @@ faults of the occasion-done logic each failing its test (run record *Release
 of 30 and 17 of 20, with 104 (``'rst || flush'`` stuck at 0 in engine 0's
 ``word_valid``) a survivor besides 93 and 110. The sign-off's own analysis
 had set 104 aside in the first run as changing only a memory's idle pins or
-unused reads, and did not finish under ``--release``. We have not analysed
-it further.
+unused reads, and did not finish under ``--release``. It is analysed below
+with the other survivors.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +570,11 @@ minute.
      - yes, crafted input
      - only a tone whose large values fall in lane 1's I alone, at two phases
        of sixteen, changes a bin
+   * - release, 104: ``word_valid`` of engine 0 not cleared by
+       ``rst || flush``
+     - no
+     - the second edge of ``rst || flush`` clears ``part_valid`` behind the
+       stray ``word_valid``, as for 3, 25, whose stray bit is one stage later
 
 Mutant 3, 25 takes the clear away from ``part_valid`` in engine 1
 (``decim_fir.sv`` line 306), so that at the first edge of a core reset or a
@@ -588,6 +593,90 @@ runs and the occasion-done runs ``back2back``, ``mode1`` and
 ``core_reset``. The shadow differed from ``part_valid`` once in ``resets``
 and once in ``mode1``, and the ``term_valid`` behind it never differed. The
 copy was not kept.
+
+Mutant 104 of the release draw takes the clear away from ``word_valid`` in
+engine 0 (``decim_fir.sv`` line 249), so that at the first edge of a core
+reset or a flush it copies ``fetch_valid`` instead of falling. ``fetch_valid``
+is cleared at that same edge, so the stray ``word_valid`` lasts one cycle. As
+for 3, 25, ``rst || flush`` then holds at the next edge too, because a core
+reset puts the enable state in ``IDLE`` and a flush begins with the step from
+``RUN`` to ``IDLE``. That edge clears ``part_valid`` and takes the 0 of
+``fetch_valid`` into ``word_valid``. The ``part_*`` registers that the stray
+bit loads are loaded again whenever ``part_valid`` next rises, and ``flush``
+falls only at the step from ``CLEAR`` to ``RUN``, after 256 edges with
+``fetch_valid`` at 0. From the first core reset on no input sequence shows
+the mutant at the ports, so no test from the specification can catch it and
+no bench was added. Only a start state that no reset has cleared, such as the
+last cycle of ``CLEAR`` with a job word in flight, lets the stray bit reach
+``part_valid``, and the interface defines no output before the first edge of
+``rst_n``.
+
+We checked this three ways with ``tests/cases/mutant104.py``, which writes
+its copies into the build folder:
+
+- ``proof`` adds to a copy of ``decim_fir`` a shadow of the mutant's
+  ``word_valid``, ``part_valid`` and ``part_*`` registers, and proves on
+  ``decim_engine`` that the shadow ``part_valid`` equals ``part_valid`` at
+  every edge and that the shadow registers equal the real ones while
+  ``part_valid`` is set. Everything behind the part stage loads only on
+  ``part_valid``, so the engine's outputs are the same. Every input is free,
+  the history macros give free read data, and the only assumption is a core
+  reset at the first edge. Three controls each break one step of the argument
+  and must fail.
+- ``lockstep`` builds a top with the ports of ``prach_fde`` that holds the
+  design and a copy with the mutant planted in engine 0 (every module
+  renamed). The design drives the ports, and every output of the two is
+  compared at every edge of ``clk`` and ``pclk``. Both copies start from the
+  same state, all zeros or all ones, so that only the mutant can make them
+  differ.
+- ``engine`` runs ``decim_engine`` and its mutant copy side by side for two
+  million cycles per seed under random core resets of one to three edges,
+  enables of any length (some cut the clear or a running job), mixer beats
+  and history accesses while idle, and compares every output in every cycle.
+  ``lockstep-control`` and ``engine-control`` plant an enable that skips
+  ``CLEAR`` in the mutant copy and must report a mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Check
+     - Runs
+     - Result
+   * - ``proof``, the mutant
+     - SymbiYosys, k-induction to depth 20
+     - passes, basecase and induction
+   * - ``proof``, ``part_valid`` not cleared
+     - same
+     - fails at step 1, as it must
+   * - ``proof``, ``IDLE`` straight to ``RUN``
+     - same
+     - fails at step 8: a flush of one edge lets the stray bit through
+   * - ``proof``, no reset at the first edge
+     - same
+     - fails at step 2 from ``CLEAR`` at address 255 with ``fetch_valid``
+       set
+   * - ``lockstep``
+     - six locked runs and six occasion-done runs, each from zeros and ones
+     - all 24 end ``BENCH PASS`` with no port mismatch, and ``word_valid``
+       differs in 28 cycles in all (2 in ``resets``, 4 in ``mode1`` and 2 in
+       ``core_reset`` from zeros, and one more in each run from ones)
+   * - ``engine``
+     - seeds 1 to 4, two million cycles each
+     - no mismatch, with ``word_valid`` differing in 836, 848, 854 and 845
+       cycles and about 19,000 decimated words per seed
+   * - ``lockstep-control``
+     - ``memory``, zeros and ones
+     - mismatch at 69,917 ns in both
+   * - ``engine-control``
+     - seeds 1 to 4
+     - mismatch at cycle 6 in each
+
+The proof takes about 25 s for all four cases, the lockstep build about four
+minutes and its 24 runs 152 s of simulation, and the engine runs 15 s with
+the build. Not checked: random start states in the lockstep, the scan shift
+and the synthesized netlist, and ``NUM_BFLY`` other than 1, which does not
+reach the filters.
 
 The draws before the transit slicing, on the RTL before commit 6f2a891, are
 kept below for reference. Their release draw was the same draw, with the
