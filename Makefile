@@ -547,7 +547,8 @@ $(ECO_FINAL)/$(TOP).def: $(ECO_CONNECTIONS) $(ECO_START_DEF) $(ECO_START_SDC) sc
 		> $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
 	grep "FLW-098\|DRT-9910\|ANT-000" $(ECO_WORK)/route.log
 	$(PYTHON) scripts/spare_eco.py splice $(ECO_WORK)/patched.def $(ECO_WORK)/routed.def --nets $(ECO_WORK)/nets.txt \
-		--drc $(ECO_WORK)/spare_eco_drc.rpt --antenna $(ECO_WORK)/spare_eco_antenna.rpt --out $(ECO_WORK)/$(TOP).def
+		--drc $(ECO_WORK)/spare_eco_drc.rpt --antenna $(ECO_WORK)/spare_eco_antenna.rpt --window $(ECO_WORK)/window.txt \
+		--out $(ECO_WORK)/$(TOP).def
 	LAYOUT_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef LAYOUT_LEFS="$(ECO_LEFS)" LAYOUT_DEF=$(ECO_WORK)/$(TOP).def \
 		LAYOUT_ODB=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD_EXE) -exit -no_splash flow/read_layout.tcl \
 		> $(ECO_WORK)/read_layout.log 2>&1 || { tail -20 $(ECO_WORK)/read_layout.log; exit 1; }

@@ -14,12 +14,13 @@ spare_c44_oa22                     Y    -                   eco2_slverr_out_n
 _07158_                            A    _01643_             eco2_slverr_out_n
 
 # ABANDONED COMMAND
-# slverr_reg also loads when prst takes a transfer that waits
+# slverr_reg also loads when prst takes a transfer that waits in its access
+# phase; u_apb_regs._0323_ is the complement of PENABLE
 spare_c44_nand2                    A    spare_c44_low       u_apb_regs._0684_
 spare_c44_nand2                    B    spare_c44_low       _01644_
 spare_c44_nand2                    Y    -                   eco2_abandon_n
 spare_c44_nor2                     A    spare_c44_low       eco2_abandon_n
-spare_c44_nor2                     B    spare_c44_low       u_apb_regs._0326_
+spare_c44_nor2                     B    spare_c44_low       u_apb_regs._0323_
 spare_c44_nor2                     Y    -                   eco2_abandon
 spare_c44_or2                      A    spare_c44_low       u_apb_regs._1647_
 spare_c44_or2                      B    spare_c44_low       eco2_abandon

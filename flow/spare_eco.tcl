@@ -40,10 +40,15 @@ set ylo [expr {int($ylo - $margin)}]
 set xhi [expr {int($xhi + $margin)}]
 set yhi [expr {int($yhi + $margin)}]
 utl::info FLW 981 "Window ([ord::dbu_to_microns $xlo], [ord::dbu_to_microns $ylo]) to ([ord::dbu_to_microns $xhi], [ord::dbu_to_microns $yhi]) um."
+set window_file [open $::env(ECO_REPORT_DIR)/window.txt w]
+puts $window_file "$xlo $ylo $xhi $yhi"
+close $window_file
 
 # HELD NETS
 # Inside the window each wire shape becomes a special box. Outside it a net
-# only turns special, since nothing is routed there.
+# only turns special, since nothing is routed there. A special box keeps only
+# the layer's own spacing, so the wires of a net with a non-default rule grow
+# by its extra spacing.
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set held 0
@@ -57,6 +62,7 @@ foreach net [$block getNets] {
     set box [$wire getBBox]
     if {[$box xMax] >= $xlo && [$box xMin] <= $xhi && [$box yMax] >= $ylo && [$box yMin] <= $yhi} {
       set swire [odb::dbSWire_create $net ROUTED]
+      set rule [$net getNonDefaultRule]
       set iterator [odb::dbWirePathItr]
       $iterator begin $wire
       while {[$iterator getNextPath $path]} {
@@ -70,7 +76,16 @@ foreach net [$block getNets] {
             lassign [$shape getViaXY] x y
             odb::dbSBox_create $swire $via $x $y NONE
           } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            set layer [$shape getTechLayer]
+            set grow 0
+            if {$rule != "NULL"} {
+              set layer_rule [$rule getLayerRule $layer]
+              if {$layer_rule != "NULL"} {
+                set grow [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+              }
+            }
+            odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+              [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
           }
           incr boxes
         }

@@ -188,6 +188,20 @@ def splice(args):
             print(f"FAIL  {name} uses {' '.join(upper)}")
             status = 1
 
+    # Outside the window the neighbours' wires were not held, so every
+    # point of the new routing must lie inside it
+    window = [int(value) for value in open(args.window).read().split()]
+    if len(window) != 4:
+        fail(f"{args.window} not understood")
+    for name in touched:
+        wiring = re.sub(r"RECT \([^)]*\)", "", "\n".join(routed[name]))
+        points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)", wiring)]
+        outside = [point for point in points if not (window[0] <= point[0] <= window[2]
+                                                      and window[1] <= point[1] <= window[3])]
+        if outside:
+            print(f"FAIL  {name} leaves the window at {outside[0]}")
+            status = 1
+
     # Vias that the router generated join the VIAS section
     vias = {line.split()[1]: line for line in lines[marks["VIAS"] + 1:marks["END VIAS"]] if line.startswith("    - ")}
     new_vias = []
@@ -253,6 +267,7 @@ def main():
     step.add_argument("--nets", required=True)
     step.add_argument("--drc", required=True)
     step.add_argument("--antenna", required=True)
+    step.add_argument("--window", required=True, help="the scratch session's window, in database units")
     step.add_argument("--out", required=True)
     args = parser.parse_args()
     apply(args) if args.command == "apply" else splice(args)
