@@ -79,6 +79,50 @@ def format_entry(name, pins, options):
     return lines
 
 
+# WIRES
+# Wire widths in nm of ASAP7's technology LEF; a regular wire extends half
+# its width past each end point
+DEFAULT_WIDTH = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "M8": 40, "M9": 40}
+
+
+def non_default_rules(lines):
+    """Width and spacing of each layer, by rule name."""
+    rules = {}
+    text = "\n".join(lines)
+    section = re.search(r"^NONDEFAULTRULES \d+ ;(.*?)^END NONDEFAULTRULES", text, re.M | re.S)
+    if section:
+        for name, body in re.findall(r"- (\S+)(.*?);", section.group(1), re.S):
+            rules[name] = {layer: (int(width), int(spacing)) for layer, width, spacing in
+                           re.findall(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", body)}
+    return rules
+
+
+def wire_rects(text, widths):
+    """Rectangles of the path segments and patches of one net's routing."""
+    rects = []
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", text)[1:]:
+        fields = re.match(r"\s*(M\d)\s+(.*)", statement, re.S)
+        if not fields or fields.group(1) not in widths:
+            continue
+        layer, rest = fields.groups()
+        half = widths[layer] // 2
+        patch = re.search(r"\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", rest)
+        if patch:
+            x, y, x1, y1, x2, y2 = map(int, patch.groups())
+            rects.append((layer, (x + x1, y + y1, x + x2, y + y2)))
+            continue
+        points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", rest)
+        previous = None
+        for x, y in points:
+            x = previous[0] if x == "*" else int(x)
+            y = previous[1] if y == "*" else int(y)
+            if previous:
+                rects.append((layer, (min(previous[0], x) - half, min(previous[1], y) - half,
+                                      max(previous[0], x) + half, max(previous[1], y) + half)))
+            previous = (x, y)
+    return rects
+
+
 # CONNECTION LIST
 def read_connections(path):
     connections = []
@@ -201,6 +245,34 @@ def splice(args):
         if outside:
             print(f"FAIL  {name} leaves the window at {outside[0]}")
             status = 1
+
+    # Spacing to the wires of nets with a non-default rule, which the router
+    # saw as special boxes grown by the rule's extra spacing
+    rules = non_default_rules(lines)
+    held = {}
+    for name, first, last in net_entries(lines, marks["NETS"], marks["END NETS"]):
+        text = "\n".join(lines[first:last + 1])
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+        if rule and name not in touched:
+            held[name] = (rule.group(1), wire_rects(text, {layer: width for layer, (width, _) in
+                                                           rules[rule.group(1)].items()}))
+    closest = None
+    for name in touched:
+        for layer, box in wire_rects("\n".join(routed[name]), DEFAULT_WIDTH):
+            for other, (rule, rects) in held.items():
+                need = rules[rule].get(layer, (0, 0))[1]
+                for other_layer, other_box in rects:
+                    if other_layer != layer:
+                        continue
+                    gap = max(other_box[0] - box[2], box[0] - other_box[2], other_box[1] - box[3], box[1] - other_box[3])
+                    if gap < need:
+                        print(f"FAIL  {name} on {layer} {gap} nm from {other}, whose rule {rule} asks {need}")
+                        status = 1
+                    if closest is None or gap - need < closest[0]:
+                        closest = (gap - need, name, other, layer, gap)
+    if closest:
+        print(f"spare_eco: closest approach to a non-default-rule net: {closest[1]} {closest[4]} nm from "
+              f"{closest[2]} on {closest[3]}")
 
     # Vias that the router generated join the VIAS section
     vias = {line.split()[1]: line for line in lines[marks["VIAS"] + 1:marks["END VIAS"]] if line.startswith("    - ")}
