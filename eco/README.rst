@@ -193,13 +193,18 @@ works in these steps:
    nets only turn special. Global and detailed routing are held to
    ``ECO_LAYERS`` (M2 to M4).
 3. ``scripts/spare_eco.py splice`` copies the new routing of those nets into
-   the DEF and nothing else, so every other line stays as it was. It stops
-   if a touched net is unrouted, uses M5 or above, or has a router or
-   antenna fault of its own. Router faults between held nets are counted
+   the DEF and nothing else, so every other net's lines stay as they were.
+   It stops if a touched net is unrouted, uses M5 or above, leaves the
+   window, comes closer to a net with a non-default rule than that rule
+   allows, or has a router or antenna fault of its own. In the scratch
+   session the held wires of such nets grow by the rule's extra spacing,
+   since a special box keeps only the layer's own. Router faults between held nets are counted
    apart: they come from the held wires' conversion to special boxes and are
    not faults of the layout, which the sign-off's DRC judges from the GDS.
 4. The DEF is read into a database, and the finishing stage writes the
-   reports, netlist, parasitics, views and GDS as for any other ECO.
+   reports, netlist, parasitics, views and GDS as for any other ECO. The DEF
+   that it writes lists the members of each group in another order, and
+   otherwise differs from the start DEF only in the touched nets.
 
 A net whose pins change is routed again from scratch. A change must
 therefore leave alone every net that has wiring on M5 or above, or the
@@ -249,11 +254,14 @@ else. The refusal is therefore made in the access phase itself:
   second edge ends with PSLVERR. The registers behind it are in reset at that
   edge, so none of them is written. PSLVERR now has a combinational path
   from PSEL, PENABLE and PWRITE in that cycle only.
-- In the ``prst`` branch of the response, ``slverr_reg <= !ready_reg``. A
-  memory command has a wait state, so one set up at the first edge is still
-  waiting when ``prst`` abandons it at the second. It now ends at the third
+- In the ``prst`` branch of the response,
+  ``slverr_reg <= apb_enable && !ready_reg``. A memory command has a wait
+  state, so one set up at the first edge is still waiting, in its access
+  phase, when ``prst`` abandons it at the second. It now ends at the third
   edge with PSLVERR instead of OKAY. So does a command that a later
-  ``presetn`` abandons while it waits.
+  ``presetn`` abandons while it waits. PENABLE is low outside a transfer, so
+  PSLVERR stays 0 through the power-up reset even though ``ready_reg`` starts
+  unknown (the four-state check found this with ``!ready_reg`` alone).
 
 Reads keep their response, and a write that completes at the third edge or
 later is unchanged. The direction bit of a refused command (``mem_write``)
@@ -267,8 +275,8 @@ In the release 1.5 netlist the PSLVERR output buffer ``output1640`` is fed by
 the inverter ``_07158_``, whose input is ``slverr_reg``'s ``QN``
 (``_01643_``). ``u_apb_regs._0689_`` is the complement of ``write_done``,
 ``u_apb_regs._0684_`` is ``prst``, ``_01644_`` is ``ready_reg``'s ``QN``,
-``u_apb_regs._0326_`` is the setup phase and ``u_apb_regs._1647_`` is
-``slverr_reg``'s next state. Five cells of spare cluster 44, which stands
+``u_apb_regs._0323_`` is the complement of PENABLE and
+``u_apb_regs._1647_`` is ``slverr_reg``'s next state. Five cells of spare cluster 44, which stands
 about 14 um from the APB registers, take the change:
 
 .. list-table::
@@ -291,8 +299,8 @@ about 14 um from the APB registers, take the change:
      - A ``u_apb_regs._0684_``, B ``_01644_``
      - ``eco2_abandon_n``
    * - ``spare_c44_nor2``
-     - ``prst & !ready_reg`` outside setup
-     - A ``eco2_abandon_n``, B ``u_apb_regs._0326_``
+     - ``prst & !ready_reg & PENABLE``
+     - A ``eco2_abandon_n``, B ``u_apb_regs._0323_``
      - ``eco2_abandon``
    * - ``spare_c44_or2``
      - next state of ``slverr_reg``
@@ -300,7 +308,10 @@ about 14 um from the APB registers, take the change:
      - ``eco2_slverr_next``, into ``slverr_reg`` D
 
 ``_07158_`` then drives ``slverr_reg || (prst && write_done)``, so the output
-buffer and its route to the pin stay as they are. The oa22's B2 and every
+buffer and its route to the pin stay as they are. The same net also feeds
+``u_apb_regs._3165_``, which holds ``slverr_reg`` outside setup and reset;
+the new term is live only while ``prst`` holds, where that hold term is not
+used, so ``slverr_reg``'s next state keeps its function there. The oa22's B2 and every
 input of the cluster's other cells (buffer, xor2, mux, both flops) stay on
 the cluster's tie net ``spare_c44_low``. No spare flop is used, so no clock
 leaf and no scan chain changes.
@@ -311,7 +322,7 @@ Nets
 The change routes 12 nets again: the five new ones, the tie net
 ``spare_c44_low``, which loses the used pins, and six nets whose pins
 change (``u_apb_regs._0684_``, ``u_apb_regs._0689_``, ``_01643_``,
-``_01644_``, ``u_apb_regs._0326_`` and ``u_apb_regs._1647_``). None of them
+``_01644_``, ``u_apb_regs._0323_`` and ``u_apb_regs._1647_``). None of them
 had wiring on M5 or above in release 1.5. The first mappings tried were
 dropped for that reason: the output nets ``net1624`` and ``apb_slverr``,
 ``write_done`` itself and the memory handshake's start (``u_apb_regs._1643_``)
@@ -333,7 +344,7 @@ Frozen table
      - ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``,
        ``clock_tree``
    * - ``layers``
-     - V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
+     - V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad
    * - goals
      - ``cells_added``, ``cells_removed``, ``cells_resized`` and
        ``cells_moved`` at most 0, ``nets_rerouted`` at most 30
