@@ -412,8 +412,10 @@ registers leave reset depends on the release:
      - OKAY, lands
      - OKAY, lands
 
-Nothing is written in any of the refused cases: no register, configuration
-copy, event clear or memory command. From release 1.6 PSLVERR in these cycles
+Nothing is written in the refused cases (no register, configuration copy,
+event clear or memory command), but for a command that the core has already
+taken when ``presetn`` asserts: as with a core reset, it may or may not have
+reached the memory. From release 1.6 PSLVERR in these cycles
 follows PSEL, PENABLE and PWRITE within the cycle, since the registers behind
 the write are still in reset at the edge that ends it. The first write should
 still start its setup phase at the second edge or later.

@@ -46,7 +46,10 @@ Checks in every run
   no unknown TVALID and no unknown payload while valid.
 - From the first ``clk`` edge of ``rst_n`` all bin stream outputs are low, and
   from the first ``pclk`` edge of ``presetn`` PREADY is 1, PSLVERR 0 and
-  PRDATA 0.
+  PRDATA 0. The bench never writes or waits on a memory command while
+  ``presetn`` is low, so the cases that release 1.6 refuses with PSLVERR in
+  that time (interface note, Resets) do not meet this check; the refused-write
+  test covers them.
 - The transit checker compares ``txp_out_valid`` with ``txp_in_valid`` of two
   cycles before in every cycle, the data when valid, and the held data when not.
   The transit input changes randomly in every cycle, across both resets.
