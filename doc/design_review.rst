@@ -672,3 +672,153 @@ first free span along the nearest rows.
      - The integration notes give the steps (Spare cells and metal-only
        changes).
      - Integration notes
+
+Review of release 1.5
+---------------------
+
+Release 1.6 is release 1.5's layout with ECO 2, a metal-only change on its
+spare cells. The base layers, RTL, benches, constraints and flow of release
+1.5 are unchanged, so make rebuilds its database first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - M1
+     - Setup at SS fell from +81.3 to +71.7 ps between releases 1.3 and 1.5,
+       1.7 ps above the target, and the fall was not split.
+     - Split from both releases' sign-off timing: the worst endpoints differ,
+       the clock nets out at -0.7 ps, and the fall is in the cells of one
+       CORDIC carry chain, which has eight LVT full adders in release 1.5
+       against three in 1.3. A next base would raise the routing-stage setup
+       margin from 40 to 50 ps or keep the CORDIC adders SLVT. No flow
+       change in release 1.6.
+     - Run record *Setup fall from release 1.3 to 1.5*
+   * - M2
+     - Release mutant 104 (``rst || flush`` stuck at 0 in engine 0's
+       ``word_valid``) survives and was not analysed.
+     - Analysed: unreachable at the ports from the first core reset on, shown
+       by a shadow proof on ``decim_engine`` with three controls that fail,
+       and by lockstep runs of the block and of the engine.
+     - Verification notes, mutant 104; ``tests/cases/mutant104.py``
+   * - M3
+     - A write whose access phase ends at the second ``pclk`` edge after
+       ``presetn`` rises ends with OKAY but is lost, which software cannot
+       see.
+     - ECO 2: such a write ends with PSLVERR and changes nothing, and so does
+       a memory command that ``presetn`` abandons (interface note, Resets).
+       Plan reviewed first (rows N1 to N13).
+     - Refused-write test and its faults in the ECO 2 configuration, run
+       record *Release 1.6*
+   * - M4
+     - There is no stage for a metal-only change, so the spares cannot be
+       used without placing cells.
+     - Metal-only ECO stage (``eco/README.rst``): a connection list applied
+       to the final DEF, the touched nets routed on M2 to M4 with every
+       nearby net held, and their routing spliced back.
+     - ``[frozen]`` of the ECO 2 configuration (base layers, M5 and up),
+       ``make eco-own-checks ECO=eco2``
+   * - M5
+     - The unit map and the hold-buffer count are listed misses that are
+       carried from release to release.
+     - Accepted for release 1.6, which cannot move a cell. Both stay in
+       ``signoff/pending`` and make signoff exits 2 on the unit map.
+     - Run record *Release 1.6*
+
+Review of the ECO 2 plan
+------------------------
+
+The plan (``eco/README.rst``, ECO 2) was reviewed with its patch, connection
+list, stage scripts and the first ECO layout, before the test existed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - N1
+     - No test of the change exists; the configuration names a bench, a
+       fault script and a test script that are missing.
+     - The patch adds ``tb/reset_write_tb.sv``; ``eco/eco2_fault.py`` and
+       ``tools/sim/eco2_test.sh`` are added.
+     - Extra bench and ``[[fault]]`` entries of the ECO 2 configuration,
+       ``make eco-test ECO=eco2``
+   * - N2
+     - Release 1.6 drives PSLVERR high while ``presetn`` is low for a write
+       in its access phase and for an abandoned command, where the locked
+       bench's idle check and the verification notes expect 0.
+     - The interface and verification notes state the exception. The locked
+       bench never writes or waits on a command during ``presetn``, so its
+       check is unchanged and still passes; the new test checks the
+       exception.
+     - Locked bench on the patched RTL and the ECO netlist, refused-write
+       test
+   * - N3
+     - A ``MEM_CMD`` write set up at the first edge ends at the third edge,
+       and a command abandoned by ``presetn`` now ends with PSLVERR, which
+       the change did not ask for.
+     - Kept: neither lands, and the specification lets no port accept a
+       transfer while the logic behind it is in reset. Stated in the
+       interface note.
+     - Refused-write test
+   * - N4
+     - A command that the core has already taken when ``presetn`` asserts
+       may reach the memory, yet the note said nothing is written.
+     - The interface note words it as for a core reset: it may or may not
+       have reached the memory.
+     - Interface note, Resets
+   * - N5
+     - With ``slverr_reg <= !ready_reg`` PSLVERR is unknown for a cycle in
+       the power-up reset.
+     - The term also needs PENABLE, which is low outside a transfer.
+     - Four-state check on the patched RTL
+   * - N6
+     - PSLVERR gains an arc from PSEL, PENABLE and PWRITE, which the
+       integration notes do not quantify.
+     - The integration notes give the arc and its delay.
+     - Sign-off slack and electrical in both modes, hand-off model check
+   * - N7
+     - The new PSLVERR net also feeds ``slverr_reg``'s hold term.
+     - Harmless, since the new term is live only where that hold term is not
+       used; stated in the plan.
+     - ``make eco-equiv ECO=eco2``, sign-off ``equiv``
+   * - N8
+     - Held wires of nets with a non-default rule lose its extra spacing; a
+       new M3 wire stood 18 nm from ``clk_spine``, whose rule asks 36.
+     - Held wires of such nets grow by the extra spacing, and the splice
+       checks the spacing (closest now 54 nm). The check fails on the
+       routing made before the fix.
+     - ``scripts/spare_eco.py splice`` in ``make eco-layout``
+   * - N9
+     - Routing outside the held window would cross unheld wires unseen.
+     - The splice fails on any point of the new routing outside the window.
+     - ``scripts/spare_eco.py splice``
+   * - N10
+     - The scratch router leaves about 11,000 faults between held nets, some
+       within 60 nm of the new wires.
+     - They come from the held wires' special boxes; the layout is judged
+       by the sign-off's DRC on the GDS.
+     - Sign-off ``drc``, release draw and seeds 2 to 5
+   * - N11
+     - The frozen table allows 30 rerouted nets for 12 planned, and leaves
+       out V9 and Pad.
+     - V9 and Pad added. The bound of 30 is the change's own goal and stays.
+     - Sign-off ``frozen`` and ``goals``
+   * - N12
+     - The plan claimed that every other DEF line stays, the final DEF
+       reorders its groups, and the patch moved two lines for nothing.
+     - Wording fixed, patch reduced to the changed lines.
+     - ``eco/README.rst``, ``eco/eco2.patch``
+   * - N13
+     - In scan mode ``prst`` follows the ``presetn`` pin, so PSLVERR gains a
+       path from that pin; patterns for ``slverr_reg`` would change.
+     - The block has no stored test patterns; the scan shift test is
+       unchanged. The path is stated in the integration notes.
+     - ``make scan-shift`` on the ECO netlist
