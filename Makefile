@@ -668,6 +668,10 @@ test:
 	$(MAKE) model-bad
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS)
 	$(MAKE) occ-done-test
+	$(MAKE) eco-src eco-design ECO=$(RELEASE_ECO)
+	$(SIGNOFF) run $(RELEASE_ECO_CONFIG) --only lock,design,bench
+	$(MAKE) eco-test ECO=$(RELEASE_ECO)
+	$(MAKE) eco-test-bad ECO=$(RELEASE_ECO)
 	$(MAKE) placed
 	$(MAKE) vt-share
 	$(MAKE) equiv-placed
