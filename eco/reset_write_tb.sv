@@ -116,7 +116,7 @@ module reset_write_tb;
   int     trials = 0;
   longint cycle = 0;
   longint pclk_edge = 0;
-  longint watchdog_cycles = 600000;
+  longint watchdog_cycles = 200000;
   bit     finished = 1'b0;
 
   function automatic void fail(input string message);
@@ -572,18 +572,19 @@ module reset_write_tb;
     expect_strobe_ign(1'b0, {what, ", end of trial"});
   endtask
 
-  // One reset kind: the first writes set up before edge 2 are refused, and
-  // from edge 3 on they land.
+  // One reset kind: writes set up before edge 2 are refused, and from edge 3
+  // on they land.
   task automatic test_release(input bit core);
     nco_stream = core ? 5 : 2;
-    trial(core, 1, TARGET_CTRL);
-    for (int end_number = 2; end_number <= 3; end_number++) begin
+    for (int end_number = 1; end_number <= 3; end_number++) begin
       trial(core, end_number, TARGET_CTRL);
       trial(core, end_number, TARGET_NCO);
       trial(core, end_number, TARGET_EVENTS);
       trial(core, end_number, TARGET_MEM_WRITE);
-      trial(core, end_number, TARGET_ID_WRITE);
-      trial(core, end_number, TARGET_ID_READ);
+      if (end_number > 1) begin
+        trial(core, end_number, TARGET_ID_WRITE);
+        trial(core, end_number, TARGET_ID_READ);
+      end
     end
 
     // After both resets a memory command lands one edge later than a register write
