@@ -431,7 +431,8 @@ module reset_write_tb;
 
     // Kept clear of clk edges, where the order of the release and the edge
     // would rest on the simulator
-    clear_of_edges = pclk_phase_ns + release_ns - 0.5 * period_ns * $floor(2.0 * (pclk_phase_ns + release_ns) / period_ns);
+    clear_of_edges = pclk_phase_ns + release_ns;
+    clear_of_edges -= 0.5 * period_ns * $floor(clear_of_edges / (0.5 * period_ns));
     if (clear_of_edges < 0.05 || clear_of_edges > 0.5 * period_ns - 0.05)
       release_ns += 0.11;
     presetn = 1'b0;
@@ -461,6 +462,7 @@ module reset_write_tb;
     bit           refusal;
     bit           expect_error;
     bit           landed;
+    bit           memory;
     logic [11:0]  address;
     logic [31:0]  data;
     logic [127:0] word;
@@ -497,8 +499,8 @@ module reset_write_tb;
       TARGET_ID_WRITE:  {address, data} = {REG_ID, 32'hFFFF_FFFF};
       default: ;
     endcase
-    reset_access(core, core && target == TARGET_EVENTS, end_number, target != TARGET_ID_READ, address, data, read_data, error,
-                 ended_at);
+    reset_access(core, core && target == TARGET_EVENTS, end_number, target != TARGET_ID_READ,
+                 address, data, read_data, error, ended_at);
 
     // A memory command set up while the pclk side still sees the core reset
     // is refused on that count alone, at edge 2 as well as edge 3.
@@ -515,12 +517,13 @@ module reset_write_tb;
       fail($sformatf("%s: PSLVERR %b, expected %b", what, error, expect_error));
     if (target == TARGET_ID_READ && read_data !== ID_VALUE)
       fail($sformatf("%s: PRDATA %08h, expected %08h", what, read_data, ID_VALUE));
-    if ((target == TARGET_MEM_WRITE || target == TARGET_MEM_READ) && landed) begin
-      if (ended_at < end_number)
-        fail($sformatf("%s: ended at edge %0d", what, ended_at));
-    end else if (ended_at != end_number) begin
+
+    // A memory command that the reset abandons while it waits may end one
+    // edge late, and one that runs ends when the core has answered.
+    memory = target == TARGET_MEM_WRITE || target == TARGET_MEM_READ;
+    if (ended_at < end_number || (ended_at > end_number && !memory)
+        || (ended_at > end_number + 1 && memory && !landed))
       fail($sformatf("%s: ended at edge %0d", what, ended_at));
-    end
 
     // The effect, first by read-back and then through the core
     wait_valid_copy();
