@@ -29,24 +29,27 @@ CTRL_BLOCK_LANDS = """    if (apb_sel && apb_enable && apb_write && apb_ready &&
 # Each fault is a list of edits, and the text of every edit must be in its file once.
 FAULTS = {
     "no_fix": [("apb_regs.sv",
-                "|| (mem_command && mem_refused)\n                        || (apb_write && prst_next);",
-                "|| (mem_command && mem_refused);")],
+                "      slverr_reg <= !ready_reg;",
+                "      slverr_reg <= 1'b0;"),
+               ("apb_regs.sv",
+                "assign apb_slverr = slverr_reg || (prst && write_done);",
+                "assign apb_slverr = slverr_reg;")],
     "read_refused": [("apb_regs.sv",
-                      "|| (apb_write && prst_next);",
-                      "|| prst_next;")],
+                      "(prst && write_done)",
+                      "(prst && apb_sel && apb_enable && ready_reg && !slverr_reg)")],
     "late_refused": [("apb_regs.sv",
-                      "|| (apb_write && prst_next);",
-                      "|| (apb_write && prst);")],
-    "refused_lands": [("apb_regs.sv", CTRL_BLOCK, CTRL_BLOCK_LANDS)],
-    "core_sync": [("prach_fde.sv",
-                   "    .rst       (prst),\n    .rst_next  (prst_next)",
-                   "    .rst       (prst),\n    .rst_next  ()"),
-                  ("prach_fde.sv",
-                   "    .rst       (core_rst_pclk),\n    .rst_next  ()",
-                   "    .rst       (core_rst_pclk),\n    .rst_next  (prst_next)")],
-    "pin_released": [("reset_sync.sv",
-                      "assign rst_next = !stage;",
-                      "assign rst_next = arst_n && !stage;")],
+                      "      slverr_reg <= access_error;",
+                      "      slverr_reg <= access_error || (apb_write && prst);")],
+    "refused_lands": [("apb_regs.sv",
+                       "    if (prst)\n      event_clear <= '0;\n    else if (copy_start",
+                       "    if (copy_start")],
+    "ctrl_ahead": [("apb_regs.sv", CTRL_BLOCK, CTRL_BLOCK_LANDS)],
+    "core_reset_term": [("apb_regs.sv",
+                         "(prst && write_done)",
+                         "(core_rst && write_done)")],
+    "abandon_okay": [("apb_regs.sv",
+                      "      slverr_reg <= !ready_reg;",
+                      "      slverr_reg <= 1'b0;")],
 }
 
 name = sys.argv[1] if len(sys.argv) == 2 else ""
