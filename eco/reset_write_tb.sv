@@ -198,41 +198,65 @@ module reset_write_tb;
   end
 
   // APB MASTER
-  longint access_end_edge = 0;
+  // One process drives the bus, and every access is handed to it, so that
+  // the bus cycles exist once however many places ask for an access.
+  bit          request_pending = 1'b0;
+  bit          request_write;
+  bit          request_at_once;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] response_data;
+  logic        response_error;
+  longint      access_end_edge = 0;
+
+  initial begin : apb_master
+    int waits;
+    forever begin
+      wait (request_pending);
+      if (!request_at_once)
+        @(negedge pclk);
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = request_write;
+      apb_addr = request_address;
+      apb_wdata = request_write ? request_data : 32'd0;
+      @(posedge pclk);
+      @(negedge pclk);
+      apb_enable = 1'b1;
+      @(posedge pclk);
+      waits = 0;
+      while (apb_ready !== 1'b1) begin
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          fail($sformatf("PREADY stuck low on access to %03h", request_address));
+          finish_run();
+        end
+        @(posedge pclk);
+      end
+      response_data = apb_rdata;
+      response_error = apb_slverr;
+      access_end_edge = pclk_edge;
+      if ($isunknown({response_error, response_data}))
+        fail($sformatf("unknown APB response from %03h", request_address));
+      @(negedge pclk);
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      apb_write = 1'b0;
+      request_pending = 1'b0;
+    end
+  end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error,
                             input bit at_once = 1'b0);
-    int waits;
-    if (!at_once)
-      @(negedge pclk);
-    apb_sel = 1'b1;
-    apb_enable = 1'b0;
-    apb_write = write;
-    apb_addr = address;
-    apb_wdata = write ? data : 32'd0;
-    @(posedge pclk);
-    @(negedge pclk);
-    apb_enable = 1'b1;
-    @(posedge pclk);
-    waits = 0;
-    while (apb_ready !== 1'b1) begin
-      waits++;
-      if (waits > APB_WAIT_LIMIT) begin
-        fail($sformatf("PREADY stuck low on access to %03h", address));
-        finish_run();
-      end
-      @(posedge pclk);
-    end
-    read_data = apb_rdata;
-    error = apb_slverr;
-    access_end_edge = pclk_edge;
-    if ($isunknown({error, read_data}))
-      fail($sformatf("unknown APB response from %03h", address));
-    @(negedge pclk);
-    apb_sel = 1'b0;
-    apb_enable = 1'b0;
-    apb_write = 1'b0;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_at_once = at_once;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    read_data = response_data;
+    error = response_error;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -527,10 +551,10 @@ module reset_write_tb;
 
     // The effect, first by read-back and then through the core
     wait_valid_copy();
+    expect_reset_values(target == TARGET_MEM_READ && landed ? REG_MEM_DATA : address, what);
     case (target)
       TARGET_CTRL: begin
         expect_register(REG_CTRL, landed ? CTRL_VALUE : 32'd0, what);
-        expect_reset_values(REG_CTRL, what);
         wait_cycles(CLEAR_CYCLES);
         expect_status_bit(STATUS_FILT_RUN, landed, what);
         give_strobe();
@@ -542,14 +566,15 @@ module reset_write_tb;
       end
       TARGET_NCO: begin
         expect_register(address, landed ? NCO_VALUE : 32'd0, what);
-        expect_reset_values(address, what);
         run_occasion(what);
-        expect_rotation(nco_stream, landed, what);
-        expect_rotation((nco_stream + 1) % 8, 1'b0, {what, ", next stream"});
+
+        // The next stream keeps its NCO word of 0 in every case
+        for (int offset = 0; offset < 2; offset++)
+          expect_rotation((nco_stream + offset) % 8, landed && offset == 0,
+                          $sformatf("%s, stream %0d", what, (nco_stream + offset) % 8));
       end
       TARGET_EVENTS: begin
         expect_strobe_ign(!landed, what);
-        expect_reset_values(REG_EVENTS, what);
         write_register(REG_CAP_OFFSET, 32'd0);
         wait_copied();
         expect_strobe_ign(!landed, {what, ", after a later copy"});
@@ -557,7 +582,6 @@ module reset_write_tb;
         wait_copied();
       end
       TARGET_MEM_WRITE: begin
-        expect_reset_values(REG_MEM_CMD, what);
         memory_read(0, 0, word);
         if (word !== (landed ? 128'd0 : BANK_WORD))
           fail($sformatf("%s: bank 0 row 0 reads %032h", what, word));
@@ -566,35 +590,31 @@ module reset_write_tb;
         read_data_registers(word);
         if (word !== (landed ? BANK_WORD : 128'd0))
           fail($sformatf("%s: MEM_DATA reads %032h", what, word));
-        expect_reset_values(landed ? REG_MEM_DATA : REG_ID, what);
       end
-      default: begin
-        expect_reset_values(REG_ID, what);
-      end
+      default: ;
     endcase
     expect_strobe_ign(1'b0, {what, ", end of trial"});
   endtask
 
   // One reset kind: writes set up before edge 2 are refused, and from edge 3
   // on they land.
+  // After both resets a memory command lands one edge later than a register
+  // write, so it is also tried at edge 4.
+  function automatic bit planned(input bit core, input int end_number, input target_t target);
+    case (target)
+      TARGET_ID_WRITE, TARGET_ID_READ: return end_number == 2 || end_number == 3;
+      TARGET_MEM_READ:  return !core && end_number == 2;
+      TARGET_MEM_WRITE: return end_number <= 3 || core;
+      default:          return end_number <= 3;
+    endcase
+  endfunction
+
   task automatic test_release(input bit core);
     nco_stream = core ? 5 : 2;
-    for (int end_number = 1; end_number <= 3; end_number++) begin
-      trial(core, end_number, TARGET_CTRL);
-      trial(core, end_number, TARGET_NCO);
-      trial(core, end_number, TARGET_EVENTS);
-      trial(core, end_number, TARGET_MEM_WRITE);
-      if (end_number > 1) begin
-        trial(core, end_number, TARGET_ID_WRITE);
-        trial(core, end_number, TARGET_ID_READ);
-      end
-    end
-
-    // After both resets a memory command lands one edge later than a register write
-    if (core)
-      trial(core, 4, TARGET_MEM_WRITE);
-    else
-      trial(core, 2, TARGET_MEM_READ);
+    for (int end_number = 1; end_number <= 4; end_number++)
+      for (int target = TARGET_CTRL; target <= TARGET_ID_READ; target++)
+        if (planned(core, end_number, target_t'(target)))
+          trial(core, end_number, target_t'(target));
   endtask
 
   task automatic power_up();
@@ -611,11 +631,10 @@ module reset_write_tb;
   initial begin : main
     #0.01;
     power_up();
-    case (test_name)
-      "presetn": test_release(1'b0);
-      "both":    test_release(1'b1);
-      default:   fail({"unknown test ", test_name});
-    endcase
+    if (test_name == "presetn" || test_name == "both")
+      test_release(test_name == "both");
+    else
+      fail({"unknown test ", test_name});
     finish_run();
   end
 
