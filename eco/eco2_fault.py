@@ -29,7 +29,7 @@ CTRL_BLOCK_LANDS = """    if (apb_sel && apb_enable && apb_write && apb_ready &&
 # Each fault is a list of edits, and the text of every edit must be in its file once.
 FAULTS = {
     "no_fix": [("apb_regs.sv",
-                "      slverr_reg <= !ready_reg;",
+                "      slverr_reg <= apb_enable && !ready_reg;",
                 "      slverr_reg <= 1'b0;"),
                ("apb_regs.sv",
                 "assign apb_slverr = slverr_reg || (prst && write_done);",
@@ -48,7 +48,7 @@ FAULTS = {
                          "(prst && write_done)",
                          "(core_rst && write_done)")],
     "abandon_okay": [("apb_regs.sv",
-                      "      slverr_reg <= !ready_reg;",
+                      "      slverr_reg <= apb_enable && !ready_reg;",
                       "      slverr_reg <= 1'b0;")],
 }
 
