@@ -532,24 +532,40 @@ ECO_START_DEF ?= $(FINAL_DEF)
 ECO_LAYERS ?= M2-M4
 ECO_MARGIN ?= 15
 ECO_WORK := $(ECO_DIR)/metal
+ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+# Each round routes again with the boxes of the previous rounds' rule faults
+# on touched nets kept clear; their check is the router's own, on the
+# spliced DEF read by OpenROAD, in which every net is ordinary again
+ECO_ROUNDS ?= 1 2 3 4
 ECO_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
 	$(foreach memory,$(shell sed -n 's/^MEMORIES = //p' flow/config.mk),$(PLATFORM_DIR)/lef/$(memory).lef)
 
 $(ECO_FINAL)/$(TOP).def: $(ECO_CONNECTIONS) $(ECO_START_DEF) $(ECO_START_SDC) scripts/spare_eco.py flow/spare_eco.tcl \
-	flow/read_layout.tcl flow/config.mk
+	flow/read_layout.tcl scripts/window_drc.tcl flow/config.mk
 	rm -rf $(ECO_RESULTS) $(ECO_WORK) $(ECO_DIR)/logs/asap7/$(TOP)/$(ECO) $(ECO_DIR)/reports/asap7/$(TOP)/$(ECO)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_WORK)
 	$(PYTHON) scripts/spare_eco.py apply $(ECO_START_DEF) $(ECO_CONNECTIONS) --out $(ECO_WORK)/patched.def \
 		--nets $(ECO_WORK)/nets.txt
-	ECO_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_WORK)/patched.def \
-		ECO_NETS=$(ECO_WORK)/nets.txt ECO_MARGIN=$(ECO_MARGIN) ECO_LAYERS=$(ECO_LAYERS) ECO_REPORT_DIR=$(ECO_WORK) \
-		ECO_OUT_DEF=$(ECO_WORK)/routed.def $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/spare_eco.tcl \
-		> $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
-	grep "FLW-098\|DRT-9910\|ANT-000" $(ECO_WORK)/route.log
-	$(PYTHON) scripts/spare_eco.py splice $(ECO_WORK)/patched.def $(ECO_WORK)/routed.def --nets $(ECO_WORK)/nets.txt \
-		--drc $(ECO_WORK)/spare_eco_drc.rpt --antenna $(ECO_WORK)/spare_eco_antenna.rpt --window $(ECO_WORK)/window.txt \
-		--out $(ECO_WORK)/$(TOP).def
-	LAYOUT_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef LAYOUT_LEFS="$(ECO_LEFS)" LAYOUT_DEF=$(ECO_WORK)/$(TOP).def \
+	touch $(ECO_WORK)/keepout.txt
+	for round in $(ECO_ROUNDS); do \
+		echo "metal ECO round $$round"; \
+		ECO_TECH_LEF=$(ECO_TECH_LEF) ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_WORK)/patched.def ECO_NETS=$(ECO_WORK)/nets.txt \
+			ECO_MARGIN=$(ECO_MARGIN) ECO_LAYERS=$(ECO_LAYERS) ECO_REPORT_DIR=$(ECO_WORK) ECO_KEEPOUT=$(ECO_WORK)/keepout.txt \
+			ECO_OUT_DEF=$(ECO_WORK)/routed.def $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/spare_eco.tcl \
+			> $(ECO_WORK)/route_$$round.log 2>&1 || { tail -20 $(ECO_WORK)/route_$$round.log; exit 1; }; \
+		grep "FLW-098\|DRT-9910" $(ECO_WORK)/route_$$round.log; \
+		$(PYTHON) scripts/spare_eco.py splice $(ECO_WORK)/patched.def $(ECO_WORK)/routed.def --nets $(ECO_WORK)/nets.txt \
+			--drc $(ECO_WORK)/spare_eco_drc.rpt --antenna $(ECO_WORK)/spare_eco_antenna.rpt \
+			--window $(ECO_WORK)/window.txt --out $(ECO_WORK)/$(TOP).def || exit 1; \
+		LAYOUT_TECH_LEF=$(ECO_TECH_LEF) LAYOUT_LEFS="$(ECO_LEFS)" LAYOUT_DEF=$(ECO_WORK)/$(TOP).def \
+			LAYOUT_DRC_FILE=$(ECO_WORK)/window_drc_$$round.rpt LAYOUT_DRC_BOX="$$(cat $(ECO_WORK)/window.txt)" \
+			$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/window_drc.tcl \
+			> $(ECO_WORK)/window_drc_$$round.log 2>&1 || { tail -20 $(ECO_WORK)/window_drc_$$round.log; exit 1; }; \
+		$(PYTHON) scripts/spare_eco.py check $(ECO_WORK)/window_drc_$$round.rpt --nets $(ECO_WORK)/nets.txt \
+			--keepout $(ECO_WORK)/keepout.txt && break; \
+		[ $$round != $(lastword $(ECO_ROUNDS)) ] || exit 1; \
+	done
+	LAYOUT_TECH_LEF=$(ECO_TECH_LEF) LAYOUT_LEFS="$(ECO_LEFS)" LAYOUT_DEF=$(ECO_WORK)/$(TOP).def \
 		LAYOUT_ODB=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD_EXE) -exit -no_splash flow/read_layout.tcl \
 		> $(ECO_WORK)/read_layout.log 2>&1 || { tail -20 $(ECO_WORK)/read_layout.log; exit 1; }
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_fill.sdc

@@ -48,7 +48,11 @@ close $window_file
 # Inside the window each wire shape becomes a special box. Outside it a net
 # only turns special, since nothing is routed there. A special box keeps only
 # the layer's own spacing, so the wires of a net with a non-default rule grow
-# by its extra spacing.
+# by its extra spacing, and every wire no wider than the kit's end-of-line
+# width grows at its ends by its end-of-line keep-out (LEF58_EOLKEEPOUT
+# forward extension less the layer's spacing), which the router does not
+# apply to special boxes.
+set end_of_line {M1 {25 13} M2 {25 13} M3 {25 13} M4 {25 24}}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set held 0
@@ -84,8 +88,20 @@ foreach net [$block getNets] {
                 set grow [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
               }
             }
-            odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
-              [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
+            set x_grow $grow
+            set y_grow $grow
+            if {[dict exists $end_of_line [$layer getName]]} {
+              lassign [dict get $end_of_line [$layer getName]] eol_width eol_grow
+              set dx [expr {[$shape xMax] - [$shape xMin]}]
+              set dy [expr {[$shape yMax] - [$shape yMin]}]
+              if {$dy <= $eol_width && $dx > $dy} {
+                set x_grow [expr {max($x_grow, $eol_grow)}]
+              } elseif {$dx <= $eol_width && $dy > $dx} {
+                set y_grow [expr {max($y_grow, $eol_grow)}]
+              }
+            }
+            odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $x_grow}] [expr {[$shape yMin] - $y_grow}] \
+              [expr {[$shape xMax] + $x_grow}] [expr {[$shape yMax] + $y_grow}] NONE
           }
           incr boxes
         }
@@ -97,6 +113,18 @@ foreach net [$block getNets] {
   $net setSpecial
 }
 utl::info FLW 982 "$held nets held in the window as $boxes special boxes."
+
+# KEEP-OUTS
+# Places where an earlier round left a rule fault on a touched net
+set keepouts 0
+if {[info exists ::env(ECO_KEEPOUT)] && [file exists $::env(ECO_KEEPOUT)]} {
+  foreach line [split [string trim [read [open $::env(ECO_KEEPOUT)]]] "\n"] {
+    lassign $line layer_name x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    incr keepouts
+  }
+}
+utl::info FLW 984 "$keepouts keep-outs from earlier rounds."
 
 # ROUTE
 set_routing_layers -signal $::env(ECO_LAYERS)

@@ -123,6 +123,10 @@ def wire_rects(text, widths):
     return rects
 
 
+# Margin round a rule fault that the next routing round keeps clear, in nm
+KEEPOUT_GROW = 0
+
+
 # CONNECTION LIST
 def read_connections(path):
     connections = []
@@ -325,6 +329,32 @@ def splice(args):
         fail("a touched net is unrouted, uses M5 or above, or breaks a rule")
 
 
+def check(args):
+    """Rule faults of the spliced layout that touch a rerouted net."""
+    touched = [name for name in open(args.nets).read().split() if name]
+    report = open(args.drc).read()
+    if report.strip() and "violation type:" not in report:
+        fail(f"{args.drc} not understood")
+    faults = report.split("violation type:")[1:]
+    own = [fault for fault in faults
+           if any(re.search(r"net:%s(\s|$)" % re.escape(name), fault) for name in touched)]
+    for fault in own:
+        print("FAIL  rules: " + " ".join(fault.split()))
+    print(f"spare_eco: {len(own)} rule faults on the touched nets in the window, {len(faults) - len(own)} others")
+    if own and args.keepout:
+        # Each fault's box, the gap between the two shapes, is kept clear in the next round
+        with open(args.keepout, "a") as out:
+            for fault in own:
+                box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", fault)
+                if not box:
+                    fail(f"fault not understood: {' '.join(fault.split())}")
+                x1, y1, x2, y2 = (round(float(value) * 1000) for value in box.groups()[:4])
+                out.write(f"{box.group(5)} {x1 - KEEPOUT_GROW} {y1 - KEEPOUT_GROW} {x2 + KEEPOUT_GROW} "
+                          f"{y2 + KEEPOUT_GROW}\n")
+    if own:
+        fail("the spliced layout breaks a rule on a touched net")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -341,8 +371,12 @@ def main():
     step.add_argument("--antenna", required=True)
     step.add_argument("--window", required=True, help="the scratch session's window, in database units")
     step.add_argument("--out", required=True)
+    step = commands.add_parser("check")
+    step.add_argument("drc", help="rule check of the window on the spliced layout")
+    step.add_argument("--nets", required=True)
+    step.add_argument("--keepout", help="file to which each fault's box is added for the next round")
     args = parser.parse_args()
-    apply(args) if args.command == "apply" else splice(args)
+    {"apply": apply, "splice": splice, "check": check}[args.command](args)
 
 
 if __name__ == "__main__":
