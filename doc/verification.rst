@@ -465,8 +465,8 @@ rises and never falls; and they mask bit 3 out of every ``EVENTS`` read
 clear and its reset.
 
 Not covered by this test: a clear lost to ``presetn`` before its copy, a
-write in the first ``pclk`` cycle after ``presetn`` (interface note, Resets),
-formats 1 and 2, and an order of ``BUSY`` and ``OCC_DONE`` reversed for one
+write in the first ``pclk`` cycle after ``presetn`` (interface note, Resets;
+release 1.6's refused-write test covers it), formats 1 and 2, and an order of ``BUSY`` and ``OCC_DONE`` reversed for one
 ``pclk`` cycle only, because the bench's reads are at least 20 ns apart.
 The clear's latency is measured through ``STROBE_IGN`` and its set-wins rule,
 so only a difference between bits 0 and 3 is seen there.
@@ -716,6 +716,91 @@ about 25 lines of 4,617, which is therefore held by the five faults above.
      - 28 of 30 (28)
      - 19 of 20 (19)
      - 27, 31, 93
+
+Refused-write test (ECO 2)
+--------------------------
+
+ECO 2 (release 1.6) is a patch on a copy of the RTL, so its test,
+``reset_write_tb``, comes with the patch as ``tb/reset_write_tb.sv`` in the
+copy. It is an extra bench of the ECO's configuration
+``signoff/prach_fde_eco2.toml``, and ``make eco-test ECO=eco2`` runs it in the
+team's simulator with the runs that the configuration lists. ``make
+eco-test-bad ECO=eco2`` runs it on the frozen RTL, where every run must fail.
+Both are part of ``make test``.
+
+Each run is one reset kind at one ``pclk`` phase against ``clk``, and holds
+17 trials. A trial is one reset pulse, released at a different point of the
+``pclk`` cycle, followed by one access timed to end at the first, second,
+third or fourth edge after the release. The targets are ``CTRL``, an
+``NCO_FREQ`` word, an ``EVENTS`` clear, a ``MEM_CMD`` write to a bank and a
+``MEM_CMD`` read, a write to ``ID`` and a read of ``ID``. Every trial checks
+PSLVERR, the edge at which the access ends and PRDATA of the read, then
+reads back every writable register and checks the effect in the core:
+``FILT_RUN`` and whether the next strobe is taken or ignored for ``CTRL``,
+the mixed history words of the next occasion for the NCO word (the next
+stream stays unmixed as the control), ``STROBE_IGN`` after one and two copies
+for the clear, and the bank word or ``MEM_DATA`` for a command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Cases
+   * - ``+test=presetn`` at ``pclk`` phases 0.9, 3.25, 5.6 and 8.35 ns
+     - ``presetn`` alone: every target ending at each edge, the refused ones
+       with PSLVERR and no effect, the later ones with OKAY and their effect;
+       a command abandoned while it waits
+   * - ``+test=both`` at the same phases
+     - both resets together; a command one edge later is still refused,
+       because the core's reset, synchronized into ``pclk``, releases at the
+       same edge (interface note, Memory access), and one ending at the
+       fourth edge lands
+
+The eight runs take about 2.5 s in the team's simulator. The phases put the
+``pclk`` edges 0.4, 0.75, 0.1 and 0.85 ns after a ``clk`` edge. The locked
+bench's six runs and the occasion-done test's six runs pass on the patched
+copy in the sign-off's ``bench`` check.
+
+Seven faults of the change are planted in the patched copy by
+``eco/eco2_fault.py`` as ``[[fault]]`` entries of the configuration. The
+test must fail on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What it plants
+   * - ``no_fix``
+     - both lines of the change left out
+   * - ``read_refused``
+     - PSLVERR on any access while ``prst`` holds, reads included
+   * - ``late_refused``
+     - a write set up while ``prst`` holds is refused, so one ending at the
+       third edge is refused too
+   * - ``refused_lands``
+     - the ``EVENTS`` clear request loses its ``prst`` reset, so a refused
+       clear still reaches the core
+   * - ``ctrl_ahead``
+     - ``CTRL`` loads at the end of any legal access phase, ahead of ``prst``
+   * - ``core_reset_term``
+     - the core reset in place of ``prst`` in the refusal
+   * - ``abandon_okay``
+     - an abandoned command ends with OKAY
+
+The release draw of the mutant check on the patched copy (sign-off
+``--only mutants`` on the development build of release 1.6) caught 30 of 30
+overall and 17 of 20 in control logic, the locked bench alone counting. No
+drawn mutant lies in the two changed lines, which the faults above cover.
+Mutant 104 was proved equivalent in this run. The survivors are 93 and 109,
+which are the capture conflict and the lost ``bank_ce`` reset explained
+above, and 111, the class test of one lane stuck at 0 in the block floating
+point, which like seed 5's mutant 31 changes a bin only for a crafted tone
+whose large values fall in that lane alone. No test was added for it.
+
+The four-state check runs on the patched RTL and its netlist (``make
+eco-own-checks ECO=eco2``). Its first version of the abandon term,
+``slverr_reg <= !ready_reg``, left PSLVERR unknown for one cycle of the
+power-up reset and failed it; the term now also needs PENABLE.
 
 Open failures
 -------------
