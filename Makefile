@@ -4,6 +4,7 @@ TOP := prach_fde
 NUM_BFLY ?= 1
 THREADS ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/$(TOP).toml
 TEST_CHECKS ?= lock,design,bench,mutants,coverage
@@ -435,7 +436,7 @@ model-bad:
 # its own. For example:
 #   make eco-layout ECO=name ECO_PATCH=eco/name.patch ECO_START=build/.../6_final.odb
 .PHONY: eco-src eco-synth eco-cones eco-layout eco-equiv eco-equiv-bad eco-design eco-own-checks eco-spare-report-bad \
-	eco-test eco-test-bad eco-picture eco-handoff
+	eco-test eco-test-bad eco-picture eco-layers eco-handoff
 
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
@@ -630,6 +631,10 @@ eco-picture: $(ECO_FINAL)/$(TOP).def
 	$(call draw_area,$(ECO_PICTURE_DIR)/empty.def,$(ECO_PICTURE_DIR)/empty.png,IMAGE_NETS=1)
 	$(PYTHON) scripts/eco_picture.py compose $(ECO_PICTURE_DIR)/layout.png $(ECO_PICTURE_DIR)/changed.png \
 		$(ECO_PICTURE_DIR)/empty.png $(ECO_PICTURE_DIR)/$(TOP)_$(ECO).png
+
+# GDS layers on which the ECO's layout differs from its start
+eco-layers: $(ECO_FINAL)/$(TOP).def
+	$(PYTHON_EXE) scripts/gds_layers.py $(FINAL_GDS) $(ECO_FINAL)/$(TOP).gds
 
 # The spare report must fail on the start layout against the ECO's list,
 # whose spare pins are not yet on their nets there
