@@ -410,12 +410,51 @@ A metal-only change takes a spare as follows:
    changes by one. A spare flop is left out of the scan checks only while
    every input stays on its tie.
 6. Route only the nets that the change touched, and keep every cell, tap,
-   fill and supply shape in place. The functional ECO stage
-   (``flow/logic_eco.tcl``) routes that way, but it places new cells, so a
-   metal-only change must map its cells onto spares first.
+   fill and supply shape in place. The metal-only ECO stage (``eco/README.rst``)
+   applies such a change from a connection list, routes the touched nets on
+   M2 to M4 with every other wire held, and splices their routing back.
 
-After such a change the project's spare report counts the used spares as
-loaded, and the ECO's own configuration must list them.
+After such a change the spare report is run with the change's connection
+list (``--used``). It checks the used pins against the list, counts every
+other spare as before, and gives the reach of the clusters that are still
+complete as a figure. The spare map of the hand-off views marks each cell as
+``free`` or with the pins and nets that a change took.
+
+Release 1.6 (ECO 2)
+-------------------
+
+Release 1.6 is release 1.5 with ECO 2, made in metal only on five cells of
+spare cluster 44 (``spare_c44_inv``, ``oa22``, ``nand2``, ``nor2`` and
+``or2``). It changes the response to a write that ends while the APB reset
+holds (interface note, Resets). Cells, placement, pins, outline, the clock
+tree and the supply grid are those of release 1.5, and so is every GDS layer
+but seven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Release 1.6 against release 1.5
+   * - FEOL, V0, and M5 to M9 with V4 to V8 and Pad
+     - the same
+   * - M2, M3, M4
+     - 12 nets routed again (``make eco-layers``)
+   * - V1, V2, V3
+     - the vias of those nets
+   * - M1
+     - only the landings of those nets' V1 vias; no M1 wire
+
+A chip built with release 1.5's base layers takes release 1.6 by these seven
+layers alone. The hand-off views of release 1.6 are written as for any
+release (``make eco-handoff ECO=eco2``), with the spare map marking cluster
+44's five used cells.
+
+PSLVERR has a combinational path from PSEL, PENABLE and PWRITE in release
+1.6, and from the ``presetn`` pin in scan mode. It changes the output only
+while the APB reset holds, but timing tools see it always. In the release
+1.6 models it takes about 400 to 430 ps at the slow corner and 215 to 230 ps
+at the fast one, against the 2 ns that the 4 ns input and output budgets of
+the APB leave in a 10 ns cycle.
 
 Software sequence
 -----------------
