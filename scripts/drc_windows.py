@@ -2,6 +2,7 @@
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -45,11 +46,49 @@ def candidates(path, die):
     return [window for _, window in ranked]
 
 
+def wire_cells(def_path, nets_path, die):
+    """Grid cells that the routing of the listed nets passes through."""
+    names = set(open(nets_path).read().split())
+    pitch_x = die[0] / COLUMNS
+    pitch_y = die[1] / ROWS
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS ")
+    found = set()
+    cells = set()
+    for entry in re.findall(r"^    - (\S+)([^;]*);", text[start:text.index("\nEND NETS", start)], re.M):
+        name, body = entry
+        if name not in names:
+            continue
+        found.add(name)
+        body = re.sub(r"RECT \([^)]*\)", "", body)
+        for statement in re.split(r"\+ ROUTED|\bNEW\b", body)[1:]:
+            previous = None
+            for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", statement):
+                x = previous[0] if x == "*" else int(x) / units
+                y = previous[1] if y == "*" else int(y) / units
+                points = [(x, y)]
+                if previous:
+                    steps = int(max(abs(x - previous[0]) / pitch_x, abs(y - previous[1]) / pitch_y) * 4) + 1
+                    points = [(previous[0] + (x - previous[0]) * k / steps, previous[1] + (y - previous[1]) * k / steps)
+                              for k in range(steps + 1)]
+                for px, py in points:
+                    cells.add((min(int(px / pitch_x), COLUMNS - 1), min(int(py / pitch_y), ROWS - 1)))
+                previous = (x, y)
+    missing = names - found
+    if missing:
+        sys.exit(f"drc windows: nets not in {def_path}: {' '.join(sorted(missing))}")
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     parser.add_argument("--die", nargs=2, type=float, default=(307.8, 193.86))
+    parser.add_argument("--wires", nargs=2, metavar=("DEF", "NETS"),
+                        help="a DEF and a list of nets, whose wires' windows are looked for in the draws")
     args = parser.parse_args()
+    changed = wire_cells(args.wires[0], args.wires[1], args.die) if args.wires else set()
 
     covered = set()
     for folder in args.folders:
@@ -70,7 +109,13 @@ def main():
         guessed = sum(1 for path in paths if windows[path] != ranked[path][0])
         covered |= set(windows.values())
         print(f"{folder}: {len(set(windows.values()))} windows, {guessed} placed by their tap alone")
+        if changed:
+            held = sorted(changed & set(windows.values()))
+            print(f"  windows with the listed nets' wires: {len(held)} of {len(changed)} {held}")
     print(f"together: {len(covered)} of {COLUMNS * ROWS} windows")
+    if changed:
+        print(f"  windows with the listed nets' wires, together: {len(changed & covered)} of {len(changed)}; "
+              f"not judged: {sorted(changed - covered)}")
 
 
 if __name__ == "__main__":
