@@ -436,7 +436,7 @@ model-bad:
 # its own. For example:
 #   make eco-layout ECO=name ECO_PATCH=eco/name.patch ECO_START=build/.../6_final.odb
 .PHONY: eco-src eco-synth eco-cones eco-layout eco-equiv eco-equiv-bad eco-design eco-own-checks eco-spare-report-bad \
-	eco-test eco-test-bad eco-picture eco-layers eco-handoff
+	eco-test eco-test-bad eco-picture eco-layers eco-paths eco-handoff
 
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
@@ -631,6 +631,17 @@ eco-picture: $(ECO_FINAL)/$(TOP).def
 	$(call draw_area,$(ECO_PICTURE_DIR)/empty.def,$(ECO_PICTURE_DIR)/empty.png,IMAGE_NETS=1)
 	$(PYTHON) scripts/eco_picture.py compose $(ECO_PICTURE_DIR)/layout.png $(ECO_PICTURE_DIR)/changed.png \
 		$(ECO_PICTURE_DIR)/empty.png $(ECO_PICTURE_DIR)/$(TOP)_$(ECO).png
+
+# Worst setup and hold through the spare cells that a metal-only ECO took, on
+# its sign-off layout and parasitics, one mode and corner a session
+ECO_SIGNOFF_DIR ?= build/signoff/$(TOP)_$(ECO)
+eco-paths:
+	cells="$$(awk '!/^#/ && $$1 ~ /^spare_/ {print $$1}' $(ECO_CONNECTIONS) | sort -u | tr '\n' ' ')"; \
+	for mode in func shift; do for corner in SS FF; do \
+		ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_ODB=$(ECO_SIGNOFF_DIR)/layout/final.odb \
+		ECO_PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef ECO_PATHS_CELLS="$$cells" \
+		$(OPENROAD) -exit -no_splash scripts/eco_paths.tcl | grep '^eco_paths' || exit 1; \
+	done; done
 
 # GDS layers on which the ECO's layout differs from its start
 eco-layers: $(ECO_FINAL)/$(TOP).def
