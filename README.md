@@ -10,31 +10,31 @@ floating point) and sends 839 bins per stream, with a block exponent, on a
 macros. The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and what the chip must provide in `doc/integration.rst`.
 
-![Routed layout of release 1.5, spare cells in red](runs/release_1_5_routed.png)
+![Changed area of release 1.6: the five used spares of cluster 44 and the twelve rerouted nets in red](runs/release_1_6_eco2.png)
 
 `make signoff` exits 2 on one listed miss of the project's own checks, the
-unit map (below); the sign-off command itself passes.
+unit map (below); the sign-off command itself passes on both
+configurations.
 
-**Status: release 1.5 signed off by the sign-off command; two own targets open.**
-Release 1.5 is the block's second base layout, built from RTL that carries
-the event `OCC_DONE` (`EVENTS[3]`, interface note, Occasion done), with 90
-spare clusters for metal-only changes (`doc/physical.rst`, Spare cells;
-`doc/integration.rst`, Spare cells and metal-only changes) and the transit
-stages' clock pulled in. One `make signoff` from a clean checkout of commit
-`4805ed4` ended `SIGNOFF PASS` with 29 checks, and every own check and every
-hand-off check passed but the unit map (`runs/release_1_5.rst`).
-`signoff run --release` on the same build ended `SIGNOFF PASS` with 30
-checks, the record within 2% on 18 of 18 figures and the five planted faults
-caught. Two targets
-are missed and listed in `signoff/pending`: the unit map, whose units are
-left to the placer because every fence tried cost 22 to 66% more wire
-(`runs/unit_floorplan.rst`), and the hold buffer count (5,526 against
-4,911), which the memories' skew budget and the hold margin behind the 8 ps
-hold target raise. Releases 1.4 (`cd2cd17`), 1.3 (`b4f9133`), 1.2
-(`638bcf4`), 1.1 (`289b41a`) and 1.0 (`5f315a8`) passed both runs. The RTL
+**Status: release 1.6 signed off by the sign-off command; two own targets
+stay open.** Release 1.6 is release 1.5's layout with ECO 2, made in metal
+only on five spare cells: a write that ends while the APB reset holds is now
+refused with PSLVERR instead of ending OKAY and being lost (interface note,
+Resets; `eco/README.rst`, ECO 2). Cells, placement, pins, outline, clock tree
+and supply grid are release 1.5's, and the GDS differs only on M1 via
+landings, V1, M2, V2, M3, V3 and M4 (`doc/integration.rst`, Release 1.6).
+One `make signoff` from a clean checkout builds release 1.5, signs it off,
+applies ECO 2 and signs off `signoff/prach_fde_eco2.toml`
+(`runs/release_1_6.rst`). Two targets are missed and listed in
+`signoff/pending`: the unit map, whose units are left to the placer because
+every fence tried cost 22 to 66% more wire (`runs/unit_floorplan.rst`), and
+the hold buffer count (5,526 against 4,911). A metal-only change can move
+neither. Releases 1.5 (`4805ed4`), 1.4 (`cd2cd17`), 1.3 (`b4f9133`), 1.2
+(`638bcf4`), 1.1 (`289b41a`) and 1.0 (`5f315a8`) passed their runs. The RTL
 changed after the freeze at `ec2e462` for the reasons given in the records:
 the CORDIC's guard bits, a clock gate in front of every memory, ECO 1 and a
-clock gate per 16-bit slice of the transit stages.
+clock gate per 16-bit slice of the transit stages. ECO 2 is a patch on a copy
+and leaves `rtl/` as release 1.5 has it.
 
 ## Targets and results
 
