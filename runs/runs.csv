@@ -78,3 +78,8 @@ release_1_5a,make signoff of 7834d7b from a clean checkout (SIGNOFF PASS; hold +
 release_1_5,make signoff of 4805ed4 from a clean checkout (SIGNOFF PASS; unit map failed as listed),gds,71.7,0,10.2,0,0,57522,72638
 release_1_5_bars,signoff run --release on the release 1.5 build (SIGNOFF PASS; faults 5 of 5; record 18 of 18),gds,71.7,0,10.2,0,0,57522,72638
 r13_rebuild_slack,make final of b4f9133 at 6 threads (DEF and netlist identical to the release run) and signoff run --only slack (PASS; func SS 0.081323 ns as released),gds,81.3,0,11.1,,,57522,70799
+eco2_dev_a,release 1.6 work: ECO 2 read the APB reset synchronizer's first stage to refuse at the setup edge; signoff --only crossings and frozen FAILED (first stage feeds logic; M5 and V4 changed on u_apb_regs._1643_),gds,,,,,,57522,72638
+eco2_dev_b,release 1.6 work: PSLVERR refusal in the access phase on five spares of cluster 44; one routing round; signoff routing FAILED on M4 end-of-line rules and drc on M4.S.2 at one place (u_apb_regs._0689_),gds,71.7,0,10.2,0,1,57522,72638
+eco2_dev_c,release 1.6 work: held wires grown at their line ends; one round; signoff routing FAILED on four corner spacings of M2 and M3,gds,71.7,0,10.2,0,,57522,72638
+eco2_dev_d,release 1.6 work: routing in rounds with the faults' gaps kept clear (closed in round 3); signoff routing drc frozen slack electrical PASS; drc --seed 2 to 5 PASS,gds,71.7,0,10.2,0,0,57522,72638
+release_1_6,make signoff of 2866c80 from a clean checkout (release 1.5 SIGNOFF PASS 29 checks; ECO 2 SIGNOFF PASS 30 checks; unit map failed as listed on both),gds,71.7,0,10.2,0,0,57522,72638

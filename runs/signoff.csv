@@ -31,3 +31,19 @@ prach_fde_eco1,setup_slack_ns,0.081323
 prach_fde_eco1,synth_cells,59064
 prach_fde_eco1,timed_endpoints,74588
 prach_fde_eco1,wire_length_um,826234
+prach_fde_eco2,bench_cycles,892089
+prach_fde_eco2,bench_drain_cycles,64087
+prach_fde_eco2,bench_xform_cycles,7933
+prach_fde_eco2,cell_area_um2,12301.6
+prach_fde_eco2,core_area_um2,57521.6
+prach_fde_eco2,die_area_um2,59670.1
+prach_fde_eco2,excepted_endpoints,9864
+prach_fde_eco2,exceptions,11
+prach_fde_eco2,hold_slack_ns,0.010157
+prach_fde_eco2,max_delays_ns,1
+prach_fde_eco2,period_ns,1
+prach_fde_eco2,power_mw,68.0537
+prach_fde_eco2,setup_slack_ns,0.071667
+prach_fde_eco2,synth_cells,59334
+prach_fde_eco2,timed_endpoints,74648
+prach_fde_eco2,wire_length_um,828227
