@@ -201,7 +201,14 @@ works in these steps:
    since a special box keeps only the layer's own. Router faults between held nets are counted
    apart: they come from the held wires' conversion to special boxes and are
    not faults of the layout, which the sign-off's DRC judges from the GDS.
-4. The DEF is read into a database, and the finishing stage writes the
+4. OpenROAD's router check (``scripts/window_drc.tcl``) runs over the
+   window on the spliced DEF, where every net is an ordinary routed net
+   again, so it sees the end-of-line and corner rules that the router does
+   not apply to special boxes. A fault on a touched net sends the stage into
+   another round, in which the gap of each such fault is an obstruction
+   (``ECO_ROUNDS``, four at most). Faults between untouched nets are
+   counted and left alone: the sign-off passed release 1.5 with them.
+5. The DEF is read into a database, and the finishing stage writes the
    reports, netlist, parasitics, views and GDS as for any other ECO. The DEF
    that it writes lists the members of each group in another order, and
    otherwise differs from the start DEF only in the touched nets.
@@ -228,6 +235,9 @@ layers that ``[frozen]`` holds change with it.
    * - ``ECO_MARGIN``
      - 15 um
      - margin of the window in which other nets are held as fixed metal
+   * - ``ECO_ROUNDS``
+     - ``1 2 3 4``
+     - routing rounds, each with the earlier rounds' fault gaps kept clear
 
 ECO 2
 -----
