@@ -83,3 +83,4 @@ eco2_dev_b,release 1.6 work: PSLVERR refusal in the access phase on five spares 
 eco2_dev_c,release 1.6 work: held wires grown at their line ends; one round; signoff routing FAILED on four corner spacings of M2 and M3,gds,71.7,0,10.2,0,,57522,72638
 eco2_dev_d,release 1.6 work: routing in rounds with the faults' gaps kept clear (closed in round 3); signoff routing drc frozen slack electrical PASS; drc --seed 2 to 5 PASS,gds,71.7,0,10.2,0,0,57522,72638
 release_1_6,make signoff of 2866c80 from a clean checkout (release 1.5 SIGNOFF PASS 29 checks; ECO 2 SIGNOFF PASS 30 checks; unit map failed as listed on both),gds,71.7,0,10.2,0,0,57522,72638
+release_1_6_bars,signoff run --release on the release 1.6 build (SIGNOFF PASS 31 checks; faults 7 of 7; record 18 of 18; mutants 30 of 30 and 17 of 20),gds,71.7,0,10.2,0,0,57522,72638

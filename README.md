@@ -23,9 +23,13 @@ refused with PSLVERR instead of ending OKAY and being lost (interface note,
 Resets; `eco/README.rst`, ECO 2). Cells, placement, pins, outline, clock tree
 and supply grid are release 1.5's, and the GDS differs only on M1 via
 landings, V1, M2, V2, M3, V3 and M4 (`doc/integration.rst`, Release 1.6).
-One `make signoff` from a clean checkout builds release 1.5, signs it off,
-applies ECO 2 and signs off `signoff/prach_fde_eco2.toml`
-(`runs/release_1_6.rst`). Two targets are missed and listed in
+One `make signoff` from a clean checkout of commit `2866c80` rebuilt
+release 1.5 to the digit and ended `SIGNOFF PASS` with 29 checks, applied
+ECO 2 and ended `SIGNOFF PASS` with 30 checks on
+`signoff/prach_fde_eco2.toml`; every own and hand-off check passed but the
+unit map. `signoff run --release` on the ECO's configuration then ended
+`SIGNOFF PASS` with 31 checks, the record within 2% on 18 of 18 figures and
+the seven planted faults caught (`runs/release_1_6.rst`). Two targets are missed and listed in
 `signoff/pending`: the unit map, whose units are left to the placer because
 every fence tried cost 22 to 66% more wire (`runs/unit_floorplan.rst`), and
 the hold buffer count (5,526 against 4,911). A metal-only change can move
