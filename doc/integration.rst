@@ -452,8 +452,8 @@ release (``make eco-handoff ECO=eco2``), with the spare map marking cluster
 PSLVERR has a combinational path from PSEL, PENABLE and PWRITE in release
 1.6, and from the ``presetn`` pin in scan mode. It changes the output only
 while the APB reset holds, but timing tools see it always. In the release
-1.6 models it takes about 400 to 430 ps at the slow corner and 215 to 230 ps
-at the fast one, against the 2 ns that the 4 ns input and output budgets of
+1.6 models (run record *Release 1.6*) it takes 394 to 424 ps at the slow
+corner and 210 to 227 ps at the fast one, at the smallest load, against the 2 ns that the 4 ns input and output budgets of
 the APB leave in a 10 ns cycle.
 
 Software sequence
