@@ -48,7 +48,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 10
 set_keep_hierarchy -all -min_size 200 -across
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # BUILD
 synthesize -effort high -stages $out_dir/hints

@@ -11,7 +11,7 @@ EXPORT_SCRIPT := tools/export_layout.tcl
 
 # SYNTHESIS
 # $(call synthesize,OUT_DIR,NUM_BFLY[,RTL_FILES])
-synthesize = $(GATESYN) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(or $(3),$(RTL_FILES)) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+synthesize = FUNC_SDC=$(FUNC_SDC) $(GATESYN) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(or $(3),$(RTL_FILES)) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # LAYOUT EXPORT
 # $(call export_layout,ODB,DEF,VERILOG)
