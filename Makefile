@@ -7,6 +7,9 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/$(TOP).toml
+# The layout is built to the 1.1 GHz grade's functional constraints.
+FUNC_SDC ?= $(CURDIR)/constraints/func_1100.sdc
+export FUNC_SDC
 TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
 RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv)))
@@ -50,11 +53,11 @@ FLOW := $(PYTHON) scripts/flow_stages.py $(FLOW_RESULTS) && $(MAKE) -f $(FLOW_HO
 	-o $(FLOW_NETLIST) -o $(FLOW_SDC)
 
 # The flow takes the netlist as it is. A new one makes every later stage stale.
-$(FLOW_NETLIST): $(NETLIST) constraints/func.sdc constraints/common.sdc
+$(FLOW_NETLIST): $(NETLIST) $(wildcard constraints/*.sdc)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	cp $(NETLIST) $(FLOW_NETLIST)
-	cp constraints/func.sdc $(FLOW_SDC)
+	cp $(FUNC_SDC) $(FLOW_SDC)
 
 floorplan: $(FLOW_NETLIST)
 	$(FLOW) floorplan

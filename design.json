@@ -86,7 +86,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1100.sdc"
     ]
   },
   "goal": {

@@ -26,8 +26,9 @@ set_load 10 [all_outputs]
 # CLOCK CROSSINGS
 # Every signal between clk and pclk enters a two-stage synchronizer or is held stable by a request and acknowledge handshake.
 # The bound keeps each such wire short, so the synchronizer gets nearly the whole period to settle.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# It is one core period of the 1.1 GHz grade (909 ps), in both grades and both modes, because the bound has no mode.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # Hold between the unrelated clocks means nothing, because the capturing edge can fall anywhere.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

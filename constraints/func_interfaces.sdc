@@ -1,7 +1,3 @@
-set clk_period 1000
-set pclk_period 10000
-source constraints/common.sdc
-
 # MODE
 # Functional mode holds the scan shift enable and the test mode low.
 set_case_analysis 0 [get_ports scan_en]
@@ -9,7 +5,7 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # ASYNCHRONOUS RESETS
 # Both resets are asynchronous at the pins. The bound runs through each synchronizer's clear to every register it resets.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # The synchronizers take the release on their own clock, so the pins have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]

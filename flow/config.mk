@@ -11,7 +11,9 @@ export NUM_CORES ?= 8
 # SYNTHESIS
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/prach_fde/synth/prach_fde.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+# The layout is built to the 1.1 GHz grade, and the 1.0 GHz grade times the same layout.
+export FUNC_SDC ?= $(PROJECT_DIR)/constraints/func_1100.sdc
+export SDC_FILE ?= $(FUNC_SDC)
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
@@ -65,7 +67,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(FUNC_SDC)
 export CTS_MAX_SKEW ?= 40
 export CTS_TREE_BUFFER ?= BUFx12_ASAP7_75t_SL
 export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
