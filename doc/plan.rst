@@ -361,3 +361,147 @@ floorplan generator, synthesis of the frozen RTL with one butterfly):
    * - Die (2.16 um margin)
      - 307.800 x 193.860 um, 59,670 um2
 
+
+Speed grade of 1.1 GHz
+----------------------
+
+The chip's derivative clocks ``clk`` at 1.1 GHz, and the present chip keeps
+1.0 GHz. One layout serves both, so it is built to the faster grade and timed
+at both. The grade's limits differ from the 1.0 GHz ones in four points only:
+a functional ``clk`` period of 0.909 ns (1.1 GHz rounded down) with the same
+uncertainties, crossings and asynchronous inputs bounded at 0.909 ns, and 3.3
+mW for each 256x128 bank and 2.2 mW for each smaller memory in the static
+drop. Port budgets, ``pclk``, shift mode, the outline, the pins and the drain
+limit in cycles are unchanged. Because the crossing bound has no mode, both
+grades' constraints bound every crossing and both reset pins at 909 ps.
+
+The transforms take the same number of cycles at either clock, so the eight
+streams drain in 64,087 cycles, 58.3 us at 1.1 GHz. Dynamic power rises with
+the clock by about 10%, and the static drop with it.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.6's sign-off layout, timed at SS in ``func`` with the grade's
+constraints (``scripts/setup_paths.tcl`` on that layout and its SS
+parasitics, classes by ``scripts/path_classes.py``), has a worst setup
+slack of -19.3 ps. Only 68 endpoints lie under +20 ps, and all of them are
+inside arithmetic units. Depth counts the cells between the launching
+register and the endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints under +20 ps
+     - Worst slack (ps)
+     - Depth
+   * - CORDIC carry chains (``nco_cordic`` stages)
+     - 16
+     - -19.3
+     - 20 to 27
+   * - NCO mixer products
+     - 19
+     - -7.4
+     - 19 to 26
+   * - Decimation engine (filter products and sums)
+     - 12
+     - -5.5
+     - 19 to 30
+   * - Butterfly products
+     - 16
+     - -1.7
+     - 18 to 23
+   * - 3-point pass
+     - 4
+     - +4.8
+     - 22 to 29
+   * - Capture (scaling class)
+     - 1
+     - +16.8
+     - 24
+   * - Transform loop's bank read (bank into the engine lanes)
+     - 0
+     - +260.0
+     - 10
+   * - Other bank reads (bank into the output unit)
+     - 0
+     - +73.4
+     - 16
+   * - Transit bus
+     - 0
+     - +52.3
+     - 4
+   * - Ports (stream, bin and APB budgets)
+     - 0
+     - +73.9
+     - 7
+   * - Crossings (909 ps bound)
+     - 0
+     - +142.6
+     - 10
+
+The worst path is a 21-bit subtraction of one CORDIC iteration, whose carry
+ripples through 22 full-adder cells. Synthesis for 1.0 GHz built it as a
+ripple chain because its estimate of the layout left time for one. The
+products and sums of the other classes are already split over two cycles in
+the RTL (low and high halves of each product), so each cycle holds about one
+8-bit by 16-bit product or one sum of them.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+- Synthesis runs at the grade's period. Its adders and products are built
+  with a carry network as wide as the clock asks, so the CORDIC's 21-bit
+  chains and the products get faster carries where they miss, at a cost in
+  cells that release 1.6's netlist puts at under 2% (59,923 against 59,046
+  cells at the same RTL, with 3 ps to spare by synthesis' own estimate).
+- Synthesis alone gets a late cell derate of 1.10, 5% over the layout's
+  1.05. Its own estimate of the layout is what left the CORDIC's carries
+  rippling, and the extra derate makes it build the deep classes for more
+  than the layout's loss. It changes no constraint that the layout or the
+  sign-off reads.
+- No RTL pipelining is planned. The worst class misses +20 ps by 39 ps, a
+  few cells of its 20 to 27, and the two-cycle products stay as they are. An
+  extra CORDIC or mixer stage would move every stream's phase by a cycle
+  against its samples, which the model and the bench would then have to
+  follow. It is the next step if the CORDIC class still limits after the
+  repairs (attempt list below).
+- Cell choice is left to the repairs, with SLVT allowed as before. Release
+  1.5 kept 272 of the CORDIC's 572 full adders SLVT, and its share was 9.1%
+  against 25%. The repairs may swap more, and the share and the leakage are
+  reported.
+- The tree and routing stages keep a setup margin of 40 ps
+  (``SETUP_SLACK_MARGIN``), and the ECO stage 0. In releases 1.3 and 1.5 the
+  routing stage ended at +48.0 ps in its own estimate, and sign-off read 33.3
+  and 23.7 ps more. So a routing stage that ends at 0 ps or better in its
+  own estimate is expected to give +20 ps or better at sign-off, and a
+  larger margin buys nothing once the repair no longer reaches it. The hold
+  margin stays at 10 ps.
+- The clock tree keeps its structure and targets (320 and 70 ps at SS). The
+  period does not enter it. On the worst CORDIC path the capturing register
+  is clocked 40 ps before the launching one, both under stage clock gates.
+  We leave that to the tree, since a fix for one pair would move others.
+- The macros stay where they are. No path under +20 ps starts or ends at a
+  memory, and the transform loop's read has +260 ps at the grade's period.
+- The transit bus keeps its two stages and clock gates per 16-bit slice. It
+  has +52.3 ps on its inputs at 909 ps and needs no change.
+- The spare clusters follow release 1.5's rules and targets.
+
+Attempts
+~~~~~~~~
+
+Each attempt is judged at placement and at global route, and routed only
+when the routing stage's estimate is near 0 ps or better.
+
+1. Synthesis and layout at the grade's constraints with the synthesis
+   derate, release 1.5's flow otherwise.
+2. If the CORDIC class still limits: its stage adders are written as two
+   halves, the upper half chosen by the lower half's carry, which halves
+   the carry depth without a new cycle.
+3. If the products limit: SLVT from synthesis on for the units whose class
+   misses, within the 25% share.
+
+If setup at 1.1 GHz is still short after three attempts, the best figure and
+its limiting paths stand in the open items, and the release goes on from
+that layout, which must still pass at 1.0 GHz.

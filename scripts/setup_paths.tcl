@@ -55,6 +55,29 @@ puts [format "worst setup slack %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e1
 report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $out.worst.rpt
 
+# ENDPOINTS BELOW A SLACK
+# Every endpoint under the bound, one path each, for the class table.
+if {[info exists ::env(SETUP_PATHS_BELOW)]} {
+  report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(SETUP_PATHS_BELOW) -format full -digits 4 > $out.below.rpt
+
+  # The worst path of each interface class, under the bound or not
+  set memories [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+  set banks [get_cells -quiet -filter "ref_name == fakeram_256x128" *]
+  set report "$out.classes.rpt"
+  report_checks -path_delay max -from $banks -format full -digits 4 > $report
+  report_checks -path_delay max -from $banks -to [get_pins -quiet -hierarchical u_xform_engine.*/D] -format full -digits 4 >> $report
+  report_checks -path_delay max -from $memories -group_path_count 3 -format full -digits 4 >> $report
+  report_checks -path_delay max -through [get_ports txp_in_*] -format full -digits 4 >> $report
+  report_checks -path_delay max -through [get_ports txp_out_*] -format full -digits 4 >> $report
+  report_checks -path_delay max -from [get_ports {s_axis_smp_* occ_strobe m_axis_bin_tready}] -format full -digits 4 >> $report
+  report_checks -path_delay max -to [get_ports m_axis_bin_*] -format full -digits 4 >> $report
+  report_checks -path_delay max -from [get_ports {apb_* scan_in*}] -format full -digits 4 >> $report
+  report_checks -path_delay max -to [get_ports {apb_* scan_out*}] -format full -digits 4 >> $report
+  report_checks -path_delay max -from [get_clocks clk] -to [get_clocks pclk] -format full -digits 4 >> $report
+  report_checks -path_delay max -from [get_clocks pclk] -to [get_clocks clk] -format full -digits 4 >> $report
+}
+
 # NAMED PAIRS
 # Each line of the file names a launch and a capture register.
 if {[info exists ::env(SETUP_PATHS_PAIRS)]} {
