@@ -243,11 +243,12 @@ clock-report-bad:
 # HAND-OFF VIEWS
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_MODES := func shift
+# Views for both grades' functional constraints and for shift
+HANDOFF_MODES := func func_1100 shift
 HANDOFF_CORNERS := slow fast
 STA ?= sta
 
-.PHONY: handoff-check handoff-check-bad handoff-check-lef handoff-check-lef-bad handoff-check-route \
+.PHONY: pin-compare pin-compare-bad handoff-check handoff-check-bad handoff-check-lef handoff-check-lef-bad handoff-check-route \
 	handoff-check-route-bad handoff-check-pins handoff-check-pins-bad handoff-check-sdc handoff-check-sdc-bad \
 	handoff-check-model handoff-check-model-bad
 
@@ -278,10 +279,10 @@ handoff-views:
 
 # HAND-OFF CHECKS
 # Each reads the written views only, and each must fail on its bad input.
-handoff-check: handoff-check-lef handoff-check-route handoff-check-pins handoff-check-sdc handoff-check-model
+handoff-check: handoff-check-lef handoff-check-route handoff-check-pins handoff-check-sdc handoff-check-model pin-compare
 
 handoff-check-bad: handoff-check-lef-bad handoff-check-route-bad handoff-check-pins-bad handoff-check-sdc-bad \
-	handoff-check-model-bad
+	handoff-check-model-bad pin-compare-bad
 
 handoff-check-lef:
 	$(PYTHON) scripts/check_lef_tracks.py $(HANDOFF_DIR)/$(TOP).lef --def $(FINAL_DEF)
@@ -308,6 +309,18 @@ handoff-check-route-bad:
 	out=$$(ROUTE_PARITY=0 ROUTE_LEF=tests/cases/bad_abstract.lef ROUTE_WORK=$(HANDOFF_WORK)/route_bad \
 		ROUTE_RULES=flow/generated/yield_rules.tcl $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/route_over.tcl 2>&1); \
 		status=$$?; echo "$$out" | grep "^PASS\|^FAIL"; [ $$status -eq 1 ] && echo "$$out" | grep -q "^FAIL  M6_10:"
+
+# Outline and pin shapes as in release 1.6, whose chips take the same block
+PIN_REFERENCE := tests/cases/release_1_6_pins.txt
+
+pin-compare:
+	$(PYTHON) scripts/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef --reference $(PIN_REFERENCE)
+
+pin-compare-bad:
+	mkdir -p $(BUILD)
+	$(PYTHON) tests/cases/bad_pins.py $(BUILD)/bad_pins.lef
+	out=$$($(PYTHON) scripts/compare_pins.py $(BUILD)/bad_pins.lef --reference $(PIN_REFERENCE)); \
+		status=$$?; echo "$$out"; [ $$status -eq 1 ] && echo "$$out" | grep -q "layout only: *pin apb_addr\[0\] INPUT SIGNAL M4 0.000 139.104"
 
 handoff-check-pins:
 	$(PYTHON) scripts/check_pin_order.py $(HANDOFF_DIR)/$(TOP).pins --def $(FINAL_DEF)
