@@ -15,7 +15,7 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
 read_db $::env(EVENT_LAYOUT)
 set ::clock_tree_built 1
 cd $::env(PROJECT_DIR)
-source constraints/func.sdc
+source [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
@@ -46,6 +46,7 @@ set busy_data [pin_time "$busy_stage/D" arrival_max]
 set event_clock [pin_time "$event_stage/CLK" arrival_max]
 set busy_clock [pin_time "$busy_stage/CLK" arrival_max]
 set skew [expr {($event_data - $event_clock) - ($busy_data - $busy_clock)}]
-set margin [expr {1000.0 - $skew}]
-puts [format "event_order %s: OCC_DONE reaches its first stage %.1f ps later than BUSY reaches its own, each against its stage's clock, and is launched one clk period (1000 ps) earlier; margin %.1f ps before setup and hold" \
-  $corner $skew $margin]
+set period [get_property [get_clocks clk] period]
+set margin [expr {$period - $skew}]
+puts [format "event_order %s: OCC_DONE reaches its first stage %.1f ps later than BUSY reaches its own, each against its stage's clock, and is launched one clk period (%.0f ps) earlier; margin %.1f ps before setup and hold" \
+  $corner $skew $period $margin]

@@ -12,7 +12,7 @@ read_db $::env(READ_PATHS_ODB)
 read_spef $::env(READ_PATHS_SPEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 
 # Each tower into the engine and into the output unit

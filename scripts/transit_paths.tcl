@@ -13,7 +13,7 @@ read_db $::env(TRANSIT_ODB)
 read_spef $::env(TRANSIT_SPEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 
 # Worst slack of the paths from the input ports, into the second stage and to
