@@ -689,37 +689,34 @@ eco-handoff: $(ECO_FINAL)/$(TOP).def
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 
-# The release is the base and the ECO on top of it. ECO_SIGNOFF_ARGS=--release
-# applies the release bars to the ECO's configuration alone.
-RELEASE_ECO ?= eco2
-RELEASE_ECO_CONFIG := signoff/$(TOP)_$(RELEASE_ECO).toml
-ECO_SIGNOFF_ARGS ?=
+# One layout, built to the 1.1 GHz grade, signed off under both grades.
+# GRADE_SIGNOFF_ARGS=--release applies the release bars to the 1.1 GHz grade
+# alone.
+CONFIG_1100 := signoff/$(TOP)_1100.toml
+GRADE_SIGNOFF_ARGS ?=
 
 # The views are written by handoff-views, since make handoff goes through
 # final, which runs the eco and finishing stages again on the database that
 # was just signed off.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
+	$(SIGNOFF) run $(CONFIG_1100) -j $(THREADS) $(SIGNOFF_ARGS) $(GRADE_SIGNOFF_ARGS); status=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff-views || status=1; \
-	$(MAKE) eco-layout eco-synth eco-design ECO=$(RELEASE_ECO) || status=1; \
-	$(SIGNOFF) run $(RELEASE_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-own-checks ECO=$(RELEASE_ECO) || status=1; \
-	$(MAKE) eco-handoff ECO=$(RELEASE_ECO) || status=1; \
 	exit $$status
 
 early: placed
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG_1100) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/$(TOP)_early
 
 test:
 	$(MAKE) model-test
 	$(MAKE) model-bad
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS)
+	$(SIGNOFF) run $(CONFIG_1100) --only lock,design,bench
 	$(MAKE) occ-done-test
-	$(MAKE) eco-src eco-design ECO=$(RELEASE_ECO)
-	$(SIGNOFF) run $(RELEASE_ECO_CONFIG) --only lock,design,bench
-	$(MAKE) eco-test ECO=$(RELEASE_ECO)
-	$(MAKE) eco-test-bad ECO=$(RELEASE_ECO)
+	$(MAKE) reset-write-test
+	$(MAKE) reset-write-test-bad
 	$(MAKE) placed
 	$(MAKE) vt-share
 	$(MAKE) equiv-placed
