@@ -822,3 +822,70 @@ list, stage scripts and the first ECO layout, before the test existed.
      - The block has no stored test patterns; the scan shift test is
        unchanged. The path is stated in the integration notes.
      - ``make scan-shift`` on the ECO netlist
+
+Review of the speed-grade plan
+------------------------------
+
+Release 1.7 is a new base layout built to the 1.1 GHz grade and timed at
+both grades (plan, Speed grade of 1.1 GHz). The plan was reviewed before any
+layout, with release 1.6's layout timed at 909 ps by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - G1
+     - The estimate-to-sign-off gain was read from the routing stage, but
+       the last repair is the ECO stage, which repaired setup only to 0 ps
+       and whose hold round may spend setup down to that. With hundreds of
+       endpoints near the margin at 909 ps, sign-off can read little more
+       than the ECO's own figure.
+     - The ECO stage keeps 20 ps of setup (``ECO_SETUP_MARGIN``), and every
+       attempt is judged on the ECO's extraction too.
+     - Run record *Release 1.7*, attempts
+   * - G2
+     - The hold-buffer cap (4,911) is already missed by 615, and the plan
+       does not say how it is met.
+     - Stated: the attempts do not address it, since the period does not
+       enter hold, and the open item stays with each attempt's count.
+     - ``make buffer-count`` in each attempt; ``signoff/pending``
+   * - G3
+     - Making whole units SLVT for the products would exceed the 25% share
+       (38,350 cells in the three units against 11,550 left), and capture's
+       path is SLVT already.
+     - Attempt 3 takes SLVT only for the cells of failing cones, counted;
+       capture falls back to splitting its scaling class over two stages.
+     - Plan, Attempts; ``make vt-share-final``
+   * - G4
+     - Every ``clk`` path gains exactly 91 ps at 1.0 GHz, so +70 ps there
+       needs -21.0 ps or better at 909 ps; a best layout under that fails
+       both grades.
+     - A layout is released only at -21.0 ps or better with every other
+       target met; otherwise the 1.0 GHz chip keeps release 1.6.
+     - Sign-off ``slack`` of both configurations, run record *Release 1.7*
+   * - G5
+     - The port-register window is 5% of the period (45.5 ps at 909 ps); the
+       output unit's registers sit 7.2 ps inside it on release 1.6, and the
+       insertion has 7.7 ps to its 320 ps target.
+     - The plan reads both at the tree stage of each attempt.
+     - Sign-off ``clocks``, ``make clock-report``
+   * - G6
+     - ``MEMORY_CLOCK_READ_MARGIN`` of 100 ps binds at 909 ps, where the read
+       into the output unit has +73.4 ps, and can fight the skew budget.
+     - 60 ps: the 20 ps target and the 40 ps lost from placement to routing
+       on such a read.
+     - ``make read-paths``, ``make clock-report``
+   * - G7
+     - The spare share needs 72,000 placed cells or more at 90 clusters; a
+       layout with fewer repair cells crosses 1.5%.
+     - The placed count is read against the share in each attempt.
+     - ``make spare-report``
+   * - G8
+     - The worst path has 18 full adders, not 22, and the capture-before-launch
+       clock offset is 9.7 ps after the common-path credit, not 40 ps.
+     - Corrected in the plan.
+     - Plan, Speed grade of 1.1 GHz

@@ -442,7 +442,7 @@ register and the endpoint.
      - 10
 
 The worst path is a 21-bit subtraction of one CORDIC iteration, whose carry
-ripples through 22 full-adder cells. Synthesis for 1.0 GHz built it as a
+ripples through 18 full-adder cells. Synthesis for 1.0 GHz built it as a
 ripple chain because its estimate of the layout left time for one. The
 products and sums of the other classes are already split over two cycles in
 the RTL (low and high halves of each product), so each cycle holds about one
@@ -472,16 +472,28 @@ Fixes by class
   against 25%. The repairs may swap more, and the share and the leakage are
   reported.
 - The tree and routing stages keep a setup margin of 40 ps
-  (``SETUP_SLACK_MARGIN``), and the ECO stage 0. In releases 1.3 and 1.5 the
-  routing stage ended at +48.0 ps in its own estimate, and sign-off read 33.3
-  and 23.7 ps more. So a routing stage that ends at 0 ps or better in its
-  own estimate is expected to give +20 ps or better at sign-off, and a
-  larger margin buys nothing once the repair no longer reaches it. The hold
-  margin stays at 10 ps.
+  (``SETUP_SLACK_MARGIN``). In releases 1.3 and 1.5 the routing stage ended
+  at +48.0 ps in its own estimate, the ECO stage at +75.4 and +68.5 ps in its
+  own extraction, and sign-off read +81.3 and +71.7 ps. The ECO stage is the
+  last repair and its extraction sits 3.2 to 5.9 ps under sign-off, but it
+  repaired setup only to 0 ps, and its hold round may spend setup down to
+  that. It now keeps 20 ps (``ECO_SETUP_MARGIN``), and each attempt is judged
+  on the ECO's extraction as well as at global route. The hold margin stays
+  at 10 ps.
+- Each memory is clocked no later than leaves ``MEMORY_CLOCK_READ_MARGIN``
+  of its read paths' setup slack at the tree stage. At 909 ps the read from
+  ``bank_g0_b1`` into the output unit has only +73.4 ps on release 1.6, so
+  the 100 ps of 1.0 GHz would hold that memory's clock 26.6 ps early and
+  fight the skew budget. The margin becomes 60 ps: the 20 ps target and the
+  40 ps that such a read lost from placement to routing in release 1.1.
 - The clock tree keeps its structure and targets (320 and 70 ps at SS). The
-  period does not enter it. On the worst CORDIC path the capturing register
-  is clocked 40 ps before the launching one, both under stage clock gates.
-  We leave that to the tree, since a fix for one pair would move others.
+  period enters it at the port registers, whose window is 5% of the period
+  (45.5 ps at 909 ps): on release 1.6 the output unit's data registers sit
+  38.3 ps before the mean arrival, 7.2 ps inside that window. The port
+  registers' spread and the insertion delay are read at the tree stage of
+  each attempt. On the worst CORDIC path the capturing register is clocked
+  39.8 ps before the launching one, 9.7 ps after the common-path credit; we
+  leave that to the tree, since a fix for one pair would move others.
 - The macros stay where they are. No path under +20 ps starts or ends at a
   memory, and the transform loop's read has +260 ps at the grade's period.
 - The transit bus keeps its two stages and clock gates per 16-bit slice. It
@@ -492,16 +504,27 @@ Attempts
 ~~~~~~~~
 
 Each attempt is judged at placement and at global route, and routed only
-when the routing stage's estimate is near 0 ps or better.
+when the routing stage's estimate is near 0 ps or better, with no global
+route overflow before the repairs. The placed cell count is read against the
+spare share each time (90 clusters need 72,000 placed cells or more to stay
+under 1.5%).
 
 1. Synthesis and layout at the grade's constraints with the synthesis
-   derate, release 1.5's flow otherwise.
+   derate, and the ECO and memory-clock margins above.
 2. If the CORDIC class still limits: its stage adders are written as two
-   halves, the upper half chosen by the lower half's carry, which halves
-   the carry depth without a new cycle.
-3. If the products limit: SLVT from synthesis on for the units whose class
-   misses, within the 25% share.
+   halves, the upper half chosen by the lower half's carry, which halves the
+   carry depth (about 9 full adders) without a new cycle.
+3. If the products limit: SLVT from synthesis on for the cells of the
+   failing cones only, counted against the 25% share (18,160 cells of
+   72,638, of which 6,610 are SLVT today). The mixer, engine and transform
+   units hold 38,350 cells, so no whole unit can be made SLVT. Capture's one
+   path is SLVT already; if it stays under +20 ps its scaling class is split
+   over the two capture stages.
 
-If setup at 1.1 GHz is still short after three attempts, the best figure and
-its limiting paths stand in the open items, and the release goes on from
-that layout, which must still pass at 1.0 GHz.
+The hold-buffer count (5,526 against 4,911) is not addressed by these
+attempts, since the period does not enter hold, and its open item stays. A
+layout is released only if it has at least -21.0 ps at 909 ps, which is
++70 ps at 1.0 GHz (every ``clk`` path gains exactly 91 ps there), and
+meets every other target. If setup at 1.1 GHz is still short of +20 ps after
+three attempts, the best figure and its limiting paths stand in the open
+items, and the release goes on from that layout.

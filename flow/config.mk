@@ -85,7 +85,11 @@ export CLOCK_LATE_WIRE_PS ?= 0.2
 export CLOCK_LATE_TAP_LOADS ?= 2
 export CLOCK_LATE_TRIALS ?= 3
 export CLOCK_LATE_PASSES ?= 2
-export MEMORY_CLOCK_READ_MARGIN ?= 100
+# A memory is clocked no later than keeps this much of its read paths'
+# setup slack at the tree stage: the 20 ps target at 1.1 GHz and the 40 ps
+# that the read into the output unit lost from placement to routing in
+# release 1.1.
+export MEMORY_CLOCK_READ_MARGIN ?= 60
 export MEMORY_CLOCK_REACH ?= 150
 export MEMORY_CLOCK_TRIALS ?= 30
 export MEMORY_CLOCK_TOLERANCE ?= 3
@@ -107,6 +111,10 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/padding.tcl
 # extraction (+6.3 against +7.7 ps on release 1.5's first build), and the
 # block's hold target is 8 ps, so the ECO keeps 10 ps.
 export ECO_HOLD_MARGIN ?= 10
+# The ECO's own extraction read 3.2 to 5.9 ps less setup than sign-off in
+# releases 1.3 and 1.5, and the hold round may spend setup down to the
+# margin, so the 20 ps target at 1.1 GHz is kept here.
+export ECO_SETUP_MARGIN ?= 20
 export ECO_MODES ?= func shift
 export ECO_SCAN_ENABLE_SLEW ?= 250
 

@@ -9,7 +9,12 @@ proc read_mode {mode} {
   set ::clock_tree_built 1
   set here [pwd]
   cd $::env(PROJECT_DIR)
-  source constraints/$mode.sdc
+  # Functional mode is timed at the grade that the layout is built to
+  if {$mode eq "func"} {
+    source $::env(FLOW_SDC)
+  } else {
+    source constraints/$mode.sdc
+  }
   cd $here
   set_propagated_clock [all_clocks]
 }
@@ -133,9 +138,9 @@ if {[llength $strays] || [llength $bare]} {
 set route_args [list -droute_end_iter 20 -verbose 0]
 foreach mode $::env(ECO_MODES) {
   read_mode $mode
-  repair_routed -rounds 3 -setup_margin 0 -skip_hold -extract_args $extract -route_args $route_args
+  repair_routed -rounds 3 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -extract_args $extract -route_args $route_args
   unset_dont_use $::env(HOLD_REPAIR_CELLS)
-  repair_routed -rounds 3 -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
+  repair_routed -rounds 3 -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
     -repair_args [list -skip_buffering] -extract_args $extract -route_args $route_args
   set_dont_use $::env(HOLD_REPAIR_CELLS)
   report_eco "after, $mode"

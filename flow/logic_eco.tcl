@@ -20,7 +20,12 @@ proc read_mode {mode} {
   set ::clock_tree_built 1
   set here [pwd]
   cd $::env(PROJECT_DIR)
-  source constraints/$mode.sdc
+  # Functional mode is timed at the grade that the layout is built to
+  if {$mode eq "func"} {
+    source $::env(FLOW_SDC)
+  } else {
+    source constraints/$mode.sdc
+  }
   cd $here
   set_propagated_clock [all_clocks]
 }
