@@ -50,6 +50,11 @@ set_keep_hierarchy -all -min_size 200 -across
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
+# The layout and sign-off derate cell delays by 1.05. Synthesis builds for
+# 1.10, so that the carries of deep adders and products keep room for what
+# its own estimate of the layout leaves out.
+set_timing_derate -late 1.10 -cell_delay
+
 # BUILD
 synthesize -effort high -stages $out_dir/hints
 write_hints $out_dir/hints
