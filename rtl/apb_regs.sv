@@ -90,6 +90,7 @@ module apb_regs #(
   logic [31:0]      rdata_reg;
   logic             ready_reg;
   logic             slverr_reg;
+  logic             write_held;        // access phase of a write set up in reset
 
   // DECODE
   logic [9:0]       word;
@@ -102,6 +103,7 @@ module apb_regs #(
   logic             mem_command;
   logic             mem_refused;
   logic             access_error;
+  logic             hold_write;
   logic [31:0]      read_value;
 
   // SYNCHRONIZERS
@@ -173,18 +175,25 @@ module apb_regs #(
 
   assign access_error = !known || (apb_write && (read_only || illegal)) || (mem_command && mem_refused);
 
+  // Only a write that could land is held, so PSLVERR never stands beside a low PREADY.
+  assign hold_write = apb_write && prst && !mem_command && !access_error;
+
   // RESPONSE
   // A setup phase wins over prst, so a master that leaves presetn with this
-  // block is served on the edge that releases the synchronizer.
+  // block is served on the edge that releases the synchronizer. A write set up
+  // while prst holds waits one cycle. If prst still holds at the end of that
+  // cycle, the prst branch refuses it, as it does a command that waits.
   always_ff @(posedge pclk) begin
     if (setup) begin
-      ready_reg <= !(mem_command && !access_error);
+      ready_reg <= !(mem_command && !access_error) && !hold_write;
       slverr_reg <= access_error;
       rdata_reg <= apb_write ? 32'd0 : read_value;
     end else if (prst) begin
       ready_reg <= 1'b1;
       slverr_reg <= apb_enable && !ready_reg;
       rdata_reg <= '0;
+    end else if (write_held) begin
+      ready_reg <= 1'b1;
     end else if (mem_state == MEM_WAIT && core_rst) begin
       ready_reg <= 1'b1;
       slverr_reg <= 1'b1;
@@ -194,11 +203,11 @@ module apb_regs #(
     end
   end
 
-  // ECO 2: a write that completes while prst holds, and a command that prst
-  // abandons while it waits, end with PSLVERR, since nothing behind them is
-  // written.
+  always_ff @(posedge pclk)
+    write_held <= setup && hold_write;
+
   assign apb_ready = ready_reg;
-  assign apb_slverr = slverr_reg || (prst && write_done);
+  assign apb_slverr = slverr_reg;
   assign apb_rdata = rdata_reg;
 
   // REGISTER WRITES

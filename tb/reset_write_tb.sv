@@ -45,6 +45,7 @@ module reset_write_tb;
   // CLOCKS, RESETS AND PINS
   real          period_ns = 1.0;
   real          pclk_phase_ns = 3.25;
+  realtime      pclk_rise_ns = -1.0;
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
   logic         rst_n = 1'b1;
@@ -155,6 +156,7 @@ module reset_write_tb;
       begin
         #(pclk_phase_ns);
         forever begin
+          pclk_rise_ns = $realtime;
           pclk = 1'b1;
           #(PCLK_NS / 2.0);
           pclk = 1'b0;
@@ -196,6 +198,19 @@ module reset_write_tb;
     s_axis_smp_tvalid <= valid;
     occ_strobe <= cycle == strobe_edge;
   end
+
+  // RESPONSE TIMING
+  // PREADY and PSLVERR come from registers, so they may change only at a
+  // rising pclk edge, and PSLVERR is high only beside a high PREADY.
+  bit responses_checked = 1'b0;
+
+  always @(apb_ready or apb_slverr)
+    if (responses_checked && $realtime != pclk_rise_ns)
+      fail($sformatf("PREADY %b, PSLVERR %b changed between pclk edges", apb_ready, apb_slverr));
+
+  always @(negedge pclk)
+    if (responses_checked && apb_slverr !== 1'b0 && apb_ready !== 1'b1)
+      fail($sformatf("PSLVERR %b while PREADY is %b", apb_slverr, apb_ready));
 
   // APB MASTER
   // One process drives the bus, and every access is handed to it, so that
@@ -440,9 +455,9 @@ module reset_write_tb;
   endfunction
 
   // The resets fall, and rise together a varying time after a pclk edge P, so
-  // that edge 1 is P + 20 ns. The access starts 4 ns before the edge that
-  // samples its setup phase, which is edge 0 for an access ending at edge 1.
-  task automatic reset_access(input bit core, input bit strobe, input int end_number,
+  // that edge 1 is P + 20 ns and edge 0 is the last edge before the release.
+  // The access starts 4 ns before the edge that samples its setup phase.
+  task automatic reset_access(input bit core, input bit strobe, input int setup_edge,
                               input bit write,
                               input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error,
@@ -474,16 +489,20 @@ module reset_write_tb;
           strobe_edge = cycle + 5;
       end
     join_none
-    #(PCLK_NS * end_number - 4.0);
+    #(PCLK_NS * (setup_edge + 1) - 4.0);
     apb_access(write, address, data, read_data, error, 1'b1);
     ended_at = int'(access_end_edge - edge_one) + 1;
   endtask
 
-  task automatic trial(input bit core, input int end_number, input target_t target);
+  task automatic trial(input bit core, input int setup_edge, input target_t target);
     logic [31:0]  read_data;
     logic         error;
     int           ended_at;
+    int           expect_end;
+    bit           in_reset;
     bit           refusal;
+    bit           held;
+    bit           abandoned;
     bit           expect_error;
     bit           landed;
     bit           memory;
@@ -493,7 +512,7 @@ module reset_write_tb;
     string        what;
 
     trials++;
-    what = $sformatf("%s ending at edge %0d after %s", target_name(target), end_number,
+    what = $sformatf("%s set up at edge %0d after %s", target_name(target), setup_edge,
                      core ? "both resets" : "presetn");
 
     // Set-up before the reset
@@ -523,16 +542,19 @@ module reset_write_tb;
       TARGET_ID_WRITE:  {address, data} = {REG_ID, 32'hFFFF_FFFF};
       default: ;
     endcase
-    reset_access(core, core && target == TARGET_EVENTS, end_number, target != TARGET_ID_READ,
+    reset_access(core, core && target == TARGET_EVENTS, setup_edge, target != TARGET_ID_READ,
                  address, data, read_data, error, ended_at);
 
-    // A memory command set up while the pclk side still sees the core reset
-    // is refused on that count alone, at edge 2 as well as edge 3.
-    refusal = end_number <= 2;
+    // prst holds at setup edges 0 to 2 and at the edge after the first two,
+    // where a write that waits is refused. A memory command set up while the
+    // pclk side still sees the core reset is refused at once on that count.
+    in_reset = setup_edge <= 2;
+    refusal = setup_edge <= 1;
+    memory = target == TARGET_MEM_WRITE || target == TARGET_MEM_READ;
     case (target)
       TARGET_ID_READ:  expect_error = 1'b0;
       TARGET_ID_WRITE: expect_error = 1'b1;
-      TARGET_MEM_WRITE, TARGET_MEM_READ: expect_error = refusal || (core && end_number == 3);
+      TARGET_MEM_WRITE, TARGET_MEM_READ: expect_error = refusal || (core && in_reset);
       default:         expect_error = refusal;
     endcase
     landed = !expect_error && target != TARGET_ID_READ;
@@ -542,12 +564,15 @@ module reset_write_tb;
     if (target == TARGET_ID_READ && read_data !== ID_VALUE)
       fail($sformatf("%s: PRDATA %08h, expected %08h", what, read_data, ID_VALUE));
 
-    // A memory command that the reset abandons while it waits may end one
-    // edge late, and one that runs ends when the core has answered.
-    memory = target == TARGET_MEM_WRITE || target == TARGET_MEM_READ;
-    if (ended_at < end_number || (ended_at > end_number && !memory)
-        || (ended_at > end_number + 1 && memory && !landed))
-      fail($sformatf("%s: ended at edge %0d", what, ended_at));
+    // The wait state. A register write set up in reset waits one cycle, a
+    // command waits until the reset abandons it or the core answers, and a
+    // read or an access refused at setup does not wait.
+    held = in_reset && !memory && target != TARGET_ID_READ && target != TARGET_ID_WRITE;
+    abandoned = memory && refusal && !core;
+    expect_end = setup_edge + (held || abandoned ? 2 : 1);
+    if ((memory && landed) ? ended_at <= expect_end : ended_at != expect_end)
+      fail($sformatf("%s: ended at edge %0d, expected %s%0d", what, ended_at,
+                     (memory && landed) ? "after " : "", expect_end));
 
     // The effect, first by read-back and then through the core
     wait_valid_copy();
@@ -596,25 +621,25 @@ module reset_write_tb;
     expect_strobe_ign(1'b0, {what, ", end of trial"});
   endtask
 
-  // One reset kind: writes set up before edge 2 are refused, and from edge 3
-  // on they land.
-  // After both resets a memory command lands one edge later than a register
-  // write, so it is also tried at edge 4.
-  function automatic bit planned(input bit core, input int end_number, input target_t target);
+  // One reset kind: writes set up at edges 0 and 1 are refused, one set up at
+  // edge 2 lands after its wait state, and one set up at edge 3 lands at once.
+  // After both resets a memory command set up at edge 2 is still refused, so
+  // it is also tried at edge 3.
+  function automatic bit planned(input bit core, input int setup_edge, input target_t target);
     case (target)
-      TARGET_ID_WRITE, TARGET_ID_READ: return end_number == 2 || end_number == 3;
-      TARGET_MEM_READ:  return !core && end_number == 2;
-      TARGET_MEM_WRITE: return end_number <= 3 || core;
-      default:          return end_number <= 3;
+      TARGET_ID_WRITE, TARGET_ID_READ: return setup_edge == 1 || setup_edge == 2;
+      TARGET_MEM_READ:  return !core && setup_edge == 1;
+      TARGET_MEM_WRITE: return setup_edge <= 2 || core;
+      default:          return 1'b1;
     endcase
   endfunction
 
   task automatic test_release(input bit core);
     nco_stream = core ? 5 : 2;
-    for (int end_number = 1; end_number <= 4; end_number++)
+    for (int setup_edge = 0; setup_edge <= 3; setup_edge++)
       for (int target = TARGET_CTRL; target <= TARGET_ID_READ; target++)
-        if (planned(core, end_number, target_t'(target)))
-          trial(core, end_number, target_t'(target));
+        if (planned(core, setup_edge, target_t'(target)))
+          trial(core, setup_edge, target_t'(target));
   endtask
 
   task automatic power_up();
@@ -624,6 +649,7 @@ module reset_write_tb;
     presetn = 1'b1;
     rst_n = 1'b1;
     wait_valid_copy();
+    responses_checked = 1'b1;
     expect_register(REG_ID, ID_VALUE, "power up");
     expect_strobe_ign(1'b0, "power up");
   endtask
