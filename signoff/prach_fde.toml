@@ -19,6 +19,15 @@ files = ["tb/occ_done_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=back2back", "+test=mode1", "+test=core_reset", "+test=clear_edge +offset=-1", "+test=clear_edge +offset=0", "+test=clear_edge +offset=1"]
 
+# REFUSED-WRITE TEST
+# Writes and reads across the release of presetn alone and of both resets,
+# over four pclk phases against clk
+[[extra_bench]]
+top = "reset_write_tb"
+files = ["tb/reset_write_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=presetn +pclk_phase_ns=0.9", "+test=both +pclk_phase_ns=0.9", "+test=presetn +pclk_phase_ns=3.25", "+test=both +pclk_phase_ns=3.25", "+test=presetn +pclk_phase_ns=5.6", "+test=both +pclk_phase_ns=5.6", "+test=presetn +pclk_phase_ns=8.35", "+test=both +pclk_phase_ns=8.35"]
+
 # FAULTS OF THE OCCASION-DONE LOGIC
 # Each is planted in rtl/ of a copy of the project, and the occasion-done
 # test must fail on it.
@@ -51,6 +60,57 @@ name = "occ_done_not_read"
 build = "python3 tests/cases/occ_done_faults.py not_read"
 command = "bash tools/sim/occ_done_test.sh"
 says = "OCC DONE TEST FAIL"
+
+# FAULTS OF THE REFUSAL
+# Each is planted in rtl/ of a copy of the project, and the refused-write test
+# must fail on it.
+[[fault]]
+name = "reset_write_no_refusal"
+build = "python3 tests/cases/reset_write_faults.py no_refusal"
+command = "bash tools/sim/reset_write_test.sh"
+says = "RESET WRITE TEST FAIL"
+
+[[fault]]
+name = "reset_write_read_refused"
+build = "python3 tests/cases/reset_write_faults.py read_refused"
+command = "bash tools/sim/reset_write_test.sh"
+says = "RESET WRITE TEST FAIL"
+
+[[fault]]
+name = "reset_write_late_refused"
+build = "python3 tests/cases/reset_write_faults.py late_refused"
+command = "bash tools/sim/reset_write_test.sh"
+says = "RESET WRITE TEST FAIL"
+
+[[fault]]
+name = "reset_write_refused_lands"
+build = "python3 tests/cases/reset_write_faults.py refused_lands"
+command = "bash tools/sim/reset_write_test.sh"
+says = "RESET WRITE TEST FAIL"
+
+[[fault]]
+name = "reset_write_ctrl_ahead"
+build = "python3 tests/cases/reset_write_faults.py ctrl_ahead"
+command = "bash tools/sim/reset_write_test.sh"
+says = "RESET WRITE TEST FAIL"
+
+[[fault]]
+name = "reset_write_core_reset_term"
+build = "python3 tests/cases/reset_write_faults.py core_reset_term"
+command = "bash tools/sim/reset_write_test.sh"
+says = "RESET WRITE TEST FAIL"
+
+[[fault]]
+name = "reset_write_abandon_okay"
+build = "python3 tests/cases/reset_write_faults.py abandon_okay"
+command = "bash tools/sim/reset_write_test.sh"
+says = "RESET WRITE TEST FAIL"
+
+[[fault]]
+name = "reset_write_unregistered"
+build = "python3 tests/cases/reset_write_faults.py unregistered"
+command = "bash tools/sim/reset_write_test.sh"
+says = "RESET WRITE TEST FAIL"
 
 # MODES
 [[mode]]
