@@ -189,8 +189,10 @@ APB registers
 APB3 with wait states. All registers are 32 bits wide and word aligned.
 ``apb_addr[1:0]`` are ignored. An access to an address not listed, a write to a
 read-only register, or a write of an illegal value ends with PSLVERR and
-changes nothing. Register accesses take no wait state; memory accesses through
-``MEM_CMD`` do.
+changes nothing. Register accesses take no wait state, but for a write set up
+while the APB reset still holds (section Resets). Memory accesses through
+``MEM_CMD`` do. PREADY and PSLVERR are driven from registers, so they change
+only at rising ``pclk`` edges, and PSLVERR is high only while PREADY is high.
 
 .. list-table::
    :header-rows: 1
@@ -379,46 +381,96 @@ synchronized into ``pclk`` and ``presetn`` into ``clk``.
      - The transit bus, and the contents of the 15 memories
 
 The minimum length lets the ``pclk`` domain see a core reset and lets both
-handshakes return to idle. From the first ``pclk`` edge of ``presetn`` the APB
-outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0, but for the refused
-transfers of release 1.6 in the table below, and from the first ``clk`` edge of
-``rst_n`` the bin stream outputs are low. The APB registers leave reset at the
-second ``pclk`` edge after ``presetn`` rises. A transfer may start at the first
-edge and is answered. What becomes of a write that ends before the
-registers leave reset depends on the release:
+handshakes return to idle. From the first ``clk`` edge of ``rst_n`` the bin
+stream outputs are low, and from the first ``pclk`` edge of ``presetn`` the APB
+outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0, but for the refusals in the
+table below.
+
+APB reset release
+~~~~~~~~~~~~~~~~~
+
+We number the ``pclk`` edges from the release of ``presetn``: edge 1 is the
+first edge after ``presetn`` rises, and edge 0 the last one before it. The APB
+reset still holds in the ``pclk`` domain at edges 1 and 2, so the registers
+take their first write at edge 3. A transfer may be set up at any edge and is
+answered.
+
+A write that is set up while the reset holds (edge 2 or earlier) and that has
+no error of its own takes one wait state. If the reset still holds at the end
+of that wait state, the write ends one edge later with PSLVERR and changes
+nothing. Otherwise it ends one edge later with OKAY and lands. A read, and a
+write with an error of its own (an unlisted address, ``ID``, an illegal value,
+or a memory command refused at setup), take no wait state. A ``MEM_CMD`` write
+keeps its own wait state, which the reset abandons with PSLVERR if it still
+holds at the next edge.
+
+The outcomes by the edge at which the setup phase is sampled:
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 22 22 22
 
    * - Transfer
      - Release 1.5 and earlier
      - Release 1.6 (ECO 2)
-   * - Write whose access phase ends at the first or second edge after
-       ``presetn`` rises, or while ``presetn`` is low
-     - OKAY, nothing changes
-     - PSLVERR, nothing changes
-   * - ``MEM_CMD`` write set up at the first edge (its wait state ends after
-       the second edge)
-     - OKAY at the third edge, no memory access
-     - PSLVERR at the third edge, no memory access
+     - Release 1.7
+   * - Register write set up at edge 0, or earlier while ``presetn`` is low
+     - OKAY at the next edge, nothing changes
+     - PSLVERR at the next edge, nothing changes
+     - PSLVERR two edges after the setup (edge 2 for edge 0), nothing changes
+   * - Register write set up at edge 1
+     - OKAY at edge 2, nothing changes
+     - PSLVERR at edge 2, nothing changes
+     - PSLVERR at edge 3, nothing changes
+   * - Register write set up at edge 2
+     - OKAY at edge 3, lands
+     - OKAY at edge 3, lands
+     - OKAY at edge 4, lands
+   * - Register write set up at edge 3 or later
+     - OKAY at the next edge, lands
+     - OKAY at the next edge, lands
+     - OKAY at the next edge, lands
+   * - Write with an error of its own, at any edge
+     - PSLVERR at the next edge
+     - PSLVERR at the next edge
+     - PSLVERR at the next edge
+   * - Read at any edge
+     - OKAY at the next edge, answered
+     - OKAY at the next edge, answered
+     - OKAY at the next edge, answered
+   * - ``MEM_CMD`` write set up at edge 1 or earlier
+     - OKAY two edges after the setup, no memory access
+     - PSLVERR two edges after the setup, no memory access
+     - PSLVERR two edges after the setup, no memory access
+   * - ``MEM_CMD`` write set up at edge 2 or later
+     - Runs, ends when the core answers
+     - Runs, ends when the core answers
+     - Runs, ends when the core answers
    * - Memory command that waits when ``presetn`` asserts
      - Abandoned, OKAY at the edge after the first edge of ``presetn``
      - Abandoned, PSLVERR at that edge
-   * - Read in any of these cycles
-     - Answered, OKAY
-     - Answered, OKAY
-   * - Write whose access phase ends at the third edge or later, and a
-       ``MEM_CMD`` write set up at the second edge or later
-     - OKAY, lands
-     - OKAY, lands
+     - Abandoned, PSLVERR at that edge
+   * - Register write set up before ``presetn`` falls whose access phase ends
+       while the reset holds
+     - OKAY, nothing changes
+     - PSLVERR, nothing changes
+     - OKAY, nothing changes
+
+When ``rst_n`` is released together with ``presetn``, the core reset as seen in
+the ``pclk`` domain releases at the same edge as the APB reset. A memory
+command set up at edge 2 or earlier is then refused at setup, with PSLVERR at
+the next edge (section Memory access), and one set up at edge 3 runs. Register
+writes behave as with ``presetn`` alone.
 
 Nothing is written in the refused cases (no register, configuration copy,
 event clear or memory command), but for a command that the core has already
 taken when ``presetn`` asserts: as with a core reset, it may or may not have
-reached the memory. From release 1.6 PSLVERR in these cycles
-follows PSEL, PENABLE and PWRITE within the cycle, since the registers behind
-the write are still in reset at the edge that ends it. The first write should
-still start its setup phase at the second edge or later.
+reached the memory. In release 1.6 PSLVERR followed PSEL, PENABLE and PWRITE
+within the cycle in these cases. Release 1.7 decides the response at the setup
+edge instead, at the cost of the wait state. A write whose setup phase comes
+before ``presetn`` asserts has had its response loaded already, so release 1.7
+cannot refuse it, and the write is lost as in release 1.5. The first write
+should set up at edge 2 or later, and from edge 3 on it takes no wait state.
 
 Where requests meet
 -------------------
