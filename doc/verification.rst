@@ -47,7 +47,7 @@ Checks in every run
 - From the first ``clk`` edge of ``rst_n`` all bin stream outputs are low, and
   from the first ``pclk`` edge of ``presetn`` PREADY is 1, PSLVERR 0 and
   PRDATA 0. The bench never writes or waits on a memory command while
-  ``presetn`` is low, so the cases that release 1.6 refuses with PSLVERR in
+  ``presetn`` is low, so the cases that the RTL refuses with PSLVERR in
   that time (interface note, Resets) do not meet this check; the refused-write
   test covers them.
 - The transit checker compares ``txp_out_valid`` with ``txp_in_valid`` of two
@@ -466,7 +466,7 @@ clear and its reset.
 
 Not covered by this test: a clear lost to ``presetn`` before its copy, a
 write in the first ``pclk`` cycle after ``presetn`` (interface note, Resets;
-release 1.6's refused-write test covers it), formats 1 and 2, and an order of ``BUSY`` and ``OCC_DONE`` reversed for one
+the refused-write test covers it), formats 1 and 2, and an order of ``BUSY`` and ``OCC_DONE`` reversed for one
 ``pclk`` cycle only, because the bench's reads are at least 20 ns apart.
 The clear's latency is measured through ``STROBE_IGN`` and its set-wins rule,
 so only a difference between bits 0 and 3 is seen there.
@@ -717,29 +717,40 @@ about 25 lines of 4,617, which is therefore held by the five faults above.
      - 19 of 20 (19)
      - 27, 31, 93
 
-Refused-write test (ECO 2)
---------------------------
+Refused-write test
+------------------
 
-ECO 2 (release 1.6) is a patch on a copy of the RTL, so its test,
-``reset_write_tb``, comes with the patch as ``tb/reset_write_tb.sv`` in the
-copy. It is an extra bench of the ECO's configuration
-``signoff/prach_fde_eco2.toml``, and ``make eco-test ECO=eco2`` runs it in the
-team's simulator with the runs that the configuration lists. ``make
-eco-test-bad ECO=eco2`` runs it on the frozen RTL, where every run must fail.
-Both are part of ``make test``.
+The refusal of writes set up while the APB reset holds (interface note,
+Resets) is part of the RTL, and its test, ``reset_write_tb``
+(``tb/reset_write_tb.sv``), is another bench of the same top that drives the
+block through its ports alone. Release 1.6 brought it with ECO 2 as a patch on
+a copy of the RTL. It is now an extra bench of the base configuration
+``signoff/prach_fde.toml``, so the sign-off's coverage and mutant checks count
+it, though not at ``--release``. ``make reset-write-test`` runs it in the
+team's simulator with the runs that the configuration lists, at the ``clk``
+period given by ``PERIOD_NS`` (1 ns if unset). ``make reset-write-test-bad``
+runs it on two copies of ``rtl/``, one with release 1.6's combinational
+refusal and one with release 1.5's ``apb_regs`` (commit 4805ed4), and passes
+only if a bench check fails in both. Neither target is part of ``make test``.
 
 Each run is one reset kind at one ``pclk`` phase against ``clk``, and holds
-17 trials. A trial is one reset pulse, released at a different point of the
-``pclk`` cycle, followed by one access timed to end at the first, second,
-third or fourth edge after the release. The targets are ``CTRL``, an
+20 trials. A trial is one reset pulse, released at a different point of the
+``pclk`` cycle, followed by one access whose setup phase is sampled at edge
+0, 1, 2 or 3 of the interface note's numbering. The targets are ``CTRL``, an
 ``NCO_FREQ`` word, an ``EVENTS`` clear, a ``MEM_CMD`` write to a bank and a
 ``MEM_CMD`` read, a write to ``ID`` and a read of ``ID``. Every trial checks
-PSLVERR, the edge at which the access ends and PRDATA of the read, then
-reads back every writable register and checks the effect in the core:
-``FILT_RUN`` and whether the next strobe is taken or ignored for ``CTRL``,
-the mixed history words of the next occasion for the NCO word (the next
-stream stays unmixed as the control), ``STROBE_IGN`` after one and two copies
-for the clear, and the bank word or ``MEM_DATA`` for a command.
+PSLVERR, the exact edge at which the access ends (and so the wait state) and
+PRDATA of the read, then reads back every writable register and checks the
+effect in the core: ``FILT_RUN`` and whether the next strobe is taken or
+ignored for ``CTRL``, the mixed history words of the next occasion for the
+NCO word (the next stream stays unmixed as the control), ``STROBE_IGN`` after
+one and two copies for the clear, and the bank word or ``MEM_DATA`` for a
+command. A command that runs must end after the edge that follows its setup,
+once the core has answered.
+
+Through every run after power up, two monitors watch the response pins.
+PREADY and PSLVERR may change only at a rising ``pclk`` edge, and PSLVERR
+must be low at every falling edge at which PREADY is low.
 
 .. list-table::
    :header-rows: 1
@@ -747,60 +758,85 @@ for the clear, and the bank word or ``MEM_DATA`` for a command.
    * - Runs
      - Cases
    * - ``+test=presetn`` at ``pclk`` phases 0.9, 3.25, 5.6 and 8.35 ns
-     - ``presetn`` alone: every target ending at each edge, the refused ones
-       with PSLVERR and no effect, the later ones with OKAY and their effect;
-       a command abandoned while it waits
+     - ``presetn`` alone: register writes set up at each of the four edges,
+       those at edges 0 and 1 refused with PSLVERR after a wait state and no
+       effect, the one at edge 2 landing after a wait state and the one at
+       edge 3 with none; a command abandoned while it waits (edges 0 and 1)
+       and one that runs (edge 2); ``ID`` written and read at edges 1 and 2
    * - ``+test=both`` at the same phases
-     - both resets together; a command one edge later is still refused,
-       because the core's reset, synchronized into ``pclk``, releases at the
-       same edge (interface note, Memory access), and one ending at the
-       fourth edge lands
+     - both resets together; a command set up at edge 2 or earlier is refused
+       at setup with no wait state, because the core's reset, synchronized
+       into ``pclk``, releases at the same edge (interface note, Memory
+       access), and one set up at edge 3 lands
 
-The eight runs take about 2.5 s in the team's simulator. The phases put the
-``pclk`` edges 0.4, 0.75, 0.1 and 0.85 ns after a ``clk`` edge. The locked
-bench's six runs and the occasion-done test's six runs pass on the patched
-copy in the sign-off's ``bench`` check.
+The eight runs take about 2.6 s in the team's simulator. The phases put the
+``pclk`` edges 0.4, 0.75, 0.1 and 0.85 ns after a ``clk`` edge.
 
-Seven faults of the change are planted in the patched copy by
-``eco/eco2_fault.py`` as ``[[fault]]`` entries of the configuration. The
-test must fail on each:
+Eight faults are planted in ``rtl/`` of a copy of the project by
+``tests/cases/reset_write_faults.py``, as ``[[fault]]`` entries of the base
+configuration, and the sign-off's ``faults`` check needs ``RESET WRITE TEST
+FAIL`` from ``tools/sim/reset_write_test.sh`` on each. The first seven follow
+the seven faults of ECO 2 on the registered logic.
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
      - What it plants
-   * - ``no_fix``
-     - both lines of the change left out
+     - Runs that fail
+   * - ``no_refusal``
+     - no wait state and no refusal, as in release 1.5
+     - all eight
    * - ``read_refused``
-     - PSLVERR on any access while ``prst`` holds, reads included
+     - reads set up while ``prst`` holds wait and are refused as writes are
+     - all eight
    * - ``late_refused``
-     - a write set up while ``prst`` holds is refused, so one ending at the
-       third edge is refused too
+     - a held write is refused even when ``prst`` has gone at the end of its
+       wait state, so one set up at edge 2 is refused too
+     - all eight
    * - ``refused_lands``
-     - the ``EVENTS`` clear request loses its ``prst`` reset, so a refused
-       clear still reaches the core
+     - the ``EVENTS`` clear request loads at the end of any access, refused or
+       not, so a clear refused at edge 3 still reaches the core
+     - all eight
    * - ``ctrl_ahead``
      - ``CTRL`` loads at the end of any legal access phase, ahead of ``prst``
+     - all eight
    * - ``core_reset_term``
-     - the core reset in place of ``prst`` in the refusal
+     - the core reset in place of ``prst`` decides the wait state
+     - the four ``presetn`` runs
    * - ``abandon_okay``
-     - an abandoned command ends with OKAY
+     - only a held write is refused, and a command abandoned while it waits
+       ends with OKAY
+     - the four ``presetn`` runs
+   * - ``unregistered``
+     - release 1.6's combinational refusal and no wait state
+     - all eight, with PSLVERR changing between ``pclk`` edges
 
-The release draw of the mutant check on the patched copy (sign-off
+In the sign-off's coverage check (``--only coverage``) all runs of the three
+benches reach 100% of lines (1,213 of 1,213) and of branches (613 of 613),
+with the two exclusions above. The locked bench alone reaches 99.8% of each,
+which is what binds at ``--release``. None of its writes waits at the APB
+reset, so only this test reaches the end of the wait state (``write_held`` in
+the response of ``apb_regs``).
+
+The release draw of the mutant check on release 1.6's patched copy (sign-off
 ``--only mutants`` on the development build of release 1.6) caught 30 of 30
 overall and 17 of 20 in control logic, the locked bench alone counting. No
-drawn mutant lies in the two changed lines, which the faults above cover.
-Mutant 104 was proved equivalent in this run. The survivors are 93 and 109,
+drawn mutant lay in the two lines of ECO 2, which the faults covered.
+Mutant 104 was proved equivalent in this run. The survivors were 93 and 109,
 which are the capture conflict and the lost ``bank_ce`` reset explained
 above, and 111, the class test of one lane stuck at 0 in the block floating
 point, which like seed 5's mutant 31 changes a bin only for a crafted tone
-whose large values fall in that lane alone. No test was added for it.
+whose large values fall in that lane alone. No test was added for it. The
+mutant check has not been run on the registered refusal.
 
-The four-state check runs on the patched RTL and its netlist (``make
-eco-own-checks ECO=eco2``). Its first version of the abandon term,
-``slverr_reg <= !ready_reg``, left PSLVERR unknown for one cycle of the
-power-up reset and failed it; the term now also needs PENABLE.
+The four-state check (``make xcheck``) passes on the RTL and on its
+synthesized netlist with both seeds. On release 1.6's patched RTL it had
+failed a first version of the abandon term, ``slverr_reg <= !ready_reg``,
+which left PSLVERR unknown for one cycle of the power-up reset, so the term
+also needs PENABLE. The locked bench's six runs pass on the RTL in the
+sign-off's ``bench`` check, and the occasion-done test's six runs in ``make
+occ-done-test``.
 
 Open failures
 -------------
