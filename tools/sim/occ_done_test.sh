@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 # The occasion-done test on the RTL, one run for each plusargs entry of the
 # occ_done_tb extra bench in the sign-off configuration
 build=build/verif2/occ_done_test
-config=signoff/prach_fde.toml
+config=signoff/implementation.toml
 mkdir -p "$build"
 
 {

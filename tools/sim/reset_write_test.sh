@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 
-config=signoff/prach_fde.toml
+config=signoff/implementation.toml
 build=build/verif2/reset_write_test
 [ "$source_dir" = rtl ] || build="$build/$(echo "$source_dir" | tr -c 'A-Za-z0-9.\n-' '_')"
 mkdir -p "$build"
