@@ -8,7 +8,11 @@ the registers that it changes are copied into the database. Every other cell
 stays where it is and every other wire stays as routed. ECO 1 (release 1.4)
 was made this way on release 1.3's database. Its patch was taken into
 ``rtl/`` and ``tb/`` after release 1.4, so the base layout of release 1.5 is
-built with ``OCC_DONE`` and this folder no longer holds it.
+built with ``OCC_DONE`` and this folder no longer holds it. ECO 2 (release
+1.6, metal only) went the same way after release 1.6: release 1.7's base
+carries it in ``rtl/``, with PSLVERR from a register (interface note,
+Resets), and its patch, connection list, fault script and configuration
+remain at commit ``2866c80``.
 
 The stage places new cells, so it does not serve a metal-only ECO on spare
 cells. That kind has a stage of its own (Metal-only ECO stage, below).
@@ -128,14 +132,16 @@ own and hand-off checks passed but the unit map, which fails as it does on
 release 1.4. ``eco-synth`` was not run, because no patch exists now, and
 ``eco-src`` only on a one-line test patch.
 
-Rebuilding releases 1.3 and 1.4
--------------------------------
+Rebuilding earlier releases
+---------------------------
 
 ``make signoff`` at the current commit builds the base from ``rtl/`` only.
-Release 1.3 or 1.4 is rebuilt from its own commit: we check out ``b4f9133``
-(release 1.3) or ``cd2cd17`` (release 1.4) in a clean clone with an empty
-build folder and run ``make signoff THREADS=8`` there. At ``cd2cd17`` it
-builds release 1.3, applies ECO 1 to its final database and signs off both
+An earlier release is rebuilt from its own commit: we check out ``b4f9133``
+(release 1.3), ``cd2cd17`` (release 1.4), ``4805ed4`` (release 1.5) or
+``2866c80`` (release 1.6) in a clean clone with an empty build folder and
+run ``make signoff THREADS=8`` there. At ``cd2cd17`` it builds release 1.3,
+applies ECO 1 to its final database and signs off both configurations. At
+``2866c80`` it builds release 1.5, applies ECO 2 in metal and signs off both
 configurations.
 
 ECO 1
@@ -243,10 +249,13 @@ ECO 2
 -----
 
 ECO 2 (release 1.6) refuses with PSLVERR a write that ends in the last cycle
-of the APB reset, made in metal only on release 1.5's spare cells. The
-interface note, section Resets, gives the rule. The patch ``eco/eco2.patch``
-changes ``apb_regs`` only and adds the refused-write test
-(``tb/reset_write_tb.sv`` in the patched copy).
+of the APB reset, made in metal only on release 1.5's spare cells. It stays
+here as the worked example of the metal-only stage. Its files (the patch
+``eco/eco2.patch``, which changed ``apb_regs`` only and added the
+refused-write test, ``eco/eco2_spares.txt``, ``eco/eco2_fault.py`` and
+``signoff/prach_fde_eco2.toml``) are those of commit ``2866c80``. Release
+1.7 registers the refusal with a wait state instead of the combinational
+term below.
 
 Logic
 ~~~~~
@@ -341,7 +350,7 @@ all run on M5 and above.
 Frozen table
 ~~~~~~~~~~~~
 
-``signoff/prach_fde_eco2.toml`` compares the ECO's DEF with release 1.5's:
+``signoff/prach_fde_eco2.toml`` compared the ECO's DEF with release 1.5's:
 
 .. list-table::
    :header-rows: 1

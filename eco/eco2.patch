@@ -1,672 +1,0 @@
-ECO 2: a write that ends in the APB reset's last cycle is refused with PSLVERR.
-
-diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
---- a/rtl/apb_regs.sv	2026-12-26 13:39:47.574815429 +0000
-+++ b/rtl/apb_regs.sv	2026-12-26 14:04:34.677950956 +0000
-@@ -183,7 +183,7 @@
-       rdata_reg <= apb_write ? 32'd0 : read_value;
-     end else if (prst) begin
-       ready_reg <= 1'b1;
--      slverr_reg <= 1'b0;
-+      slverr_reg <= apb_enable && !ready_reg;
-       rdata_reg <= '0;
-     end else if (mem_state == MEM_WAIT && core_rst) begin
-       ready_reg <= 1'b1;
-@@ -194,8 +194,11 @@
-     end
-   end
- 
-+  // ECO 2: a write that completes while prst holds, and a command that prst
-+  // abandons while it waits, end with PSLVERR, since nothing behind them is
-+  // written.
-   assign apb_ready = ready_reg;
--  assign apb_slverr = slverr_reg;
-+  assign apb_slverr = slverr_reg || (prst && write_done);
-   assign apb_rdata = rdata_reg;
- 
-   // REGISTER WRITES
-diff -ruN a/tb/reset_write_tb.sv b/tb/reset_write_tb.sv
---- a/tb/reset_write_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/reset_write_tb.sv	2026-12-26 14:16:17.050539831 +0000
-@@ -0,0 +1,641 @@
-+`timescale 1ns/1ps
-+
-+module reset_write_tb;
-+
-+  // REGISTER MAP
-+  localparam logic [11:0] REG_ID         = 12'h000;
-+  localparam logic [11:0] REG_CTRL       = 12'h004;
-+  localparam logic [11:0] REG_CAP_OFFSET = 12'h008;
-+  localparam logic [11:0] REG_START_BIN  = 12'h00C;
-+  localparam logic [11:0] REG_STATUS     = 12'h010;
-+  localparam logic [11:0] REG_EVENTS     = 12'h014;
-+  localparam logic [11:0] REG_NCO_FREQ   = 12'h020;
-+  localparam logic [11:0] REG_MEM_ADDR   = 12'h040;
-+  localparam logic [11:0] REG_MEM_CMD    = 12'h044;
-+  localparam logic [11:0] REG_MEM_DATA   = 12'h050;
-+
-+  localparam logic [31:0] ID_VALUE = 32'h5052_4631;
-+
-+  localparam int STATUS_BUSY        = 0;
-+  localparam int STATUS_CORE_RST    = 1;
-+  localparam int STATUS_CFG_PENDING = 2;
-+  localparam int STATUS_FILT_RUN    = 3;
-+  localparam int STATUS_CFG_VALID   = 4;
-+
-+  localparam int EVENT_STROBE_IGN = 0;
-+
-+  localparam int MACRO_HIST0 = 12;
-+
-+  localparam int    APB_WAIT_LIMIT    = 3000;
-+  localparam int    STATUS_POLL_LIMIT = 2000;
-+  localparam int    PACE_HUNDREDTHS   = 407;
-+  localparam int    PRINT_LIMIT       = 60;
-+  localparam real   PCLK_NS           = 10.0;
-+  localparam real   RESET_NS          = 47.3;
-+  localparam int    CLEAR_CYCLES      = 400;     // history clear after FILT_EN, with margin
-+  localparam int    MIX_CYCLES        = 1500;    // well over four pairs of every stream
-+  localparam logic [15:0] SAMPLE_I    = 16'sd6000;
-+  localparam logic [15:0] SAMPLE_Q    = 16'sd2000;
-+
-+  // Values written in the trials, none of them a reset value
-+  localparam logic [31:0] CTRL_VALUE = 32'h9;              // FILT_EN, rate mode 0, format 2
-+  localparam logic [31:0] NCO_VALUE  = 32'h2345_6789;
-+  localparam logic [127:0] BANK_WORD = 128'h0F1E_2D3C_4B5A_6978_8796_A5B4_C3D2_E1F0;
-+
-+  // CLOCKS, RESETS AND PINS
-+  real          period_ns = 1.0;
-+  real          pclk_phase_ns = 3.25;
-+  logic         clk = 1'b0;
-+  logic         pclk = 1'b0;
-+  logic         rst_n = 1'b1;
-+  logic         presetn = 1'b1;
-+
-+  logic [31:0]  s_axis_smp_tdata = '0;
-+  logic         s_axis_smp_tvalid = 1'b0;
-+  logic [2:0]   s_axis_smp_tuser = '0;
-+  logic         occ_strobe = 1'b0;
-+  logic [63:0]  m_axis_bin_tdata;
-+  logic [7:0]   m_axis_bin_tkeep;
-+  logic [7:0]   m_axis_bin_tuser;
-+  logic         m_axis_bin_tlast;
-+  logic         m_axis_bin_tvalid;
-+  logic         m_axis_bin_tready = 1'b1;
-+  logic [255:0] txp_in_data = '0;
-+  logic         txp_in_valid = 1'b0;
-+  logic [255:0] txp_out_data;
-+  logic         txp_out_valid;
-+  logic [11:0]  apb_addr = '0;
-+  logic         apb_sel = 1'b0;
-+  logic         apb_enable = 1'b0;
-+  logic         apb_write = 1'b0;
-+  logic [31:0]  apb_wdata = '0;
-+  logic [31:0]  apb_rdata;
-+  logic         apb_ready;
-+  logic         apb_slverr;
-+  logic         scan_en = 1'b0;
-+  logic         scan_mode = 1'b0;
-+  logic [15:0]  scan_in = '0;
-+  logic [15:0]  scan_out;
-+
-+  prach_fde dut (
-+    .clk               (clk),
-+    .rst_n             (rst_n),
-+    .s_axis_smp_tdata  (s_axis_smp_tdata),
-+    .s_axis_smp_tvalid (s_axis_smp_tvalid),
-+    .s_axis_smp_tuser  (s_axis_smp_tuser),
-+    .occ_strobe        (occ_strobe),
-+    .m_axis_bin_tdata  (m_axis_bin_tdata),
-+    .m_axis_bin_tkeep  (m_axis_bin_tkeep),
-+    .m_axis_bin_tuser  (m_axis_bin_tuser),
-+    .m_axis_bin_tlast  (m_axis_bin_tlast),
-+    .m_axis_bin_tvalid (m_axis_bin_tvalid),
-+    .m_axis_bin_tready (m_axis_bin_tready),
-+    .txp_in_data       (txp_in_data),
-+    .txp_in_valid      (txp_in_valid),
-+    .txp_out_data      (txp_out_data),
-+    .txp_out_valid     (txp_out_valid),
-+    .pclk              (pclk),
-+    .presetn           (presetn),
-+    .apb_addr          (apb_addr),
-+    .apb_sel           (apb_sel),
-+    .apb_enable        (apb_enable),
-+    .apb_write         (apb_write),
-+    .apb_wdata         (apb_wdata),
-+    .apb_rdata         (apb_rdata),
-+    .apb_ready         (apb_ready),
-+    .apb_slverr        (apb_slverr),
-+    .scan_en           (scan_en),
-+    .scan_mode         (scan_mode),
-+    .scan_in           (scan_in),
-+    .scan_out          (scan_out)
-+  );
-+
-+  // RUN STATE
-+  string  test_name = "";
-+  int     errors = 0;
-+  int     trials = 0;
-+  longint cycle = 0;
-+  longint pclk_edge = 0;
-+  longint watchdog_cycles = 200000;
-+  bit     finished = 1'b0;
-+
-+  function automatic void fail(input string message);
-+    errors++;
-+    if (errors <= PRINT_LIMIT)
-+      $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
-+  endfunction
-+
-+  function automatic void finish_run();
-+    if (finished)
-+      return;
-+    finished = 1'b1;
-+    $display("%s: %0d trials, %0d clk cycles", test_name, trials, cycle);
-+    if (errors == 0) begin
-+      $display("BENCH PASS");
-+    end else begin
-+      $display("BENCH FAIL %0d errors", errors);
-+      $error("%0d bench errors", errors);
-+    end
-+    $finish;
-+  endfunction
-+
-+  // PLUSARGS AND CLOCKS
-+  initial begin
-+    string text;
-+    if ($value$plusargs("period_ns=%s", text))
-+      period_ns = text.atoreal();
-+    if ($value$plusargs("test=%s", text))
-+      test_name = text;
-+    if ($value$plusargs("pclk_phase_ns=%s", text))
-+      pclk_phase_ns = text.atoreal();
-+    $display("test %s, clk period %0.3f ns, pclk phase %0.2f ns", test_name, period_ns,
-+             pclk_phase_ns);
-+    fork
-+      forever #(period_ns / 2.0) clk = ~clk;
-+      begin
-+        #(pclk_phase_ns);
-+        forever begin
-+          pclk = 1'b1;
-+          #(PCLK_NS / 2.0);
-+          pclk = 1'b0;
-+          #(PCLK_NS / 2.0);
-+        end
-+      end
-+    join_none
-+  end
-+
-+  // Each posedge block reads cycle and pclk_edge as the index of its own edge.
-+  always @(posedge clk) begin
-+    cycle <= cycle + 1;
-+    if (cycle >= watchdog_cycles) begin
-+      fail($sformatf("watchdog: run still going after %0d cycles", cycle));
-+      finish_run();
-+    end
-+  end
-+
-+  always @(posedge pclk)
-+    pclk_edge <= pclk_edge + 1;
-+
-+  // SAMPLE SOURCE
-+  // Every stream carries one constant sample, so the mixer output of a stream
-+  // whose NCO word is 0 is the same at every sample instant.
-+  longint source_due = 0;
-+  int     source_stream = 0;
-+  longint strobe_edge = -1;
-+
-+  always @(negedge clk) begin
-+    bit valid;
-+    valid = 1'b0;
-+    if (cycle * 100 >= source_due) begin
-+      valid = 1'b1;
-+      s_axis_smp_tuser <= 3'(source_stream);
-+      s_axis_smp_tdata <= {SAMPLE_Q, SAMPLE_I};
-+      source_stream = (source_stream + 1) % 8;
-+      source_due = source_due + PACE_HUNDREDTHS;
-+    end
-+    s_axis_smp_tvalid <= valid;
-+    occ_strobe <= cycle == strobe_edge;
-+  end
-+
-+  // APB MASTER
-+  // One process drives the bus, and every access is handed to it, so that
-+  // the bus cycles exist once however many places ask for an access.
-+  bit          request_pending = 1'b0;
-+  bit          request_write;
-+  bit          request_at_once;
-+  logic [11:0] request_address;
-+  logic [31:0] request_data;
-+  logic [31:0] response_data;
-+  logic        response_error;
-+  longint      access_end_edge = 0;
-+
-+  initial begin : apb_master
-+    int waits;
-+    forever begin
-+      wait (request_pending);
-+      if (!request_at_once)
-+        @(negedge pclk);
-+      apb_sel = 1'b1;
-+      apb_enable = 1'b0;
-+      apb_write = request_write;
-+      apb_addr = request_address;
-+      apb_wdata = request_write ? request_data : 32'd0;
-+      @(posedge pclk);
-+      @(negedge pclk);
-+      apb_enable = 1'b1;
-+      @(posedge pclk);
-+      waits = 0;
-+      while (apb_ready !== 1'b1) begin
-+        waits++;
-+        if (waits > APB_WAIT_LIMIT) begin
-+          fail($sformatf("PREADY stuck low on access to %03h", request_address));
-+          finish_run();
-+        end
-+        @(posedge pclk);
-+      end
-+      response_data = apb_rdata;
-+      response_error = apb_slverr;
-+      access_end_edge = pclk_edge;
-+      if ($isunknown({response_error, response_data}))
-+        fail($sformatf("unknown APB response from %03h", request_address));
-+      @(negedge pclk);
-+      apb_sel = 1'b0;
-+      apb_enable = 1'b0;
-+      apb_write = 1'b0;
-+      request_pending = 1'b0;
-+    end
-+  end
-+
-+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-+                            output logic [31:0] read_data, output logic error,
-+                            input bit at_once = 1'b0);
-+    request_write = write;
-+    request_address = address;
-+    request_data = data;
-+    request_at_once = at_once;
-+    request_pending = 1'b1;
-+    wait (!request_pending);
-+    read_data = response_data;
-+    error = response_error;
-+  endtask
-+
-+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
-+    logic [31:0] unused;
-+    logic        error;
-+    apb_access(1'b1, address, data, unused, error);
-+    if (error !== 1'b0)
-+      fail($sformatf("write %08h to %03h ended with PSLVERR", data, address));
-+  endtask
-+
-+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-+    logic error;
-+    apb_access(1'b0, address, '0, data, error);
-+    if (error !== 1'b0)
-+      fail($sformatf("read of %03h ended with PSLVERR", address));
-+  endtask
-+
-+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value,
-+                                 input string what);
-+    logic [31:0] data;
-+    read_register(address, data);
-+    if (data !== value)
-+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, value));
-+  endtask
-+
-+  task automatic expect_status_bit(input int bit_index, input logic value, input string what);
-+    logic [31:0] data;
-+    read_register(REG_STATUS, data);
-+    if (data[bit_index] !== value)
-+      fail($sformatf("%s: STATUS reads %05b, bit %0d expected %b", what, data[4:0], bit_index,
-+                     value));
-+  endtask
-+
-+  task automatic expect_strobe_ign(input logic value, input string what);
-+    logic [31:0] data;
-+    read_register(REG_EVENTS, data);
-+    if (data[EVENT_STROBE_IGN] !== value)
-+      fail($sformatf("%s: EVENTS reads %04b, STROBE_IGN expected %b", what, data[3:0], value));
-+  endtask
-+
-+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
-+    logic [31:0] data;
-+    for (int poll = 0; poll < STATUS_POLL_LIMIT; poll++) begin
-+      read_register(REG_STATUS, data);
-+      if ((data & mask) == (value & mask))
-+        return;
-+    end
-+    fail({"STATUS never showed ", what});
-+    finish_run();
-+  endtask
-+
-+  task automatic wait_copied();
-+    wait_status(32'h1 << STATUS_CFG_PENDING, 32'h0, "the copy done");
-+  endtask
-+
-+  task automatic wait_valid_copy();
-+    wait_status((32'h1 << STATUS_CORE_RST) | (32'h1 << STATUS_CFG_PENDING)
-+                | (32'h1 << STATUS_CFG_VALID), 32'h1 << STATUS_CFG_VALID,
-+                "the copy after the reset");
-+  endtask
-+
-+  task automatic wait_idle();
-+    wait_status((32'h1 << STATUS_CFG_PENDING) | (32'h1 << STATUS_BUSY), 32'h0, "the core idle");
-+  endtask
-+
-+  task automatic wait_cycles(input longint count);
-+    longint end_cycle;
-+    end_cycle = cycle + count;
-+    while (cycle < end_cycle)
-+      @(negedge clk);
-+  endtask
-+
-+  task automatic give_strobe();
-+    strobe_edge = cycle + 3;
-+    wait_cycles(100);
-+  endtask
-+
-+  // MEMORY ACCESS
-+  task automatic memory_write(input int macro, input int row, input logic [127:0] word);
-+    write_register(REG_MEM_ADDR, {20'd0, 4'(macro), 8'(row)});
-+    for (int lane = 0; lane < 4; lane++)
-+      write_register(REG_MEM_DATA + 12'(4 * lane), word[32 * lane +: 32]);
-+    write_register(REG_MEM_CMD, 32'd2);
-+  endtask
-+
-+  task automatic read_data_registers(output logic [127:0] word);
-+    logic [31:0] data;
-+    for (int lane = 0; lane < 4; lane++) begin
-+      read_register(REG_MEM_DATA + 12'(4 * lane), data);
-+      word[32 * lane +: 32] = data;
-+    end
-+  endtask
-+
-+  task automatic memory_read(input int macro, input int row, output logic [127:0] word);
-+    write_register(REG_MEM_ADDR, {20'd0, 4'(macro), 8'(row)});
-+    write_register(REG_MEM_CMD, 32'd1);
-+    read_data_registers(word);
-+  endtask
-+
-+  // RESET VALUES
-+  // Every writable register but the trial's own must hold its reset value
-+  // after the trial.
-+  task automatic expect_reset_values(input logic [11:0] except, input string what);
-+    if (except != REG_CTRL)
-+      expect_register(REG_CTRL, 32'd0, what);
-+    expect_register(REG_CAP_OFFSET, 32'd0, what);
-+    expect_register(REG_START_BIN, 32'd0, what);
-+    for (int s = 0; s < 8; s++)
-+      if (except != REG_NCO_FREQ + 12'(4 * s))
-+        expect_register(REG_NCO_FREQ + 12'(4 * s), 32'd0, what);
-+    expect_register(REG_MEM_ADDR, 32'd0, what);
-+    if (except != REG_MEM_DATA)
-+      for (int lane = 0; lane < 4; lane++)
-+        expect_register(REG_MEM_DATA + 12'(4 * lane), 32'd0, what);
-+    expect_register(REG_ID, ID_VALUE, what);
-+  endtask
-+
-+  // FILTERS AND THE NCO
-+  task automatic filters_on();
-+    write_register(REG_CTRL, 32'h1);
-+    wait_status((32'h1 << STATUS_CFG_PENDING) | (32'h1 << STATUS_FILT_RUN),
-+                32'h1 << STATUS_FILT_RUN, "the filters running");
-+  endtask
-+
-+  task automatic filters_off_idle();
-+    write_register(REG_CTRL, 32'h0);
-+    wait_idle();
-+    expect_status_bit(STATUS_FILT_RUN, 1'b0, "filters stopped");
-+  endtask
-+
-+  // Stage 0 of a stream keeps its last four input pairs in hist0 rows 32 s
-+  // to 32 s + 3, one pair a word. With a constant sample the two mixer
-+  // outputs of a pair are equal exactly when the stream's NCO word is 0.
-+  task automatic expect_rotation(input int stream, input bit rotating, input string what);
-+    logic [127:0] word;
-+    for (int row = 0; row < 4; row++) begin
-+      memory_read(MACRO_HIST0, 32 * stream + row, word);
-+      if ($isunknown(word[63:0]) || word[63:0] == 64'd0)
-+        fail($sformatf("%s: hist0 row %0d holds %016h", what, 32 * stream + row, word[63:0]));
-+      else if ((word[31:0] != word[63:32]) != rotating)
-+        fail($sformatf("%s: hist0 row %0d holds %08h and %08h, stream %0d %s", what,
-+                       32 * stream + row, word[31:0], word[63:32], stream,
-+                       rotating ? "not mixed" : "mixed with a nonzero NCO word"));
-+    end
-+  endtask
-+
-+  // One occasion is started and abandoned, so the strobe's snapshot of the
-+  // NCO words acts on the histories.
-+  task automatic run_occasion(input string what);
-+    filters_on();
-+    give_strobe();
-+    expect_status_bit(STATUS_BUSY, 1'b1, {what, ", strobe"});
-+    wait_cycles(MIX_CYCLES);
-+    filters_off_idle();
-+  endtask
-+
-+  // TRIALS
-+  typedef enum int {
-+    TARGET_CTRL,
-+    TARGET_NCO,
-+    TARGET_EVENTS,
-+    TARGET_MEM_WRITE,
-+    TARGET_MEM_READ,
-+    TARGET_ID_WRITE,
-+    TARGET_ID_READ
-+  } target_t;
-+
-+  int nco_stream = 2;
-+  int release_step = 0;
-+
-+  function automatic string target_name(input target_t target);
-+    case (target)
-+      TARGET_CTRL:      return "CTRL write";
-+      TARGET_NCO:       return $sformatf("NCO_FREQ%0d write", nco_stream);
-+      TARGET_EVENTS:    return "EVENTS clear";
-+      TARGET_MEM_WRITE: return "MEM_CMD write command";
-+      TARGET_MEM_READ:  return "MEM_CMD read command";
-+      TARGET_ID_WRITE:  return "ID write";
-+      default:          return "ID read";
-+    endcase
-+  endfunction
-+
-+  // The resets fall, and rise together a varying time after a pclk edge P, so
-+  // that edge 1 is P + 20 ns. The access starts 4 ns before the edge that
-+  // samples its setup phase, which is edge 0 for an access ending at edge 1.
-+  task automatic reset_access(input bit core, input bit strobe, input int end_number,
-+                              input bit write,
-+                              input logic [11:0] address, input logic [31:0] data,
-+                              output logic [31:0] read_data, output logic error,
-+                              output int ended_at);
-+    real    release_ns;
-+    real    clear_of_edges;
-+    longint edge_one;
-+    release_ns = 0.7 + 0.9 * real'(release_step % 10) + 0.013 * real'(release_step % 7);
-+    release_step++;
-+
-+    // Kept clear of clk edges, where the order of the release and the edge
-+    // would rest on the simulator
-+    clear_of_edges = pclk_phase_ns + release_ns;
-+    clear_of_edges -= 0.5 * period_ns * $floor(clear_of_edges / (0.5 * period_ns));
-+    if (clear_of_edges < 0.05 || clear_of_edges > 0.5 * period_ns - 0.05)
-+      release_ns += 0.11;
-+    presetn = 1'b0;
-+    if (core)
-+      rst_n = 1'b0;
-+    #(RESET_NS);
-+    @(posedge pclk);
-+    edge_one = pclk_edge + 2;
-+    fork
-+      begin
-+        #(PCLK_NS + release_ns);
-+        presetn = 1'b1;
-+        rst_n = 1'b1;
-+        if (strobe)
-+          strobe_edge = cycle + 5;
-+      end
-+    join_none
-+    #(PCLK_NS * end_number - 4.0);
-+    apb_access(write, address, data, read_data, error, 1'b1);
-+    ended_at = int'(access_end_edge - edge_one) + 1;
-+  endtask
-+
-+  task automatic trial(input bit core, input int end_number, input target_t target);
-+    logic [31:0]  read_data;
-+    logic         error;
-+    int           ended_at;
-+    bit           refusal;
-+    bit           expect_error;
-+    bit           landed;
-+    bit           memory;
-+    logic [11:0]  address;
-+    logic [31:0]  data;
-+    logic [127:0] word;
-+    string        what;
-+
-+    trials++;
-+    what = $sformatf("%s ending at edge %0d after %s", target_name(target), end_number,
-+                     core ? "both resets" : "presetn");
-+
-+    // Set-up before the reset
-+    wait_idle();
-+    case (target)
-+      TARGET_EVENTS: begin
-+        if (!core) begin
-+          give_strobe();
-+          expect_strobe_ign(1'b1, {what, ", set-up"});
-+        end
-+      end
-+      TARGET_MEM_WRITE, TARGET_MEM_READ: begin
-+        memory_write(0, 0, BANK_WORD);
-+      end
-+      default: ;
-+    endcase
-+
-+    // The access across the release
-+    address = REG_ID;
-+    data = 32'd0;
-+    case (target)
-+      TARGET_CTRL:      {address, data} = {REG_CTRL, CTRL_VALUE};
-+      TARGET_NCO:       {address, data} = {REG_NCO_FREQ + 12'(4 * nco_stream), NCO_VALUE};
-+      TARGET_EVENTS:    {address, data} = {REG_EVENTS, 32'h1};
-+      TARGET_MEM_WRITE: {address, data} = {REG_MEM_CMD, 32'd2};
-+      TARGET_MEM_READ:  {address, data} = {REG_MEM_CMD, 32'd1};
-+      TARGET_ID_WRITE:  {address, data} = {REG_ID, 32'hFFFF_FFFF};
-+      default: ;
-+    endcase
-+    reset_access(core, core && target == TARGET_EVENTS, end_number, target != TARGET_ID_READ,
-+                 address, data, read_data, error, ended_at);
-+
-+    // A memory command set up while the pclk side still sees the core reset
-+    // is refused on that count alone, at edge 2 as well as edge 3.
-+    refusal = end_number <= 2;
-+    case (target)
-+      TARGET_ID_READ:  expect_error = 1'b0;
-+      TARGET_ID_WRITE: expect_error = 1'b1;
-+      TARGET_MEM_WRITE, TARGET_MEM_READ: expect_error = refusal || (core && end_number == 3);
-+      default:         expect_error = refusal;
-+    endcase
-+    landed = !expect_error && target != TARGET_ID_READ;
-+
-+    if (error !== expect_error)
-+      fail($sformatf("%s: PSLVERR %b, expected %b", what, error, expect_error));
-+    if (target == TARGET_ID_READ && read_data !== ID_VALUE)
-+      fail($sformatf("%s: PRDATA %08h, expected %08h", what, read_data, ID_VALUE));
-+
-+    // A memory command that the reset abandons while it waits may end one
-+    // edge late, and one that runs ends when the core has answered.
-+    memory = target == TARGET_MEM_WRITE || target == TARGET_MEM_READ;
-+    if (ended_at < end_number || (ended_at > end_number && !memory)
-+        || (ended_at > end_number + 1 && memory && !landed))
-+      fail($sformatf("%s: ended at edge %0d", what, ended_at));
-+
-+    // The effect, first by read-back and then through the core
-+    wait_valid_copy();
-+    expect_reset_values(target == TARGET_MEM_READ && landed ? REG_MEM_DATA : address, what);
-+    case (target)
-+      TARGET_CTRL: begin
-+        expect_register(REG_CTRL, landed ? CTRL_VALUE : 32'd0, what);
-+        wait_cycles(CLEAR_CYCLES);
-+        expect_status_bit(STATUS_FILT_RUN, landed, what);
-+        give_strobe();
-+        expect_status_bit(STATUS_BUSY, landed, {what, ", strobe"});
-+        expect_strobe_ign(!landed, {what, ", strobe"});
-+        filters_off_idle();
-+        write_register(REG_EVENTS, 32'hF);
-+        wait_copied();
-+      end
-+      TARGET_NCO: begin
-+        expect_register(address, landed ? NCO_VALUE : 32'd0, what);
-+        run_occasion(what);
-+
-+        // The next stream keeps its NCO word of 0 in every case
-+        for (int offset = 0; offset < 2; offset++)
-+          expect_rotation((nco_stream + offset) % 8, landed && offset == 0,
-+                          $sformatf("%s, stream %0d", what, (nco_stream + offset) % 8));
-+      end
-+      TARGET_EVENTS: begin
-+        expect_strobe_ign(!landed, what);
-+        write_register(REG_CAP_OFFSET, 32'd0);
-+        wait_copied();
-+        expect_strobe_ign(!landed, {what, ", after a later copy"});
-+        write_register(REG_EVENTS, 32'hF);
-+        wait_copied();
-+      end
-+      TARGET_MEM_WRITE: begin
-+        memory_read(0, 0, word);
-+        if (word !== (landed ? 128'd0 : BANK_WORD))
-+          fail($sformatf("%s: bank 0 row 0 reads %032h", what, word));
-+      end
-+      TARGET_MEM_READ: begin
-+        read_data_registers(word);
-+        if (word !== (landed ? BANK_WORD : 128'd0))
-+          fail($sformatf("%s: MEM_DATA reads %032h", what, word));
-+      end
-+      default: ;
-+    endcase
-+    expect_strobe_ign(1'b0, {what, ", end of trial"});
-+  endtask
-+
-+  // One reset kind: writes set up before edge 2 are refused, and from edge 3
-+  // on they land.
-+  // After both resets a memory command lands one edge later than a register
-+  // write, so it is also tried at edge 4.
-+  function automatic bit planned(input bit core, input int end_number, input target_t target);
-+    case (target)
-+      TARGET_ID_WRITE, TARGET_ID_READ: return end_number == 2 || end_number == 3;
-+      TARGET_MEM_READ:  return !core && end_number == 2;
-+      TARGET_MEM_WRITE: return end_number <= 3 || core;
-+      default:          return end_number <= 3;
-+    endcase
-+  endfunction
-+
-+  task automatic test_release(input bit core);
-+    nco_stream = core ? 5 : 2;
-+    for (int end_number = 1; end_number <= 4; end_number++)
-+      for (int target = TARGET_CTRL; target <= TARGET_ID_READ; target++)
-+        if (planned(core, end_number, target_t'(target)))
-+          trial(core, end_number, target_t'(target));
-+  endtask
-+
-+  task automatic power_up();
-+    rst_n = 1'b0;
-+    presetn = 1'b0;
-+    #57.3;
-+    presetn = 1'b1;
-+    rst_n = 1'b1;
-+    wait_valid_copy();
-+    expect_register(REG_ID, ID_VALUE, "power up");
-+    expect_strobe_ign(1'b0, "power up");
-+  endtask
-+
-+  initial begin : main
-+    #0.01;
-+    power_up();
-+    if (test_name == "presetn" || test_name == "both")
-+      test_release(test_name == "both");
-+    else
-+      fail({"unknown test ", test_name});
-+    finish_run();
-+  end
-+
-+endmodule
