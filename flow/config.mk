@@ -56,8 +56,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 # Every logic cell and port within this Manhattan distance of a spare
-# cluster's site, which keeps the whole cluster within 30 um
-export SPARE_REACH ?= 24
+# cluster's site, which keeps the whole cluster within 30 um. At 24 um the
+# placement of the 1.1 GHz netlist took 92 clusters, 1.503% of the placed
+# cells, with its farthest cell 26.6 um from a cluster; 24.5 um takes 90.
+export SPARE_REACH ?= 24.5
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
