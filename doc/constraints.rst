@@ -1,8 +1,10 @@
 prach_fde timing constraints
 ============================
 
-``prach_fde`` has two clocks, ``clk`` at 1.0 GHz for the core and ``pclk`` at
-100 MHz for the APB registers. They come from unrelated sources, so every path
+``prach_fde`` has two clocks, ``clk`` for the core and ``pclk`` at 100 MHz for
+the APB registers. ``clk`` runs at 1.1 GHz (909 ps) in the faster speed grade
+and at 1.0 GHz in the other, and one layout, built to the faster grade, serves
+both. They come from unrelated sources, so every path
 between them is a crossing. The constraints are written in ps and fF, and they
 are read in two modes: functional mode for the design at speed, and shift mode
 for the scan chains.
@@ -15,14 +17,19 @@ for the scan chains.
    * - ``constraints/common.sdc``
      - Clocks, uncertainty, derates, port drive and load and crossings, for
        both modes
-   * - ``constraints/func.sdc``
-     - Functional mode: ``scan_en`` = 0, ``scan_mode`` = 0, the bounds on the
-       asynchronous resets and the port budgets
+   * - ``constraints/func_1100.sdc``, ``constraints/func.sdc``
+     - Functional mode at 1.1 GHz and at 1.0 GHz: the periods, then
+       ``common.sdc`` and ``func_interfaces.sdc``
+   * - ``constraints/func_interfaces.sdc``
+     - Functional mode for both grades: ``scan_en`` = 0, ``scan_mode`` = 0,
+       the bounds on the asynchronous resets and the port budgets
    * - ``constraints/shift.sdc``
      - Shift mode: ``scan_en`` = 1, ``scan_mode`` = 1, ``rst_n`` = 1,
        ``presetn`` = 1, both clocks at 10 ns and the tester's port budgets
 
-Each mode file sets the two periods and then reads ``common.sdc``. Port delays
+Each mode file sets the two periods and then reads ``common.sdc``. Synthesis
+and layout read ``func_1100.sdc``, and each grade's sign-off configuration
+names its own functional file. Port delays
 follow, because they count from the mean clock arrival at the registers, which
 is known only once clocks, case analysis and loads are in place.
 
@@ -38,7 +45,7 @@ Clocks, uncertainty and derates
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk``
-     - 1000 ps
+     - 909 ps (1.1 GHz grade), 1000 ps (1.0 GHz grade)
      - 10000 ps
      - 30 ps
      - 8 ps
@@ -154,7 +161,7 @@ chose this over timing them as tester inputs at the shift budget because:
 
 A reset between shifts belongs to capture, which no mode of these
 constraints covers. Functional mode keeps both resets free, with the
-1000 ps bound and the hold exception below.
+909 ps bound and the hold exception below.
 
 Bank read budget
 ----------------
@@ -169,7 +176,7 @@ requester at the end of that cycle.
 
    * - Item
      - Time
-   * - Period
+   * - Period (1.0 GHz grade; 91 ps less at 1.1 GHz)
      - 1000 ps
    * - Setup uncertainty
      - 30 ps
@@ -217,12 +224,14 @@ Each exception below stands in the constraint files with its reason above it.
    * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
      - shift
      - Both are held high while the chains shift
-   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to ``pclk``
+   * - ``set_max_delay 909 -ignore_clock_latency`` from ``clk`` to ``pclk``
        and from ``pclk`` to ``clk``
      - both
      - Every crossing ends in a two-stage synchronizer or is held stable by a
        request and acknowledge handshake. The bound keeps each wire short, so
-       the synchronizer gets nearly a whole period to settle
+       the synchronizer gets nearly a whole period to settle. It is one core
+       period of the 1.1 GHz grade in both grades and both modes, because
+       the specification's bound has no mode
    * - ``set_false_path -hold`` between ``clk`` and ``pclk``
      - both
      - The capturing edge of an unrelated clock can fall anywhere, so hold
@@ -231,19 +240,19 @@ Each exception below stands in the constraint files with its reason above it.
      - shift
      - The tester holds both resets inactive while the chains shift, and no
        shifted bit depends on them
-   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and
+   * - ``set_max_delay 909 -ignore_clock_latency`` from ``rst_n`` and
        ``presetn``
      - func
      - Both resets are asynchronous at the pins. The bound covers the path
        through the reset synchronizer's clear to every register, so a reset
-       reaches the whole core within 1 ns of the pin
+       reaches the whole core within 909 ps of the pin
    * - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
      - func
      - The synchronizers release the reset on their own clock, so the pins have
        no hold relation to either clock
 
 There is no clock group and no false path between the clocks for setup, so a
-crossing without a synchronizer shows up as a path over 1 ns.
+crossing without a synchronizer shows up as a path over 909 ps.
 
 In shift mode a clock gate's test enable is held high, and OpenSTA then passes
 no rising edge through the gate. Registers behind inferred and instantiated
