@@ -261,6 +261,34 @@ judged 5 of them; window (6, 11), which holds part of ``u_apb_regs._0684_``
 and ``_01643_``, was in no draw. Together the draws covered 296 windows
 (``scripts/drc_windows.py --wires``).
 
+Three further draws (``--seed`` 6, 7 and 8) of the ECO 2 configuration's
+``drc`` check then ran on the release build of ``2866c80`` itself, each with
+``-j 2``, to judge window (6, 11). All three held it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+     - Windows with rerouted wires
+   * - ``--seed 6``
+     - PASS, 0 violations (1,517 s)
+     - 60,569 in 14 rules
+     - 3 of 6, (6, 11) among them
+   * - ``--seed 7``
+     - PASS, 0 violations (1,382 s)
+     - 56,651 in 15 rules
+     - 2 of 6, (6, 11) among them
+   * - ``--seed 8``
+     - PASS, 0 violations (1,453 s)
+     - 56,521 in 15 rules
+     - 5 of 6, (6, 11) among them
+
+Window (6, 11) has no violation in any of the three, so every window that
+holds ECO 2's wires has now been judged clean. The eight draws together
+judged the six windows; the three new ones covered 258 windows.
+
 Own checks
 ----------
 
