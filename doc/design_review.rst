@@ -17,7 +17,9 @@ and repair work of release 1.3. The review of release 1.3 (K1 to K3) and the
 review of the occasion-done event (E1 to E10), an RTL change made as an ECO on
 release 1.3's routed database, follow. The review of release 1.4 (L1 to L6)
 asked for the second base layout of release 1.5, and the review of its spare
-plan (P1 to P6) closes the document.
+plan (P1 to P6) follows. Release 1.6 (M1 to M5, and its ECO 2 plan, N1 to
+N13), the speed-grade plan of release 1.7 (G1 to G8) and the findings on
+release 1.6 that release 1.7 settles (T1, T3, Q1 to Q3) close the document.
 
 .. list-table::
    :header-rows: 1
@@ -889,3 +891,58 @@ layout, with release 1.6's layout timed at 909 ps by class.
        clock offset is 9.7 ps after the common-path credit, not 40 ps.
      - Corrected in the plan.
      - Plan, Speed grade of 1.1 GHz
+
+Review of release 1.6
+---------------------
+
+Release 1.6's record left one DRC window unjudged and PSLVERR with a
+combinational arc. A reading of the speed-grade work before it started found
+three more faults (Q1 to Q3), each in how the 1.1 GHz grade would be judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - T1
+     - DRC window (6, 11), which holds wires of two nets that ECO 2 rerouted,
+       was in none of release 1.6's five draws.
+     - Three more draws of the ECO 2 configuration on a build of ``2866c80``
+       (``--seed`` 6 to 8); each held the window, with 0 violations.
+     - Run record *Release 1.6*, DRC
+   * - T3
+     - ECO 2's refusal put a combinational arc from PSEL, PENABLE and PWRITE
+       onto PSLVERR, which timing tools see in every cycle.
+     - Release 1.7 registers it: a write set up while the APB reset holds
+       gets one wait state and is refused at the next edge if the reset
+       still holds. A write whose setup came before ``presetn`` fell ends
+       with OKAY and is lost again, as in release 1.5 (interface note,
+       Resets).
+     - Refused-write test and its eight faults (sign-off ``faults``), the
+       models' arcs in the integration notes
+   * - Q1
+     - The crossing bound of the 1.1 GHz limits has no mode, but the shift
+       constraints read the same crossing bound as the functional ones; a
+       909 ps bound in the functional file alone leaves shift mode at 1 ns.
+     - The bound on both crossings and on both reset pins is 909 ps in
+       ``common.sdc`` and ``func_interfaces.sdc``, for both grades and both
+       modes.
+     - Sign-off ``sdc`` and ``crossings`` of both configurations in the
+       release run
+   * - Q2
+     - The power check runs the clock at the SDC's period, within 1%, so a
+       workload run at 1.0 ns cannot judge the 1.1 GHz grade.
+     - The 1.1 GHz configuration has its own design file with ``clk`` at 909
+       ps, so the bench, gate runs and workload run at that period.
+     - Sign-off ``bench``, ``activity`` and ``power`` of the 1.1 GHz
+       configuration
+   * - Q3
+     - The 1.1 GHz limits lock hold at 0, but hold does not depend on the
+       period, and the block's standing targets (hold +8.0 ps at FF, at most
+       4,911 hold buffers) still apply to the new layout.
+     - Both stay targets of release 1.7 for both grades; the hold-buffer row
+       stays in the open items until it is met.
+     - Sign-off ``slack`` (hold at FF), ``make buffer-count``
