@@ -571,7 +571,9 @@ placement parasitics the intended arrival is
   hold buffers in front of the memories (1,843 in release 1.3), and 65 ps
   gave 101.4 ps of skew before the late leaves below were pulled in;
 - and no later than its arrival before the choice plus the setup slack of
-  its read paths less ``MEMORY_CLOCK_READ_MARGIN`` = 100 ps.
+  its read paths less ``MEMORY_CLOCK_READ_MARGIN``, 100 ps up to release
+  1.6 and 60 ps from release 1.7, where the read into the output unit has
+  only about 75 ps at 909 ps (plan, Speed grade of 1.1 GHz).
 
 The registers spread about 60 ps at the slow corner (277.8 to 340.6 ps on
 placement parasitics in release 1.3), so the skew bound decides for every
@@ -921,7 +923,8 @@ Spread and count
 Cluster sites are chosen by ``scripts/spare_plan.py`` from the global
 placement. Every point of the core outside the memories (on a 1.5 um grid,
 bank gaps included), every movable cell and every signal pin (where a port
-buffer will stand) must lie within 24 um (Manhattan distance) of a site,
+buffer will stand) must lie within 24.5 um (24 um up to release 1.6,
+Manhattan distance) of a site,
 with cell positions taken to 0.5 um. The whole core counts, and not only the
 placed cells, because the tree, the scan-enable tree, the repairs and the
 legalizer later put buffers where global placement left none. The densest
@@ -936,7 +939,8 @@ centre of its cells. The regions are those of the floorplan (mixer,
 decimation, capture, control, engine, output), the three tower channels,
 and the rest of the west and east regions.
 
-The 24 um reach leaves 6 um of the 30 um that the block promises. Half a
+The 24 um reach leaves 6 um of the 30 um that the block promises, and 24.5
+um leaves 5.5 um. Half a
 cluster's width takes 2.3 um, a cluster may stand up to 6 um (in practice
 under 3 um) from its site, and the rest covers rounding and the cells that
 land in the bank gaps, which hold no site.
@@ -946,7 +950,8 @@ thirteen cells a cluster this came to 1.5 to 1.6% of the placed cells, so the
 cluster keeps only the cells that the block asks for, twelve. Release 1.5
 has 90 clusters, 1,080 cells or 1.49% of its 72,638 placed cells, within the
 0.8 to 1.5% that the plan allows, and its worst logic cell lies 26.5 um from
-a complete cluster (run record *Release 1.5*). A cluster takes 1.66 um2.
+a complete cluster (run record *Release 1.5*). A cluster takes 1.66 um2. On release 1.7's placement 24 um took 92 clusters,
+1.503% of the placed cells, so its reach is 24.5 um, which takes 90.
 
 Insertion
 ~~~~~~~~~
