@@ -724,7 +724,21 @@ module occ_done_tb;
   // at W + offset + 1. The flag ends 0 only if it was set before the clear
   // landed. With the last beat also taken at W + offset, OCC_DONE is set at the
   // same edge as STROBE_IGN and must end with the same value.
-  int clear_write_cycles = 15;
+  // Time of the last clk rise and the step between rises, as the simulator
+  // rounds the half period to its time precision
+  real last_rise_ns = 0.0;
+  real rise_step_ns = 0.0;
+
+  always @(posedge clk) begin
+    if (last_rise_ns > 0.0)
+      rise_step_ns = $realtime - last_rise_ns;
+    last_rise_ns = $realtime;
+  end
+
+  // clk rises after the last one and before time to_ns
+  function automatic longint rises_before(input real to_ns);
+    return longint'($floor((to_ns - last_rise_ns) / rise_step_ns));
+  endfunction
 
   task automatic clear_trial(input int offset, input bit with_last_beat, output logic [3:0] events);
     logic [31:0] unused;
@@ -733,7 +747,9 @@ module occ_done_tb;
     longint      write_end;
     wait_copied();
     @(negedge pclk);
-    write_end = cycle + clear_write_cycles;
+    // The write ends at the pclk edge one and a half pclk periods later, which
+    // is no whole number of clk periods unless the ratio of the periods is.
+    write_end = cycle + rises_before($realtime + 1.5 * PCLK_NS);
     strobe_edge = write_end + offset;
     if (with_last_beat)
       release_edge = write_end + offset;
@@ -952,7 +968,6 @@ module occ_done_tb;
     if (edge_offset < 0)
       watchdog_cycles += OCCASION_CYCLES;
     what = $sformatf("last beat %0d edges from the clear", edge_offset);
-    clear_write_cycles = $rtoi(1.5 * PCLK_NS / period_ns + 0.5);
     enable_filters(0);
     start_occasion(EVENTS_NONE, "sweep occasion");
     wait_cycles(20000);
