@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 
 # The occasion-done test on the RTL, one run for each plusargs entry of the
 # occ_done_tb extra bench in the sign-off configuration
-build=build/verif2/occ_done_test
+build=build/verif2/occ_done_test_${PERIOD_NS:-1}
 config=signoff/implementation.toml
 mkdir -p "$build"
 
@@ -26,7 +26,7 @@ for bench in config.get("extra_bench", []):
 failed=0
 for run in "${runs[@]}"; do
   log="$build/$(echo "$run" | tr -c 'a-z0-9=\n-' '_').log"
-  poppy sim -f "$build/files.f" --timescale 1ns/1ps --top occ_done_tb --seed 1 $run +period_ns=1 > "$log" 2>&1
+  poppy sim -f "$build/files.f" --timescale 1ns/1ps --top occ_done_tb --seed 1 $run +period_ns=${PERIOD_NS:-1} > "$log" 2>&1
   status=$?
   if [ "$status" = 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     echo "pass  $run"
