@@ -433,6 +433,7 @@ own-checks:
 
 # The OCC_DONE event's own test. The sign-off's faults check plants five faults
 # of its logic, and the test must fail on each.
+# PERIOD_NS sets the clk period of the runs (1 ns unless given).
 occ-done-test:
 	bash tools/sim/occ_done_test.sh
 
@@ -737,7 +738,9 @@ test:
 	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS)
 	$(SIGNOFF) run $(CONFIG_1100) --only lock,design,bench
 	$(MAKE) occ-done-test
+	PERIOD_NS=0.909 $(MAKE) occ-done-test
 	$(MAKE) reset-write-test
+	PERIOD_NS=0.909 $(MAKE) reset-write-test
 	$(MAKE) reset-write-test-bad
 	$(MAKE) placed
 	$(MAKE) vt-share
