@@ -6,11 +6,11 @@ block of 307.8 x 193.86 um with its own clock pins, its own APB slave and its
 own power pins on M9. Ports and registers are given in the interface note, the
 floorplan and pin order in the note on floorplan, clocking and power.
 
-Figures here come from release 1.5, the second base layout (one ``make
-signoff`` from a clean checkout of commit ``4805ed4``, run record *Release
-1.5*), unless a row names another run. The hand-off views and their checks
-are those of the same run (``make handoff``). Releases 1.3 and 1.4 are
-rebuilt from their own commits (README).
+Figures here come from release 1.7, the third base layout, built to the
+1.1 GHz speed grade and signed off at 1.1 GHz and at 1.0 GHz (one ``make
+signoff`` from a clean checkout, run record *Release 1.7*), unless a row
+names another run. The hand-off views and their checks are those of the same
+run. Earlier releases are rebuilt from their own commits (README).
 
 Placement of the copies
 -----------------------
@@ -47,15 +47,17 @@ Hand-off views
    * - Abstract
      - ``prach_fde.lef``, with the reserved M6 and M7 tracks left open
    * - Timing models
-     - ``prach_fde_func_slow.lib``, ``prach_fde_func_fast.lib``,
-       ``prach_fde_shift_slow.lib``, ``prach_fde_shift_fast.lib``, one mode and
-       one corner each
+     - ``prach_fde_func_1100_slow.lib``, ``prach_fde_func_1100_fast.lib``
+       (1.1 GHz), ``prach_fde_func_slow.lib``, ``prach_fde_func_fast.lib``
+       (1.0 GHz), ``prach_fde_shift_slow.lib``, ``prach_fde_shift_fast.lib``,
+       one mode and one corner each
    * - Netlist
      - ``prach_fde.v``, with the fill and tap cells
    * - Parasitics
      - ``prach_fde_slow.spef``, ``prach_fde_fast.spef``
    * - Constraints
-     - ``prach_fde_func.sdc``, ``prach_fde_shift.sdc``, each standing alone
+     - ``prach_fde_func_1100.sdc`` (1.1 GHz), ``prach_fde_func.sdc`` (1.0
+       GHz), ``prach_fde_shift.sdc``, each standing alone
    * - Pin order
      - ``prach_fde.pins``: edge, order along the edge, pin, layer and position
    * - Yield rules
@@ -88,6 +90,9 @@ extraction rules hold one corner, so both SPEF files carry the same RC.
    * - ``handoff-check-model``
      - Every port's slack from each model against flat timing of the routed
        database at the same corner and mode
+   * - ``pin-compare``
+     - Outline and every pin shape of the abstract as in release 1.6
+       (``tests/cases/release_1_6_pins.txt``)
 
 ``make handoff-check-bad`` shows each check failing on its bad input in
 ``tests/cases/``.
@@ -95,8 +100,8 @@ extraction rules hold one corner, so both SPEF files carry the same RC.
 What the chip provides
 ----------------------
 
-- ``clk`` at 1.0 GHz and ``pclk`` at up to 100 MHz, each balanced against the
-  block's clock arrival (Clocks).
+- ``clk`` at up to 1.1 GHz (the faster grade) or 1.0 GHz, and ``pclk`` at up
+  to 100 MHz, each balanced against the block's clock arrival (Clocks).
 - Both resets, asynchronous, for at least 40 ns (Resets).
 - Supply on the M9 straps of both rails (Power).
 - Power pads of the size and pitch given under Power.
@@ -119,29 +124,29 @@ against that mean.
      - FF
      - Run
    * - ``clk`` mean arrival at the registers, from the pin
-     - 263.9 ps
-     - 174.0 ps
+     - 255.2 ps
+     - 166.9 ps
      - sign-off ``clocks``
    * - ``clk`` latest arrival (insertion), with the BUFx4 driver
-     - 312.3 ps
-     - 210.7 ps
+     - 309.0 ps
+     - 206.5 ps
      - ``make clock-report``
    * - ``clk`` earliest arrival, with the BUFx4 driver
-     - 221.5 ps
-     - 145.4 ps
+     - 213.2 ps
+     - 139.6 ps
      - ``make clock-report``
    * - ``clk`` skew
-     - 54.7 ps
-     - 43.2 ps
+     - 64.7 ps
+     - 45.1 ps
      - ``make clock-report``
    * - ``pclk`` mean arrival at the registers, from the pin
-     - 109.5 ps
-     - 67.8 ps
+     - 102.0 ps
+     - 64.1 ps
      - sign-off ``clocks``
 
 The insertion, earliest arrival and skew are those of every register and
 memory clock pin, with extracted wires and the 5% derate, and are the same in
-both modes. Each memory is clocked through its own gate, set to arrive ahead of
+both modes and both grades, since the tree does not depend on the period. Each memory is clocked through its own gate, set to arrive ahead of
 the registers that write it, as far as the skew allows; at the slow corner
 the earliest pin of the block is a memory clock pin. ``clk`` and
 ``pclk`` have no phase or frequency relation, and the block bounds every
@@ -157,12 +162,15 @@ of each is given in the interface note, section Resets. After power up both
 are released, and software waits for ``STATUS.CFG_VALID``. The APB registers
 leave reset at the second ``pclk`` edge after ``presetn`` rises, so the first
 write must start its setup phase at that edge or later. An earlier one is
-lost. Up to release 1.5 it ends with OKAY; from release 1.6 (ECO 2) it ends
-with PSLVERR, and so does a memory command that ``presetn`` abandons
-(interface note, Resets). In release 1.6 PSLVERR has a combinational path from
-PSEL, PENABLE and PWRITE, which is live only while the APB reset holds.
+lost. Up to release 1.5 it ends with OKAY; from release 1.6 it ends with
+PSLVERR, and so does a memory command that ``presetn`` abandons (interface
+note, Resets). In release 1.6 PSLVERR has a combinational path from PSEL,
+PENABLE and PWRITE, which is live only while the APB reset holds. Release
+1.7 drives PSLVERR from a register again: a write set up while the APB reset
+holds takes one wait state and is refused at its end if the reset still
+holds, so PSLVERR has only a clock-to-output arc from ``pclk``.
 
-Inside the block each reset reaches every register within 1 ns of the pin.
+Inside the block each reset reaches every register within 909 ps of the pin.
 The models carry setup and hold arcs on both pins against both clocks, which
 count the clock latency and do not stand for that bound. The chip treats both
 pins as asynchronous inputs.
@@ -173,12 +181,12 @@ Occasion done
 From release 1.4 software can wait for ``EVENTS.OCC_DONE`` instead of
 watching the bin stream. The flag rises in the core one ``clk`` cycle before
 ``STATUS.BUSY`` falls, and the two cross into ``pclk`` by separate
-synchronizers, whose paths the constraints bound to 1 ns each. On the
-release 1.5 layout the event reaches its first synchronizer stage 1.7 ps
-later than ``BUSY`` reaches its own at SS, and 0.3 ps later at FF, each
-against its stage's clock, so the order holds with 998.3 and 999.7 ps to
-spare (``make event-order``, own extraction; release 1.4: 994.5 and
-996.9 ps). Software that reads ``BUSY`` =
+synchronizers, whose paths the constraints bound to 909 ps each. On the
+release 1.7 layout the event reaches its first synchronizer stage 7.2 ps
+later than ``BUSY`` reaches its own at SS, and 3.6 ps later at FF, each
+against its stage's clock, so at 1.1 GHz the order holds with 901.8 and
+905.4 ps to spare, and 91 ps more at 1.0 GHz (``make event-order``, own
+extraction; release 1.5: 998.3 and 999.7 ps at 1.0 GHz). Software that reads ``BUSY`` =
 0 and ``CFG_PENDING`` = 0 after an occasion whose last bin was sent then
 reads ``OCC_DONE`` = 1.
 
@@ -227,10 +235,10 @@ late. Without it clock-to-output was up to 30.6 ps optimistic at SS in release
 With that derate the difference between a model and flat timing of the
 routed block is below 1 ps at every port (release 1.4: 2.21 ps at
 ``m_axis_bin_tready``'s setup in shift mode at FF). The table gives the
-views of release 1.5, written and checked by ``make handoff`` in the release
-run:
+views of release 1.7, written and checked by ``make handoff-views`` in the
+release run:
 
-.. list-table:: Model slack less flat slack, worst and least, ps (release 1.5)
+.. list-table:: Model slack less flat slack, worst and least, ps (release 1.7)
    :header-rows: 1
 
    * - Mode, corner
@@ -238,26 +246,36 @@ run:
      - Hold at inputs
      - Clock to output, late
      - Clock to output, early
-   * - func, SS
-     - +0.01, -0.54
+   * - func (1.0 GHz), SS
+     - +0.01, -0.13
      - 0.00, 0.00
-     - +0.35, -0.64
-     - +0.01, -0.39
-   * - func, FF
-     - +0.01, -0.14
+     - +0.21, -0.59
+     - +0.01, -0.40
+   * - func (1.0 GHz), FF
+     - 0.00, -0.22
      - +0.01, 0.00
-     - +0.12, -0.27
-     - +0.01, -0.32
+     - +0.08, -0.29
+     - 0.00, -0.30
+   * - func_1100 (1.1 GHz), SS
+     - +0.01, -0.13
+     - +0.01, 0.00
+     - +0.21, -0.59
+     - +0.01, -0.40
+   * - func_1100 (1.1 GHz), FF
+     - 0.00, -0.22
+     - 0.00, 0.00
+     - +0.08, -0.29
+     - 0.00, -0.30
    * - shift, SS
-     - +0.01, -0.54
-     - 0.00, 0.00
-     - +0.35, -0.64
-     - +0.01, -0.39
+     - +0.01, -0.13
+     - +0.01, 0.00
+     - +0.21, -0.59
+     - +0.01, -0.40
    * - shift, FF
-     - +0.01, -0.14
+     - +0.01, -0.22
      - 0.00, 0.00
-     - +0.12, -0.27
-     - +0.01, -0.32
+     - +0.08, -0.29
+     - 0.00, -0.30
 
 The memories (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``)
 have one timing view, typical at 0.7 V and 25 C, which the block reads at SS
@@ -329,11 +347,12 @@ above it:
 
 Any 16 um pad covers at least one M9 strap of its own rail, since each rail
 has a strap every 10.24 um. The block's own drop from the pads to its cells
-is 0.93% on VDD and 1.23% on VSS with this feed at 68.1 mW, of the 2% that
-the specification allows a rail, so the chip's grid and bumps above the pads
-may take 0.77% at most. The figures rest on the memories'
-Liberty power, which has a typical view only, and the specification's added
-3 mW and 2 mW a memory, so they are estimates.
+is 1.30% on VDD and 1.32% on VSS with this feed at 74.8 mW and 1.1 GHz,
+with 3.3 mW added for each bank and 2.2 mW for each smaller memory, of the 2%
+that the specification allows a rail, so the chip's grid and bumps above the
+pads may take 0.68% at most. At 1.0 GHz the block takes less. The figures
+rest on the memories' Liberty power, which has a typical view only, and the
+specification's added power a memory, so they are estimates.
 
 Scan
 ----
@@ -348,17 +367,16 @@ Sixteen chains shift at 100 MHz with ``scan_en`` and ``scan_mode`` high.
      - Flops
    * - 0
      - ``pclk``
-     - 762
+     - 763
    * - 1 to 15
      - ``clk``
      - 1,077 each
 
-The scan flops invert, so chain 0, with an even number of them, gives its
-input back unchanged, and the other chains give it back inverted, as many
-cycles later as the chain has flops (``make scan-shift``). Release 1.5 is
-stitched anew with ``OCC_DONE``'s flops in the RTL, so its chains differ
-from release 1.4's (762, 1,076, 1,078 in chain 8, which did not invert, and
-13 x 1,077). The spare flops are on no chain. From release 1.2 the flow
+The scan flops invert, and every chain has an odd number of them, so each
+gives its input back inverted, as many cycles later as the chain has flops
+(``make scan-shift``). Release 1.7 is stitched anew with the refusal's
+``write_held`` flop in the ``pclk`` domain, so its chains differ from release
+1.6's (762 in chain 0, which did not invert, and 15 x 1,077). The spare flops are on no chain. From release 1.2 the flow
 re-orders each chain after the clock tree by leaf net; a chain keeps its
 flops, its length and its last flop, and ``make scan-shift`` shifts every
 chain of the release netlist. The reset and signal synchronizer flops are on
@@ -456,6 +474,55 @@ while the APB reset holds, but timing tools see it always. In the release
 corner and 210 to 227 ps at the fast one, at the smallest load, against the 2 ns that the 4 ns input and output budgets of
 the APB leave in a 10 ns cycle.
 
+Release 1.7 and the speed grades
+--------------------------------
+
+Release 1.7 is a new base layout, built from ``rtl/`` with the refusal of
+release 1.6 folded in and registered, to the 1.1 GHz constraints. One
+layout serves both chips: the derivative runs ``clk`` at 1.1 GHz and takes
+the ``func_1100`` views, and the present chip runs it at 1.0 GHz and takes
+the ``func`` views. Both grades share the shift views, the parasitics, the
+netlist, the GDS and the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 GHz grade
+     - 1.0 GHz grade
+   * - ``clk`` period in func
+     - 909 ps
+     - 1000 ps
+   * - Setup at SS, func (sign-off)
+     - +63.5 ps
+     - +154.5 ps
+   * - Crossings and reset pins bounded at
+     - 909 ps
+     - 909 ps
+   * - Timing models and SDC
+     - ``prach_fde_func_1100_*.lib``, ``prach_fde_func_1100.sdc``
+     - ``prach_fde_func_*.lib``, ``prach_fde_func.sdc``
+   * - Power on the workload (TT)
+     - 74.8 mW
+     - 68.2 mW
+   * - Drain of eight streams
+     - 64,087 cycles, 58.3 us
+     - 64,087 cycles, 64.1 us
+
+Port budgets, the APB clock, the hold figures, the clock tree and the models'
+arcs other than the period are the same in both grades.
+
+Against release 1.6 the outline, every pin shape, the pin order, the edges,
+the memory places and the supply grid are the same (``make pin-compare``
+checks the abstract), but every cell and wire is placed and routed anew, so
+a chip takes all of the GDS's layers, the new netlist, parasitics and models.
+The spare clusters stand in new places (89 clusters, spare map), and the scan
+chains are stitched anew (Scan). PSLVERR comes from a register: in the
+release 1.7 models its clock-to-output arc from ``pclk`` takes 278 to 314 ps
+at SS and 159 to 176 ps at FF at the smallest load, and it has no arc from
+PSEL, PENABLE or PWRITE. A write set up in the last cycles of the APB reset
+takes one wait state (interface note, Resets).
+
 Software sequence
 -----------------
 
@@ -463,7 +530,8 @@ After power up:
 
 1. Release both resets and wait until ``STATUS.CFG_VALID`` is set. A write
    before that may end with PSLVERR from release 1.6 and must then be
-   repeated; in earlier releases it may end with OKAY and still be lost.
+   repeated; in earlier releases it may end with OKAY and still be lost. In
+   release 1.7 such a write also takes a wait state.
 2. Load the 128 twiddle words through ``MEM_ADDR``, ``MEM_DATA`` and
    ``MEM_CMD``.
 3. Write ``NCO_FREQ``, ``CAP_OFFSET``, ``START_BIN``, then ``CTRL`` with

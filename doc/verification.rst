@@ -393,6 +393,16 @@ second changes only what the interface leaves open:
        Memory access). No status bit or later read can tell the two apart,
        so the bench accepts the old or the new word after such a write
 
+Release 1.7, built for 1.1 GHz, runs every bench at both periods, since the
+1.1 GHz configuration's design file sets ``clk`` to 909 ps. In its release
+run the six sign-off runs again reached 100% of lines (1,213 of 1,213) and
+branches (613 of 613) with every bench, and 99.8% of each with the locked
+bench alone, which never ends the wait state of a write set up in the APB
+reset (``write_held``); the refused-write test does. Mutants: 30 of 30
+overall and 17 of 20 in control logic by the locked bench alone (one more
+proved equivalent and one set aside), with the survivors 93, 109 and 111 of
+release 1.6, explained below and in the refused-write section.
+
 Occasion-done test (ECO 1)
 --------------------------
 
@@ -470,6 +480,16 @@ the refused-write test covers it), formats 1 and 2, and an order of ``BUSY`` and
 ``pclk`` cycle only, because the bench's reads are at least 20 ns apart.
 The clear's latency is measured through ``STROBE_IGN`` and its set-wins rule,
 so only a difference between bits 0 and 3 is seen there.
+
+The clear trial places the strobe a given number of ``clk`` edges from the
+end of the ``EVENTS`` write, so it predicts at which ``clk`` edge the write
+ends. Up to release 1.6 it took 1.5 ``pclk`` periods as a whole number of
+``clk`` periods, rounded, which holds at 1 ns. At 909 ps it does not, and the
+three ``clear_edge`` runs failed in the 1.1 GHz sign-off's coverage and mutant
+checks of the first release 1.7 run (the write ended one edge before the
+prediction). The trial now counts the edges from the simulated clock's last
+rise and its step, and the test passes at both periods (``make
+occ-done-test`` and ``PERIOD_NS=0.909 make occ-done-test``).
 
 Mutants with the occasion-done test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

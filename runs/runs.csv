@@ -84,3 +84,9 @@ eco2_dev_c,release 1.6 work: held wires grown at their line ends; one round; sig
 eco2_dev_d,release 1.6 work: routing in rounds with the faults' gaps kept clear (closed in round 3); signoff routing drc frozen slack electrical PASS; drc --seed 2 to 5 PASS,gds,71.7,0,10.2,0,0,57522,72638
 release_1_6,make signoff of 2866c80 from a clean checkout (release 1.5 SIGNOFF PASS 29 checks; ECO 2 SIGNOFF PASS 30 checks; unit map failed as listed on both),gds,71.7,0,10.2,0,0,57522,72638
 release_1_6_bars,signoff run --release on the release 1.6 build (SIGNOFF PASS 31 checks; faults 7 of 7; record 18 of 18; mutants 30 of 30 and 17 of 20),gds,71.7,0,10.2,0,0,57522,72638
+r16_grade_1100,release 1.6 sign-off layout timed at 909 ps in func at SS (68 endpoints under +20 ps by class),timing,-19.3,,,,,57522,72638
+t1_drc_seeds,drc --seed 6 to 8 of the ECO 2 configuration on the 2866c80 release build (each PASS; window (6 11) judged by all three),gds,,,,,0,57522,72638
+a1_1100,release 1.7 attempt 1: synthesis and layout at 909 ps with synthesis derate 1.10; ECO setup margin 20 ps; memory read margin 60 ps; sign-off slack at 909 ps only; 92 spare clusters (1.503% fails),gds,58.0,0,11.0,0,,57522,73462
+h0_hold_margin,release 1.7 settings with tree and routing-stage hold margin 0 ps at 6 threads: 4987 hold buffers (not kept; slacks from the ECO stage's own extraction),gds,73.0,0,10.2,0,,57522,
+h1b_skew_budget_65,release 1.7 settings with memory skew budget 65 ps at 6 threads: 4746 hold buffers but skew 81.0 ps at SS (not kept; slacks from the ECO stage's own extraction),gds,64.6,0,10.3,0,,57522,
+h58_skew_budget_58,release 1.7 settings with memory skew budget 58 ps: 5412 hold buffers and skew 76.5 ps at SS (not kept; slacks from the ECO stage's own extraction),gds,69.8,0,10.5,0,,57522,
