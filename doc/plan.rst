@@ -4,7 +4,8 @@ prach_fde specification
 ``prach_fde`` is the long-format PRACH frequency-domain extractor of an 8T8R
 radio unit. It turns one carrier's eight antenna streams into 839-bin spectra
 for the fronthaul framer, and the chip holds two of them, one per carrier. It is
-one flat level on ASAP7, clocked at 1.0 GHz. Ports, registers and what they do
+one flat level on ASAP7, clocked at 1.1 GHz in the faster speed grade and
+at 1.0 GHz in the other, with one layout for both (Speed grade of 1.1 GHz). Ports, registers and what they do
 are given in the interface note; this note gives the structure, the arithmetic,
 the schedules and the budgets. The floorplan, clock tree and power grid are
 specified in the note on floorplan, clocking and power, and what the chip
@@ -528,3 +529,13 @@ layout is released only if it has at least -21.0 ps at 909 ps, which is
 meets every other target. If setup at 1.1 GHz is still short of +20 ps after
 three attempts, the best figure and its limiting paths stand in the open
 items, and the release goes on from that layout.
+
+Outcome
+~~~~~~~
+
+The first attempt met the setup target: release 1.7's sign-off layout has
++63.5 ps at 909 ps and +154.5 ps at 1.0 ns, with no endpoint under +20 ps in
+any class, so attempts 2 and 3 were not needed. Its worst path is still a
+CORDIC stage's sum, with 21 cells against 27. The spare reach became 24.5 um,
+because 24 um took 92 clusters on the new placement, over 1.5% of the placed
+cells. The run record *Release 1.7* gives the classes before and after.
