@@ -20,7 +20,7 @@ Ports
    * - ``clk``
      - in
      - 
-     - Core clock, 1.0 GHz
+     - Core clock, 1.1 GHz or 1.0 GHz by speed grade
    * - ``rst_n``
      - in
      - async
@@ -282,7 +282,7 @@ reverse does not hold. ``OCC_DONE`` can read 1 while ``BUSY`` still reads 1 for
 one more ``pclk`` cycle, and between an occasion and a strobe accepted right
 after it ``BUSY`` may never read 0 at all. The order rests on the two crossing
 paths, whose delays on the layout are given in the integration notes; the
-constraints bound each of them to 1 ns only.
+constraints bound each of them to 909 ps only.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
