@@ -90,3 +90,6 @@ a1_1100,release 1.7 attempt 1: synthesis and layout at 909 ps with synthesis der
 h0_hold_margin,release 1.7 settings with tree and routing-stage hold margin 0 ps at 6 threads: 4987 hold buffers (not kept; slacks from the ECO stage's own extraction),gds,73.0,0,10.2,0,,57522,
 h1b_skew_budget_65,release 1.7 settings with memory skew budget 65 ps at 6 threads: 4746 hold buffers but skew 81.0 ps at SS (not kept; slacks from the ECO stage's own extraction),gds,64.6,0,10.3,0,,57522,
 h58_skew_budget_58,release 1.7 settings with memory skew budget 58 ps: 5412 hold buffers and skew 76.5 ps at SS (not kept; slacks from the ECO stage's own extraction),gds,69.8,0,10.5,0,,57522,
+rc17_first,make signoff of ddc6dcc (same layout as the release; 1.1 GHz SIGNOFF FAIL on coverage and mutants: the occasion-done clear_edge runs failed at 909 ps on a bench rounding; 1.0 GHz SIGNOFF PASS 29 checks),gds,63.5,0,10.4,0,0,57522,73491
+release_1_7,make signoff of b523bb3 from a clean checkout (1.1 GHz SIGNOFF PASS 29 checks; 1.0 GHz SIGNOFF PASS 29 checks at +154.5 ps; unit map failed as listed),gds,63.5,0,10.4,0,0,57522,73491
+release_1_7_bars,signoff run signoff/prach_fde_1100.toml --release on the release 1.7 build (SIGNOFF PASS 30 checks; faults 13 of 13; record 18 of 18; mutants 30 of 30 and 17 of 20),gds,63.5,0,10.4,0,0,57522,73491
