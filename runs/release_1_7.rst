@@ -221,7 +221,7 @@ met the setup target, so the others were not needed.
    * - Attempt 1 (``a1``)
      - Synthesis at 909 ps with a late derate of 1.10; layout to
        ``func_1100.sdc``; ECO stage setup margin 20 ps; memory read margin
-       60 ps; the refusal as in release 1.6 (combinational)
+       60 ps; RTL of release 1.5 (the refusal not yet in rtl/)
      - Placement -40.6 ps with ideal clocks (release 1.6 at 1.0 GHz: -2.9
        ps, about -94 ps at 909 ps). Tree-stage repair ended at +35.0 ps,
        routing-stage repair at +57.4 ps, the ECO at +53.2 ps setup and +11.1
@@ -229,7 +229,8 @@ met the setup target, so the others were not needed.
        ps. Spares: 92 clusters, 1.503% of the placed cells, which fails the
        1.5% bar. Hold buffers 5,482 (transit 1,024).
    * - Release
-     - Refusal registered (one more ``pclk`` flop); spare reach 24.5 um in
+     - ECO 2 folded into ``rtl/`` with the refusal registered (one more
+       ``pclk`` flop); spare reach 24.5 um in
        place of 24 um, which takes 90 clusters on a1's placement and 89 on
        this one
      - As in the figures: +63.5 ps at 909 ps, spares 1.45%, hold buffers
