@@ -350,7 +350,8 @@ has a strap every 10.24 um. The block's own drop from the pads to its cells
 is 1.30% on VDD and 1.32% on VSS with this feed at 74.8 mW and 1.1 GHz,
 with 3.3 mW added for each bank and 2.2 mW for each smaller memory, of the 2%
 that the specification allows a rail, so the chip's grid and bumps above the
-pads may take 0.68% at most. At 1.0 GHz the block takes less. The figures
+pads may take 0.68% at most. At 1.0 GHz (68.2 mW, with 3 mW and 2 mW a
+memory) the drop is 1.19% on VDD and 1.20% on VSS. The figures
 rest on the memories' Liberty power, which has a typical view only, and the
 specification's added power a memory, so they are estimates.
 
