@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/clock_gate.sv",
     "rtl/memory_clock_gate.sv",
     "rtl/sram_256x128.sv",

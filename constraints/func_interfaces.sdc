@@ -4,10 +4,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # ASYNCHRONOUS RESETS
-# Both resets are asynchronous at the pins. The bound runs through each synchronizer's clear to every register it resets.
+# Both resets are asynchronous at the pins. From rst_n the bound runs through the core synchronizer's clear to every register it resets. Every other use of a pin ends at a synchronizer's first stage.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
-# The synchronizers take the release on their own clock, so the pins have no hold relation to either clock.
+# The synchronizers take the pins on their own clock, so the pins have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # SAMPLE AND BIN STREAMS

@@ -3,7 +3,7 @@ module apb_regs #(
   parameter int NUM_BFLY = 2
 ) (
   input  logic             pclk,
-  input  logic             prst,
+  input  logic             prst_next,         // presetn synchronized, one cycle ahead of prst
   input  logic             core_rst,          // rst_n synchronized into pclk
 
   // APB
@@ -63,6 +63,7 @@ module apb_regs #(
   } mem_state_t;
 
   // REGISTERS
+  logic             prst;
   logic             filt_en;
   logic             mode;
   logic [1:0]       format;
@@ -90,7 +91,6 @@ module apb_regs #(
   logic [31:0]      rdata_reg;
   logic             ready_reg;
   logic             slverr_reg;
-  logic             write_held;        // access phase of a write set up in reset
 
   // DECODE
   logic [9:0]       word;
@@ -103,7 +103,8 @@ module apb_regs #(
   logic             mem_command;
   logic             mem_refused;
   logic             access_error;
-  logic             hold_write;
+  logic             write_refused;
+  logic             command_start;
   logic [31:0]      read_value;
 
   // SYNCHRONIZERS
@@ -175,25 +176,32 @@ module apb_regs #(
 
   assign access_error = !known || (apb_write && (read_only || illegal)) || (mem_command && mem_refused);
 
-  // Only a write that could land is held, so PSLVERR never stands beside a low PREADY.
-  assign hold_write = apb_write && prst && !mem_command && !access_error;
+  // The response is decided one cycle before the access ends, so it reads
+  // prst_next, which is what prst holds in the cycle in which the access ends.
+  assign write_refused = apb_write && prst_next;
+  assign command_start = setup && mem_command && !access_error && !prst_next;
+
+  // RESET
+  always_ff @(posedge pclk)
+    prst <= prst_next;
 
   // RESPONSE
-  // A setup phase wins over prst, so a master that leaves presetn with this
-  // block is served on the edge that releases the synchronizer. A write set up
-  // while prst holds waits one cycle. If prst still holds at the end of that
-  // cycle, the prst branch refuses it, as it does a command that waits.
+  // A setup phase wins over the reset, so a read is answered at any edge, and
+  // a write set up on the edge that releases prst lands. PSLVERR and PRDATA
+  // return to 0 when an access ends, so the outputs are idle between
+  // transfers, also in the first cycles of presetn.
   always_ff @(posedge pclk) begin
     if (setup) begin
-      ready_reg <= !(mem_command && !access_error) && !hold_write;
-      slverr_reg <= access_error;
+      ready_reg <= !command_start;
+      slverr_reg <= access_error || write_refused;
       rdata_reg <= apb_write ? 32'd0 : read_value;
-    end else if (prst) begin
+    end else if (prst_next) begin
       ready_reg <= 1'b1;
       slverr_reg <= apb_enable && !ready_reg;
       rdata_reg <= '0;
-    end else if (write_held) begin
-      ready_reg <= 1'b1;
+    end else if (apb_enable && ready_reg) begin
+      slverr_reg <= 1'b0;
+      rdata_reg <= '0;
     end else if (mem_state == MEM_WAIT && core_rst) begin
       ready_reg <= 1'b1;
       slverr_reg <= 1'b1;
@@ -202,9 +210,6 @@ module apb_regs #(
       slverr_reg <= !mem_ack_sync || mem_err;
     end
   end
-
-  always_ff @(posedge pclk)
-    write_held <= setup && hold_write;
 
   assign apb_ready = ready_reg;
   assign apb_slverr = slverr_reg;
@@ -319,18 +324,18 @@ module apb_regs #(
 
   // MEMORY ACCESS
   always_ff @(posedge pclk) begin
-    if (setup && mem_command && !access_error)
+    if (command_start)
       mem_write <= apb_wdata == 32'd2;
   end
 
   // A command may leave idle on the release edge like any setup, and prst
   // returns every other state to idle.
   always_ff @(posedge pclk) begin
-    if (prst && !(setup && mem_command && !access_error))
+    if (prst && !command_start)
       mem_state <= MEM_IDLE;
     else case (mem_state)
       MEM_IDLE: begin
-        if (setup && mem_command && !access_error)
+        if (command_start)
           mem_state <= MEM_WAIT;
       end
       MEM_WAIT: begin

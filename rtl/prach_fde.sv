@@ -46,7 +46,7 @@ module prach_fde #(
 
   // RESETS
   logic                rst;
-  logic                prst;
+  logic                prst_next;         // the APB reset of the next pclk cycle
   logic                core_rst_pclk;
   logic                apb_rst_clk;
 
@@ -164,21 +164,24 @@ module prach_fde #(
     .rst       (rst)
   );
 
-  reset_sync u_reset_apb (
+  // A reset that decides handshake state, in its own domain or across, is
+  // asserted on a clock edge as well, so that every register of one decision
+  // sees it at the same edge.
+  reset_sync_clocked u_reset_apb (
     .clk       (pclk),
     .arst_n    (presetn),
     .scan_mode (scan_mode),
-    .rst       (prst)
+    .rst       (prst_next)
   );
 
-  reset_sync u_reset_core_pclk (
+  reset_sync_clocked u_reset_core_pclk (
     .clk       (pclk),
     .arst_n    (rst_n),
     .scan_mode (scan_mode),
     .rst       (core_rst_pclk)
   );
 
-  reset_sync u_reset_apb_clk (
+  reset_sync_clocked u_reset_apb_clk (
     .clk       (clk),
     .arst_n    (presetn),
     .scan_mode (scan_mode),
@@ -385,7 +388,7 @@ module prach_fde #(
     .NUM_BFLY (NUM_BFLY)
   ) u_apb_regs (
     .pclk            (pclk),
-    .prst            (prst),
+    .prst_next       (prst_next),
     .core_rst        (core_rst_pclk),
     .apb_addr        (apb_addr),
     .apb_sel         (apb_sel),

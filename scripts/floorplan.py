@@ -47,7 +47,7 @@ BANK_SLOTS = {
 }
 
 SCAN_SWAP = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
-SYNCHRONIZER_MODULES = ("sync_cell", "reset_sync")
+SYNCHRONIZER_MODULES = ("sync_cell", "reset_sync", "reset_sync_clocked")
 
 
 def parse_lef_sizes(paths):

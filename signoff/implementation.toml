@@ -165,6 +165,11 @@ module = "reset_sync"
 text = ["assign rst = scan_mode"]
 reason = "scan_mode is 0 in functional use and in every bench run; the scan bench covers the bypass"
 
+[[coverage.exclude]]
+module = "reset_sync_clocked"
+text = ["assign rst = scan_mode"]
+reason = "scan_mode is 0 in functional use and in every bench run; the scan bench covers the bypass"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -172,16 +177,24 @@ from = ["u_apb_regs.cfg_req", "u_apb_regs.mem_req", "u_cfg_cdc.cfg_ack", "u_cfg_
 reason = "request and acknowledge levels of the two handshakes, and status levels, each held for several cycles of the receiving clock"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
+to = ["u_reset_core_pclk.stage"]
 modes = ["func"]
-reason = "core reset pin, asserted at once and released through a synchronizer in each clock domain"
+reason = "core reset pin into the pclk domain, asserted and released through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage", "u_reset_core.held"]
+modes = ["func"]
+reason = "core reset pin into its own domain's synchronizer, asserted at once at its clear and released through its two stages"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["presetn"]
 modes = ["func"]
-reason = "APB reset pin, asserted at once and released through a synchronizer in each clock domain"
+reason = "APB reset pin, asserted and released through a two-stage synchronizer in each clock domain"
 
 [[crossing]]
 scheme = "qualified"
