@@ -1,5 +1,6 @@
 rtl/sync_cell.sv
 rtl/reset_sync.sv
+rtl/reset_sync_clocked.sv
 rtl/clock_gate.sv
 rtl/txp_pipe.sv
 rtl/apb_regs.sv
