@@ -147,8 +147,10 @@ spare-report-bad: placed
 buffer-count:
 	$(PYTHON) scripts/buffer_count.py $(FINAL_DEF)
 
+# Both clocks, in both modes, at both corners
+CLOCK_REPORT_ARGS ?=
 clock-report:
-	$(PYTHON) scripts/clock_report.py $(FINAL_ODB)
+	$(PYTHON) scripts/clock_report.py $(FINAL_ODB) $(CLOCK_REPORT_ARGS)
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF)
@@ -237,8 +239,16 @@ yield-report-bad:
 	grep -q 'clk wire on M3, 0.318 um, from (7.991, 0.991) to (8.009, 1.309) reaches no pin$$' $(FAULT_DIR)/bad_yield_stub.txt
 	grep -q '^1 failed$$' $(FAULT_DIR)/bad_yield_stub.txt
 
+# The second layout has a short clk tree and a long pclk one, so it fails on pclk alone.
 clock-report-bad:
-	! $(PYTHON) scripts/clock_report.py tests/cases/bad_clock.def --parasitics placement --sdc tests/cases/bad_clock.sdc --modes func
+	mkdir -p $(FAULT_DIR)
+	! $(PYTHON) scripts/clock_report.py tests/cases/bad_clock.def --parasitics placement --sdc tests/cases/bad_clock.sdc --modes func --clocks clk
+	! $(MAKE) clock-report FINAL_ODB=tests/cases/bad_pclk.def \
+		CLOCK_REPORT_ARGS="--parasitics placement --sdc tests/cases/bad_pclk.sdc --modes func" > $(FAULT_DIR)/bad_pclk_clock.txt
+	grep '^clock_report' $(FAULT_DIR)/bad_pclk_clock.txt
+	grep -q '^clock_report clk func slow: .* PASS$$' $(FAULT_DIR)/bad_pclk_clock.txt
+	grep -q '^clock_report pclk func slow: .* FAIL$$' $(FAULT_DIR)/bad_pclk_clock.txt
+	grep -q '^2 failed$$' $(FAULT_DIR)/bad_pclk_clock.txt
 
 # HAND-OFF VIEWS
 HANDOFF_DIR := $(BUILD)/handoff
