@@ -66,6 +66,8 @@ module cfg_cdc (
 
   logic       cfg_req_sync;
   logic       mem_req_sync;
+  logic       copy_armed;        // cfg_req seen low since presetn
+  logic       access_armed;      // mem_req seen low since presetn
   logic       copy_take;
   logic       copy_taken;
   logic [3:0] event_clear;
@@ -84,8 +86,23 @@ module cfg_cdc (
     .q   ({cfg_req_sync, mem_req_sync})
   );
 
+  // REQUESTS FROM BEFORE PRESETN
+  // The pclk side withdraws its requests only once presetn has passed its
+  // synchronizer there, which can be after presetn has ended here. A request
+  // still high from before the reset is therefore not taken: each handshake
+  // waits to see its request low first.
+  always_ff @(posedge clk) begin
+    if (apb_rst) begin
+      copy_armed <= 1'b0;
+      access_armed <= 1'b0;
+    end else begin
+      copy_armed <= copy_armed || !cfg_req_sync;
+      access_armed <= access_armed || !mem_req_sync;
+    end
+  end
+
   // CONFIGURATION COPY
-  assign copy_take = cfg_req_sync && !cfg_ack && !copy_taken && !apb_rst;
+  assign copy_take = cfg_req_sync && copy_armed && !cfg_ack && !copy_taken && !apb_rst;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -145,7 +162,7 @@ module cfg_cdc (
   assign is_twiddle = mem_macro == 4'd14;
   assign refused = is_hist ? !filt_idle : !core_idle;
 
-  assign access_start = mem_req_sync && !mem_ack && !access_busy && !apb_rst;
+  assign access_start = mem_req_sync && access_armed && !mem_ack && !access_busy && !apb_rst;
   assign target_ack = bank_dbg_ack || hist_dbg_ack || twiddle_dbg_ack;
 
   always_ff @(posedge clk) begin
