@@ -102,7 +102,7 @@ What the chip provides
 
 - ``clk`` at up to 1.1 GHz (the faster grade) or 1.0 GHz, and ``pclk`` at up
   to 100 MHz, each balanced against the block's clock arrival (Clocks).
-- Both resets, asynchronous, for at least 40 ns (Resets).
+- Both resets, asynchronous, for four ``pclk`` cycles and at least 40 ns (Resets).
 - Supply on the M9 straps of both rails (Power).
 - Power pads of the size and pitch given under Power.
 - ``scan_en`` and ``scan_mode`` low in functional use, and the scan hookup
@@ -156,21 +156,19 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each must stay low
-for at least 40 ns (four ``pclk`` cycles), and ``clk`` and ``pclk`` must run
+for four ``pclk`` cycles, and at least 40 ns, and ``clk`` and ``pclk`` must run
 during the reset. Either can be given alone, or both together, and the effect
 of each is given in the interface note, section Resets. After power up both
 are released, and software waits for ``STATUS.CFG_VALID``. The APB registers
-leave reset at the second ``pclk`` edge after ``presetn`` rises, so the first
-write must start its setup phase at that edge or later. An earlier one is
-lost. Up to release 1.5 it ends with OKAY; from release 1.6 it ends with
-PSLVERR, and so does a memory command that ``presetn`` abandons (interface
-note, Resets). In release 1.6 PSLVERR has a combinational path from PSEL,
-PENABLE and PWRITE, which is live only while the APB reset holds. Release
-1.7 drives PSLVERR from a register again: a write set up while the APB reset
-holds takes one wait state and is refused at its end if the reset still
-holds, so PSLVERR has only a clock-to-output arc from ``pclk``.
+enter and leave reset on ``pclk`` edges: a write set up at the third edge after
+``presetn`` falls, or later, ends with PSLVERR, and so does one set up before
+the third edge after it rises. Every write that ends with OKAY has landed.
+PSLVERR comes from a register and has only a clock-to-output arc from
+``pclk``.
 
-Inside the block each reset reaches every register within 909 ps of the pin.
+Inside the block ``rst_n`` reaches every core register within 909 ps of the
+pin, and each other use of a pin ends at a synchronizer's first stage within
+that bound.
 The models carry setup and hold arcs on both pins against both clocks, which
 count the clock latency and do not stand for that bound. The chip treats both
 pins as asynchronous inputs.
@@ -530,9 +528,7 @@ Software sequence
 After power up:
 
 1. Release both resets and wait until ``STATUS.CFG_VALID`` is set. A write
-   before that may end with PSLVERR from release 1.6 and must then be
-   repeated; in earlier releases it may end with OKAY and still be lost. In
-   release 1.7 such a write also takes a wait state.
+   before that may end with PSLVERR and must then be repeated.
 2. Load the 128 twiddle words through ``MEM_ADDR``, ``MEM_DATA`` and
    ``MEM_CMD``.
 3. Write ``NCO_FREQ``, ``CAP_OFFSET``, ``START_BIN``, then ``CTRL`` with

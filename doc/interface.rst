@@ -104,8 +104,9 @@ Sample stream
 Rate mode 0 carries eight streams (IDs 0 to 7) at 30.72 Msps each, and rate
 mode 1 four streams (IDs 0 to 3) at 61.44 Msps each. Both give 245.76 Msps,
 one beat per 4.07 ``clk`` cycles on average. The source sends one beat per
-stream and sample instant, stream 0 first. The block does not check this order,
-but the occasion start below assumes it.
+stream and sample instant, stream 0 first and the others in any order. The block
+does not check this order, but the occasion start below assumes that stream 0
+comes first.
 
 A beat is dropped, and the event ``ID_ERR`` is set, when its ID is 4 or more in
 rate mode 1. Beats are dropped without an event while the filters are disabled
@@ -121,7 +122,8 @@ Occasions
 A strobe is accepted when the core is idle (``BUSY`` = 0), the filters run
 (``FILT_RUN`` = 1) and the core holds a valid copy of the configuration (it has
 none between the end of either reset and the first copy after it). Any other
-strobe is ignored, changes nothing, and sets ``STROBE_IGN``.
+strobe is ignored, changes nothing, and sets ``STROBE_IGN``, but for a strobe
+during a core reset, which sets nothing.
 
 An accepted strobe takes a snapshot of ``FORMAT``, ``CAP_OFFSET``,
 ``START_BIN`` and ``NCO_FREQ0`` to ``NCO_FREQ7`` into the working set, and arms
@@ -189,10 +191,13 @@ APB registers
 APB3 with wait states. All registers are 32 bits wide and word aligned.
 ``apb_addr[1:0]`` are ignored. An access to an address not listed, a write to a
 read-only register, or a write of an illegal value ends with PSLVERR and
-changes nothing. Register accesses take no wait state, but for a write set up
-while the APB reset still holds (section Resets). Memory accesses through
-``MEM_CMD`` do. PREADY and PSLVERR are driven from registers, so they change
-only at rising ``pclk`` edges, and PSLVERR is high only while PREADY is high.
+changes nothing. A write ignores bits outside the register's fields, which read
+0, but ``START_BIN`` and ``MEM_CMD`` judge the whole written word. Register
+accesses take no wait state, and memory accesses through ``MEM_CMD`` do. PREADY,
+PSLVERR and PRDATA are driven from registers, so they change only at rising
+``pclk`` edges, and PSLVERR is high only while PREADY is high. PSLVERR and
+PRDATA return to 0 at the edge that ends an access, so between transfers the
+outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +256,7 @@ only at rising ``pclk`` edges, and PSLVERR is high only while PREADY is high.
      - ``MEM_CMD``
      - WO
      - 
-     - 1: read the word into ``MEM_DATA``, 2: write ``MEM_DATA`` to the word; other values are illegal
+     - 1: read the word into ``MEM_DATA``, 2: write ``MEM_DATA`` to the word; other values are illegal; reads 0
    * - 0x050 + 4i
      - ``MEM_DATA``\ i
      - RW
@@ -260,8 +265,9 @@ only at rising ``pclk`` edges, and PSLVERR is high only while PREADY is high.
 
 ``STATUS`` bits come from the core through two-stage synchronizers and lag it by
 up to three ``pclk`` cycles. ``CORE_RST`` is the core reset as seen in the
-``pclk`` domain. ``CFG_PENDING`` is high from a configuration write until the
-core holds the copy. ``CFG_VALID`` is the core's copy-valid flag.
+``pclk`` domain. ``CFG_PENDING`` is high from a configuration write, or from
+the start of either reset, until the core holds the copy that follows.
+``CFG_VALID`` is the core's copy-valid flag.
 
 ``EVENTS`` are sticky flags kept in the core. Writing 1 to a bit asks the core
 to clear it through the next configuration copy, so the bit reads 0 once
@@ -300,7 +306,8 @@ old or all the new values of each register, never a mix of bits.
 ``FILT_EN`` is 1 acts at the next enable.
 
 When ``FILT_EN`` rises in the shadow, the filters clear both history memories
-(256 cycles) and then run, and ``FILT_RUN`` rises. When it falls, the filters
+(256 cycles) and then run, and ``FILT_RUN`` rises. No first sample waits from
+before, and the NCO phases and words go on from where they stopped. When it falls, the filters
 stop at once and beats are dropped.
 
 Memory access
@@ -325,7 +332,8 @@ The access ends with PSLVERR and changes no memory when:
 The last two cases end without a wait state, the first two once the core has
 answered. When the core reset asserts while an access is pending, the access
 ends with PSLVERR no later than four ``pclk`` cycles after the reset reaches
-the pin. A write cut off this way may or may not have reached the memory.
+the pin. A write cut off this way may or may not have reached the memory. A
+read cut off this way leaves ``MEM_DATA`` as it was.
 
 A read that the core has completed returns the data read even if a core reset
 follows, because the core's read data register has no reset and keeps its value
@@ -344,10 +352,13 @@ The memories keep their contents through both resets.
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins. Each is synchronized into
-its own clock domain (two stages, assertion immediate, release on the second
-edge), and the registers behind it use a synchronous reset. ``rst_n`` is also
-synchronized into ``pclk`` and ``presetn`` into ``clk``.
+``rst_n`` and ``presetn`` are asynchronous at the pins, and the registers behind
+each use a synchronous reset. The core's own synchronizer of ``rst_n`` asserts
+at once and releases on the second ``clk`` edge. Every other use of a pin goes
+through a synchronizer of two stages that takes both edges on its clock:
+``presetn`` into ``pclk`` and into ``clk``, and ``rst_n`` into ``pclk``. A reset
+therefore reaches every register of a handshake at one edge of the receiving
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +367,7 @@ synchronized into ``pclk`` and ``presetn`` into ``clk``.
      - Minimum length
      - What it does
    * - ``rst_n`` alone
-     - 40 ns (four ``pclk`` cycles)
+     - four ``pclk`` cycles, and at least 40 ns
      - Clears the core: occasion state, filter state, capture, engine, output
        unit, events, and the shadow's valid flag. The bin stream drops TVALID and
        the current packet is lost. Sample beats are dropped. Memory contents and
@@ -365,7 +376,7 @@ synchronized into ``pclk`` and ``presetn`` into ``clk``.
        starts when the reset ends. No strobe is accepted until that copy is in
        the core. ``FILT_EN`` = 1 in the copy then clears the histories again
    * - ``presetn`` alone
-     - 40 ns (four ``pclk`` cycles)
+     - four ``pclk`` cycles, and at least 40 ns
      - Clears the APB registers to their reset values and abandons any
        transfer. Its filters stop if ``FILT_EN`` was 1 (the reset value is 0),
        which abandons an occasion that is armed or capturing. An occasion that is
@@ -374,103 +385,72 @@ synchronized into ``pclk`` and ``presetn`` into ``clk``.
        core and the registers agree again. An ``EVENTS`` clear written but not
        yet copied is lost
    * - both
-     - 40 ns
+     - four ``pclk`` cycles, and at least 40 ns
      - Both of the above
    * - neither affects
      - 
      - The transit bus, and the contents of the 15 memories
 
-The minimum length lets the ``pclk`` domain see a core reset and lets both
-handshakes return to idle. From the first ``clk`` edge of ``rst_n`` the bin
-stream outputs are low, and from the first ``pclk`` edge of ``presetn`` the APB
-outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0, but for the refusals in the
-table below.
+The minimum length lets each domain see the other's reset and lets both
+handshakes return to idle. The core takes no configuration copy and no memory
+request that was raised before ``presetn``. It waits to see each request low
+after the reset, because the ``pclk`` side withdraws its requests only when the
+reset has passed its synchronizer there, which can be after the core has left
+reset. From the first ``clk`` edge of ``rst_n`` the bin stream outputs are low.
+The APB outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0 between transfers, in
+reset as well. A read is answered with the value that the register held at its
+setup edge.
 
-APB reset release
-~~~~~~~~~~~~~~~~~
+APB reset
+~~~~~~~~~
 
-We number the ``pclk`` edges from the release of ``presetn``: edge 1 is the
-first edge after ``presetn`` rises, and edge 0 the last one before it. The APB
-reset still holds in the ``pclk`` domain at edges 1 and 2, so the registers
-take their first write at edge 3. A transfer may be set up at any edge and is
-answered.
+We number the ``pclk`` edges from the first one that samples ``presetn`` at its
+new level: edge 1 is the first edge after the pin falls or rises (the second
+when the change falls within the synchronizer's setup and hold window). After a
+fall the APB registers are cleared at edge 4 and at every later edge of the
+reset. After a rise the first write that lands is one set up at edge 3.
 
-A write that is set up while the reset holds (edge 2 or earlier) and that has
-no error of its own takes one wait state. If the reset still holds at the end
-of that wait state, the write ends one edge later with PSLVERR and changes
-nothing. Otherwise it ends one edge later with OKAY and lands. A read, and a
-write with an error of its own (an unlisted address, ``ID``, an illegal value,
-or a memory command refused at setup), take no wait state. A ``MEM_CMD`` write
-keeps its own wait state, which the reset abandons with PSLVERR if it still
-holds at the next edge.
-
-The outcomes by the edge at which the setup phase is sampled:
+The response is decided at the setup edge, from the reset that holds in the
+cycle in which the access ends. A write set up at edge 3 or later after the pin
+falls, or at edge 2 or earlier after it rises, is refused at once. Every write
+that ends with OKAY has landed, and the reset clears it later. No register write
+takes a wait state.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 60 40
 
    * - Transfer
-     - Release 1.5 and earlier
-     - Release 1.6 (ECO 2)
-     - Release 1.7
-   * - Register write set up at edge 0, or earlier while ``presetn`` is low
-     - OKAY at the next edge, nothing changes
+     - Outcome
+   * - Register write set up at edge 2 or earlier after ``presetn`` falls
+     - OKAY at the next edge, lands, cleared at edge 4
+   * - Register write set up at edge 3 or later while ``presetn`` holds, or at
+       edge 2 or earlier after it rises
      - PSLVERR at the next edge, nothing changes
-     - PSLVERR two edges after the setup (edge 2 for edge 0), nothing changes
-   * - Register write set up at edge 1
-     - OKAY at edge 2, nothing changes
-     - PSLVERR at edge 2, nothing changes
-     - PSLVERR at edge 3, nothing changes
-   * - Register write set up at edge 2
-     - OKAY at edge 3, lands
-     - OKAY at edge 3, lands
-     - OKAY at edge 4, lands
-   * - Register write set up at edge 3 or later
-     - OKAY at the next edge, lands
-     - OKAY at the next edge, lands
+   * - Register write set up at edge 3 or later after ``presetn`` rises
      - OKAY at the next edge, lands
    * - Write with an error of its own, at any edge
      - PSLVERR at the next edge
-     - PSLVERR at the next edge
-     - PSLVERR at the next edge
    * - Read at any edge
-     - OKAY at the next edge, answered
-     - OKAY at the next edge, answered
-     - OKAY at the next edge, answered
-   * - ``MEM_CMD`` write set up at edge 1 or earlier
-     - OKAY two edges after the setup, no memory access
-     - PSLVERR two edges after the setup, no memory access
-     - PSLVERR two edges after the setup, no memory access
-   * - ``MEM_CMD`` write set up at edge 2 or later
+     - OKAY at the next edge, with the value at the setup edge
+   * - ``MEM_CMD`` write set up where a register write is refused
+     - PSLVERR at the next edge, no memory access
+   * - ``MEM_CMD`` write set up at edge 3 or later after ``presetn`` rises
      - Runs, ends when the core answers
-     - Runs, ends when the core answers
-     - Runs, ends when the core answers
-   * - Memory command that waits when ``presetn`` asserts
-     - Abandoned, OKAY at the edge after the first edge of ``presetn``
-     - Abandoned, PSLVERR at that edge
-     - Abandoned, PSLVERR at that edge
-   * - Register write set up before ``presetn`` falls whose access phase ends
-       while the reset holds
-     - OKAY, nothing changes
-     - PSLVERR, nothing changes
-     - OKAY, nothing changes
+   * - Memory command that waits when ``presetn`` falls
+     - Abandoned, PSLVERR at edge 4, unless the core answers first
+
+Nothing is written in the refused cases (no register, configuration copy, event
+clear or memory command), but for a command that the core has already taken
+when ``presetn`` asserts: as with a core reset, it may or may not have reached
+the memory.
 
 When ``rst_n`` is released together with ``presetn``, the core reset as seen in
-the ``pclk`` domain releases at the same edge as the APB reset. A memory
-command set up at edge 2 or earlier is then refused at setup, with PSLVERR at
-the next edge (section Memory access), and one set up at edge 3 runs. Register
-writes behave as with ``presetn`` alone.
-
-Nothing is written in the refused cases (no register, configuration copy,
-event clear or memory command), but for a command that the core has already
-taken when ``presetn`` asserts: as with a core reset, it may or may not have
-reached the memory. In release 1.6 PSLVERR followed PSEL, PENABLE and PWRITE
-within the cycle in these cases. Release 1.7 decides the response at the setup
-edge instead, at the cost of the wait state. A write whose setup phase comes
-before ``presetn`` asserts has had its response loaded already, so release 1.7
-cannot refuse it, and the write is lost as in release 1.5. The first write
-should set up at edge 2 or later, and from edge 3 on it takes no wait state.
+the ``pclk`` domain releases at the same edge as the APB reset. A memory command
+set up at edge 2 or earlier is then refused at setup on that count as well
+(section Memory access), and one set up at edge 3 runs once the configuration
+copy that follows the reset is in the core. Register writes behave as with
+``presetn`` alone.
 
 Where requests meet
 -------------------

@@ -262,7 +262,8 @@ before the next pass starts.
 Cycle budget per stream: ten passes and a drain each, about 3,950 cycles for
 ``NUM_BFLY`` = 2, 7,800 for 1 and 2,700 for 3. The bench holds two
 butterflies to 4,600 cycles a stream, the requirement's figure, and one
-butterfly to twice that, which keeps eight streams within the drain limit.
+butterfly to twice that, three to 4,600 as well, which keeps eight streams
+within the drain limit.
 
 Bank ownership
 --------------
