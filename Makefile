@@ -424,7 +424,7 @@ vt-share-bad:
 	! $(PYTHON) scripts/vt_share.py tests/cases/bad_vt.v
 
 # Every own check runs, and the target fails if any of them did
-OWN_CHECKS := model-test vt-share-final clock-report yield-report spare-report scan-shift xcheck check-floorplan unit-map
+OWN_CHECKS := model-test vt-share-final clock-report yield-report spare-report scan-shift xcheck check-floorplan unit-map reset-split-test
 
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do \
@@ -728,6 +728,24 @@ signoff: final
 	$(MAKE) handoff-views || status=1; \
 	exit $$status
 
+# The reset-split test on rtl/. The bad target runs it on release 1.7's RTL,
+# whose crossing resets assert at once, and passes only if the test fails there.
+# PERIOD_NS sets the clk period of the runs (1 ns unless given).
+RESET_SPLIT_BAD := build/verif2/reset_split_bad
+.PHONY: reset-split-test reset-split-test-bad
+
+reset-split-test:
+	bash tools/sim/reset_split_test.sh
+
+reset-split-test-bad:
+	rm -rf $(RESET_SPLIT_BAD)
+	mkdir -p $(RESET_SPLIT_BAD)/release_1_7
+	git archive 172aeb8 rtl design.json | tar -x -C $(RESET_SPLIT_BAD)/release_1_7
+	bash tools/sim/reset_split_test.sh --rtl $(RESET_SPLIT_BAD)/release_1_7/rtl > $(RESET_SPLIT_BAD)/release_1_7.txt; \
+		status=$$?; grep -v "^      " $(RESET_SPLIT_BAD)/release_1_7.txt; \
+		test $$status -eq 1 && grep -q "^RESET SPLIT TEST FAIL" $(RESET_SPLIT_BAD)/release_1_7.txt \
+		&& grep -q "^BENCH FAIL [0-9.]* ns: " $(RESET_SPLIT_BAD)/release_1_7.txt
+
 early: placed
 	$(SIGNOFF) run $(CONFIG_1100) --early $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/$(TOP)_early
@@ -742,6 +760,9 @@ test:
 	$(MAKE) reset-write-test
 	PERIOD_NS=0.909 $(MAKE) reset-write-test
 	$(MAKE) reset-write-test-bad
+	$(MAKE) reset-split-test
+	PERIOD_NS=0.909 $(MAKE) reset-split-test
+	$(MAKE) reset-split-test-bad
 	$(MAKE) placed
 	$(MAKE) vt-share
 	$(MAKE) equiv-placed

@@ -110,6 +110,21 @@ build = "python3 tests/cases/reset_write_faults.py unregistered"
 command = "bash tools/sim/reset_write_test.sh"
 says = "RESET WRITE TEST FAIL"
 
+# FAULTS OF THE CROSSING RESETS
+# Each takes one crossing synchronizer of rtl/ in a copy of the project back
+# to the cell that asserts at once, and the reset-split test must fail on it.
+[[fault]]
+name = "reset_split_core_pclk_at_once"
+build = "python3 tests/cases/reset_split_faults.py core_pclk_at_once"
+command = "bash tools/sim/reset_split_test.sh"
+says = "RESET SPLIT TEST FAIL"
+
+[[fault]]
+name = "reset_split_apb_clk_at_once"
+build = "python3 tests/cases/reset_split_faults.py apb_clk_at_once"
+command = "bash tools/sim/reset_split_test.sh"
+says = "RESET SPLIT TEST FAIL"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
