@@ -19,12 +19,12 @@ plusargs = ["+test=back2back", "+test=mode1", "+test=core_reset", "+test=clear_e
 
 # REFUSED-WRITE TEST
 # Writes and reads across the release of presetn alone and of both resets,
-# over four pclk phases against clk
+# and across a fall of presetn during traffic, over four pclk phases against clk
 [[extra_bench]]
 top = "reset_write_tb"
 files = ["tb/reset_write_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=presetn +pclk_phase_ns=0.9", "+test=both +pclk_phase_ns=0.9", "+test=presetn +pclk_phase_ns=3.25", "+test=both +pclk_phase_ns=3.25", "+test=presetn +pclk_phase_ns=5.6", "+test=both +pclk_phase_ns=5.6", "+test=presetn +pclk_phase_ns=8.35", "+test=both +pclk_phase_ns=8.35"]
+plusargs = ["+test=presetn +pclk_phase_ns=0.9", "+test=both +pclk_phase_ns=0.9", "+test=assert +pclk_phase_ns=0.9", "+test=presetn +pclk_phase_ns=3.25", "+test=both +pclk_phase_ns=3.25", "+test=assert +pclk_phase_ns=3.25", "+test=presetn +pclk_phase_ns=5.6", "+test=both +pclk_phase_ns=5.6", "+test=assert +pclk_phase_ns=5.6", "+test=presetn +pclk_phase_ns=8.35", "+test=both +pclk_phase_ns=8.35", "+test=assert +pclk_phase_ns=8.35"]
 
 # FAULTS OF THE OCCASION-DONE LOGIC
 # Each is planted in rtl/ of a copy of the project, and the occasion-done

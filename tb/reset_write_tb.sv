@@ -31,7 +31,7 @@ module reset_write_tb;
   localparam int    PACE_HUNDREDTHS   = 407;
   localparam int    PRINT_LIMIT       = 60;
   localparam real   PCLK_NS           = 10.0;
-  localparam real   RESET_NS          = 47.3;
+  localparam real   RESET_NS          = 57.3;    // over the five pclk cycles of the minimum
   localparam int    CLEAR_CYCLES      = 400;     // history clear after FILT_EN, with margin
   localparam int    MIX_CYCLES        = 1500;    // well over four pairs of every stream
   localparam logic [15:0] SAMPLE_I    = 16'sd6000;
@@ -211,6 +211,22 @@ module reset_write_tb;
   always @(negedge pclk)
     if (responses_checked && apb_slverr !== 1'b0 && apb_ready !== 1'b1)
       fail($sformatf("PSLVERR %b while PREADY is %b", apb_slverr, apb_ready));
+
+  // IDLE RESPONSE
+  // PSLVERR and PRDATA return to 0 at the edge that ends an access and stay
+  // there until a setup phase is sampled. The bus inputs are read at the
+  // rising edge and the outputs half a cycle later, clear of the update.
+  bit ready_before_edge = 1'b0;
+  bit response_due = 1'b0;
+
+  always @(posedge pclk)
+    response_due = apb_sel && (!apb_enable || !ready_before_edge);
+
+  always @(negedge pclk) begin
+    if (responses_checked && !response_due && (apb_slverr !== 1'b0 || apb_rdata !== 32'd0))
+      fail($sformatf("PSLVERR %b, PRDATA %08h between accesses", apb_slverr, apb_rdata));
+    ready_before_edge = apb_ready === 1'b1;
+  end
 
   // APB MASTER
   // One process drives the bus, and every access is handed to it, so that
@@ -499,10 +515,7 @@ module reset_write_tb;
     logic         error;
     int           ended_at;
     int           expect_end;
-    bit           in_reset;
     bit           refusal;
-    bit           held;
-    bit           abandoned;
     bit           expect_error;
     bit           landed;
     bit           memory;
@@ -545,16 +558,13 @@ module reset_write_tb;
     reset_access(core, core && target == TARGET_EVENTS, setup_edge, target != TARGET_ID_READ,
                  address, data, read_data, error, ended_at);
 
-    // prst holds at setup edges 0 to 2 and at the edge after the first two,
-    // where a write that waits is refused. A memory command set up while the
-    // pclk side still sees the core reset is refused at once on that count.
-    in_reset = setup_edge <= 2;
-    refusal = setup_edge <= 1;
+    // prst_next holds at setup edges 0 to 2, so every write set up there is
+    // refused at once, memory commands included
+    refusal = setup_edge <= 2;
     memory = target == TARGET_MEM_WRITE || target == TARGET_MEM_READ;
     case (target)
       TARGET_ID_READ:  expect_error = 1'b0;
       TARGET_ID_WRITE: expect_error = 1'b1;
-      TARGET_MEM_WRITE, TARGET_MEM_READ: expect_error = refusal || (core && in_reset);
       default:         expect_error = refusal;
     endcase
     landed = !expect_error && target != TARGET_ID_READ;
@@ -564,12 +574,8 @@ module reset_write_tb;
     if (target == TARGET_ID_READ && read_data !== ID_VALUE)
       fail($sformatf("%s: PRDATA %08h, expected %08h", what, read_data, ID_VALUE));
 
-    // The wait state. A register write set up in reset waits one cycle, a
-    // command waits until the reset abandons it or the core answers, and a
-    // read or an access refused at setup does not wait.
-    held = in_reset && !memory && target != TARGET_ID_READ && target != TARGET_ID_WRITE;
-    abandoned = memory && refusal && !core;
-    expect_end = setup_edge + (held || abandoned ? 2 : 1);
+    // Only a command that runs waits for the core
+    expect_end = setup_edge + 1;
     if ((memory && landed) ? ended_at <= expect_end : ended_at != expect_end)
       fail($sformatf("%s: ended at edge %0d, expected %s%0d", what, ended_at,
                      (memory && landed) ? "after " : "", expect_end));
@@ -621,15 +627,13 @@ module reset_write_tb;
     expect_strobe_ign(1'b0, {what, ", end of trial"});
   endtask
 
-  // One reset kind: writes set up at edges 0 and 1 are refused, one set up at
-  // edge 2 lands after its wait state, and one set up at edge 3 lands at once.
-  // After both resets a memory command set up at edge 2 is still refused, so
-  // it is also tried at edge 3.
+  // One reset kind: writes set up at edges 0 to 2 are refused at once, and
+  // one set up at edge 3 lands with no wait state, or after the core's answer
+  // for a memory command.
   function automatic bit planned(input bit core, input int setup_edge, input target_t target);
     case (target)
       TARGET_ID_WRITE, TARGET_ID_READ: return setup_edge == 1 || setup_edge == 2;
-      TARGET_MEM_READ:  return !core && setup_edge == 1;
-      TARGET_MEM_WRITE: return setup_edge <= 2 || core;
+      TARGET_MEM_READ:  return setup_edge >= 2;
       default:          return 1'b1;
     endcase
   endfunction
@@ -640,6 +644,235 @@ module reset_write_tb;
       for (int target = TARGET_CTRL; target <= TARGET_ID_READ; target++)
         if (planned(core, setup_edge, target_t'(target)))
           trial(core, setup_edge, target_t'(target));
+  endtask
+
+  // FALL OF PRESETN DURING TRAFFIC
+  // Edges are numbered from P1, the first pclk edge that samples presetn
+  // low. The trial write is set up at edge P0 + setup_step, behind an ID
+  // read, and the register is read back at once behind it.
+  typedef enum int {
+    FALL_CTRL,
+    FALL_CAP_OFFSET,
+    FALL_START_BIN,
+    FALL_EVENTS,
+    FALL_NCO,
+    FALL_MEM_ADDR,
+    FALL_MEM_DATA
+  } fall_target_t;
+
+  localparam int  FALL_OFFSETS = 6;
+  localparam real FALL_OFFSET_NS [FALL_OFFSETS] = '{0.002, 0.009, 0.37, 1.6, 3.45, 5.0};
+
+  int  fall_step = 0;
+  bit  reset_over;
+  longint p0_edge;
+
+  // Kept clear of clk edges by a few picoseconds, where the order of the
+  // fall and the edge in presetn's clk synchronizer would rest on the simulator
+  function automatic real fall_clear_of_clk(input real fall_ns);
+    real position;
+    position = fall_ns - 0.5 * period_ns;
+    position -= period_ns * $floor(position / period_ns);
+    if (position < 0.004)
+      return fall_ns - 0.006;
+    if (position > period_ns - 0.004)
+      return fall_ns - 0.006;
+    return fall_ns;
+  endfunction
+
+  // presetn falls offset_ns before P1 and rises after the minimum length with
+  // margin. P0 is the fifth edge after the call.
+  task automatic schedule_fall(input real offset_ns);
+    real fall_ns;
+    @(posedge pclk);
+    p0_edge = pclk_edge + 5;
+    fall_ns = fall_clear_of_clk($realtime + 6.0 * PCLK_NS - offset_ns) - $realtime;
+    reset_over = 1'b0;
+    fork
+      begin
+        #(fall_ns);
+        presetn = 1'b0;
+        #(RESET_NS);
+        presetn = 1'b1;
+        reset_over = 1'b1;
+      end
+    join_none
+  endtask
+
+  // An access set up at edge P0 + step, driven 4 ns ahead of it
+  task automatic access_at(input int step, input bit write, input logic [11:0] address,
+                           input logic [31:0] data, output logic [31:0] read_data,
+                           output logic error, output int end_step);
+    longint setup_edge;
+    setup_edge = p0_edge + step;
+    while (pclk_edge < setup_edge)
+      @(negedge pclk);
+    if ($realtime < pclk_rise_ns + PCLK_NS - 4.0)
+      #(pclk_rise_ns + PCLK_NS - 4.0 - $realtime);
+    apb_access(write, address, data, read_data, error, 1'b1);
+    end_step = int'(access_end_edge - p0_edge);
+  endtask
+
+  task automatic after_fall(input string what);
+    wait (reset_over);
+    wait_valid_copy();
+    expect_reset_values(REG_ID, {what, ", after the reset"});
+    expect_register(REG_MEM_CMD, 32'd0, {what, ", after the reset"});
+  endtask
+
+  function automatic string fall_name(input fall_target_t target, input int index);
+    case (target)
+      FALL_CTRL:       return "CTRL";
+      FALL_CAP_OFFSET: return "CAP_OFFSET";
+      FALL_START_BIN:  return "START_BIN";
+      FALL_EVENTS:     return "EVENTS clear";
+      FALL_NCO:        return $sformatf("NCO_FREQ%0d", index);
+      FALL_MEM_ADDR:   return "MEM_ADDR";
+      default:         return $sformatf("MEM_DATA%0d", index);
+    endcase
+  endfunction
+
+  task automatic fall_trial(input fall_target_t target, input int setup_step, input real offset_ns);
+    int           index;
+    logic [11:0]  address;
+    logic [31:0]  known;
+    logic [31:0]  value;
+    logic [31:0]  read_data;
+    logic [31:0]  unused;
+    logic         error;
+    logic         read_error;
+    logic         traffic_error;
+    int           traffic_end;
+    int           end_at;
+    string        what;
+
+    trials++;
+    index = fall_step % (target == FALL_NCO ? 8 : 4);
+    fall_step++;
+    what = $sformatf("%s write set up at P%0d, presetn %0.3f ns before P1", fall_name(target, index),
+                     setup_step, offset_ns);
+
+    // Known value
+    wait_idle();
+    case (target)
+      FALL_CTRL:       {address, known, value} = {REG_CTRL, 32'h2, 32'h8};
+      FALL_CAP_OFFSET: {address, known, value} = {REG_CAP_OFFSET, 32'h1234, 32'hBEEF};
+      FALL_START_BIN:  {address, known, value} = {REG_START_BIN, 32'd77, 32'd1535};
+      FALL_EVENTS:     {address, known, value} = {REG_EVENTS, 32'h0, 32'h1};
+      FALL_NCO:        {address, known, value} = {REG_NCO_FREQ + 12'(4 * index), 32'h1111_1111, NCO_VALUE};
+      FALL_MEM_ADDR:   {address, known, value} = {REG_MEM_ADDR, 32'h0C05, 32'h0B7F};
+      default:         {address, known, value} = {REG_MEM_DATA + 12'(4 * index), 32'hA5A5_0000 + index,
+                                                  32'h5A5A_FFFF};
+    endcase
+    if (target == FALL_EVENTS) begin
+      give_strobe();
+      expect_strobe_ign(1'b1, {what, ", set-up"});
+    end else begin
+      write_register(address, known);
+      expect_register(address, known, {what, ", set-up"});
+      wait_copied();
+    end
+
+    // Traffic across the fall
+    schedule_fall(offset_ns);
+    access_at(setup_step - 2, 1'b0, REG_ID, 32'd0, unused, traffic_error, traffic_end);
+    if (traffic_error !== 1'b0 || unused !== ID_VALUE)
+      fail($sformatf("%s: ID read ahead of it gave PSLVERR %b, PRDATA %08h", what, traffic_error, unused));
+    if (traffic_end + 1 != setup_step)
+      fail($sformatf("%s: set up at P%0d instead", what, traffic_end + 1));
+    apb_access(1'b1, address, value, unused, error, 1'b1);
+    end_at = int'(access_end_edge - p0_edge);
+    apb_access(1'b0, address, 32'd0, read_data, read_error, 1'b1);
+
+    // A write refused after P2, no wait state, and an accepted value that
+    // stands at the master's next access
+    if (end_at != setup_step + 1)
+      fail($sformatf("%s: ended at P%0d, expected P%0d", what, end_at, setup_step + 1));
+    if (error !== (setup_step >= 3))
+      fail($sformatf("%s: PSLVERR %b, expected %b", what, error, setup_step >= 3));
+    if (read_error !== 1'b0)
+      fail($sformatf("%s: read-back ended with PSLVERR", what));
+    if (target != FALL_EVENTS) begin
+      if (error === 1'b0 && read_data !== value)
+        fail($sformatf("%s: OKAY, read back at once %08h, expected %08h", what, read_data, value));
+      if (error === 1'b1 && read_data === value)
+        fail($sformatf("%s: PSLVERR, yet read back at once %08h", what, read_data));
+    end
+
+    // A refused clear must not reach the core, an accepted one may
+    after_fall(what);
+    if (target == FALL_EVENTS) begin
+      if (error === 1'b1)
+        expect_strobe_ign(1'b1, {what, ", refused clear"});
+      write_register(REG_EVENTS, 32'hF);
+      wait_copied();
+      expect_strobe_ign(1'b0, {what, ", end of trial"});
+    end
+  endtask
+
+  // A memory write command set up at P0 + setup_step waits for the core. With
+  // a copy queued just ahead of it, it is still waiting for the copy when
+  // presetn falls. It ends by P4, with OKAY only after the core wrote the
+  // bank. A command abandoned with PSLVERR may or may not have reached it.
+  task automatic fall_command(input int setup_step, input bit copy_ahead, input real offset_ns);
+    logic [31:0]  unused;
+    logic         error;
+    logic         traffic_error;
+    int           traffic_end;
+    int           end_at;
+    int           row;
+    logic [127:0] word;
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+    string        what;
+
+    trials++;
+    row = 16 + fall_step % 64;
+    fall_step++;
+    old_word = BANK_WORD ^ {4{32'(row)}};
+    new_word = ~old_word;
+    what = $sformatf("MEM_CMD write of bank 0 row %0d set up at P%0d%s, presetn %0.3f ns before P1", row,
+                     setup_step, copy_ahead ? " behind a copy" : "", offset_ns);
+
+    wait_idle();
+    memory_write(0, row, old_word);
+    for (int lane = 0; lane < 4; lane++)
+      write_register(REG_MEM_DATA + 12'(4 * lane), new_word[32 * lane +: 32]);
+
+    schedule_fall(offset_ns);
+    if (copy_ahead)
+      access_at(setup_step - 2, 1'b1, REG_CAP_OFFSET, 32'h0042, unused, traffic_error, traffic_end);
+    else
+      access_at(setup_step - 2, 1'b0, REG_ID, 32'd0, unused, traffic_error, traffic_end);
+    if (traffic_error !== 1'b0)
+      fail($sformatf("%s: access ahead of it ended with PSLVERR", what));
+    if (traffic_end + 1 != setup_step)
+      fail($sformatf("%s: set up at P%0d instead", what, traffic_end + 1));
+    apb_access(1'b1, REG_MEM_CMD, 32'd2, unused, error, 1'b1);
+    end_at = int'(access_end_edge - p0_edge);
+    if (end_at > 4)
+      fail($sformatf("%s: ended at P%0d, after P4", what, end_at));
+
+    after_fall(what);
+    memory_read(0, row, word);
+    if (error === 1'b0 ? word !== new_word : word !== new_word && word !== old_word)
+      fail($sformatf("%s: %s at P%0d, bank reads %032h", what, error ? "PSLVERR" : "OKAY", end_at, word));
+    $display("%s: %s at P%0d, bank %s", what, error ? "PSLVERR" : "OKAY", end_at,
+             word === new_word ? "written" : "kept");
+  endtask
+
+  task automatic test_fall();
+    for (int offset = 0; offset < FALL_OFFSETS; offset++)
+      for (int target = FALL_CTRL; target <= FALL_MEM_DATA; target++)
+        fall_trial(fall_target_t'(target), 0, FALL_OFFSET_NS[offset]);
+    for (int setup_step = 1; setup_step <= 4; setup_step++)
+      for (int target = FALL_CTRL; target <= FALL_MEM_DATA; target++)
+        fall_trial(fall_target_t'(target), setup_step, FALL_OFFSET_NS[(setup_step + target) % FALL_OFFSETS]);
+    for (int offset = 0; offset < FALL_OFFSETS; offset++) begin
+      fall_command(0, 1'b1, FALL_OFFSET_NS[offset]);
+      fall_command(0, 1'b0, FALL_OFFSET_NS[offset]);
+      fall_command(-1 - offset % 2, 1'b0, FALL_OFFSET_NS[offset]);
+    end
   endtask
 
   task automatic power_up();
@@ -659,6 +892,8 @@ module reset_write_tb;
     power_up();
     if (test_name == "presetn" || test_name == "both")
       test_release(test_name == "both");
+    else if (test_name == "assert")
+      test_fall();
     else
       fail({"unknown test ", test_name});
     finish_run();
