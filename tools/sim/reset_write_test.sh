@@ -3,13 +3,13 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # The refused-write test, one run for each plusargs entry of the
-# reset_write_tb extra bench in the sign-off configuration. --rtl DIR takes the
-# design's rtl/ files from DIR instead, for the bad inputs.
-usage="usage: tools/sim/reset_write_test.sh [--rtl DIR]"
-source_dir=rtl
+# reset_write_tb extra bench in the sign-off configuration. --source DIR takes
+# design.json and its rtl/ files from DIR instead, for the bad inputs.
+usage="usage: tools/sim/reset_write_test.sh [--source DIR]"
+source_dir=.
 while [ $# -gt 0 ]; do
   case "$1" in
-    --rtl) [ $# -ge 2 ] || { echo "$usage"; exit 2; }; source_dir=${2%/}; shift ;;
+    --source) [ $# -ge 2 ] || { echo "$usage"; exit 2; }; source_dir=${2%/}; shift ;;
     -h|--help) echo "$usage"; exit 0 ;;
     *) echo "$usage"; exit 2 ;;
   esac
@@ -18,16 +18,16 @@ done
 
 config=signoff/implementation.toml
 build=build/verif2/reset_write_test
-[ "$source_dir" = rtl ] || build="$build/$(echo "$source_dir" | tr -c 'A-Za-z0-9.\n-' '_')"
+[ "$source_dir" = . ] || build="$build/$(echo "$source_dir" | tr -c 'A-Za-z0-9.\n-' '_')"
 mkdir -p "$build"
 
-[ -d "$source_dir" ] || { echo "RESET WRITE TEST FAIL: no folder $source_dir"; exit 1; }
+[ -f "$source_dir/design.json" ] || { echo "RESET WRITE TEST FAIL: no $source_dir/design.json"; exit 1; }
 {
   python3 -c '
-import json, sys
-for name in json.load(open("design.json"))["files"]:
-    print(sys.argv[1] + name[3:] if name.startswith("rtl/") else name)
-' "$source_dir/"
+import json, os, sys
+for name in json.load(open(os.path.join(sys.argv[1], "design.json")))["files"]:
+    print(os.path.normpath(os.path.join(sys.argv[1], name)))
+' "$source_dir"
   ls tb/models/*.sv
   echo tb/reset_write_tb.sv
 } > "$build/files.f"
