@@ -75,8 +75,8 @@ command = "bash tools/sim/reset_write_test.sh"
 says = "RESET WRITE TEST FAIL"
 
 [[fault]]
-name = "reset_write_late_refused"
-build = "python3 tests/cases/reset_write_faults.py late_refused"
+name = "reset_write_late_refusal"
+build = "python3 tests/cases/reset_write_faults.py late_refusal"
 command = "bash tools/sim/reset_write_test.sh"
 says = "RESET WRITE TEST FAIL"
 
@@ -107,6 +107,12 @@ says = "RESET WRITE TEST FAIL"
 [[fault]]
 name = "reset_write_unregistered"
 build = "python3 tests/cases/reset_write_faults.py unregistered"
+command = "bash tools/sim/reset_write_test.sh"
+says = "RESET WRITE TEST FAIL"
+
+[[fault]]
+name = "reset_write_idle_kept"
+build = "python3 tests/cases/reset_write_faults.py idle_kept"
 command = "bash tools/sim/reset_write_test.sh"
 says = "RESET WRITE TEST FAIL"
 
