@@ -437,10 +437,11 @@ own-checks:
 occ-done-test:
 	bash tools/sim/occ_done_test.sh
 
-# The refused-write test on rtl/. The bad target runs it on two copies of rtl/,
-# one with release 1.6's combinational refusal and one with release 1.5's
-# apb_regs, and passes only if a bench check fails on each.
+# The refused-write test on rtl/. The bad target runs it on release 1.7's RTL,
+# whose write set up just before presetn falls ends with OKAY and is lost, and
+# passes only if a bench check fails there, in the assert runs among others.
 RESET_WRITE_BAD := build/verif2/reset_write_bad
+RESET_WRITE_RELEASE := 172aeb8
 .PHONY: reset-write-test reset-write-test-bad
 
 reset-write-test:
@@ -448,16 +449,12 @@ reset-write-test:
 
 reset-write-test-bad:
 	rm -rf $(RESET_WRITE_BAD)
-	mkdir -p $(RESET_WRITE_BAD)/release_1_6/rtl $(RESET_WRITE_BAD)/release_1_5/rtl
-	cp rtl/*.sv $(RESET_WRITE_BAD)/release_1_6/rtl/
-	cd $(RESET_WRITE_BAD)/release_1_6 && $(PYTHON) $(CURDIR)/tests/cases/reset_write_faults.py unregistered
-	cp rtl/*.sv $(RESET_WRITE_BAD)/release_1_5/rtl/
-	git show 4805ed4:rtl/apb_regs.sv > $(RESET_WRITE_BAD)/release_1_5/rtl/apb_regs.sv
-	for release in release_1_6 release_1_5; do \
-		bash tools/sim/reset_write_test.sh --rtl $(RESET_WRITE_BAD)/$$release/rtl > $(RESET_WRITE_BAD)/$$release.txt; \
-		status=$$?; tail -n 1 $(RESET_WRITE_BAD)/$$release.txt; \
-		test $$status -eq 1 && grep -q "^BENCH FAIL [0-9.]* ns: " $(RESET_WRITE_BAD)/$$release.txt || exit 1; \
-	done
+	mkdir -p $(RESET_WRITE_BAD)/release_1_7
+	git archive $(RESET_WRITE_RELEASE) rtl design.json | tar -x -C $(RESET_WRITE_BAD)/release_1_7
+	bash tools/sim/reset_write_test.sh --source $(RESET_WRITE_BAD)/release_1_7 > $(RESET_WRITE_BAD)/release_1_7.txt; \
+		status=$$?; tail -n 1 $(RESET_WRITE_BAD)/release_1_7.txt; \
+		test $$status -eq 1 && grep -q "^BENCH FAIL [0-9.]* ns: " $(RESET_WRITE_BAD)/release_1_7.txt \
+		&& grep -q "^FAIL  +test=assert " $(RESET_WRITE_BAD)/release_1_7.txt
 
 # REFERENCE MODEL
 model-test:
