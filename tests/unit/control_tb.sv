@@ -37,6 +37,7 @@ module control_tb;
 
   // RESETS
   logic         rst;
+  logic         prst_next;
   logic         prst;
   logic         core_rst_pclk;
   logic         apb_rst_clk;
@@ -115,13 +116,16 @@ module control_tb;
 
   // DESIGN UNDER TEST
   reset_sync u_reset_core (.clk(clk), .arst_n(rst_n), .scan_mode(scan_mode), .rst(rst));
-  reset_sync u_reset_apb (.clk(pclk), .arst_n(presetn), .scan_mode(scan_mode), .rst(prst));
-  reset_sync u_reset_core_pclk (.clk(pclk), .arst_n(rst_n), .scan_mode(scan_mode), .rst(core_rst_pclk));
-  reset_sync u_reset_apb_clk (.clk(clk), .arst_n(presetn), .scan_mode(scan_mode), .rst(apb_rst_clk));
+  reset_sync_clocked u_reset_apb (.clk(pclk), .arst_n(presetn), .scan_mode(scan_mode), .rst(prst_next));
+  reset_sync_clocked u_reset_core_pclk (.clk(pclk), .arst_n(rst_n), .scan_mode(scan_mode), .rst(core_rst_pclk));
+  reset_sync_clocked u_reset_apb_clk (.clk(clk), .arst_n(presetn), .scan_mode(scan_mode), .rst(apb_rst_clk));
+
+  // The sequences wait on the registered APB reset, which apb_regs keeps
+  assign prst = u_apb_regs.prst;
 
   apb_regs u_apb_regs (
     .pclk            (pclk),
-    .prst            (prst),
+    .prst_next       (prst_next),
     .core_rst        (core_rst_pclk),
     .apb_addr        (apb_addr),
     .apb_sel         (apb_sel),
