@@ -434,7 +434,7 @@ vt-share-bad:
 	! $(PYTHON) scripts/vt_share.py tests/cases/bad_vt.v
 
 # Every own check runs, and the target fails if any of them did
-OWN_CHECKS := model-test vt-share-final clock-report yield-report spare-report scan-shift xcheck check-floorplan unit-map
+OWN_CHECKS := model-test vt-share-final clock-report yield-report spare-report scan-shift xcheck check-floorplan unit-map reset-request-test
 
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do \
@@ -728,6 +728,15 @@ SIGNOFF_ARGS ?=
 CONFIG_1100 := signoff/$(TOP)_1100.toml
 GRADE_SIGNOFF_ARGS ?=
 
+# The test of memory commands and configuration copies pending when presetn
+# falls. The sign-off's faults check ties each request guard of cfg_cdc to 1,
+# and the test must fail on each. PERIOD_NS sets the clk period (1 ns unless
+# given).
+.PHONY: reset-request-test
+
+reset-request-test:
+	bash tools/sim/reset_request_test.sh
+
 # The views are written by handoff-views, since make handoff goes through
 # final, which runs the eco and finishing stages again on the database that
 # was just signed off.
@@ -752,6 +761,8 @@ test:
 	$(MAKE) reset-write-test
 	PERIOD_NS=0.909 $(MAKE) reset-write-test
 	$(MAKE) reset-write-test-bad
+	$(MAKE) reset-request-test
+	PERIOD_NS=0.909 $(MAKE) reset-request-test
 	$(MAKE) placed
 	$(MAKE) vt-share
 	$(MAKE) equiv-placed

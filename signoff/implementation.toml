@@ -26,6 +26,17 @@ files = ["tb/reset_write_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=presetn +pclk_phase_ns=0.9", "+test=both +pclk_phase_ns=0.9", "+test=presetn +pclk_phase_ns=3.25", "+test=both +pclk_phase_ns=3.25", "+test=presetn +pclk_phase_ns=5.6", "+test=both +pclk_phase_ns=5.6", "+test=presetn +pclk_phase_ns=8.35", "+test=both +pclk_phase_ns=8.35"]
 
+# PENDING-REQUEST TEST
+# Memory commands and configuration copies pending when presetn falls, with
+# presetn at its minimum length at 100 and 25 MHz pclk. The runs with presetn
+# 2 ns short of the minimum are the only ones in which a request outlives the
+# core's view of the reset in the RTL, so they alone can see the guard.
+[[extra_bench]]
+top = "reset_request_tb"
+files = ["tb/reset_request_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=memory", "+test=config", "+test=memory +pclk_ns=40", "+test=config +pclk_ns=40", "+test=memory +reset_ns=38", "+test=config +reset_ns=38", "+test=memory +pclk_ns=40 +reset_ns=158", "+test=config +pclk_ns=40 +reset_ns=158"]
+
 # FAULTS OF THE OCCASION-DONE LOGIC
 # Each is planted in rtl/ of a copy of the project, and the occasion-done
 # test must fail on it.
@@ -109,6 +120,21 @@ name = "reset_write_unregistered"
 build = "python3 tests/cases/reset_write_faults.py unregistered"
 command = "bash tools/sim/reset_write_test.sh"
 says = "RESET WRITE TEST FAIL"
+
+# FAULTS OF THE REQUEST GUARD
+# Each ties one guard of cfg_cdc to 1 in a copy of the project, and the
+# pending-request test must fail on it.
+[[fault]]
+name = "reset_request_no_copy_guard"
+build = "python3 tests/cases/reset_request_faults.py no_copy_guard"
+command = "bash tools/sim/reset_request_test.sh"
+says = "RESET REQUEST TEST FAIL"
+
+[[fault]]
+name = "reset_request_no_access_guard"
+build = "python3 tests/cases/reset_request_faults.py no_access_guard"
+command = "bash tools/sim/reset_request_test.sh"
+says = "RESET REQUEST TEST FAIL"
 
 # MACROS
 [[macro]]
