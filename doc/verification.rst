@@ -737,40 +737,23 @@ about 25 lines of 4,617, which is therefore held by the five faults above.
      - 19 of 20 (19)
      - 27, 31, 93
 
+Reset tests
+-----------
+
+Three benches of the same top test the resets beyond the locked bench. Each
+is an extra bench of both configurations or an own check, and each has
+planted faults in ``[[fault]]`` entries, for which the sign-off's ``faults``
+check needs the test's FAIL line. ``make test`` runs all three at 1 ns and
+909 ps, and the two bad targets run the refused-write and reset-split tests
+on release 1.7's RTL (commit ``172aeb8``, taken with ``git archive``), where
+they must fail.
+
 Refused-write test
-------------------
+~~~~~~~~~~~~~~~~~~
 
-The refusal of writes set up while the APB reset holds (interface note,
-Resets) is part of the RTL, and its test, ``reset_write_tb``
-(``tb/reset_write_tb.sv``), is another bench of the same top that drives the
-block through its ports alone. Release 1.6 brought it with ECO 2 as a patch on
-a copy of the RTL. It is now an extra bench of the base configuration
-``signoff/prach_fde.toml``, so the sign-off's coverage and mutant checks count
-it, though not at ``--release``. ``make reset-write-test`` runs it in the
-team's simulator with the runs that the configuration lists, at the ``clk``
-period given by ``PERIOD_NS`` (1 ns if unset). ``make reset-write-test-bad``
-runs it on two copies of ``rtl/``, one with release 1.6's combinational
-refusal and one with release 1.5's ``apb_regs`` (commit 4805ed4), and passes
-only if a bench check fails in both. Neither target is part of ``make test``.
-
-Each run is one reset kind at one ``pclk`` phase against ``clk``, and holds
-20 trials. A trial is one reset pulse, released at a different point of the
-``pclk`` cycle, followed by one access whose setup phase is sampled at edge
-0, 1, 2 or 3 of the interface note's numbering. The targets are ``CTRL``, an
-``NCO_FREQ`` word, an ``EVENTS`` clear, a ``MEM_CMD`` write to a bank and a
-``MEM_CMD`` read, a write to ``ID`` and a read of ``ID``. Every trial checks
-PSLVERR, the exact edge at which the access ends (and so the wait state) and
-PRDATA of the read, then reads back every writable register and checks the
-effect in the core: ``FILT_RUN`` and whether the next strobe is taken or
-ignored for ``CTRL``, the mixed history words of the next occasion for the
-NCO word (the next stream stays unmixed as the control), ``STROBE_IGN`` after
-one and two copies for the clear, and the bank word or ``MEM_DATA`` for a
-command. A command that runs must end after the edge that follows its setup,
-once the core has answered.
-
-Through every run after power up, two monitors watch the response pins.
-PREADY and PSLVERR may change only at a rising ``pclk`` edge, and PSLVERR
-must be low at every falling edge at which PREADY is low.
+``reset_write_tb`` (``tb/reset_write_tb.sv``) drives the block through its
+ports alone, so the sign-off also runs it on both netlists. ``make
+reset-write-test`` runs the twelve runs that the configuration lists.
 
 .. list-table::
    :header-rows: 1
@@ -778,85 +761,143 @@ must be low at every falling edge at which PREADY is low.
    * - Runs
      - Cases
    * - ``+test=presetn`` at ``pclk`` phases 0.9, 3.25, 5.6 and 8.35 ns
-     - ``presetn`` alone: register writes set up at each of the four edges,
-       those at edges 0 and 1 refused with PSLVERR after a wait state and no
-       effect, the one at edge 2 landing after a wait state and the one at
-       edge 3 with none; a command abandoned while it waits (edges 0 and 1)
-       and one that runs (edge 2); ``ID`` written and read at edges 1 and 2
+     - ``presetn`` alone, released at a different point of the ``pclk`` cycle
+       in each trial, then one access set up at edge 0, 1, 2 or 3 of the
+       interface note's numbering: register writes (``CTRL``, an
+       ``NCO_FREQ`` word, an ``EVENTS`` clear), ``MEM_CMD`` writes and reads,
+       and a write and a read of ``ID``. Writes at edges 0 to 2 are refused at
+       once with no effect, and those at edge 3 land with no wait state
    * - ``+test=both`` at the same phases
-     - both resets together; a command set up at edge 2 or earlier is refused
-       at setup with no wait state, because the core's reset, synchronized
-       into ``pclk``, releases at the same edge (interface note, Memory
-       access), and one set up at edge 3 lands
+     - both resets together, with the same accesses
+   * - ``+test=assert`` at the same phases
+     - ``presetn`` alone falls 2 ps, 9 ps, 0.37, 1.6, 3.45 or 5.0 ns before the
+       edge that ends a register write, for ``CTRL``, ``CAP_OFFSET``,
+       ``START_BIN``, an ``EVENTS`` clear, ``NCO_FREQ`` and ``MEM_DATA`` words
+       and ``MEM_ADDR``, and the write is also set up at each of the four
+       edges after the fall. The register holds a known value first, and the
+       master reads it back at once. A write that ends with OKAY must read back
+       its value, one that ends with PSLVERR must not, and a write set up at
+       the third edge after the fall or later must be refused. After the
+       reset every register reads its reset value. Memory write commands set
+       up before the fall end by the fourth edge, with OKAY only once the
+       bank holds the word
 
-The eight runs take about 2.6 s in the team's simulator. The phases put the
-``pclk`` edges 0.4, 0.75, 0.1 and 0.85 ns after a ``clk`` edge.
-
-Eight faults are planted in ``rtl/`` of a copy of the project by
-``tests/cases/reset_write_faults.py``, as ``[[fault]]`` entries of the base
-configuration, and the sign-off's ``faults`` check needs ``RESET WRITE TEST
-FAIL`` from ``tools/sim/reset_write_test.sh`` on each. The first seven follow
-the seven faults of ECO 2 on the registered logic.
+Every trial checks PSLVERR, the edge at which the access ends and PRDATA, then
+reads back every writable register and checks the effect in the core:
+``FILT_RUN`` and whether the next strobe is taken for ``CTRL``, the mixed
+history words of the next occasion for the NCO word, ``STROBE_IGN`` after one
+and two copies for the clear, and the bank word or ``MEM_DATA`` for a command.
+Three monitors watch the response pins: PREADY and PSLVERR change only at a
+rising ``pclk`` edge, PSLVERR is low whenever PREADY is low, and PSLVERR and
+PRDATA are 0 from the end of one access to the end of the next.
 
 .. list-table::
    :header-rows: 1
 
-   * - Fault
+   * - Fault (``tests/cases/reset_write_faults.py``)
      - What it plants
      - Runs that fail
    * - ``no_refusal``
-     - no wait state and no refusal, as in release 1.5
-     - all eight
+     - a write is never refused for the reset
+     - all twelve
    * - ``read_refused``
-     - reads set up while ``prst`` holds wait and are refused as writes are
-     - all eight
-   * - ``late_refused``
-     - a held write is refused even when ``prst`` has gone at the end of its
-       wait state, so one set up at edge 2 is refused too
-     - all eight
+     - reads are refused as writes are
+     - all twelve
+   * - ``late_refusal``
+     - the refusal reads ``prst`` in place of ``prst_next``, one edge late
+     - all twelve
    * - ``refused_lands``
-     - the ``EVENTS`` clear request loads at the end of any access, refused or
-       not, so a clear refused at edge 3 still reaches the core
-     - all eight
+     - the ``EVENTS`` clear request loads at the end of any access, ahead of
+       ``prst``
+     - the eight release runs
    * - ``ctrl_ahead``
      - ``CTRL`` loads at the end of any legal access phase, ahead of ``prst``
-     - all eight
+     - all twelve
    * - ``core_reset_term``
-     - the core reset in place of ``prst`` decides the wait state
-     - the four ``presetn`` runs
+     - the core reset in place of ``prst_next`` decides the refusal
+     - the ``presetn`` and ``assert`` runs
    * - ``abandon_okay``
-     - only a held write is refused, and a command abandoned while it waits
-       ends with OKAY
-     - the four ``presetn`` runs
+     - a command that the reset abandons ends with OKAY
+     - the four ``assert`` runs
    * - ``unregistered``
-     - release 1.6's combinational refusal and no wait state
-     - all eight, with PSLVERR changing between ``pclk`` edges
+     - a combinational refusal, ``slverr_reg || (prst && write_done)``
+     - all twelve, with PSLVERR changing between ``pclk`` edges
+   * - ``idle_kept``
+     - PSLVERR and PRDATA keep their values after an access
+     - all twelve
 
-In the sign-off's coverage check (``--only coverage``) all runs of the three
-benches reach 100% of lines (1,213 of 1,213) and of branches (613 of 613),
-with the two exclusions above. The locked bench alone reaches 99.8% of each,
-which is what binds at ``--release``. None of its writes waits at the APB
-reset, so only this test reaches the end of the wait state (``write_held`` in
-the response of ``apb_regs``).
+On release 1.7's RTL every run fails: writes whose access ends at the first
+edge of ``presetn`` end with OKAY and read back 0, writes set up in the reset
+take a wait state, and the idle monitor fires.
 
-The release draw of the mutant check on release 1.6's patched copy (sign-off
-``--only mutants`` on the development build of release 1.6) caught 30 of 30
-overall and 17 of 20 in control logic, the locked bench alone counting. No
-drawn mutant lay in the two lines of ECO 2, which the faults covered.
-Mutant 104 was proved equivalent in this run. The survivors were 93 and 109,
-which are the capture conflict and the lost ``bank_ce`` reset explained
-above, and 111, the class test of one lane stuck at 0 in the block floating
-point, which like seed 5's mutant 31 changes a bin only for a crafted tone
-whose large values fall in that lane alone. No test was added for it. The
-mutant check has not been run on the registered refusal.
+Reset-split test
+~~~~~~~~~~~~~~~~
 
-The four-state check (``make xcheck``) passes on the RTL and on its
-synthesized netlist with both seeds. On release 1.6's patched RTL it had
-failed a first version of the abandon term, ``slverr_reg <= !ready_reg``,
-which left PSLVERR unknown for one cycle of the power-up reset, so the term
-also needs PENABLE. The locked bench's six runs pass on the RTL in the
-sign-off's ``bench`` check, and the occasion-done test's six runs in ``make
-occ-done-test``.
+Zero-delay simulation gives every register the same view of an asynchronous
+pin, so it cannot show a decision that a pin splits when it falls close to an
+edge. ``reset_split_tb`` (``tb/reset_split_tb.sv``) holds two instances of the
+block, ``dut`` and ``twin``, on the same inputs but their own reset pins. In
+each trial the pin falls 20 ps before an edge E of the other clock domain in
+one instance and 20 ps after it in the other. 1 ps after E the bench compares a
+fixed list of the handshake registers of ``apb_regs`` and ``cfg_cdc`` and the
+first stages of the two crossing synchronizers; a register that differs was
+reached by the pin at E. The trial is then repeated once for each reached
+register, with that register of ``dut`` forced for one cycle to the twin's
+value, as a register on a longer or shorter path from the pin would be. The
+bench reads hierarchical names, so it runs on the RTL only (``make
+reset-split-test``, an own check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Edge E and outcome checked
+   * - ``read_busy``, ``request_out``, ``command_setup``
+     - ``rst_n`` alone at the first ``pclk`` edge after the fall, with a
+       ``MEM_CMD`` read waiting, with its request going out, or at its setup
+       edge. The access ends with PSLVERR within four ``pclk`` cycles (with
+       OKAY and the right data where the core had answered before the fall),
+       and after the reset a bank write and read back run
+   * - ``access_start``
+     - ``presetn`` alone at the ``clk`` edge at which the core would start an
+       access. After the reset, bank and twiddle writes and read backs run,
+       and PREADY never stays low
+   * - ``copy_start``, ``copy_take``
+     - ``rst_n`` alone at the ``pclk`` edge of a copy's request, and
+       ``presetn`` alone at the ``clk`` edge at which the core takes a copy.
+       After the reset the core's shadow equals the registers
+
+On the RTL the pin reaches only the synchronizer's first stage in every
+scenario, at both periods (24 trials, about 5 s). On release 1.7 it reaches
+``mem_state``, ``ready_reg``, ``slverr_reg``, ``mem_req`` and ``copy_needed``
+in ``pclk``, and ``access_busy``, ``bank_dbg_req`` and ``cfg_valid`` in
+``clk``, and four scenarios fail: the waiting read never ends (PSLVERR stays
+high beside a low PREADY), and after ``presetn`` every memory command waits
+with PREADY low. The two faults of ``tests/cases/reset_split_faults.py`` each
+take one crossing synchronizer back to the cell that asserts at once, and each
+fails the scenarios of its domain.
+
+Pending-request test
+~~~~~~~~~~~~~~~~~~~~
+
+``reset_request_tb`` (``tb/reset_request_tb.sv``, ports alone) gives
+``presetn`` while a memory write command or a configuration copy is in flight,
+at offsets that sweep the window in which the core has or has not yet taken
+the request. After the reset, bank 0 row 0 must hold its pattern (an old write
+command would write 0 there, since its address and data registers are
+cleared), the target row holds the old or the new word, and ``CFG_VALID`` must
+not read 1 before the copy of the reset values has arrived. It runs at 100 and
+25 MHz ``pclk``, with ``presetn`` of the minimum length and 2 ns shorter.
+
+At the minimum length the ``pclk`` side withdraws its requests before the pin
+rises, and both crossings into ``clk`` take two edges, so in zero-delay
+simulation the core never sees an old request and the guard (``copy_armed``,
+``access_armed``) is not needed. The runs 2 ns under the minimum leave the
+request high when the core leaves reset, as a synchronizer that resolves one
+edge late would. Only these runs see the guard, and each of the two faults of
+``tests/cases/reset_request_faults.py``, which ties one guard to 1, fails
+them. The test passes on the RTL in all eight runs at both periods (about
+9 s).
 
 Open failures
 -------------
@@ -886,3 +927,10 @@ Not covered
   again is not checked.
 - Scan is held off in the bench, and ``scan_out`` is checked only by the scan
   shift on the netlist. Capture through the scan flops is not simulated.
+- The reset-split test judges a copy by the shadow at the end, so a stale copy
+  that the next copy repairs passes it (release 1.7 passes ``copy_start`` and
+  ``copy_take`` this way). It holds one register at a time, at one phase of
+  the clocks, and compares only the listed registers.
+- The pending-request test sees the request guard only with ``presetn`` 2 ns
+  under the minimum length, and no test runs the resets on a netlist with
+  its delays.
