@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 
 build=build/control
 seeds=${SEEDS:-"1 2 3"}
-mkdir -p "$build"
+mkdir -p "$build/verilator"
 
 for seed in $seeds; do
   poppy sim --timescale 1ns/1ps -f tools/sim/control_unit.f --top control_tb --seed "$seed" \
