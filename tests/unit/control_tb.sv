@@ -419,6 +419,36 @@ module control_tb;
     apb_access(ADDR_MEM_CMD, 1'b1, write ? 32'd2 : 32'd1, rdata, slverr, waits);
   endtask
 
+  // Edge 1 is the first pclk edge after presetn rises, and edge 0 the last before it
+  task automatic release_access(
+    input  int          setup_edge,
+    input  logic [11:0] addr,
+    input  logic        write,
+    input  logic [31:0] wdata,
+    output logic [31:0] rdata,
+    output logic        slverr,
+    output int          waits
+  );
+    presetn = 1'b0;
+    #50;
+    @(posedge pclk);
+    #1;
+    fork
+      begin
+        @(posedge pclk);
+        #2;
+        presetn = 1'b1;
+      end
+      begin
+        repeat (setup_edge) begin
+          @(posedge pclk);
+          #1;
+        end
+        apb_access(addr, write, wdata, rdata, slverr, waits, 1'b0);
+      end
+    join
+  endtask
+
   task automatic set_mem_data(input logic [127:0] value);
     for (int lane = 0; lane < 4; lane++)
       apb_write_reg(ADDR_MEM_DATA + 12'(4 * lane), value[32*lane +: 32]);
@@ -481,20 +511,41 @@ module control_tb;
       copies++;
   end
 
-  // APB outputs idle from the first pclk edge of presetn
-  // A setup phase sampled in reset is served (it may be the release edge), so
-  // the check waits one more edge after it.
-  logic presetn_low_at_edge = 1'b0;
+  // APB OUTPUTS BETWEEN TRANSFERS
+  // A transfer is open from its setup edge to the edge that sees PENABLE and
+  // PREADY high. The master leaves a transfer when presetn falls, and a
+  // response that it has not taken stays until the first edge of prst_next.
+  logic apb_open = 1'b0;
+  logic apb_armed = 1'b0;           // response registers set by the power-up reset
+  logic prst_next_at_edge = 1'b0;
 
   always @(posedge pclk) begin
-    presetn_low_at_edge <= !presetn && !(apb_sel && !apb_enable);
+    if (apb_sel && !apb_enable)
+      apb_open <= 1'b1;
+    else if ((apb_enable && apb_ready === 1'b1) || (!apb_enable && prst_next === 1'b1))
+      apb_open <= 1'b0;
+    if (prst_next === 1'b1)
+      apb_armed <= 1'b1;
+    prst_next_at_edge <= prst_next === 1'b1;
   end
 
   always @(posedge pclk or posedge clk) begin
-    if (!presetn && presetn_low_at_edge) begin
+    if (apb_armed && !apb_open) begin
       checks++;
       if (apb_ready !== 1'b1 || apb_slverr !== 1'b0 || apb_rdata !== 32'd0)
-        fail($sformatf("APB outputs not idle during presetn: ready %b slverr %b rdata %h prst %b sel %b en %b", apb_ready, apb_slverr, apb_rdata, prst, apb_sel, apb_enable));
+        fail($sformatf("APB outputs not idle between transfers: ready %b slverr %b rdata %h prst %b sel %b en %b", apb_ready, apb_slverr, apb_rdata, prst, apb_sel, apb_enable));
+    end
+    if (apb_armed) begin
+      checks++;
+      if (apb_slverr === 1'b1 && apb_ready !== 1'b1)
+        fail("PSLVERR high while PREADY is low");
+    end
+
+    // A command that waits when presetn falls is abandoned at the first edge of prst_next
+    if (prst_next_at_edge) begin
+      checks++;
+      if (apb_ready !== 1'b1)
+        fail($sformatf("transfer not abandoned in presetn: sel %b en %b addr %03h", apb_sel, apb_enable, apb_addr));
     end
   end
 
@@ -889,6 +940,7 @@ module control_tb;
     logic        slverr;
     int          waits;
     logic [2:0]  events_before;
+    int          bank_before;
 
     // Events and the occasion survive presetn, the shadow is replaced
     for (int delay = 0; delay < 70; delay += 3) begin
@@ -901,8 +953,12 @@ module control_tb;
         begin
           #(real'(delay));
           presetn = 1'b0;
-          #2;
-          check(filt_en === 1'b0 && cfg_valid === 1'b0, "shadow not cleared by presetn");
+
+          // Two synchronizer stages, then the shadow's own edge
+          repeat (3)
+            @(posedge clk);
+          #0.1;
+          check(filt_en === 1'b0 && cfg_valid === 1'b0, "shadow not cleared at the third clk edge of presetn");
           #($urandom_range(60, 40));
           events_before = core_events;
           presetn = 1'b1;
@@ -937,33 +993,39 @@ module control_tb;
     expect_mem_data(macro_word(4'd0, 8'd0), "access right after presetn");
     check_shadow("first access after presetn");
 
-    // Setup phase sampled on the edge that releases prst
-    presetn = 1'b0;
-    #50;
-    presetn = 1'b1;
-    @(posedge pclk);
-    #1;
-    apb_access(ADDR_ID, 1'b0, 32'd0, rdata, slverr, waits, 1'b0);
-    check(prst === 1'b0 && slverr === 1'b0 && rdata === 32'h5052_4631, $sformatf("ID read on the release edge: %08h", rdata));
-    presetn = 1'b0;
-    #50;
-    presetn = 1'b1;
-    @(posedge pclk);
-    #1;
-    apb_access(ADDR_MEM_CMD, 1'b1, 32'd1, rdata, slverr, waits, 1'b0);
-    check(slverr === 1'b0 && waits > 0, "command on the release edge refused");
-    expect_mem_data(macro_word(4'd0, 8'd0), "command on the release edge");
-    presetn = 1'b0;
-    #50;
-    presetn = 1'b1;
-    @(posedge pclk);
-    #1;
-    apb_access(ADDR_CAP_OFFSET, 1'b1, 32'd99, rdata, slverr, waits, 1'b0);
-    check(slverr === 1'b0 && waits == 0, "write on the release edge refused");
-    model_reset();
-    model_cap_offset = 16'd99;
-    wait_copy();
-    check_shadow("write on the release edge");
+    // ACCESSES AROUND THE RELEASE
+    // Writes set up at edges 0 to 2 are refused at once, and the first write
+    // that lands is set up at edge 3.
+    for (int setup_edge = 0; setup_edge < 4; setup_edge++) begin
+      release_access(setup_edge, ADDR_ID, 1'b0, 32'd0, rdata, slverr, waits);
+      check(prst === (setup_edge < 2) && slverr === 1'b0 && waits == 0 && rdata === 32'h5052_4631,
+            $sformatf("ID read set up at release edge %0d: %08h slverr %b waits %0d prst %b", setup_edge, rdata, slverr, waits, prst));
+
+      bank_before = bank_requests;
+      release_access(setup_edge, ADDR_MEM_CMD, 1'b1, 32'd1, rdata, slverr, waits);
+      if (setup_edge < 3) begin
+        check(slverr === 1'b1 && waits == 0, $sformatf("command set up at release edge %0d: slverr %b waits %0d", setup_edge, slverr, waits));
+        wait_copy();
+        check(bank_requests == bank_before, $sformatf("command set up at release edge %0d reached a memory", setup_edge));
+        expect_mem_data('0, $sformatf("command set up at release edge %0d", setup_edge));
+      end else begin
+        check(slverr === 1'b0 && waits > 0, $sformatf("command set up at release edge %0d: slverr %b waits %0d", setup_edge, slverr, waits));
+        check(bank_requests == bank_before + 1, $sformatf("command set up at release edge %0d: %0d requests", setup_edge, bank_requests - bank_before));
+        expect_mem_data(macro_word(4'd0, 8'd0), $sformatf("command set up at release edge %0d", setup_edge));
+      end
+
+      release_access(setup_edge, ADDR_CAP_OFFSET, 1'b1, 32'd99, rdata, slverr, waits);
+      model_reset();
+      if (setup_edge < 3) begin
+        check(slverr === 1'b1 && waits == 0, $sformatf("write set up at release edge %0d: slverr %b waits %0d", setup_edge, slverr, waits));
+      end else begin
+        check(slverr === 1'b0 && waits == 0, $sformatf("write set up at release edge %0d: slverr %b waits %0d", setup_edge, slverr, waits));
+        model_cap_offset = 16'd99;
+      end
+      apb_expect(ADDR_CAP_OFFSET, {16'd0, model_cap_offset});
+      wait_copy();
+      check_shadow($sformatf("write set up at release edge %0d", setup_edge));
+    end
 
     // Both resets together
     presetn = 1'b0;
