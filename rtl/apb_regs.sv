@@ -267,7 +267,7 @@ module apb_regs #(
   for (genvar lane = 0; lane < 4; lane++) begin : g_mem_data
     logic load_read;
 
-    assign load_read = mem_state == MEM_BUSY && mem_ack_sync && !mem_err && !mem_write;
+    assign load_read = mem_state == MEM_BUSY && mem_ack_sync && !mem_err && !mem_write && !prst_next;
 
     always_ff @(posedge pclk) begin
       if (prst)
@@ -295,8 +295,10 @@ module apb_regs #(
       copy_needed <= core_rst || cfg_write;
   end
 
+  // A core reset withdraws the request, so the core takes no copy from before
+  // it, and the copy that follows the reset carries the registers' values.
   always_ff @(posedge pclk) begin
-    if (prst)
+    if (prst || core_rst)
       cfg_req <= 1'b0;
     else if (copy_start || cfg_ack_sync)
       cfg_req <= copy_start;
@@ -339,13 +341,13 @@ module apb_regs #(
           mem_state <= MEM_WAIT;
       end
       MEM_WAIT: begin
-        if (prst || core_rst)
+        if (prst_next || core_rst)
           mem_state <= MEM_IDLE;
         else if (!cfg_pending && !mem_ack_sync)
           mem_state <= MEM_BUSY;
       end
       MEM_BUSY: begin
-        if (prst || core_rst || mem_ack_sync)
+        if (prst_next || core_rst || mem_ack_sync)
           mem_state <= MEM_IDLE;
       end
       default: begin
@@ -358,9 +360,9 @@ module apb_regs #(
   always_ff @(posedge pclk) begin
     if (prst)
       mem_req <= 1'b0;
-    else if (mem_state == MEM_WAIT && !core_rst && !cfg_pending && !mem_ack_sync)
+    else if (mem_state == MEM_WAIT && !prst_next && !core_rst && !cfg_pending && !mem_ack_sync)
       mem_req <= 1'b1;
-    else if (mem_state == MEM_BUSY && (core_rst || mem_ack_sync))
+    else if (mem_state == MEM_BUSY && (prst_next || core_rst || mem_ack_sync))
       mem_req <= 1'b0;
   end
 

@@ -66,8 +66,8 @@ module cfg_cdc (
 
   logic       cfg_req_sync;
   logic       mem_req_sync;
-  logic       copy_armed;        // cfg_req seen low since presetn
-  logic       access_armed;      // mem_req seen low since presetn
+  logic       copy_armed;        // cfg_req seen low since a reset
+  logic       access_armed;      // mem_req seen low since a reset
   logic       copy_take;
   logic       copy_taken;
   logic [3:0] event_clear;
@@ -86,13 +86,13 @@ module cfg_cdc (
     .q   ({cfg_req_sync, mem_req_sync})
   );
 
-  // REQUESTS FROM BEFORE PRESETN
-  // The pclk side withdraws its requests only once presetn has passed its
-  // synchronizer there, which can be after presetn has ended here. A request
-  // still high from before the reset is therefore not taken: each handshake
-  // waits to see its request low first.
+  // REQUESTS FROM BEFORE A RESET
+  // The pclk side withdraws its requests only once a reset has passed its
+  // synchronizer there, which can be after the reset has ended here. A
+  // request still high from before either reset is therefore not taken: each
+  // handshake waits to see its request low first.
   always_ff @(posedge clk) begin
-    if (apb_rst) begin
+    if (rst || apb_rst) begin
       copy_armed <= 1'b0;
       access_armed <= 1'b0;
     end else begin
