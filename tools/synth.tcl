@@ -41,7 +41,10 @@ read_rtl -top $top -parameter NUM_BFLY=$num_bfly -ignore_assertions {*}$sources
 set_design_rules -same_polarity -keep_tap_names -keep_macros
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 10
+# The APB registers keep their multiplexers. A gate on pclk makes the tree
+# builder give up its skew on purpose for both clocks, which cost the clk tree
+# a level and 25 ps of insertion, for little power at 100 MHz.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 10 -except {u_apb_regs}
 
 # HIERARCHY
 # The units stay apart only to name their cells. Logic is still optimised across their borders.
