@@ -327,12 +327,13 @@ The access ends with PSLVERR and changes no memory when:
   armed, capturing, transforming or sending);
 - the macro is ``hist0`` or ``hist1`` and the filters are enabled or clearing;
 - the macro number is 15, or the row is above 127 for ``twiddle``;
-- the core is in reset when the access starts.
+- the core reset holds in the ``pclk`` domain (``CORE_RST``) at the setup edge.
 
 The last two cases end without a wait state, the first two once the core has
-answered. When the core reset asserts while an access is pending, the access
-ends with PSLVERR no later than four ``pclk`` cycles after the reset reaches
-the pin. A write cut off this way may or may not have reached the memory. A
+answered. When the core reset asserts while an access is pending, PSLVERR
+rises at edge 3 of the ``pclk`` edges numbered as under APB reset (edge 1 the
+first that samples ``rst_n`` low), within four ``pclk`` cycles of the pin, and
+the access ends at edge 4. A write cut off this way may or may not have reached the memory. A
 read cut off this way leaves ``MEM_DATA`` as it was.
 
 A read that the core has completed returns the data read even if a core reset
@@ -393,10 +394,10 @@ clock.
 
 The minimum length lets each domain see the other's reset and lets both
 handshakes return to idle. The core takes no configuration copy and no memory
-request that was raised before ``presetn``. It waits to see each request low
-after the reset, because the ``pclk`` side withdraws its requests only when the
-reset has passed its synchronizer there, which can be after the core has left
-reset. From the first ``clk`` edge of ``rst_n`` the bin stream outputs are low.
+request that is still high from before either reset. It waits to see each
+request low after a reset, because the ``pclk`` side withdraws its requests only
+when the reset has passed its synchronizer there, which can be after the core
+has left reset. From the first ``clk`` edge of ``rst_n`` the bin stream outputs are low.
 The APB outputs are PREADY = 1, PSLVERR = 0 and PRDATA = 0 between transfers, in
 reset as well. A read is answered with the value that the register held at its
 setup edge.
@@ -438,7 +439,8 @@ takes a wait state.
    * - ``MEM_CMD`` write set up at edge 3 or later after ``presetn`` rises
      - Runs, ends when the core answers
    * - Memory command that waits when ``presetn`` falls
-     - Abandoned, PSLVERR at edge 4, unless the core answers first
+     - Abandoned, PSLVERR at edge 4, unless the core's answer is seen at edge 2
+       or earlier, which ends it at the next edge
 
 Nothing is written in the refused cases (no register, configuration copy, event
 clear or memory command), but for a command that the core has already taken
