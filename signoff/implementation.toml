@@ -30,12 +30,15 @@ plusargs = ["+test=presetn +pclk_phase_ns=0.9", "+test=both +pclk_phase_ns=0.9",
 # Memory commands and configuration copies pending when presetn falls, with
 # presetn at its minimum length at 100 and 25 MHz pclk. The runs with presetn
 # 2 ns short of the minimum are the only ones in which a request outlives the
-# core's view of the reset in the RTL, so they alone can see the guard.
+# core's view of the reset in the RTL, so they alone can see the guard. The
+# core_copy runs give rst_n alone 1 ns after a START_BIN write, at 20 and
+# 100 MHz pclk; only the 20 MHz run can see a stale copy, because at 100 MHz
+# the filters' history clear outlasts the copy that follows the reset.
 [[extra_bench]]
 top = "reset_request_tb"
 files = ["tb/reset_request_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=memory", "+test=config", "+test=memory +pclk_ns=40", "+test=config +pclk_ns=40", "+test=memory +reset_ns=38", "+test=config +reset_ns=38", "+test=memory +pclk_ns=40 +reset_ns=158", "+test=config +pclk_ns=40 +reset_ns=158"]
+plusargs = ["+test=memory", "+test=config", "+test=memory +pclk_ns=40", "+test=config +pclk_ns=40", "+test=memory +reset_ns=38", "+test=config +reset_ns=38", "+test=memory +pclk_ns=40 +reset_ns=158", "+test=config +pclk_ns=40 +reset_ns=158", "+test=core_copy +pclk_ns=50", "+test=core_copy"]
 
 # FAULTS OF THE OCCASION-DONE LOGIC
 # Each is planted in rtl/ of a copy of the project, and the occasion-done
@@ -143,8 +146,8 @@ command = "bash tools/sim/reset_split_test.sh"
 says = "RESET SPLIT TEST FAIL"
 
 # FAULTS OF THE REQUEST GUARD
-# Each ties one guard of cfg_cdc to 1 in a copy of the project, and the
-# pending-request test must fail on it.
+# Each is planted in rtl/ of a copy of the project, and the pending-request
+# test must fail on it. The first two tie one guard of cfg_cdc to 1.
 [[fault]]
 name = "reset_request_no_copy_guard"
 build = "python3 tests/cases/reset_request_faults.py no_copy_guard"
@@ -154,6 +157,14 @@ says = "RESET REQUEST TEST FAIL"
 [[fault]]
 name = "reset_request_no_access_guard"
 build = "python3 tests/cases/reset_request_faults.py no_access_guard"
+command = "bash tools/sim/reset_request_test.sh"
+says = "RESET REQUEST TEST FAIL"
+
+# The copy request survives a core reset, and the core's guards clear on
+# presetn alone
+[[fault]]
+name = "reset_request_core_keeps_request"
+build = "python3 tests/cases/reset_request_faults.py core_keeps_request"
 command = "bash tools/sim/reset_request_test.sh"
 says = "RESET REQUEST TEST FAIL"
 

@@ -44,6 +44,21 @@ module reset_request_tb;
   localparam logic [127:0]  TARGET_OLD_WORD = 128'h1357_9BDF_2468_ACE0_FDB9_7531_0ECA_8642;
   localparam logic [127:0]  TARGET_NEW_WORD = 128'hA5A5_5A5A_C3C3_3C3C_9696_6969_F00F_0FF0;
 
+  // Values of the core copy test
+  localparam int  MACRO_TWIDDLE  = 14;
+  localparam int  BIN_BEFORE     = 100;     // copied before the core reset
+  localparam int  BIN_CUT        = 200;     // its copy cut by the core reset
+  localparam int  BIN_IN_RESET   = 300;     // written during the core reset
+  localparam int  TONE_BIN       = 350;     // DFT index of the input tone
+  localparam real TONE_AMPLITUDE = 8000.0;
+  localparam real BEAT_NS        = 1000.0 / 245.76;
+  localparam int  STROBE_CYCLES  = 16;
+  localparam int  STREAM_BINS    = 839;
+  localparam int  OCCASION_LIMIT = 1200000; // clk cycles from the release to the last bin
+  localparam real CORE_FALL_NS   = 1.0;     // rst_n after the end of the cut write
+  localparam int  EVENT_ID_ERR   = 1;
+  localparam int  EVENT_FILT_OVF = 2;
+
   // CLOCKS, RESETS AND PINS
   real          period_ns = 1.0;
   real          pclk_ns = 10.0;
@@ -214,10 +229,69 @@ module reset_request_tb;
   endfunction
 
   // SAMPLE SOURCE AND STROBE
-  longint strobe_edge = -1;
+  // The tone source sends one beat of each of the eight streams per sample
+  // instant at 245.76 Msps in time, whatever the clk period. Every stream
+  // carries the same tone, which lies exactly on DFT index TONE_BIN.
+  longint  strobe_edge = -1;
+  bit      strobes_on = 1'b0;
+  longint  strobe_from = 0;
+  bit      tone_on = 1'b0;
+  longint  beat_count = 0;
+  realtime next_beat_ns = 0.0;
 
   always @(negedge clk)
-    occ_strobe <= cycle == strobe_edge;
+    occ_strobe <= cycle == strobe_edge || (strobes_on && (cycle - strobe_from) % STROBE_CYCLES == 0);
+
+  always @(negedge clk) begin
+    real angle;
+    s_axis_smp_tvalid <= 1'b0;
+    if (tone_on && $realtime >= next_beat_ns) begin
+      angle = 2.0 * 3.141592653589793 * real'(((beat_count / 8) * TONE_BIN) % 24576) / 24576.0;
+      s_axis_smp_tdata <= {16'($rtoi($floor(TONE_AMPLITUDE * $sin(angle) + 0.5))),
+                           16'($rtoi($floor(TONE_AMPLITUDE * $cos(angle) + 0.5)))};
+      s_axis_smp_tuser <= 3'(beat_count % 8);
+      s_axis_smp_tvalid <= 1'b1;
+      beat_count++;
+      next_beat_ns += BEAT_NS;
+    end
+  end
+
+  // BIN STREAM
+  // The largest bin of each stream is kept, and strobes stop at the first beat
+  int     stream_bins [8];
+  int     peak_bin [8];
+  longint peak_power [8];
+  bit     bins_unknown = 1'b0;
+
+  initial
+    for (int stream = 0; stream < 8; stream++) begin
+      stream_bins[stream] = 0;
+      peak_bin[stream] = -1;
+      peak_power[stream] = -1;
+    end
+
+  always @(posedge clk)
+    if (m_axis_bin_tvalid === 1'b1 && m_axis_bin_tready) begin
+      int stream;
+      stream = int'(m_axis_bin_tuser[2:0]);
+      strobes_on <= 1'b0;
+      if ($isunknown({m_axis_bin_tdata, m_axis_bin_tuser, m_axis_bin_tlast}))
+        bins_unknown = 1'b1;
+      for (int half = 0; half < 2; half++)
+        if (stream_bins[stream] < STREAM_BINS) begin
+          logic signed [15:0] real_part;
+          logic signed [15:0] imaginary;
+          longint             power;
+          real_part = m_axis_bin_tdata[32 * half +: 16];
+          imaginary = m_axis_bin_tdata[32 * half + 16 +: 16];
+          power = longint'(real_part) * longint'(real_part) + longint'(imaginary) * longint'(imaginary);
+          if (power > peak_power[stream]) begin
+            peak_power[stream] = power;
+            peak_bin[stream] = stream_bins[stream];
+          end
+          stream_bins[stream]++;
+        end
+    end
 
   // RESPONSE TIMING
   // PREADY and PSLVERR come from registers, so they may change only at a
@@ -454,6 +528,52 @@ module reset_request_tb;
     expect_register(REG_EVENTS, 32'd0, {what, ", events cleared"});
   endtask
 
+  // RST_N
+  // Same placement as presetn, clear of clk and pclk edges
+  task automatic core_reset_pulse(input realtime fall_ns);
+    real low_ns;
+    released = 1'b0;
+    while (edge_distance(fall_ns) < 0.05)
+      fall_ns += 0.07;
+    low_ns = reset_ns;
+    while (edge_distance(fall_ns + low_ns) < 0.05)
+      low_ns += 0.07;
+    #(fall_ns - $realtime);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    #(low_ns);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    released = 1'b1;
+  endtask
+
+  // TWIDDLES
+  function automatic logic [63:0] twiddle_word(input int m);
+    logic [63:0] word;
+    real         angle;
+    int          cosine;
+    int          sine;
+    word = '0;
+    for (int half = 0; half < 2; half++) begin
+      angle = 2.0 * 3.141592653589793 * real'(2 * m + half) / 512.0;
+      cosine = $rtoi($floor(32767.0 * $cos(angle) + 0.5));
+      sine = $rtoi($floor(32767.0 * $sin(angle) + 0.5));
+      word[32 * half +: 32] = {sine[15:0], cosine[15:0]};
+    end
+    return word;
+  endfunction
+
+  task automatic load_twiddles();
+    logic [63:0] word;
+    for (int m = 0; m < 128; m++) begin
+      word = twiddle_word(m);
+      write_register(REG_MEM_ADDR, {20'd0, 4'(MACRO_TWIDDLE), 8'(m)});
+      write_register(REG_MEM_DATA, word[31:0]);
+      write_register(REG_MEM_DATA + 12'd4, word[63:32]);
+      write_register(REG_MEM_CMD, 32'd2);
+    end
+  endtask
+
   // Offset k of the sweep, in steps of a fraction of a clk period from just
   // after a pclk edge
   function automatic real sweep_offset(input int step);
@@ -599,6 +719,71 @@ module reset_request_tb;
         config_trial(anchor, step, target_t'((step + anchor) % 3));
   endtask
 
+  // CORE RESET DURING A COPY
+  // The START_BIN write of BIN_CUT lands at edge S + 1 and its copy request
+  // rises at S + 2, after rst_n has fallen 1 ns past S + 1. BIN_IN_RESET is
+  // written during the core reset, and strobes come every STROBE_CYCLES clk
+  // cycles from the release. The first accepted occasion must carry the
+  // copy that follows the reset, so the tone must peak at output bin
+  // TONE_BIN - BIN_IN_RESET in every stream.
+  task automatic test_core_copy();
+    logic [31:0] data;
+    longint      setup_edge;
+    longint      end_cycle;
+    int          start_seen;
+
+    trials++;
+    load_twiddles();
+    write_register(REG_CTRL, 32'h1);
+    tone_on = 1'b1;
+    next_beat_ns = $realtime;
+    write_register(REG_START_BIN, BIN_BEFORE);
+    wait_status((32'h1 << STATUS_CFG_PENDING) | (32'h1 << STATUS_FILT_RUN), 32'h1 << STATUS_FILT_RUN,
+                "the filters running");
+
+    @(posedge pclk);
+    setup_edge = pclk_index($realtime) + 1;
+    fork
+      core_reset_pulse(pclk_edge_time(setup_edge + 1) + CORE_FALL_NS);
+    join_none
+    write_register(REG_START_BIN, BIN_CUT);
+    if (pclk_index(setup_time) != setup_edge || pclk_index(end_time) != setup_edge + 1)
+      fail($sformatf("START_BIN write of %0d set up at edge %0d and ended at %0d, planned %0d and %0d",
+                     BIN_CUT, pclk_index(setup_time), pclk_index(end_time), setup_edge, setup_edge + 1));
+    write_register(REG_START_BIN, BIN_IN_RESET);
+    if (released || rst_n !== 1'b0)
+      fail($sformatf("START_BIN write of %0d ended at %0.3f ns, after the core reset", BIN_IN_RESET,
+                     end_time));
+
+    wait (released);
+    @(negedge clk);
+    strobe_from = cycle;
+    strobes_on = 1'b1;
+    end_cycle = cycle + OCCASION_LIMIT;
+    while (stream_bins[7] < STREAM_BINS && cycle < end_cycle)
+      wait_cycles(1000);
+    strobes_on = 1'b0;
+
+    if (bins_unknown)
+      fail("unknown bin stream");
+    for (int stream = 0; stream < 8; stream++) begin
+      start_seen = TONE_BIN - peak_bin[stream];
+      if (stream_bins[stream] != STREAM_BINS)
+        fail($sformatf("stream %0d sent %0d bins", stream, stream_bins[stream]));
+      else if (start_seen != BIN_IN_RESET)
+        fail($sformatf("stream %0d peaks at bin %0d, START_BIN %0d in the occasion, %0d written during the core reset",
+                       stream, peak_bin[stream], start_seen, BIN_IN_RESET));
+    end
+    $display("first occasion: tone at bin %0d of stream 0, START_BIN %0d", peak_bin[0],
+             TONE_BIN - peak_bin[0]);
+
+    wait_idle();
+    expect_register(REG_START_BIN, BIN_IN_RESET, "after the occasion");
+    read_register(REG_EVENTS, data);
+    if (data[EVENT_ID_ERR] !== 1'b0 || data[EVENT_FILT_OVF] !== 1'b0)
+      fail($sformatf("EVENTS reads %04b after the occasion", data[3:0]));
+  endtask
+
   task automatic power_up();
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -617,6 +802,7 @@ module reset_request_tb;
     case (test_name)
       "memory": test_memory();
       "config": test_config();
+      "core_copy": test_core_copy();
       default:  fail({"unknown test ", test_name});
     endcase
     finish_run();
