@@ -131,8 +131,9 @@ command = "bash tools/sim/reset_write_test.sh"
 says = "RESET WRITE TEST FAIL"
 
 # FAULTS OF THE CROSSING RESETS
-# Each takes one crossing synchronizer of rtl/ in a copy of the project back
-# to the cell that asserts at once, and the reset-split test must fail on it.
+# Each is planted in rtl/ of a copy of the project, and the reset-split test
+# must fail on it. The first two take one crossing synchronizer back to the
+# cell that asserts at once.
 [[fault]]
 name = "reset_split_core_pclk_at_once"
 build = "python3 tests/cases/reset_split_faults.py core_pclk_at_once"
@@ -142,6 +143,14 @@ says = "RESET SPLIT TEST FAIL"
 [[fault]]
 name = "reset_split_apb_clk_at_once"
 build = "python3 tests/cases/reset_split_faults.py apb_clk_at_once"
+command = "bash tools/sim/reset_split_test.sh"
+says = "RESET SPLIT TEST FAIL"
+
+# A command that the response abandons still leaves WAIT and raises mem_req
+# in the cycle before prst
+[[fault]]
+name = "reset_split_request_after_abandon"
+build = "python3 tests/cases/reset_split_faults.py request_after_abandon"
 command = "bash tools/sim/reset_split_test.sh"
 says = "RESET SPLIT TEST FAIL"
 

@@ -43,6 +43,7 @@ module reset_split_tb;
   localparam logic [127:0] BANK_BEFORE  = 128'h0F1E_2D3C_4B5A_6978_8796_A5B4_C3D2_E1F0;
   localparam logic [127:0] BANK_AFTER   = 128'h1357_9BDF_2468_ACE0_FDB9_7531_0ECA_8642;
   localparam logic [127:0] TWIDDLE_WORD = {64'd0, 64'h3FFF_0123_C001_7654};
+  localparam logic [127:0] ZERO_ROW_WORD = 128'h7E81_6A95_5DA2_4CB3_3BC4_2AD5_19E6_08F7;
   localparam logic [31:0]  CTRL_VALUE   = 32'h6;               // rate mode 1, format 1
   localparam logic [31:0]  CAP_VALUE    = 32'h1234;
   localparam logic [31:0]  BIN_VALUE    = 32'h155;
@@ -239,6 +240,26 @@ module reset_split_tb;
     if (responses_checked && apb_slverr !== 1'b0 && apb_ready !== 1'b1)
       fail($sformatf("PSLVERR %b while PREADY is %b", apb_slverr, apb_ready));
 
+  // REQUEST AFTER AN ABANDON
+  // The response abandons a waiting command at the first edge before which
+  // prst_next is high, so mem_req must not rise at that edge or later.
+  logic    request_before;
+  logic    refusal_before;
+  realtime request_rise_ns = -1.0;
+
+  always @(posedge pclk) begin
+    request_before = dut.u_apb_regs.mem_req;
+    refusal_before = dut.u_apb_regs.prst_next;
+  end
+
+  always @(negedge pclk)
+    if (dut.u_apb_regs.mem_req === 1'b1 && request_before === 1'b0) begin
+      request_rise_ns = pclk_rise_ns;
+      if (refusal_before !== 1'b0)
+        fail($sformatf("mem_req rose at the pclk edge at %0.3f ns, with prst_next %b before it",
+                       pclk_rise_ns, refusal_before));
+    end
+
   // APB MASTER
   // The master waits on the dut's PREADY only. An access that waits too long
   // is dropped, so that the trial can end and the next power-up clears it.
@@ -249,6 +270,7 @@ module reset_split_tb;
   logic [31:0] response_data;
   logic        response_error;
   bit          response_stuck;
+  realtime     access_setup_ns = 0.0;
   realtime     access_end_ns = 0.0;
   bit          trial_stuck = 1'b0;
 
@@ -263,6 +285,7 @@ module reset_split_tb;
       apb_addr = request_address;
       apb_wdata = request_write ? request_data : 32'd0;
       @(posedge pclk);
+      access_setup_ns = pclk_rise_ns;
       @(negedge pclk);
       apb_enable = 1'b1;
       @(posedge pclk);
@@ -801,6 +824,84 @@ module reset_split_tb;
     summary.push_back($sformatf("%s  %s", trial_errors == 0 ? "pass" : "FAIL", what));
   endtask
 
+  // COMMAND ABANDONED BY PRESETN
+  // presetn falls in both instances offset_ns after edge 0, so edge 1 is the
+  // first that samples it low, and a MEM_CMD write is set up at edge
+  // setup_edge. The response abandons it with PSLVERR at edge 4, the target
+  // row keeps its word, and bank 0 row 0 keeps its pattern (a late write
+  // would land there with the cleared address and data).
+  localparam real ABANDON_OFFSET_NS [3] = '{1.3, 4.1, 7.6};
+
+  task automatic abandon_trial(input int setup_edge, input real offset_ns);
+    string       what;
+    realtime     edge_zero_ns;
+    realtime     fall_ns;
+    logic [31:0] unused;
+    logic        error;
+    bit          pins_high;
+    longint      setup_number;
+    longint      end_number;
+
+    what = $sformatf("command_abandon, MEM_CMD write set up at edge %0d, presetn %0.2f ns after edge 0",
+                     setup_edge, offset_ns);
+    trial_errors = 0;
+    trial_stuck = 1'b0;
+    trials++;
+    power_up();
+    responses_checked = 1'b1;
+
+    memory_write(0, 0, ZERO_ROW_WORD, what);
+    memory_write(MACRO_BANK, BANK_ROW, BANK_BEFORE, what);
+    write_register(REG_MEM_ADDR, {20'd0, 4'(MACRO_BANK), 8'(BANK_ROW)}, what);
+    for (int lane = 0; lane < 4; lane++)
+      write_register(REG_MEM_DATA + 12'(4 * lane), BANK_AFTER[32 * lane +: 32], what);
+    wait_copied(what);
+
+    // The fall, kept clear of clk edges
+    @(posedge pclk);
+    edge_zero_ns = pclk_rise_ns;
+    fall_ns = edge_zero_ns + offset_ns;
+    while (edge_distance_ps(fall_ns, clk_rise_ns, clk_period_seen_ns) < CLEARANCE_PS)
+      fall_ns += 0.05;
+    pins_high = 1'b0;
+    request_rise_ns = -1.0;
+    fork
+      begin
+        #(fall_ns - $realtime);
+        set_pins(1'b0, 1'b0, 1'b0);
+        set_pins(1'b1, 1'b0, 1'b0);
+        #(RESET_NS);
+        set_pins(1'b0, 1'b0, 1'b1);
+        set_pins(1'b1, 1'b0, 1'b1);
+        pins_high = 1'b1;
+      end
+    join_none
+
+    repeat (setup_edge - 1)
+      @(posedge pclk);
+    apb_access(1'b1, REG_MEM_CMD, 32'd2, unused, error);
+    setup_number = longint'((access_setup_ns - edge_zero_ns) / PCLK_NS);
+    end_number = longint'((access_end_ns - edge_zero_ns) / PCLK_NS);
+    if (!trial_stuck && (setup_number != setup_edge || end_number != 4 || error !== 1'b1))
+      fail($sformatf("%s: set up at edge %0d, ended at edge %0d with PSLVERR %b, expected edges %0d and 4 with PSLVERR",
+                     what, setup_number, end_number, error, setup_edge));
+    if (request_rise_ns >= 0.0)
+      $display("%s: mem_req rose at edge %0d", what,
+               longint'((request_rise_ns - edge_zero_ns) / PCLK_NS));
+    wait (pins_high);
+
+    wait_valid_copy({what, ", after presetn"});
+    memory_expect(MACRO_BANK, BANK_ROW, BANK_BEFORE, {what, ", after presetn"});
+    memory_expect(0, 0, ZERO_ROW_WORD, {what, ", after presetn"});
+    summary.push_back($sformatf("%s  %s", trial_errors == 0 ? "pass" : "FAIL", what));
+  endtask
+
+  task automatic run_abandon();
+    for (int setup_edge = 1; setup_edge <= 2; setup_edge++)
+      foreach (ABANDON_OFFSET_NS[step])
+        abandon_trial(setup_edge, ABANDON_OFFSET_NS[step]);
+  endtask
+
   // Each scenario in both pin orders: a trial without a hold finds the
   // registers that the pin reached at the target edge, and one more trial
   // holds each of them in turn.
@@ -837,6 +938,8 @@ module reset_split_tb;
     for (int scenario = 0; scenario < SCENARIOS; scenario++)
       if (scenario_list == "all" || scenario_list == scenario_name(scenario_t'(scenario)))
         run_scenario(scenario_t'(scenario));
+    if (scenario_list == "all" || scenario_list == "command_abandon")
+      run_abandon();
     if (trials == 0)
       fail({"no trial ran for scenarios ", scenario_list});
     finish_run();
