@@ -34,7 +34,7 @@ for name in json.load(open(sys.argv[1]))["files"]:
   echo tb/reset_split_tb.sv
 } > "$build/files.f" || { echo "RESET SPLIT TEST FAIL: no file list from $design"; exit 1; }
 
-scenarios="read_busy request_out command_setup copy_start access_start copy_take"
+scenarios="read_busy request_out command_setup copy_start access_start copy_take command_abandon"
 
 failed=0
 for scenario in $scenarios; do
