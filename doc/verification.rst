@@ -866,16 +866,25 @@ reset-split-test``, an own check).
      - ``rst_n`` alone at the ``pclk`` edge of a copy's request, and
        ``presetn`` alone at the ``clk`` edge at which the core takes a copy.
        After the reset the core's shadow equals the registers
+   * - ``command_abandon``
+     - ``presetn`` alone, with a ``MEM_CMD`` write set up at edge 1 or 2 after
+       the fall. It ends with PSLVERR at edge 4 and both the target row and
+       bank 0 row 0 keep their patterns
 
 On the RTL the pin reaches only the synchronizer's first stage in every
-scenario, at both periods (24 trials, about 5 s). On release 1.7 it reaches
+scenario, at both periods (about 6 s). In every scenario a monitor also
+fails when ``mem_req`` rises at an edge before which ``prst_next`` was high,
+that is for a command that the response has already abandoned. On release 1.7 it reaches
 ``mem_state``, ``ready_reg``, ``slverr_reg``, ``mem_req`` and ``copy_needed``
 in ``pclk``, and ``access_busy``, ``bank_dbg_req`` and ``cfg_valid`` in
 ``clk``, and four scenarios fail: the waiting read never ends (PSLVERR stays
 high beside a low PREADY), and after ``presetn`` every memory command waits
-with PREADY low. The two faults of ``tests/cases/reset_split_faults.py`` each
+with PREADY low. Two faults of ``tests/cases/reset_split_faults.py`` each
 take one crossing synchronizer back to the cell that asserts at once, and each
-fails the scenarios of its domain.
+fails the scenarios of its domain. The third, ``request_after_abandon``, lets
+the memory state and request read ``prst`` in place of ``prst_next``, as the
+first form of this release did, and fails ``command_abandon`` by the monitor
+in the trials set up at edge 2.
 
 Pending-request test
 ~~~~~~~~~~~~~~~~~~~~
@@ -896,8 +905,20 @@ simulation the core never sees an old request and the guard (``copy_armed``,
 request high when the core leaves reset, as a synchronizer that resolves one
 edge late would. Only these runs see the guard, and each of the two faults of
 ``tests/cases/reset_request_faults.py``, which ties one guard to 1, fails
-them. The test passes on the RTL in all eight runs at both periods (about
-9 s).
+them.
+
+The ``core_copy`` runs give ``rst_n`` alone four ``pclk`` cycles long, 1 ns
+after a write of ``START_BIN`` = 200 has started a copy, write 300 during the
+reset, and strobe every 16 ``clk`` cycles from the release. The block then
+receives a tone on DFT index 350 in every stream, and the largest bin of each
+stream must be bin 50, so the first occasion must have taken the value
+written during the reset. At 100 MHz the history clear after the copy hides a
+stale copy, so only the run at 20 MHz (``+pclk_ns=50``) can fail, and it fails
+on the fault ``core_keeps_request`` (the core reset withdrawing no request, and
+the guards clearing on ``presetn`` alone) and on the RTL before that mend,
+with the peak at bin 150.
+
+The test passes on the RTL in all ten runs at both periods (about 20 s).
 
 Open failures
 -------------
@@ -932,5 +953,8 @@ Not covered
   ``copy_take`` this way). It holds one register at a time, at one phase of
   the clocks, and compares only the listed registers.
 - The pending-request test sees the request guard only with ``presetn`` 2 ns
-  under the minimum length, and no test runs the resets on a netlist with
-  its delays.
+  under the minimum length, a stale copy after ``rst_n`` only at 20 MHz
+  ``pclk``, and judges that copy by the tone's peak. No test runs the resets
+  on a netlist with its delays.
+- An abandoned command's late request is seen only by the reset-split test's
+  monitor on internal names, and only for ``presetn``.
