@@ -946,3 +946,69 @@ three more faults (Q1 to Q3), each in how the 1.1 GHz grade would be judged.
      - Both stay targets of release 1.7 for both grades; the hold-buffer row
        stays in the open items until it is met.
      - Sign-off ``slack`` (hold at FF), ``make buffer-count``
+
+Review of the clocked resets
+----------------------------
+
+Release 1.8 synchronizes ``presetn`` into ``pclk`` and both crossing resets on
+clock edges, decides the APB response from ``prst_next``, and guards the
+core's side of both handshakes against requests from before a reset
+(interface note, Resets). The change was reviewed with its RTL before its
+layout. The reviewer worked the edges of both domains by hand and in a bench
+of its own, with 1,200 random reset trials at ``pclk`` of 100, 40 and 20 MHz
+and ``clk`` of 1.0 and 1.1 GHz, which found no hang.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - V1
+     - ``rst_n`` alone, 1 ns after a write that starts a copy, at ``pclk``
+       20 MHz: the core takes the request still high after its reset, with the
+       old values, and accepts an occasion on them 266 ns after the release,
+       before the copy of the values written during the reset. High; it was in
+       release 1.7 as well, and the history clear hid it above about 22 MHz.
+     - The core reset withdraws ``cfg_req`` in ``pclk``, and the core's
+       request guards also clear on its own reset.
+     - Pending-request test, ``core_copy`` at 20 MHz; fault
+       ``core_keeps_request``
+   * - V2
+     - A ``MEM_CMD`` write whose acknowledge reaches ``pclk`` at edge 3 after
+       ``presetn`` falls ends with PSLVERR although the bank was written,
+       where the note said "unless the core answers first". Medium.
+     - The note gives the edge: PSLVERR at edge 4 unless the answer is seen by
+       edge 2; an abandoned command may or may not have reached the memory.
+     - Refused-write test, ``assert`` runs (OKAY only once the bank holds the
+       word)
+   * - V3
+     - A command cut off by ``rst_n`` ends at edge 4, which can lie 40.7 ns
+       after the pin with 0.9 ns to the synchronizer, against "ends within
+       four ``pclk`` cycles". Medium.
+     - The note states PSLVERR at edge 3, within four cycles of the pin, and
+       the end at edge 4.
+     - Reset-split test, ``read_busy``, ``request_out``, ``command_setup``
+   * - V4
+     - A ``MEM_CMD`` set up at edge 1 or 2 after ``rst_n`` falls waits and is
+       then cut off, where the note said that a command in a core reset ends
+       without a wait state. Low.
+     - The note refuses at setup only while ``CORE_RST`` holds at the setup
+       edge.
+     - Reset-split test, ``command_setup``
+   * - V5
+     - For a command set up at edge 1 or 2 after ``presetn`` falls, the
+       response abandons it at edge 3 from ``prst_next``, while the state and
+       the request still read ``prst`` and raise the request for one cycle.
+       Low; the core was already in its view of the reset.
+     - The memory state, the request and the read data load read
+       ``prst_next``.
+     - Reset-split test, ``command_abandon`` and its monitor; fault
+       ``request_after_abandon``
+   * - V6
+     - The refused-write test and the integration notes' scan section still
+       described release 1.7. Medium and low.
+     - The test follows the new table; the scan section is renewed.
+     - Refused-write test on the RTL and on release 1.7's (must fail)
