@@ -367,20 +367,25 @@ Sixteen chains shift at 100 MHz with ``scan_en`` and ``scan_mode`` high.
    * - 0
      - ``pclk``
      - 763
-   * - 1 to 15
+   * - 1 to 7, 9 to 14
      - ``clk``
      - 1,077 each
+   * - 8 and 15
+     - ``clk``
+     - 1,078 each
 
-The scan flops invert, and every chain has an odd number of them, so each
-gives its input back inverted, as many cycles later as the chain has flops
-(``make scan-shift``). Release 1.7 is stitched anew with the refusal's
-``write_held`` flop in the ``pclk`` domain, so its chains differ from release
-1.6's (762 in chain 0, which did not invert, and 15 x 1,077). The spare flops are on no chain. From release 1.2 the flow
+The scan flops invert, so a chain of an odd number of them gives its input
+back inverted, and chains 8 and 15 give it back as it went in, as many cycles
+later as the chain has flops (``make scan-shift``). Release 1.8 is stitched
+anew: chain 0 holds the registered APB reset ``prst`` in place of release
+1.7's ``write_held``, and the two request guards of the core add a flop each
+to the ``clk`` chains. The spare flops are on no chain. From release 1.2 the flow
 re-orders each chain after the clock tree by leaf net; a chain keeps its
 flops, its length and its last flop, and ``make scan-shift`` shifts every
 chain of the release netlist. The reset and signal synchronizer flops are on
 no chain. In scan mode the reset synchronizers pass the pins straight
-through. ``scan_in[i]`` and ``scan_out[i]`` sit in pairs in the lower third
+through, and ``prst``, a scan flop, follows the ``presetn`` pin one ``pclk``
+edge later in capture. ``scan_in[i]`` and ``scan_out[i]`` sit in pairs in the lower third
 of the west edge, from i = 15 down to 0, below ``scan_en`` and
 ``scan_mode``.
 
