@@ -1036,11 +1036,13 @@ below M5, and every net above the leaves must have a wire on M5 or M6; the
 report fails a net without one and a landing that reaches no pin. It gives
 the longest landing and the total landing length against the length of the
 same nets on M5 and M6.
-``scripts/clock_report.py`` measures insertion delay and skew of ``clk`` at
-both corners and in both modes, one fresh timing session each, and fails over
-350 ps or 80 ps. ``tests/cases/bad_yield.def`` and
+``scripts/clock_report.py`` measures insertion delay and skew of ``clk`` and
+of ``pclk`` at both corners and in both modes, one fresh timing session each,
+and fails over 350 ps or 80 ps. ``tests/cases/bad_yield.def`` and
 ``tests/cases/bad_clock.def`` break every rule of the two reports (``make
-yield-report-bad``, ``make clock-report-bad``). The bad yield layout also
+yield-report-bad``, ``make clock-report-bad``), and
+``tests/cases/bad_pclk.def``, with a short ``clk`` tree beside a long ``pclk``
+one, fails ``make clock-report`` on the ``pclk`` figures alone. The bad yield layout also
 holds a 0.618 um M3 wire on a trunk net, which must fail, beside a 0.468 um
 M3 landing that reaches no pin. ``tests/cases/bad_yield_landing.py`` writes
 two more bad layouts, each with one fault alone: a net above the leaves with
