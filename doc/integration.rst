@@ -524,8 +524,8 @@ The spare clusters stand in new places (89 clusters, spare map), and the scan
 chains are stitched anew (Scan). PSLVERR comes from a register: in the
 release 1.7 models its clock-to-output arc from ``pclk`` takes 278 to 314 ps
 at SS and 159 to 176 ps at FF at the smallest load, and it has no arc from
-PSEL, PENABLE or PWRITE. A write set up in the last cycles of the APB reset
-takes one wait state (interface note, Resets).
+PSEL, PENABLE or PWRITE. In release 1.7 a write set up in the last cycles of
+the APB reset took one wait state.
 
 Software sequence
 -----------------
