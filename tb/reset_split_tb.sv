@@ -242,23 +242,23 @@ module reset_split_tb;
 
   // REQUEST AFTER AN ABANDON
   // The response abandons a waiting command at the first edge before which
-  // prst_next is high, so mem_req must not rise at that edge or later.
+  // prst_next is high, so mem_req must not rise at that edge or later. prst
+  // after an edge is prst_next before it, and prst is the name that release
+  // 1.7's form has too, so the bench builds on both. Both are read just
+  // after the edge, ahead of a pin that falls later in the cycle.
   logic    request_before;
-  logic    refusal_before;
   realtime request_rise_ns = -1.0;
 
   always @(posedge pclk) begin
     request_before = dut.u_apb_regs.mem_req;
-    refusal_before = dut.u_apb_regs.prst_next;
-  end
-
-  always @(negedge pclk)
+    #(LOOK_NS);
     if (dut.u_apb_regs.mem_req === 1'b1 && request_before === 1'b0) begin
       request_rise_ns = pclk_rise_ns;
-      if (refusal_before !== 1'b0)
-        fail($sformatf("mem_req rose at the pclk edge at %0.3f ns, with prst_next %b before it",
-                       pclk_rise_ns, refusal_before));
+      if (dut.u_apb_regs.prst !== 1'b0)
+        fail($sformatf("mem_req rose at the pclk edge at %0.3f ns, with prst %b after it",
+                       pclk_rise_ns, dut.u_apb_regs.prst));
     end
+  end
 
   // APB MASTER
   // The master waits on the dut's PREADY only. An access that waits too long
