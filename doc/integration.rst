@@ -527,6 +527,32 @@ at SS and 159 to 176 ps at FF at the smallest load, and it has no arc from
 PSEL, PENABLE or PWRITE. In release 1.7 a write set up in the last cycles of
 the APB reset took one wait state.
 
+Release 1.8
+-----------
+
+Release 1.8 is a new base layout on release 1.7's outline, pin shapes, pin
+order, edges, memory places and supply grid (``make pin-compare``), built to
+the 1.1 GHz constraints and signed off at both grades. Every cell and wire is
+placed and routed anew, so a chip takes all of the GDS's layers, the new
+netlist, parasitics and models, and the new spare map and scan chains.
+
+What a chip sees differently at the ports:
+
+- ``presetn`` acts in the ``pclk`` domain from the fourth ``pclk`` edge after
+  the pin falls, and a write set up from the third edge on is refused at
+  once; release 1.7 acted at the first edge and let a write whose access
+  ended there report OKAY and be lost. A write set up before the third edge
+  after the release is refused at once, with no wait state.
+- PSLVERR and PRDATA return to 0 when an access ends.
+- A memory command cut off by ``rst_n`` ends two edges later than in
+  release 1.7, within the same bound of four ``pclk`` cycles for PSLVERR.
+- ``rst_n`` and ``presetn`` reach the other clock domain through
+  synchronizers that take both edges, so no handshake is split or left
+  waiting by a reset, and the core takes no request from before either reset.
+
+The reset pins keep their bound of 909 ps, which now ends at a synchronizer's
+first stage for every use but the core synchronizer's clear.
+
 Software sequence
 -----------------
 
