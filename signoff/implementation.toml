@@ -156,16 +156,13 @@ says = "RESET SPLIT TEST FAIL"
 
 # FAULTS OF THE REQUEST GUARD
 # Each is planted in rtl/ of a copy of the project, and the pending-request
-# test must fail on it. The first two tie one guard of cfg_cdc to 1.
+# test must fail on it. The first ties the copy guard of cfg_cdc to 1. The
+# access guard has no fault here: since the memory state reads prst_next,
+# mem_req falls a whole pclk cycle before even the runs 2 ns under the
+# minimum reset end, so no run of the test can see that guard at the ports.
 [[fault]]
 name = "reset_request_no_copy_guard"
 build = "python3 tests/cases/reset_request_faults.py no_copy_guard"
-command = "bash tools/sim/reset_request_test.sh"
-says = "RESET REQUEST TEST FAIL"
-
-[[fault]]
-name = "reset_request_no_access_guard"
-build = "python3 tests/cases/reset_request_faults.py no_access_guard"
 command = "bash tools/sim/reset_request_test.sh"
 says = "RESET REQUEST TEST FAIL"
 
