@@ -903,9 +903,16 @@ rises, and both crossings into ``clk`` take two edges, so in zero-delay
 simulation the core never sees an old request and the guard (``copy_armed``,
 ``access_armed``) is not needed. The runs 2 ns under the minimum leave the
 request high when the core leaves reset, as a synchronizer that resolves one
-edge late would. Only these runs see the guard, and each of the two faults of
-``tests/cases/reset_request_faults.py``, which ties one guard to 1, fails
-them.
+edge late would. Only these runs see the copy guard, and the fault
+``no_copy_guard`` of ``tests/cases/reset_request_faults.py``, which ties it
+to 1, fails them. No run sees the access guard: the memory state reads
+``prst_next`` and withdraws ``mem_req`` at edge 3 of ``presetn``, a whole
+``pclk`` cycle before even a reset 2 ns under the minimum ends. A reset 10 ns
+under the minimum showed it, but there the ``pclk`` side does not finish its
+own reset, and the bench's other checks fail on the RTL too. The fault
+``no_access_guard`` is therefore not in the sign-off's list (it was, until the
+1.1 GHz sign-off of ``7b7ce87`` found it uncaught), and the guard is kept for
+what zero-delay simulation cannot show.
 
 The ``core_copy`` runs give ``rst_n`` alone four ``pclk`` cycles long, 1 ns
 after a write of ``START_BIN`` = 200 has started a copy, write 300 during the
@@ -952,8 +959,8 @@ Not covered
   that the next copy repairs passes it (release 1.7 passes ``copy_start`` and
   ``copy_take`` this way). It holds one register at a time, at one phase of
   the clocks, and compares only the listed registers.
-- The pending-request test sees the request guard only with ``presetn`` 2 ns
-  under the minimum length, a stale copy after ``rst_n`` only at 20 MHz
+- The pending-request test sees the copy guard only with ``presetn`` 2 ns
+  under the minimum length and the access guard not at all, a stale copy after ``rst_n`` only at 20 MHz
   ``pclk``, and judges that copy by the tone's peak. No test runs the resets
   on a netlist with its delays.
 - An abandoned command's late request is seen only by the reset-split test's
