@@ -146,16 +146,18 @@ module xcheck_tb;
       seed = 1;
     void'($urandom(seed));
 
-    // Both resets are low from time 0, so the synchronizers assert at the
-    // first edge and the registers clear at the second. Checks start at the
-    // third edge, inside the resets.
+    // Both resets are low from time 0. The core's synchronizer asserts at the
+    // first clk edge and its registers clear at the second, so the core's
+    // checks start at the third edge. presetn passes two stages in pclk, and
+    // the APB response loads at the third pclk edge, so the APB checks start
+    // at the fourth. Both start inside the resets.
     fork
       begin
         repeat (3) @(posedge clk);
         core_checked = 1'b1;
       end
       begin
-        repeat (3) @(posedge pclk);
+        repeat (4) @(posedge pclk);
         apb_checked = 1'b1;
       end
     join_none
