@@ -180,11 +180,12 @@ From release 1.4 software can wait for ``EVENTS.OCC_DONE`` instead of
 watching the bin stream. The flag rises in the core one ``clk`` cycle before
 ``STATUS.BUSY`` falls, and the two cross into ``pclk`` by separate
 synchronizers, whose paths the constraints bound to 909 ps each. On the
-release 1.7 layout the event reaches its first synchronizer stage 7.2 ps
-later than ``BUSY`` reaches its own at SS, and 3.6 ps later at FF, each
-against its stage's clock, so at 1.1 GHz the order holds with 901.8 and
-905.4 ps to spare, and 91 ps more at 1.0 GHz (``make event-order``, own
-extraction; release 1.5: 998.3 and 999.7 ps at 1.0 GHz). Software that reads ``BUSY`` =
+release 1.8 layout the event reaches its first synchronizer stage 5.2 ps
+later than ``BUSY`` reaches its own at SS, and 3.4 ps later at FF, each
+against its stage's clock, so at 1.1 GHz the order holds with 903.8 and
+905.6 ps to spare, and 91 ps more at 1.0 GHz (``make event-order``, own
+extraction, on a development build whose DEF is byte for byte the release's;
+release 1.7: 901.8 and 905.4 ps). Software that reads ``BUSY`` =
 0 and ``CFG_PENDING`` = 0 after an occasion whose last bin was sent then
 reads ``OCC_DONE`` = 1.
 
@@ -551,7 +552,9 @@ What a chip sees differently at the ports:
   waiting by a reset, and the core takes no request from before either reset.
 
 The reset pins keep their bound of 909 ps, which now ends at a synchronizer's
-first stage for every use but the core synchronizer's clear.
+first stage for every use but the core synchronizer's clear. PSLVERR keeps
+its only arc, clock to output from ``pclk``: 250 to 297 ps at SS and 148 to
+171 ps at FF at the smallest load in the release 1.8 models.
 
 Software sequence
 -----------------
