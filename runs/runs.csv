@@ -93,3 +93,8 @@ h58_skew_budget_58,release 1.7 settings with memory skew budget 58 ps: 5412 hold
 rc17_first,make signoff of ddc6dcc (same layout as the release; 1.1 GHz SIGNOFF FAIL on coverage and mutants: the occasion-done clear_edge runs failed at 909 ps on a bench rounding; 1.0 GHz SIGNOFF PASS 29 checks),gds,63.5,0,10.4,0,0,57522,73491
 release_1_7,make signoff of b523bb3 from a clean checkout (1.1 GHz SIGNOFF PASS 29 checks; 1.0 GHz SIGNOFF PASS 29 checks at +154.5 ps; unit map failed as listed),gds,63.5,0,10.4,0,0,57522,73491
 release_1_7_bars,signoff run signoff/prach_fde_1100.toml --release on the release 1.7 build (SIGNOFF PASS 30 checks; faults 13 of 13; record 18 of 18; mutants 30 of 30 and 17 of 20),gds,63.5,0,10.4,0,0,57522,73491
+dev_1_8,first layout of the clocked resets (RTL of 252b3db): 39 clock gates on pclk from synthesis; clk tree of nine levels and 334.8 ps of insertion at SS (not kept; slacks from the flow's own final report),gds,76.3,0,10.2,0,0,57522,
+r17_cts,release 1.7 (172aeb8) rebuilt to the tree stage for the comparison: eight levels and registers clocked from 267.1 to 316.8 ps,cts,,,,,,57522,
+c18,development build of 8f7921e (DEF byte for byte the release's): sign-off --only slack at 909 ps,gds,45.8,0,11.2,0,0,57522,72719
+c18x_tree_hold,c18's placement with the reset pins' hold into the clocked synchronizers checked in the tree stage: the tree builder still used no skew on purpose (not kept),cts,,,,,,57522,
+rc18_first,make signoff of 7b7ce87 from a clean checkout (1.1 GHz SIGNOFF FAIL on faults: 19 of 20; the 1.0 GHz sign-off beside it stopped),gds,45.8,0,11.2,0,0,57522,72719
