@@ -393,15 +393,17 @@ second changes only what the interface leaves open:
        Memory access). No status bit or later read can tell the two apart,
        so the bench accepts the old or the new word after such a write
 
-Release 1.7, built for 1.1 GHz, runs every bench at both periods, since the
-1.1 GHz configuration's design file sets ``clk`` to 909 ps. In its release
-run the six sign-off runs again reached 100% of lines (1,213 of 1,213) and
-branches (613 of 613) with every bench, and 99.8% of each with the locked
-bench alone, which never ends the wait state of a write set up in the APB
-reset (``write_held``); the refused-write test does. Mutants: 30 of 30
-overall and 17 of 20 in control logic by the locked bench alone (one more
-proved equivalent and one set aside), with the survivors 93, 109 and 111 of
-release 1.6, explained below and in the refused-write section.
+Since release 1.7 every bench runs at both periods, because the 1.1 GHz
+configuration's design file sets ``clk`` to 909 ps. In release 1.8's
+sign-off runs all benches together reached 1,221 of 1,224 lines and 614 of
+615 branches. The branch missed is a memory command that waits for a
+configuration copy when the core reset comes (``apb_regs``, line 205), which
+no bench reaches. The locked bench alone reached 99.6% of lines and 99.7% of
+branches. Mutants: 30 of 30 overall and 17 of 20 in control logic by the
+locked bench alone (one more proved equivalent and one set aside), with the
+survivors 93 (the capture conflict), 105 (``rst || flush`` in engine 0's
+``word_valid``, release 1.6's 104) and 110 (the lost ``bank_ce`` reset,
+release 1.6's 109), explained below.
 
 Occasion-done test (ECO 1)
 --------------------------

@@ -52,7 +52,25 @@ two sign-offs ended:
 
 .. code-block:: text
 
-   (both sign-offs at 8d2ed15 had not ended when this record was written)
+   PASS  slack        39 of 39 items passed, 3400 s
+   PASS  drc          3 of 3 items passed, 9827 s
+   PASS  mutants      2 of 2 items passed, 10402 s
+   PASS  faults       19 of 19 items passed, 105 s
+   SIGNOFF PASS prach_fde_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS  slack        39 of 39 items passed, 2591 s
+   PASS  drc          3 of 3 items passed, 9747 s
+   PASS  mutants      2 of 2 items passed, 10445 s
+   PASS  faults       19 of 19 items passed, 108 s
+   SIGNOFF PASS prach_fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both took about 175 minutes side by side. With every bench the runs reached
+1,221 of 1,224 lines and 614 of 615 branches; the one branch missed is a
+memory command that waits for a copy when the core reset comes (``apb_regs``,
+line 205). The locked bench alone reached 99.6% of lines and 99.7% of
+branches, and caught 30 of 30 mutants and 17 of 20 in control logic. The
+survivors are 93 (the capture conflict), 105 (``rst || flush`` in engine 0's
+``word_valid``, release 1.6's 104) and 110 (the ``bank_ce`` reset, release
+1.6's 109), explained in the verification notes.
 
 The own checks on the release build (``make own-checks``, after the 1.1 GHz
 sign-off): model tests, SLVT share (10.4%), clock report of both clocks,
@@ -114,15 +132,15 @@ Figures
      - 
    * - Power on the workload (memories' own)
      - 74.78 mW (51.8)
-     - 74.96 mW (first run)
-     - not yet reported
+     - 74.96 mW (51.8)
+     - 68.40 mW (47.3)
    * - Static drop VDD / VSS
      - 1.30 / 1.32%
-     - within 2% (first run)
-     - not yet reported
+     - 1.02 / 1.21%
+     - 0.93 / 1.10% (3 and 2 mW)
    * - SLVT share, leakage at TT
      - 13.0% (9,443 cells), 2.15 mW
-     - 10.4% (7,418 cells), as reported by sign-off power
+     - 10.4% (7,418 cells), 2.13 mW
      - the same cells
    * - Cells after synthesis / placed
      - 60,247 / 73,491
@@ -130,7 +148,7 @@ Figures
      - the same
    * - Routed wire
      - 837,765 um
-     - 840,040 um (+1.4% on 828,099)
+     - 840,036 um (+1.4% on 828,099)
      - the same
    * - Hold buffers (memory, transit, scan, other)
      - 4,986 (2,027, 631, 1,745, 583)
@@ -146,8 +164,8 @@ Figures
      - the same
    * - DRC, release draw
      - 0 violations
-     - 0 violations (first run windows)
-     - not yet reported
+     - 0 violations (124 of 620 windows)
+     - 0 violations (124 of 620 windows)
 
 The transit figures and the ``pclk`` tree are from ``make transit-paths`` and
 ``make clock-report`` on the sign-off's layout and parasitics of a

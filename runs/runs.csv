@@ -98,3 +98,4 @@ r17_cts,release 1.7 (172aeb8) rebuilt to the tree stage for the comparison: eigh
 c18,development build of 8f7921e (DEF byte for byte the release's): sign-off --only slack at 909 ps,gds,45.8,0,11.2,0,0,57522,72719
 c18x_tree_hold,c18's placement with the reset pins' hold into the clocked synchronizers checked in the tree stage: the tree builder still used no skew on purpose (not kept),cts,,,,,,57522,
 rc18_first,make signoff of 7b7ce87 from a clean checkout (1.1 GHz SIGNOFF FAIL on faults: 19 of 20; the 1.0 GHz sign-off beside it stopped),gds,45.8,0,11.2,0,0,57522,72719
+release_1_8,sign-off of 8d2ed15 on the 7b7ce87 release build (1.1 GHz SIGNOFF PASS 29 checks; 1.0 GHz SIGNOFF PASS 29 checks at +132.5 ps; own checks pass but the listed unit map),gds,45.8,0,11.2,0,0,57522,72719

@@ -14,30 +14,32 @@ ports and registers in `doc/interface.rst`, and what the chip must provide in
 
 ![Routed layout of release 1.8, with the spare cells in red](runs/release_1_8_routed.png)
 
-**Status: release 1.8 not yet signed off at the time of this commit.**
-Release 1.8 is a new base layout on release 1.7's outline, pins and memory
-places, built to the 1.1 GHz constraints from RTL whose resets reach the APB
-registers and both handshakes on clock edges (interface note, Resets). One
-`make signoff` from a clean checkout of commit `7b7ce87` built every stage to
-GDS, and its 1.1 GHz sign-off passed every check but `faults`: 19 of 20
-faults were caught, and the one left, the access guard's, can be seen by no
-run of its test (verification notes). Commit `8d2ed15` takes that fault off
-the list, and both sign-offs were started again on the same build
-(`runs/release_1_8.rst`). The own and hand-off checks passed on that build
-but the unit map. Two targets are missed and listed in `signoff/pending`:
-the unit map, whose units are left to the placer because every fence tried
-cost 22 to 66% more wire (`runs/unit_floorplan.rst`), and the hold buffer
-count (5,595 against 4,911). Release 1.7 (`b523bb3`) and the earlier
-releases passed their runs and are rebuilt from their commits (below). The
-RTL changed after the freeze at `ec2e462` for the reasons given in the
-records: the CORDIC's guard bits, a clock gate in front of every memory, ECO
-1, a clock gate per 16-bit slice of the transit stages, ECO 2, and the
-clocked resets of release 1.8.
+**Status: release 1.8 signed off by the sign-off command at both grades; two
+own targets stay open.** Release 1.8 is a new base layout on release 1.7's
+outline, pins and memory places, built to the 1.1 GHz constraints from RTL
+whose resets reach the APB registers and both handshakes on clock edges
+(interface note, Resets). One `make signoff` from a clean checkout of commit
+`7b7ce87` built every stage to GDS, and its 1.1 GHz sign-off passed every
+check but `faults`: 19 of 20 faults were caught, and the one left, the access
+guard's, can be seen by no run of its test (verification notes). Commit
+`8d2ed15` takes that fault off the list and changes nothing else that the
+sign-off reads. Both sign-offs then ran again on the same build: `SIGNOFF PASS` with 29 checks on
+`signoff/prach_fde_1100.toml` and `SIGNOFF PASS` with 29 checks on `signoff/prach_fde.toml`. The own
+and hand-off checks, run by their make targets on that build, passed but the
+unit map (`runs/release_1_8.rst`). `--release` was not run on this release.
+Two targets are missed and listed in `signoff/pending`: the unit map, whose
+units are left to the placer because every fence tried cost 22 to 66% more
+wire (`runs/unit_floorplan.rst`), and the hold buffer count (5,595 against
+4,911). Release 1.7 (`b523bb3`) and the earlier releases passed their runs
+and are rebuilt from their commits (below). The RTL changed after the freeze
+at `ec2e462` for the reasons given in the records: the CORDIC's guard bits, a
+clock gate in front of every memory, ECO 1, a clock gate per 16-bit slice of
+the transit stages, ECO 2, and the clocked resets of release 1.8.
 
 ## Targets and results
 
 Figures are those of release 1.8 from its release build, a clean checkout of
-commit `7b7ce87` built by `make signoff`, and from its first 1.1 GHz sign-off
+commit `7b7ce87` built by `make signoff` and signed off at `8d2ed15`
 (`runs/release_1_8.rst`), unless the check column names another run. Figures
 that involve the memories rest on their typical-only timing and power views
 and are estimates.
@@ -49,7 +51,7 @@ and are estimates.
 | Hold | at least +8.0 ps at FF in both grades | +11.2 ps at FF (+29.8 ps at SS) | sign-off `slack` |
 | APB clock | 100 MHz, asynchronous | met, crossings and reset pins bounded at 909 ps in both grades and modes | sign-off `slack`, `crossings`, `sdc` |
 | Uncertainty | setup 30 ps, hold 8 ps | in the SDC of every mode | sign-off `sdc` |
-| Port budgets | 450/400/550/500 ps, APB 4 ns, in both grades | met; port registers within the window of 45.5 ps at 909 ps (sign-off `clocks`) | sign-off `slack`, `clocks` |
+| Port budgets | 450/400/550/500 ps, APB 4 ns, in both grades | met; port registers within 24.2 ps of the mean arrival (window 45.5 ps at 909 ps) | sign-off `slack`, `clocks` |
 | Clock skew, `clk` | 80 ps; at most 70 ps at SS and 80 ps at FF | 64.8 ps at SS, 49.2 ps at FF over all 16,180 register and memory clock pins of `clk` | `make clock-report` |
 | Clock skew, `pclk` | 80 ps | 5.0 ps at SS, 4.7 ps at FF over all 785 register clock pins of `pclk` | `make clock-report` |
 | Insertion delay, `clk` | 350 ps; at most 320 ps at SS and 350 ps at FF | 315.4 ps at SS, 214.1 ps at FF | `make clock-report` |
@@ -58,19 +60,19 @@ and are estimates.
 | Hold buffers | at most 4,911 (release 1.3) | **missed:** 5,595 (memory inputs 1,910, transit 1,027, scan 1,808, other 850; release 1.7: 4,986) | `make buffer-count` |
 | Spare cells | a complete cluster within 30 um of every logic cell, 0.8 to 1.5% of the placed cells | 89 clusters of 12 cells, 1,068 cells, 1.47% of 72,719; worst logic cell 26.9 um from a cluster | `make spare-report` |
 | Modes and scan | func and shift, 16 chains, clock gating | both modes timed in both grades; 16 chains (pclk 763, clk 13 x 1,077 and 2 x 1,078) shift correctly | `make scan-shift`, sign-off `slack` |
-| SLVT share | at most 25% | 10.4% (7,418 cells; release 1.7: 13.0%); leakage as reported by sign-off `power` at TT (release 1.7: 2.15 mW) | `make vt-share-final`, sign-off `power` |
+| SLVT share | at most 25% | 10.4% (7,418 cells; release 1.7: 13.0%); leakage 2.13 mW at TT (release 1.7: 2.15 mW) | `make vt-share-final`, sign-off `power` |
 | Outline, pins | 1.6:1, 52% start; release 1.6's outline, pin shapes and order | 303.480 x 189.540 um core, die 59,670 um2; 755 pins and 812 shapes as in release 1.6 | `make check-floorplan`, `make pin-compare` |
 | Edges | as specified | every pin on its edge; transit stages within 20 um of their edges | `make check-floorplan` |
 | Signal layers | M1 to M7, M8/M9 power | no signal above M7 | sign-off `routing` |
-| Static IR drop | 2% per rail at 1.1 GHz, 3.3 mW a bank, 2.2 mW a smaller memory | within 2% per rail at 74.96 mW (sign-off `ir` of the first 1.1 GHz run) (1.1 GHz); not yet reported at 1.0 GHz (3 and 2 mW a memory) | sign-off `ir`, `power` |
+| Static IR drop | 2% per rail at 1.1 GHz, 3.3 mW a bank, 2.2 mW a smaller memory | 1.02% VDD, 1.21% VSS at 75.0 mW (1.1 GHz; memories 51.8 mW) (1.1 GHz); 0.93% VDD, 1.10% VSS at 68.4 mW at 1.0 GHz (3 and 2 mW a memory) | sign-off `ir`, `power` |
 | Yield rules | clock trunks M5/M6, padding, reserved tracks | all three hold in the routed database; 157 clock nets above the leaves, all on M5/M6 | `make yield-report` |
 | Slew, capacitance, fanout | Liberty's limits | none over | sign-off `electrical` |
 | Drain of eight streams | 100 us | 64,087 cycles: 58.3 us at 1.1 GHz, 64.1 us at 1.0 GHz, with one butterfly | bench `workload` |
 | Cells | about 50,000 | 59,187 after synthesis, 72,719 placed with buffers, scan and spares | sign-off `size`, `placement` |
-| Routed wire | within 3% of 828,099 um | 840,040 um (+1.4% on 828,099) | sign-off `routing` |
+| Routed wire | within 3% of 828,099 um | 840,036 um (+1.4%) | sign-off `routing` |
 | Global routing | no overflow before the repairs | 0 edges over capacity after the router's own iterations, and 0 after the repairs | flow log, `runs/release_1_8.rst` |
-| DRC, LVS | no class beyond a stock block's | 0 violations in the release draw of each grade (first 1.1 GHz run); metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
-| Verification | bench, coverage, mutants, faults | the locked bench's 6 runs, the occasion-done test's 6, the refused-write test's 12 and the pending-request test's 10 pass on the RTL at both periods, and the locked bench's on both netlists; the reset-split test's 7 scenarios pass on the RTL at both periods; all runs together reach every line and all branches but one of `apb_regs`, and the locked bench alone 99.6% of lines and 99.7% of branches; mutants passed in the first 1.1 GHz run; the 19 planted faults (5 occasion-done, 9 refused-write, 3 reset-split, 2 pending-request) each fail their test | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults`, `make reset-split-test` |
+| DRC, LVS | no class beyond a stock block's | 0 violations in the release draw of each grade (124 of 620 windows each); metal traced to every pin, no device extracted | sign-off `drc`, `lvs` |
+| Verification | bench, coverage, mutants, faults | the locked bench's 6 runs, the occasion-done test's 6, the refused-write test's 12 and the pending-request test's 10 pass on the RTL at both periods, and the locked bench's on both netlists; the reset-split test's 7 scenarios pass on the RTL at both periods; 1,221 of 1,224 lines and 614 of 615 branches with every bench (one branch of `apb_regs` unreached), 99.6% of lines and 99.7% of branches by the locked bench alone; 30 of 30 and 17 of 20 mutants by the locked bench alone (survivors 93, 105, 110, verification notes); the 19 planted faults (5 occasion-done, 9 refused-write, 3 reset-split, 2 pending-request) each fail their test | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults`, `make reset-split-test` |
 | Equivalence | netlists against the RTL | proved by the sign-off's `equiv` and `rtl`, and the placed netlist by the equivalence checker in `make test` | sign-off, `make equiv-placed` |
 
 ## Open items
