@@ -6,11 +6,12 @@ block of 307.8 x 193.86 um with its own clock pins, its own APB slave and its
 own power pins on M9. Ports and registers are given in the interface note, the
 floorplan and pin order in the note on floorplan, clocking and power.
 
-Figures here come from release 1.7, the third base layout, built to the
-1.1 GHz speed grade and signed off at 1.1 GHz and at 1.0 GHz (one ``make
-signoff`` from a clean checkout, run record *Release 1.7*), unless a row
-names another run. The hand-off views and their checks are those of the same
-run. Earlier releases are rebuilt from their own commits (README).
+Figures here come from release 1.8, the fourth base layout, built to the
+1.1 GHz speed grade by one ``make signoff`` from a clean checkout and signed
+off at 1.1 GHz and at 1.0 GHz on that build (run record *Release 1.8*),
+unless a row names another run. The hand-off views and their checks are
+those of the same build. Earlier releases are rebuilt from their own commits
+(README).
 
 Placement of the copies
 -----------------------
@@ -124,31 +125,45 @@ against that mean.
      - FF
      - Run
    * - ``clk`` mean arrival at the registers, from the pin
-     - 255.2 ps
-     - 166.9 ps
+     - 257.3 ps
+     - 167.6 ps
      - sign-off ``clocks``
    * - ``clk`` latest arrival (insertion), with the BUFx4 driver
-     - 309.0 ps
-     - 206.5 ps
+     - 315.4 ps
+     - 214.1 ps
      - ``make clock-report``
    * - ``clk`` earliest arrival, with the BUFx4 driver
-     - 213.2 ps
-     - 139.6 ps
+     - 219.0 ps
+     - 142.6 ps
      - ``make clock-report``
    * - ``clk`` skew
-     - 64.7 ps
-     - 45.1 ps
+     - 64.8 ps
+     - 49.2 ps
      - ``make clock-report``
    * - ``pclk`` mean arrival at the registers, from the pin
-     - 102.0 ps
-     - 64.1 ps
+     - 112.3 ps
+     - 69.6 ps
      - sign-off ``clocks``
+   * - ``pclk`` latest arrival (insertion), with the BUFx4 driver
+     - 122.6 ps
+     - 76.6 ps
+     - ``make clock-report``
+   * - ``pclk`` earliest arrival, with the BUFx4 driver
+     - 102.7 ps
+     - 62.7 ps
+     - ``make clock-report``
+   * - ``pclk`` skew
+     - 5.0 ps
+     - 4.7 ps
+     - ``make clock-report``
 
 The insertion, earliest arrival and skew are those of every register and
-memory clock pin, with extracted wires and the 5% derate, and are the same in
-both modes and both grades, since the tree does not depend on the period. Each memory is clocked through its own gate, set to arrive ahead of
-the registers that write it, as far as the skew allows; at the slow corner
-the earliest pin of the block is a memory clock pin. ``clk`` and
+memory clock pin of the clock (16,180 of ``clk``, 785 of ``pclk``), with
+extracted wires and the 5% derate, and are the same in both modes and both
+grades, since the tree does not depend on the period. Each memory is clocked
+through its own gate, set to arrive ahead of the registers that write it, as
+far as the skew allows. At the slow corner the earliest ``clk`` pin of the
+block is a memory clock pin. ``clk`` and
 ``pclk`` have no phase or frequency relation, and the block bounds every
 crossing inside.
 
@@ -184,8 +199,8 @@ release 1.8 layout the event reaches its first synchronizer stage 5.2 ps
 later than ``BUSY`` reaches its own at SS, and 3.4 ps later at FF, each
 against its stage's clock, so at 1.1 GHz the order holds with 903.8 and
 905.6 ps to spare, and 91 ps more at 1.0 GHz (``make event-order``, own
-extraction, on a development build whose DEF is byte for byte the release's;
-release 1.7: 901.8 and 905.4 ps). Software that reads ``BUSY`` =
+extraction, on a development build whose DEF is byte for byte the
+release's). Software that reads ``BUSY`` =
 0 and ``CFG_PENDING`` = 0 after an occasion whose last bin was sent then
 reads ``OCC_DONE`` = 1.
 
@@ -232,12 +247,12 @@ late. Without it clock-to-output was up to 30.6 ps optimistic at SS in release
 1.1.
 
 With that derate the difference between a model and flat timing of the
-routed block is below 1 ps at every port (release 1.4: 2.21 ps at
-``m_axis_bin_tready``'s setup in shift mode at FF). The table gives the
-views of release 1.7, written and checked by ``make handoff-views`` in the
-release run:
+routed block is below 0.6 ps at every port but one. At
+``m_axis_bin_tready``'s setup in shift mode the model is 5.89 ps pessimistic
+at SS and 1.56 ps at FF. The table gives the views of the release build,
+written and checked by ``make handoff-views``:
 
-.. list-table:: Model slack less flat slack, worst and least, ps (release 1.7)
+.. list-table:: Model slack less flat slack, worst and least, ps
    :header-rows: 1
 
    * - Mode, corner
@@ -246,35 +261,35 @@ release run:
      - Clock to output, late
      - Clock to output, early
    * - func (1.0 GHz), SS
-     - +0.01, -0.13
-     - 0.00, 0.00
-     - +0.21, -0.59
-     - +0.01, -0.40
+     - +0.01, -0.18
+     - +0.01, 0.00
+     - +0.19, -0.57
+     - +0.01, -0.39
    * - func (1.0 GHz), FF
-     - 0.00, -0.22
+     - +0.01, -0.06
      - +0.01, 0.00
-     - +0.08, -0.29
-     - 0.00, -0.30
+     - +0.10, -0.37
+     - +0.01, -0.27
    * - func_1100 (1.1 GHz), SS
-     - +0.01, -0.13
-     - +0.01, 0.00
-     - +0.21, -0.59
-     - +0.01, -0.40
+     - 0.00, -0.18
+     - 0.00, 0.00
+     - +0.19, -0.57
+     - +0.01, -0.39
    * - func_1100 (1.1 GHz), FF
-     - 0.00, -0.22
+     - +0.01, -0.06
      - 0.00, 0.00
-     - +0.08, -0.29
-     - 0.00, -0.30
+     - +0.10, -0.37
+     - +0.01, -0.27
    * - shift, SS
-     - +0.01, -0.13
-     - +0.01, 0.00
-     - +0.21, -0.59
-     - +0.01, -0.40
-   * - shift, FF
-     - +0.01, -0.22
+     - +0.01, -5.89
      - 0.00, 0.00
-     - +0.08, -0.29
-     - 0.00, -0.30
+     - +0.19, -0.57
+     - +0.01, -0.39
+   * - shift, FF
+     - +0.01, -1.56
+     - 0.00, 0.00
+     - +0.10, -0.37
+     - +0.01, -0.27
 
 The memories (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``)
 have one timing view, typical at 0.7 V and 25 C, which the block reads at SS
@@ -346,11 +361,11 @@ above it:
 
 Any 16 um pad covers at least one M9 strap of its own rail, since each rail
 has a strap every 10.24 um. The block's own drop from the pads to its cells
-is 1.30% on VDD and 1.32% on VSS with this feed at 74.8 mW and 1.1 GHz,
+is 1.02% on VDD and 1.21% on VSS with this feed at 74.96 mW and 1.1 GHz,
 with 3.3 mW added for each bank and 2.2 mW for each smaller memory, of the 2%
 that the specification allows a rail, so the chip's grid and bumps above the
-pads may take 0.68% at most. At 1.0 GHz (68.2 mW, with 3 mW and 2 mW a
-memory) the drop is 1.19% on VDD and 1.20% on VSS. The figures
+pads may take 0.79% at most. At 1.0 GHz (68.40 mW, with 3 mW and 2 mW a
+memory) the drop is 0.93% on VDD and 1.10% on VSS. The figures
 rest on the memories' Liberty power, which has a typical view only, and the
 specification's added power a memory, so they are estimates.
 
@@ -377,10 +392,10 @@ Sixteen chains shift at 100 MHz with ``scan_en`` and ``scan_mode`` high.
 
 The scan flops invert, so a chain of an odd number of them gives its input
 back inverted, and chains 8 and 15 give it back as it went in, as many cycles
-later as the chain has flops (``make scan-shift``). Release 1.8 is stitched
-anew: chain 0 holds the registered APB reset ``prst`` in place of release
-1.7's ``write_held``, and the two request guards of the core add a flop each
-to the ``clk`` chains. The spare flops are on no chain. From release 1.2 the flow
+later as the chain has flops (``make scan-shift``). Chain 0 holds the APB
+registers, the registered APB reset ``prst`` among them, and the two request
+guards of the core (``copy_armed``, ``access_armed``) are on the ``clk``
+chains. The spare flops are on no chain. From release 1.2 the flow
 re-orders each chain after the clock tree by leaf net; a chain keeps its
 flops, its length and its last flop, and ``make scan-shift`` shifts every
 chain of the release netlist. The reset and signal synchronizer flops are on
@@ -396,7 +411,7 @@ the clock gates, because the timer passes no edge through a gate whose test
 enable is held high. A flat analysis of shift mode with ``scan_en`` held at
 the pin leaves the registers behind the clock gates untimed. The block's
 scan-enable tree is built for the slow corner's slew limit, and no SE pin is
-over it in release 1.5 (sign-off ``electrical``).
+over it (sign-off ``electrical``).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -479,11 +494,10 @@ while the APB reset holds, but timing tools see it always. In the release
 corner and 210 to 227 ps at the fast one, at the smallest load, against the 2 ns that the 4 ns input and output budgets of
 the APB leave in a 10 ns cycle.
 
-Release 1.7 and the speed grades
---------------------------------
+Speed grades
+------------
 
-Release 1.7 is a new base layout, built from ``rtl/`` with the refusal of
-release 1.6 folded in and registered, to the 1.1 GHz constraints. One
+From release 1.7 the block is built to the 1.1 GHz constraints, and one
 layout serves both chips: the derivative runs ``clk`` at 1.1 GHz and takes
 the ``func_1100`` views, and the present chip runs it at 1.0 GHz and takes
 the ``func`` views. Both grades share the shift views, the parasitics, the
@@ -499,8 +513,8 @@ netlist, the GDS and the abstract.
      - 909 ps
      - 1000 ps
    * - Setup at SS, func (sign-off)
-     - +63.5 ps
-     - +154.5 ps
+     - +45.8 ps
+     - +132.5 ps
    * - Crossings and reset pins bounded at
      - 909 ps
      - 909 ps
@@ -508,8 +522,8 @@ netlist, the GDS and the abstract.
      - ``prach_fde_func_1100_*.lib``, ``prach_fde_func_1100.sdc``
      - ``prach_fde_func_*.lib``, ``prach_fde_func.sdc``
    * - Power on the workload (TT)
-     - 74.8 mW
-     - 68.2 mW
+     - 74.96 mW
+     - 68.40 mW
    * - Drain of eight streams
      - 64,087 cycles, 58.3 us
      - 64,087 cycles, 64.1 us
@@ -517,23 +531,13 @@ netlist, the GDS and the abstract.
 Port budgets, the APB clock, the hold figures, the clock tree and the models'
 arcs other than the period are the same in both grades.
 
-Against release 1.6 the outline, every pin shape, the pin order, the edges,
-the memory places and the supply grid are the same (``make pin-compare``
-checks the abstract), but every cell and wire is placed and routed anew, so
-a chip takes all of the GDS's layers, the new netlist, parasitics and models.
-The spare clusters stand in new places (89 clusters, spare map), and the scan
-chains are stitched anew (Scan). PSLVERR comes from a register: in the
-release 1.7 models its clock-to-output arc from ``pclk`` takes 278 to 314 ps
-at SS and 159 to 176 ps at FF at the smallest load, and it has no arc from
-PSEL, PENABLE or PWRITE. In release 1.7 a write set up in the last cycles of
-the APB reset took one wait state.
-
 Release 1.8
 -----------
 
-Release 1.8 is a new base layout on release 1.7's outline, pin shapes, pin
-order, edges, memory places and supply grid (``make pin-compare``), built to
-the 1.1 GHz constraints and signed off at both grades. Every cell and wire is
+Release 1.8 is a new base layout on the outline, pin shapes, pin order,
+edges, memory places and supply grid of releases 1.6 and 1.7 (``make
+pin-compare`` checks the abstract against release 1.6), built to the 1.1 GHz
+constraints and signed off at both grades. Every cell and wire is
 placed and routed anew, so a chip takes all of the GDS's layers, the new
 netlist, parasitics and models, and the new spare map and scan chains.
 

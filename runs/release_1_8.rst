@@ -295,6 +295,34 @@ Runs
      - The access guard's fault off the list
      - The figures above
 
+Figures for the integration notes
+---------------------------------
+
+The clock table and the model table of the integration notes were read from
+the release build after the release. The mean arrivals are the 1.1 GHz
+sign-off's ``clocks`` figures, equal in both configurations and both modes.
+``make clock-report`` ran once more on the release build's database, for
+the earliest arrivals, which the first runs did not keep, and gave the
+insertion and skew above to the digit:
+
+.. code-block:: text
+
+   clock_report clk func slow: 16180 clock pins (16165 registers, 15 memories), 0 untimed, insertion 315.4 ps (limit 350.0), skew 64.8 ps (limit 80.0), earliest early arrival 219.0 ps, ... PASS
+   clock_report clk func fast: 16180 clock pins (16165 registers, 15 memories), 0 untimed, insertion 214.1 ps (limit 350.0), skew 49.2 ps (limit 80.0), earliest early arrival 142.6 ps, ... PASS
+   clock_report pclk func slow: 785 clock pins (785 registers, 0 memories), 0 untimed, insertion 122.6 ps (limit 350.0), skew 5.0 ps (limit 80.0), earliest early arrival 102.7 ps, ... PASS
+   clock_report pclk func fast: 785 clock pins (785 registers, 0 memories), 0 untimed, insertion 76.6 ps (limit 350.0), skew 4.7 ps (limit 80.0), earliest early arrival 62.7 ps, ... PASS
+
+The model differences are ``scripts/compare_model.py`` on the port slacks
+that ``make handoff-views`` wrote. Every difference is below 0.6 ps but the
+setup of ``m_axis_bin_tready`` in shift mode, where the model is 5.89 ps
+pessimistic at SS and 1.56 ps at FF (release 1.7: below 1 ps at every port),
+within the check's 10 ps. Its cause was not traced.
+
+.. code-block:: text
+
+   PASS  shift slow setup at inputs: 356 ports, worst +0.01 ps (txp_in_data[70]), least -5.89 ps (m_axis_bin_tready), 0 timed on one side only
+   PASS  shift fast setup at inputs: 356 ports, worst +0.01 ps (txp_in_data[93]), least -1.56 ps (m_axis_bin_tready), 0 timed on one side only
+
 Failed or not checked
 ---------------------
 
@@ -310,4 +338,6 @@ Failed or not checked
   home folder, ended with exit 0 in 68.5 minutes, beside both sign-offs; an
   earlier rehearsal on ``c6542c7`` failed at ``make reset-split-test-bad``,
   where the bench did not build on release 1.7's RTL (mended in ``48f9f3b``).
+- The shift model's setup at ``m_axis_bin_tready`` is 5.89 ps pessimistic
+  at SS (above), cause not traced.
 - LVS without devices and typical-only memory views, unchanged.
